@@ -1,0 +1,1006 @@
+.. ============================================================
+.. plan.rst  Cobbler-MCE specification and physical plan
+.. ============================================================
+
+##########################
+Cobbler-MCE Specification
+##########################
+
+1. Design
+=========
+
+Cobbler-MCE is the multicast write-combining engine of a PCIe 5.0 accelerator
+switch with eight x16 ports. Accelerators send small posted writes to
+multicast windows. The engine merges them into 64-byte lines and replicates
+each line to each port of the line's group. It is built on ASAP7 for a
+1.0 GHz core clock in two levels. The port partition ``mce_port`` is hardened
+once and placed eight times (``u_port_0`` to ``u_port_7``). The top
+``mce_top`` holds the bank crossbar, the two combining banks with their
+twelve SRAMs, the drain, the fence unit, the AXI4-Lite registers, and the
+clock and reset roots.
+
+A write passes through the design in this order: link ingress and ingress
+FIFO in the partition, crossbar, bank, drain buffer, broadcast bus, egress
+formatter, egress queues, link egress. The ports and registers are specified
+in the Cobbler-MCE Interface, and the hand-off to chip integration in the
+Cobbler-MCE Integration Notes.
+
+The main figures of the design are listed below.
+
+====================================  =========================================
+Figure                                Value
+====================================  =========================================
+Levels                                ``mce_top`` and eight ``mce_port``
+Cells (estimate before synthesis)     about 18,000 top, about 20,000 per port
+SRAMs                                 12 (four 64x256, eight 64x28)
+Core clock                            ``core_clk``, 1.0 GHz
+Ingress rate                          one beat per link clock per port
+Bank rate on open-line hits           two beats per core cycle per bank
+Broadcast                             one line to all credited ports in
+                                      four core cycles
+Fence answer, source holding nothing  four core cycles
+====================================  =========================================
+
+2. Units and pipeline
+=====================
+
+The units below make up the design. All top units run on ``core_clk``
+except the registers, which run on ``cfg_clk``. Cycle numbers in this
+section are core cycles unless they are marked as link cycles.
+
+=================  ========  ====================================================
+Unit               Level     Function
+=================  ========  ====================================================
+ingress            mce_port  rx register, asynchronous ingress FIFO, head
+                             register, fence limit
+formatter          mce_port  four-line input buffer, line split, header and
+                             data queue writes
+egress queues      mce_port  asynchronous header queue (8) and data queue (24)
+                             toward ``lnk_clk``, tx output register
+mce_crossbar       mce_top   per bank, grants up to two ingress heads a cycle
+                             and loads the B1 registers
+mce_bank (x2)      mce_top   hold FIFO, open line, write-back, fill, evictions,
+                             six SRAMs, two drain buffers
+mce_drain          mce_top   pending masks, credits, passes, bus register,
+                             egress records for fences
+mce_fence          mce_top   fence capture, per-source hold and evict, answer
+mce_regs           mce_top   AXI4-Lite slave on ``cfg_clk``, group masks, age
+                             period, status
+mce_clock_reset    mce_top   clock roots, test multiplexers, ``cfg_clk``
+                             divider, reset synchronizers
+=================  ========  ====================================================
+
+2.1 Ingress
+-----------
+
+The partition takes one beat per ``lnk_clk`` edge on ``rx_`` when
+``rx_valid`` and ``rx_ready`` are both high. The beat is captured in the rx
+register. A beat whose 16 byte enables are all zero is accepted and dropped
+there, and never reaches the FIFO.
+
+The rx register writes the ingress FIFO on the next ``lnk_clk`` edge when the
+FIFO is not full. The FIFO has ``PORT_FIFO_DEPTH`` entries (8, range 6 to 10)
+of 193 bits (data, byte enables, address and group). Its write and read
+pointers count modulo twice the depth in a reflected Gray code. For a depth D
+the pointers run through gray(k) for k from OFFSET to OFFSET + 2D - 1, where
+W = clog2(2D) and OFFSET = (2^W - 2D) / 2. The reflection makes the wrap a
+one-bit change as well. Each Gray pointer is a register updated on the edge
+that writes or frees an entry, and it crosses to the other clock through a
+two-flop ``mce_sync``.
+
+``rx_ready`` is high when the rx register is empty or is written into the
+FIFO on the coming edge. It is decoded from the rx register's valid bit and
+the comparison of the write pointer with the synchronized read pointer, with
+no register between the synchronizer and the pin. A register there would
+lengthen the pointer loop by two link cycles (section 11.1).
+
+On the core side the head register loads the oldest visible entry whenever it
+is empty or popped, and the entry is freed by that load. The head register
+therefore refills in the cycle in which it is popped, and a port sustains one
+beat per cycle. ``ingress_valid`` is high when the head register holds an
+entry below the fence limit (section 2.12).
+
+2.2 Crossbar and pairing rule
+-----------------------------
+
+Each bank b owns two B1 slots in the crossbar. In each cycle the crossbar
+grants, per bank, one head by round robin among the ports whose head is valid
+and has ``addr[6]`` equal to b. It grants a second head only from a different
+port whose head has the same line identity as the first (section 3). The
+first grant goes to slot 0, the second to slot 1, so slot 1 is always in
+slot 0's line. A port presents one head at a time, so each port's beats
+reach the banks in order.
+
+The grant is driven back to each partition as ``ingress_ready`` in the same
+cycle, and the B1 registers load at the end of the cycle. A B1 pair is valid
+for one cycle. The crossbar grants nothing to bank b in a cycle in which
+``bank_hold[b]`` is high. ``xbar_busy_src[S]`` is a flop that is high when a
+B1 slot holds a beat of source S at the end of the cycle.
+
+2.3 Combining bank
+------------------
+
+The bank takes the B1 pair at each clock edge, either into processing or
+into its two-pair hold FIFO H. ``bank_hold`` is a flop that is high while H
+is not empty. Two pairs of H are enough because the crossbar sees
+``bank_hold`` one cycle late. In each cycle the bank processes one pair, the
+head of H if H is not empty and otherwise B1. That cycle is the B2 stage.
+
+In B2 the line identity of slot 0 (34-bit tag, 6-bit index and 6-bit group)
+is compared with the open line. On a hit both slots merge into the open line
+at the end of the same cycle, with slot 1 winning on a shared byte. The
+compare drives the select of the 576 merge multiplexers (512 data and 64
+byte-enable bits). The open-line register, its compare and the multiplexers
+are placed as one cluster, and the compare output fans out through a balanced
+buffer tree.
+
+A pair that misses starts a line switch when no fill is outstanding and a
+drain buffer is free that no due read-out has claimed (section 2.5).
+Otherwise the pair waits in H.
+
+2.4 Line switch, write-back and fill
+------------------------------------
+
+A line switch moves the open line to the write-back register WB and opens the
+pair's line in the open line. The steps of a switch decided in cycle s are
+listed below.
+
+=========  ====================================================================
+Edge       Action
+=========  ====================================================================
+s + 1      OL moves to WB and OL opens holding the pair's bytes. The SRAMs
+           read the new line's row.
+s + 2      The SRAMs write WB to its row. The fill (the row read at s + 1) is
+           combined into OL under OL's bytes. Beats that hit OL in cycle s + 1
+           merge at the same edge, and the newest byte wins.
+s + 3      Earliest first edge of the next switch, which can be decided in
+           cycle s + 2 once the fill has been combined.
+=========  ====================================================================
+
+The fill is combined only when the row is valid and holds the same line
+identity. The byte enables and source masks are then ORed, and the line keeps
+the age of the resident copy. A valid row that holds a different line is a
+conflict. That line moves to the reserved drain buffer at s + 2 and the row
+becomes invalid. When WB and the new line share an index, WB moves straight
+to a drain buffer and is not written back, because the new line will later be
+written back to that row. The row of the open line's index is always invalid,
+so a same-index switch never also finds a conflict.
+
+A beat for a line in WB misses the open line and waits for the fill of the
+previous switch. Its own switch then reads the row after WB has been written,
+so it finds and combines the resident copy. A beat for a line that is being
+filled hits the open line, and the fill fills only the bytes that the open
+line does not hold. A beat for a line that has moved to a drain buffer opens a
+new version of that line, which leaves after the buffered version (section
+2.6).
+
+Two sources that interleave different lines in one bank cost a line switch per
+beat, and switches are at most one every two cycles.
+
+2.5 Evictions
+-------------
+
+A line leaves a bank for a drain buffer on conflict, on age or on a fence.
+
+Age is counted per line in two bits. It is zero at the line's first write,
+and each age tick adds one. A tick that finds a line at age 3 marks it for
+eviction. A tick is generated every ``AGE_PERIOD`` core cycles, and a value of
+0 stops ticks. A write of ``AGE_PERIOD`` restarts the tick counter. A line
+therefore leaves between three and four periods after its first write.
+
+While ``fence_evict[S]`` is high, each line whose source mask holds S is
+marked, the open line included. Lines that gain a byte of S while the fence is
+outstanding are marked as well.
+
+The open line and WB leave directly. A marked SRAM line is read out on an SRAM
+cycle that no line switch uses. Its valid bit clears on the edge that starts
+the read, and the line enters a drain buffer on the next edge. When a line is
+marked and a drain buffer is free, the bank decides no new line switch until
+that read-out has started, so a stream of switches delays an eviction by at
+most one switch.
+
+``bank_busy_src[S]`` is a flop that is high while a byte of S is in H, B2,
+the open line, WB, the fill path, a valid SRAM line (flop copy of the source
+mask), an eviction in flight or a drain buffer that is not yet freed.
+
+2.6 Drain buffers and passes
+----------------------------
+
+Each bank holds two drain buffers beside its logic, four in all. When a line
+enters a buffer, its byte enables pass through ``mce_line_split`` (section
+2.8) and ``dbuf_new`` is raised two cycles later with the line's write and
+beat counts. The drain then sets the buffer's pending mask to the group mask
+of the line's group without the ports in link reset, and places the buffer
+last in the age order. Two buffers that arrive in one cycle are ordered bank 0
+first. A buffer whose pending mask is empty is freed at once, so a line of an
+empty group is discarded.
+
+A pass serves one buffer to a set of destinations. The drain picks the oldest
+buffer whose serve mask is not empty. A destination d is in the serve mask
+when the buffer is pending for d, d has header credit for the line's writes,
+data credit for its beats and formatter credit for one line (section 2.11),
+and no older buffer is pending for d. Serving each destination in buffer age
+order keeps two versions of one line in order and stops younger lines from
+taking credit that an older line is waiting for.
+
+The pass is decided on an edge P. The drain spends the credits and clears the
+served pending bits on that edge, and the four beats of the line enter the
+bus register on edges P + 1 to P + 4. The next pass is decided on P + 4 while
+the last beat is sent, so lines leave back to back. Destinations without
+credit stay pending and are served by a later pass. A buffer is freed with
+``dbuf_free`` on the edge on which the last beat of its last pass enters the
+bus register.
+
+For each pass, served destination d and source S in the line's source mask,
+the drain records the data count of d after the line (``snap[S][d]``) and
+sets ``mark[S][d]``. The mark clears when d's returned data count has reached
+the record, that is when ``(snap - credit_data) mod 48`` is outside 1 to 24,
+or when d enters link reset. ``drain_busy_src[S]`` is a flop that is high
+while a pending buffer holds S, a mark of S is set, or a beat of S is on the
+bus.
+
+2.7 Broadcast bus
+-----------------
+
+The bus register in the centre of the spine drives one beat a cycle to all
+eight partitions. It carries ``bus_data[127:0]``, ``bus_be[15:0]``,
+``bus_beat[1:0]``, ``bus_addr[46:6]`` and ``bus_group[5:0]``, and one
+``bus_valid`` bit per partition. ``bus_valid[i]`` is the serve mask bit of
+port i without a port in link reset. A destination whose link reset starts in
+the middle of a line is dropped for the rest of that line. From the rise of
+``link_reset[i]`` to the first line start after it falls, ``bus_valid[i]``
+stays low, so a partition never receives the tail of a line without its start.
+
+2.8 Line split
+--------------
+
+A line leaves as posted writes by the run rule of the Cobbler-MCE Interface,
+section 3.2. The drain and the formatter compute it with the same module
+``mce_line_split``. It takes the line's 64 byte enables and returns
+``start[15:0]`` (dword i starts a write), ``beat_start[15:0]`` (dword i starts
+a data beat, which is a write start or the 5th, 9th or 13th dword of its
+write), ``nwrites[3:0]``, ``nbeats[3:0]`` and ``fallback`` (the line uses the
+quadword split). Both counts are at most eight, so the header queue holds one
+worst-case line. The dword classes are decoded in parallel, the scan is a
+prefix over the sixteen dwords, and the counts and the fallback choice follow.
+This is about 40 gate levels, so the module has a latency of two cycles, with
+its outputs registered two edges after the enables are presented.
+
+2.9 Formatter
+-------------
+
+The partition registers each bus beat whose ``bus_valid`` bit is set and
+writes it into one of four line buffers, chosen by a line pointer that
+advances after beat 3. The line's enables are complete when beat 3 is in the
+input register. The split is computed from them in two cycles, and the
+formatter then writes one data beat a cycle into the data queue, each write's
+header together with its first beat. Beat k of a write carries line dwords
+start + 4k to start + 4k + 3, realigned so that the first of them is in lanes
+[31:0], and lanes beyond the write's length are zero. Lines are formatted in
+arrival order and writes in increasing address order.
+
+A line buffer is released on the edge that writes the line's last data beat,
+and ``credit_line`` counts released lines modulo 8. The four buffers are the
+formatter credit (section 11.3).
+
+2.10 Egress queues
+------------------
+
+The header queue holds 8 entries of 64 bits (``addr[46:2]``, length,
+``first_be``, ``last_be``, group). The data queue holds 24 entries, each one
+``tx_`` beat. Both are asynchronous with Gray pointers as in section 2.1,
+written on ``core_clk`` and read on ``lnk_clk``. The link side loads the tx
+output register from the queue heads. A write starts when its header and first
+beat are visible, and the header entry is freed when the write's first beat is
+loaded. A data entry is freed when it is loaded. The tx output register drives
+``tx_`` from flops and advances on ``tx_valid`` and ``tx_ready``. The read
+pointers are synchronized back to ``core_clk`` and leave the partition as
+``credit_header`` (mod 16) and ``credit_data`` (mod 48) in binary.
+
+2.11 Credits
+------------
+
+The drain keeps three sent counters per destination d and registers the
+partition's credit ports on arrival. The free amounts follow from them as
+shown below.
+
+==========  ==============  =============================================
+Credit      Sent counter    Free amount
+==========  ==============  =============================================
+header      mod 16          8 - (hdr_sent - credit_header) mod 16
+data        mod 48          24 - (data_sent - credit_data) mod 48
+formatter   mod 8           4 - (line_sent - credit_line) mod 8
+==========  ==============  =============================================
+
+While ``link_reset[d]`` is high the drain holds d's sent counters equal to
+d's credit values, so d's credits are full when ``link_reset[d]`` falls.
+
+2.12 Fence unit
+---------------
+
+A fence from source S is handled where S's beats are. The steps for a source
+that holds nothing are listed below, numbered by the edge on which the
+request is accepted (edge 0).
+
+====  =======================================================================
+Edge  Action
+====  =======================================================================
+0     The request enters the capture register. Partition S's write-pointer
+      synchronizer samples on the same core edge.
+1     ``fence_hold[S]`` and ``fence_evict[S]`` rise.
+2     Partition S sees ``fence_hold`` high for the first time and latches its
+      synchronized write pointer as the limit. Entries at or beyond the limit
+      are no longer presented. ``fence_reply`` rises once no entry below the
+      limit remains in the FIFO or the head register.
+3     The top registers ``fence_reply`` and, in parallel, registers each busy
+      flag (``xbar_busy_src``, ``bank_busy_src``, ``drain_busy_src``).
+4     The answer is registered. ``fence_ack_valid`` is high for one cycle with
+      ``fence_ack_source`` = S, and hold and evict fall.
+====  =======================================================================
+
+The fence is answered when ``fence_hold[S]`` is high, the registered reply is
+high and all registered busy flags of S are low. Each place that a beat of S
+can occupy after the FIFO keeps a flag for S, and each flag is set on or
+before the edge on which the previous holder's flag clears. All flags reach
+the answer logic through the same number of registers as ``fence_reply``, so
+no gap appears between holders. When several sources can be answered in one
+cycle, the lowest source number is answered first.
+
+``fence_req_ready`` is a flop that is high when the capture register is
+empty. A request for a source with an outstanding fence stays in the capture
+register, and ``fence_req_ready`` stays low, until the first fence of that
+source has been answered. The waiting request enters the table one cycle
+after the answer, so ``fence_hold[S]`` is low for at least one cycle and the
+partition latches a new limit. When ``fence_hold`` falls, the partition drops
+its limit.
+
+While ``link_reset[S]`` is high, partition S replies as soon as it sees
+``fence_hold``, and the top's flags of S still apply. The beats of S that a
+fence includes are given by the rule of section 11.5.
+
+2.13 Registers
+--------------
+
+The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data,
+and holds 64 group masks of 8 bits, the age period and a status word. The
+register map and the bus behaviour are in the Cobbler-MCE Interface,
+section 4. The group-mask flops are placed in the centre beside the drain,
+which reads the mask of a line's group once, on ``dbuf_new``.
+
+3. Address map and line identity
+================================
+
+Each beat carries a 47-bit window offset, of which the beat address holds
+bits [46:4]. The fields below are used by all units.
+
+=====  =======  =============================================
+Field  Bits     Use
+=====  =======  =============================================
+byte   [5:0]    byte in line, byte-enable position
+beat   [5:4]    beat in line
+bank   [6]      crossbar select
+index  [12:7]   SRAM row, 64 per bank
+tag    [46:13]  34 bits
+=====  =======  =============================================
+
+The line identity is the group together with the line address,
+{group[5:0], addr[46:6]}. Two beats belong to the same line only if group,
+tag, index and bank are all equal. The group is stored in the line record and
+compared wherever a line is matched (the open line, the slot pairing and the
+fill). The same offset written in two groups forms two lines, which are merged
+and delivered apart.
+
+4. Line storage in the SRAMs
+============================
+
+Each bank stores a line in one row of its six macros, written whole because
+the macros have no write mask. The layout of a row is given below.
+
+==========================  ==================================================
+Macro                       Contents of a row
+==========================  ==================================================
+64x256 number 0             beat 0 data in [127:0], beat 1 data in [255:128]
+64x256 number 1             beat 2 data in [127:0], beat 3 data in [255:128]
+64x28 number 0              record [27:0]
+64x28 number 1              record [55:28]
+64x28 number 2              record [83:56]
+64x28 number 3              record [111:84]
+==========================  ==================================================
+
+The 112-bit record is {source mask[7:0], group[5:0], byte enables[63:0],
+tag[33:0]}, with the tag in the low bits. The source mask has one bit per
+ingress port that wrote the line. Per row the bank also keeps a valid bit, the
+two age bits, an eviction mark and a copy of the source mask in flops, because
+age ticks, fences and the four-cycle fence answer cannot wait for SRAM reads.
+
+The SRAM figures used in this plan come from the kit's typical-only view with
+the 10% derate for such views, and are therefore estimates.
+
+=====================  ==========  ===============  ==============================
+SRAM figure            Typical     With 10% derate  Note
+=====================  ==========  ===============  ==============================
+clock to ``rd_out``    218 ps      240 ps           estimate
+input setup            50 ps       55 ps            estimate
+input hold             50 ps       55 ps            estimate, checked at FF
+minimum clock period   157 ps      173 ps           estimate
+=====================  ==========  ===============  ==============================
+
+The 64x256 macro is 33.25 um wide and 46.8 um tall in R0, and the 64x28 macro
+14.63 um by 6.0 um. Both have their signal pins on the west edge. With these estimates the fill path (``rd_out`` through the identity compare
+and the combine multiplexers into the open line) takes about 720 ps of the
+1.0 ns cycle.
+
+5. Clocks and trees
+===================
+
+The clocks below are the names that the constraints and the sign-off limits
+use.
+
+==================  ===============================  =======  ================================
+Clock               Source                           Period   Notes
+==================  ===============================  =======  ================================
+core_clk            port ``core_clk``, mid-west      1.0 ns   reference, top and partitions
+cfg_clk             divider register at the root     2.0 ns   generated, synchronous
+lnk_clk_0..7        ports ``lnk_clk_0`` to ``_7``    1.0 ns   asynchronous, one per partition
+scan_clk            port ``scan_clk``                10 ns    ``shift`` only
+==================  ===============================  =======  ================================
+
+Inside ``mce_port`` the clocks are ``core_clk`` and ``lnk_clk``, on ports of
+those names. In the partition's ``shift`` constraints the clock on port
+``core_clk`` is named ``scan_clk``.
+
+5.1 Tree targets
+----------------
+
+Insertion is measured from each clock's entry port to the register clock pins
+at the slow corner. Each register's latency must be at most the insertion
+target, and the spread must be at most the skew target. The targets and their
+split between the levels are given below.
+
+==========  ===============  ==========  =================================================
+Clock       Insertion        Skew        Split
+==========  ===============  ==========  =================================================
+core_clk    595 ps           100 ps      top registers 495 to 595 ps, partition pins
+                                         375 to 395 ps, partition tree 180 to 200 ps
+lnk_clk_i   350 ps           80 ps       entirely inside the partition, 270 to 350 ps
+cfg_clk     420 ps           100 ps      from port ``core_clk`` through the divider,
+                                         skew planned as for ``core_clk``
+==========  ===============  ==========  =================================================
+
+The core tree is a trunk along the spine that taps each partition's
+``core_clk`` pin, balanced with the partition's internal latency counted.
+Each SRAM clock pin is tapped 40 to 60 ps earlier than the mean of the
+registers that drive its inputs. This meets the SRAM input hold at FF without
+delay cells and gives the same time to the ``rd_out`` paths (section 11.7).
+Macro pins are not registers, so the offset is outside the skew figure.
+
+Each path between registers of two asynchronous clocks (Gray pointers, FIFO
+and queue entries, the link reset handshake) is bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``. Paths between ``core_clk`` and ``cfg_clk`` are timed
+as synchronous paths.
+
+5.2 Test multiplexers
+---------------------
+
+The three kinds of root multiplexer are listed below. Each is an instance of
+``mce_clock_mux``. Clock gates and synchronizers are instances of
+``mce_clock_gate`` and ``mce_sync``.
+
+==================  ========  =====================  ====================  ============
+Root                Level     Input 0 (func)         Input 1 (shift)       Select
+==================  ========  =====================  ====================  ============
+core root           mce_top   ``core_clk``           ``scan_clk``          test_mode
+cfg root            mce_top   divider output         ``scan_clk``          test_mode
+link root           mce_port  ``lnk_clk``            port ``core_clk``     test_mode
+==================  ========  =====================  ====================  ============
+
+In ``shift`` the core root drives the core tree and every partition's
+``core_clk`` pin with ``scan_clk``, so all registers shift on ``scan_clk``.
+
+5.3 Divider and cfg_phase
+-------------------------
+
+The divider is one flop on the core root that toggles on each edge and is
+held at 0 while ``div_rst`` is high (section 6.1). Its output is the ``cfg_clk``
+root through the cfg multiplexer, so ``cfg_clk`` rises on the core edge on
+which the divider goes to 1.
+
+``cfg_phase`` is a flop on the core root that loads the divider output ANDed
+with the inverse of ``core_rst`` and of the synchronized ``cfg_rst``. While the
+divider runs and neither domain is in reset, ``cfg_phase`` is high in exactly
+the core cycles that end on a ``cfg_clk`` rising edge. It stays low while
+either domain is in reset, so its first pulse after a reset ends on the first
+``cfg_clk`` edge on which the cfg domain runs. The AXI4-Lite master uses it as
+described in the Cobbler-MCE Integration Notes, section 3.
+
+6. Resets
+=========
+
+The raw resets ``core_rst_n`` and ``lnk_rst_n_0`` to ``lnk_rst_n_7`` are
+active low and asynchronous at the pins. Each pin is bounded to its
+synchronizer's first stage by ``set_max_delay`` of at most 1.0 ns with
+``set_false_path -hold``. For ``lnk_rst_n_i`` the bound is split as 0.2 ns in
+the top and 0.8 ns in the partition. Each domain releases a synchronous,
+active-high reset through its own synchronizer. Resets reach control state
+only (valid bits, pointers, counters, state machines, credit counters and
+register values). FIFO and queue entries, line buffers, drain buffers, the
+open line data and SRAM contents have no reset. Each control flop takes its
+domain's reset directly, so no reset relies on values shifting through a
+pipeline.
+
+6.1 Reset chains
+----------------
+
+The chains that make each domain's reset are listed below.
+
+============  ==========================================================================
+Reset         Chain
+============  ==========================================================================
+div_rst       ``core_rst_n`` through ``mce_sync`` (two stages) on the core root
+core_rst      ``div_rst`` through three more flops on the core root
+cfg_rst       ``core_rst`` through ``mce_sync`` (two stages) on the cfg root
+partition     ``core_rst`` inverted and registered to each partition's
+core reset    ``core_rst_n`` pin, and registered once more inside the partition
+link request  ``mce_sync`` of ``!lnk_rst_n`` ORed with ``mce_sync`` of the partition's
+              ``!core_rst_n``, both on the link root
+============  ==========================================================================
+
+The divider is released two edges before the three flops release
+``core_rst``, so ``cfg_clk`` runs while ``core_rst`` is still high. The cfg
+synchronizer then samples ``core_rst`` high on two ``cfg_clk`` edges, and the
+cfg registers see ``cfg_rst`` on two edges.
+
+6.2 Link reset handshake
+------------------------
+
+A link reset flushes both sides of a partition's FIFO and queues through a
+handshake. The link side keeps ``lnk_flush``, which is set while the link
+request is high and clears only when the request has gone and the link side's
+synchronized copy of ``core_flush`` (the acknowledge) is high. While
+``lnk_flush`` is high, ``rx_ready`` and ``tx_valid`` are low, and each link
+side pointer and pointer synchronizer output is held at 0. The core side
+keeps ``core_flush``, a flop loaded with the synchronized ``lnk_flush`` ORed
+with the partition's core reset. While ``core_flush`` is high the ingress read
+side, the head register, the fence limit, the formatter and the queue write
+sides are reset and ``ingress_valid`` is low. The partition's ``link_reset``
+port is ``core_flush`` registered.
+
+While ``link_reset[i]`` is high the drain removes port i from all pending
+masks and egress records and holds port i's credits full, and the fence
+unit treats source i as holding nothing in its partition.
+
+6.3 Release after a core reset
+------------------------------
+
+The edges below are counted from R0, the first core edge on which the first
+synchronizer stage samples ``core_rst_n`` high.
+
+===========  ===============================================================
+Edge         Event
+===========  ===============================================================
+R0 + 1       ``div_rst`` falls
+R0 + 2       the divider starts, first ``cfg_clk`` edge (c1), the cfg
+             synchronizer samples ``core_rst`` high
+R0 + 4       ``core_rst`` falls after this edge. The second ``cfg_clk``
+             edge (c2) samples it still high.
+R0 + 5       the top's core units leave reset
+R0 + 6       c3, first cfg reset edge
+R0 + 7       the partitions' core sides leave reset and stay in
+             ``core_flush``
+R0 + 8       c4, second cfg reset edge
+R0 + 8       the link requests fall and ``lnk_flush`` clears, one link edge
+to R0 + 9    later with a late sample, so ``rx_ready`` can rise
+R0 + 10      c5, the cfg domain runs, end of the first ``cfg_phase`` pulse
+R0 + 12      ``core_flush`` falls after two crossings, and ``link_reset``
+to R0 + 14   falls one edge later
+===========  ===============================================================
+
+6.4 What each reset does alone
+------------------------------
+
+A reset of one domain alone has the effects listed below. The ports are
+listed with their states in the Cobbler-MCE Interface, section 6.
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+core        Clears both banks (valid bits, open line, WB, H), each drain
+            buffer, pending mask, credit and egress record, the fence unit
+            with its outstanding fences, which are not answered, and the
+            partitions' core sides. It also resets the cfg domain and forces
+            all link sides through the link reset handshake. Lines in the
+            engine are lost.
+cfg         The cfg domain has no reset pin. ``cfg_rst`` follows the core
+            reset only, so a reset of the cfg domain alone cannot occur.
+link i      Drops the beats in partition i's rx register and FIFO, and each
+            line and write held in its formatter and queues. A write that is
+            in progress on ``tx_`` is cut. Beats of source i already in the
+            top are merged and delivered. Lines are not sent to port i from
+            the start of the reset to the first line start after
+            ``link_reset[i]`` falls. Group masks and the other ports are
+            unaffected.
+==========  ==================================================================
+
+6.5 Minimum reset lengths
+-------------------------
+
+An asynchronous low pulse of W cycles at a synchronizer gives at least W - 1
+clean low samples. The pin-to-stage bound delays both edges of the pulse
+alike, to within a few tens of picoseconds.
+
+The core reset must give the cfg synchronizer two ``cfg_clk`` edges with
+``core_rst`` high after the divider starts. With k clean samples the divider
+starts on edge s + k + 2 (s being the first sample) and ``core_rst`` is high
+for the flops on edges s + 5 to s + k + 4, so the first ``cfg_clk`` edge finds
+it high only when k is at least 3. Three samples also give the partition's
+``core_rst_n`` a low pulse of three core cycles, which the link synchronizer
+samples cleanly at least twice, and they reset each bank and drain control
+flop on three edges. The core reset must therefore last at least four
+``core_clk`` cycles (4 ns).
+
+A link reset must hold the link request until the acknowledge reflects this
+reset, and not an acknowledge left from an earlier handshake or from a random
+start state. The round trip from ``lnk_flush`` to a fresh acknowledge is
+counted below in link cycles from the edge L that sets ``lnk_flush``.
+
+========  =============================================================
+Edge      Event (worst case, one late sample per crossing)
+========  =============================================================
+L         ``lnk_flush`` set
+L + 2     core synchronizer first stage samples it
+L + 3     second stage
+L + 4     ``core_flush`` set
+L + 6     link synchronizer first stage samples ``core_flush``
+L + 7     second stage, fresh acknowledge
+========  =============================================================
+
+The request must therefore be high on eight consecutive link edges, and the
+pin pulse needs one cycle more for a clean first sample. A link reset must
+last at least nine ``lnk_clk`` cycles (9 ns). ``core_flush`` then stays high
+for at least six core cycles, longer than the four cycles in which a beat
+that the drain sent before it saw ``link_reset`` can still reach the
+partition (``link_reset`` register, drain register, bus register, partition
+input register).
+
+The resulting minimum lengths are given below.
+
+============  ==================  ==================================================
+Reset         Minimum low time    Set by
+============  ==================  ==================================================
+core_rst_n    4 core_clk cycles   one cycle for a clean sample, three samples for
+                                  two cfg edges after the divider starts
+lnk_rst_n_i   9 lnk_clk cycles    one cycle for a clean sample, eight for the
+                                  handshake round trip
+cfg           none                follows ``core_rst``
+============  ==================  ==================================================
+
+7. Modes
+========
+
+The design has two modes, set as shown below.
+
+======  =========  ========================  ========================================
+Mode    test_mode  scan_en                   Clocks
+======  =========  ========================  ========================================
+func    0          0                         core_clk, cfg_clk, lnk_clk_0 to _7
+shift   1          timed against scan_clk    scan_clk on all trees
+======  =========  ========================  ========================================
+
+``scan_en`` is timed in ``shift`` because sign-off requires an inserted enable
+to change in some mode. Both levels have full scan and clock gating, and the
+``test_enable`` of each ``mce_clock_gate`` is tied to the level's
+``scan_en``. A chain that crosses from link registers to core registers passes
+a lockup latch, because the two trees' insertion targets differ by about
+250 ps. No chain ends on a synchronizer's first stage. Chains are listed in
+the Cobbler-MCE Integration Notes, section 7.
+
+8. Floorplan
+============
+
+The die is a rectangle of about 3:2. Four partitions sit along the north edge
+(``u_port_0`` to ``u_port_3``, west to east) and four along the south edge
+(``u_port_4`` to ``u_port_7``). The southern copies are mirrored (MX), so the
+one abstract has its link pins on the outer edge in both rows. Channels
+between partitions are at most 12 um wide. The spine between the rows holds,
+from west to east, the clock root and divider, the reset synchronizers, the
+AXI4-Lite slave and the fence unit, then bank 0, then the crossbar, drain
+control and group-mask flops in the centre, then bank 1. Ingress buses enter
+the spine from each partition's inner edge, and the broadcast bus leaves the
+centre along the spine and turns into each inner edge.
+
+Over a macro the top has only M6 running east to west, because the SRAMs block
+M1 to M4 and M5 and M7 run north to south. Each east-west cut through a bank
+must carry the crossbar beats, the ingress buses of the outer partitions and
+the broadcast bus with margin. The drain buffers therefore sit inside each
+bank and send one beat a cycle to the bus, and the 64x256 macros are turned
+(R90 or MX R90, 46.8 um wide and 33.25 um tall). The turned macros of a bank
+sit side by side along the spine, so the spine keeps a band beside them with
+M2, M4 and M6 free, and their pins face the bank logic in that band. The
+64x28 macros stay in R0 or MY beside the bank logic. The placed top's global
+route must show no overflow at the bank columns, and the congestion map is the
+evidence.
+
+The outline is derived from cell areas. The partition's outline is its cell
+area over 58%. The top's placeable area (the core less the partitions'
+outlines) is its cell and macro area over 52%. The die is the sum at about
+3:2. The planning figures below come from the unit inventory, and the first
+synthesis replaces them.
+
+===============================  ============================================
+Item                             Planning figure
+===============================  ============================================
+partition cells                  about 2,700 um2 (20,000 cells)
+partition outline at 58%         about 4,700 um2, about 71 by 66 um
+top cells                        about 4,300 um2
+macros                           6,927 um2 (4 x 1,556 and 8 x 87.8)
+top placeable area at 52%        about 21,600 um2
+die                              about 59,000 um2, about 297 by 198 um
+spine height                     about 66 um
+channel width                    about 4.3 um
+===============================  ============================================
+
+The partitions are shaped from the first synthesis so that the spine keeps
+the routing band. The west edge of the spine carries ``core_clk``,
+``core_rst_n``, ``test_mode``, ``fence_``, ``cfg_`` and ``cfg_phase``. The
+east edge carries ``scan_clk``, ``scan_en``, ``scan_in`` and ``scan_out``.
+Each partition's outer edge carries its ``lnk_clk``, ``lnk_rst_n``, ``rx_``
+and ``tx_`` pins, and its inner edge the core-side pins. Partitions route on
+M1 to M6 and the top on M1 to M7, and M8 and M9 carry power.
+
+9. Power grid
+=============
+
+The supply is 0.7 V typical. The partition has M1 and M2 rails with M5 and M6
+straps, and its power pins are the M6 straps. The top adds M7, M8 and M9 straps
+and connects each partition and SRAM through macro grids. The turned 64x256
+macros have their M4 supply pins running north to south, parallel to M5, so
+their grid lands on them from M6 with stacked vias. The top's supplies enter
+as feed points on M9 on a 40 um pitch for each rail, which gives about 7 by 5
+feed points per rail on the planned die.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The split is given below.
+
+==========  ===========  ==========  ========================================
+Level       Share        Drop        Load to carry
+==========  ===========  ==========  ========================================
+mce_port    1%           7 mV        the partition's cells, from its M6 pins
+mce_top     2%           14 mV       top cells, eight partitions, 12 SRAMs
+==========  ===========  ==========  ========================================
+
+The SRAMs are taken at 6 mW per 64x256 and 1.5 mW per 64x28, which is about
+8.6 mA and 2.1 mA at 0.7 V, or about 26 mA per bank. The drop is computed by
+sign-off on the routed databases with the workload's activity.
+
+10. Partition ports
+===================
+
+The partition's core-side ports are listed below. The link side carries
+``rx_`` and ``tx_`` with the fields of the top's ``rxI_`` and ``txI_`` ports
+(Cobbler-MCE Interface, section 2), and ``lnk_clk`` and ``lnk_rst_n``.
+
+========================================  ======  ========================================
+Port                                      Dir     Meaning
+========================================  ======  ========================================
+core_clk                                  in      core root, ``scan_clk`` in ``shift``
+core_rst_n                                in      the top's synchronized core reset
+test_mode, scan_en                        in
+scan_in[3:0], scan_out[3:0]               in/out  four chains
+ingress_valid                             out     head valid and below the fence limit
+ingress_data[127:0], ingress_be[15:0]     out     head register data and enables
+ingress_addr[46:4], ingress_group[5:0]    out     head register address and group
+ingress_ready                             in      crossbar pops the head this cycle
+bus_valid                                 in      this partition is a destination
+bus_data[127:0], bus_be[15:0]             in      broadcast beat data and enables
+bus_beat[1:0], bus_addr[46:6]             in      beat number and line address
+bus_group[5:0]                            in      line group
+credit_header[3:0]                        out     header read pointer, mod 16
+credit_data[5:0]                          out     data read pointer, mod 48
+credit_line[2:0]                          out     released line buffers, mod 8
+fence_hold                                in      level, its rise latches the limit
+fence_reply                               out     hold seen and no entry below the limit
+link_reset                                out     ``core_flush`` registered
+========================================  ======  ========================================
+
+All outputs are driven from flops. The budgets of these ports are derived in
+section 11.6.
+
+11. Sizes and margins
+=====================
+
+The estimates below use these slow-corner planning figures: a flop's clock to
+output 90 ps and setup 30 ps, a gate level 30 ps, and repeated M4 to M6 wire
+0.8 ps per um, from the kit's signal wire resistance and capacitance with a
+buffer about every 100 um. The placed top replaces them.
+
+11.1 Ingress FIFO pointer loop
+------------------------------
+
+The FIFO sustains one beat per link clock only if an entry can be written
+again no later than D link cycles after it was written. The loop is counted
+below in link cycles from the write of an entry, with the core edges at phase
+p after the link edges (0 < p < 1).
+
+==========  ==================================================================
+Time        Event
+==========  ==================================================================
+0           entry e written, write Gray pointer register updated
+p           core synchronizer first stage
+1 + p       second stage, e visible to the read side
+2 + p       head register loads e (the read follows the first visible entry),
+            read Gray pointer register updated, e free
+3           link synchronizer first stage
+4           second stage, the write side sees e free
+5           e written again
+==========  ==================================================================
+
+The loop is five link cycles. When a synchronizer samples on a coinciding edge
+and resolves to the old value, that crossing takes one cycle more. Only one of
+the two crossings can be marginal at a time, because their phases are p and
+1 - p, so the loop is five or six cycles.
+
+At depth 6 a port writing on each link edge needs entry e again six link
+cycles after writing it, which the loop always allows, so the port sustains
+one beat per link clock with no extra register in the loop. A
+registered ``rx_ready`` would add two cycles and fail at depth 6. At depth 10
+the loop leaves four to five entries of margin, so ``rx_ready`` stays high
+through a crossbar stall of up to four core cycles. When ``lnk_clk`` runs
+faster than ``core_clk`` the sustained rate is that of ``core_clk``.
+
+11.2 Egress credit loop
+-----------------------
+
+The data credit of a line's first beat is counted below in core cycles from
+the pass edge, for a full line (one write of four beats). The link edges lie
+at phase q after the core edges.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+0           pass decided, credits spent
+1           beat 0 in the bus register
+2           beat 0 in the partition's bus input register
+3           beat 0 in a formatter line buffer
+5           beat 3 in the input register, the line's enables complete
+7           split result registered (two-cycle split)
+8           beat 0 and the header written into the queues
+8 + q       link synchronizer first stage
+9 + q       second stage, entry visible
+10 + q      tx output register loads beat 0, entry free
+11          core synchronizer first stage
+12          second stage
+13          ``credit_data`` register
+14          drain's arrival register
+15          the credit can be spent again
+==========  ==================================================================
+
+The loop is 15 cycles, or 16 when one crossing resolves late. All four credits
+of a line are spent on edge 0 but return on edges 15 to 18, so one line every
+four cycles needs L + 3 data entries for a loop of L, that is 18 to 19. The
+24-beat data queue leaves five beats of margin. A 16-beat queue would carry
+16 / (L + 3), or 84 to 89% of the bus rate.
+
+The header of a full line returns with its first beat, so full lines need four
+header entries, and the 8-entry queue holds one worst-case line of eight
+writes. Lines of several writes at the bus rate need more headers than eight.
+Counting the loop cycle by cycle for other line shapes gives the rates below,
+as a share of one line every four cycles.
+
+===========================  ======  =====  ==================
+Line shape                   Writes  Beats  Rate
+===========================  ======  =====  ==================
+full line                    1       4      100%
+two writes of two beats      2       4      89 to 94%
+two writes of three and one  2       4      84 to 89%
+four one-beat writes         4       4      42 to 45%
+eight one-beat writes        8       8      17 to 18% (link
+                                            limit 50%)
+===========================  ======  =====  ==================
+
+11.3 Formatter line buffers
+---------------------------
+
+The formatter credit of a line is spent on the pass edge and released when the
+line's last data beat is written, on edge 11 for a full line. ``credit_line``
+changes on that edge, the drain registers it on edge 12, and it can be spent
+again on edge 13. When a line is decided on edge 16, the lines decided on
+edges 4, 8 and 12 still hold their buffers, so a line every four cycles needs
+four line buffers. Two buffers would carry two
+lines per 13 cycles (62% of the bus rate) and three would carry 92%. The
+formatter has four line buffers of 576 bits of data and enables each, and
+``credit_line`` counts modulo 8. A line of eight output beats keeps the
+formatter busy for eight cycles, and the buffers absorb it without overrun.
+
+11.4 Fence interface
+--------------------
+
+The fence ports have 650 ps budgets in and out at the west pins. After 30 ps
+of setup uncertainty, 320 ps remain for the wire and the first flop (input
+buffer, wire, setup and clock offset) or for the last flop and the wire
+(clock to output, output buffer, wire). The fence flops therefore sit within
+20 um of their west pins, where the wire takes about 16 ps. The path from the
+west end to the farthest partition is about 275 um, so ``fence_hold`` and
+``fence_reply`` are registered at both ends.
+
+11.5 Fence scope
+----------------
+
+A fence from S includes a beat if the beat's FIFO write reaches partition S's
+write-pointer synchronizer before the core edge that accepts the request
+(section 2.12, edge 0). A beat accepted on ``rx_`` at link edge k is written on
+edge k + 1 when ``rx_ready`` is high on that edge. With link registers at most
+350 ps and core registers at least 495 ps after their clock ports, plus about
+150 ps for the pointer's clock to output, wire and setup, the write reaches the
+synchronizer in time when the accept edge follows edge k by more than about
+1.0 ns at the ports. It still does with no core insertion at all (about
+1.5 ns). The fence scope is therefore N = 2 link cycles.
+
+The rule as seen at the ports, including a beat that waits in the rx register
+while the FIFO is full, is given in the Cobbler-MCE Interface, section 3.3.
+
+11.6 Partition port budgets
+---------------------------
+
+Each core-side path has 970 ps after 30 ps of setup uncertainty. The budget
+gives the top its estimated share plus half of the path's slack, rounded to
+50 ps. The wire lengths follow from section 8 (about 150 um from the farthest
+partition to the centre and about 275 um to the west end).
+
+==============  ====  ==========  =====================================  ===========  ======
+Port            Dir   Wire        Top share                              Partition    Budget
+==============  ====  ==========  =====================================  ===========  ======
+ingress_*       out   150 um      wire 120, crossbar and B1 mux 480,     130          750
+                                  setup 30
+ingress_ready   in    2 x 150 um  head launch 130, wire 120,             190          750
+                                  arbitration 360, wire back 120
+bus_*           in    150 um      clock to output 90, fan-out 60,        100          550
+                                  wire 120
+credit_*        out   150 um      wire 120, setup 30                     130          500
+fence_hold      in    275 um      clock to output 90, wire 220,          180          550
+                                  driver 30
+fence_reply     out   275 um      wire 220, setup 30                     130          550
+link_reset      out   275 um      wire 220, setup 30                     130          550
+core_rst_n      in    290 um      clock to output 90, wire 232,          50           650
+                                  driver 30
+``rx_ tx_``     both  none        top pins abut the partition pins       rest         350/350
+scan_in, out,   both  300 um      top budget 4.0 ns, wire 0.3 ns         rest         4.5 ns
+scan_en
+==============  ====  ==========  =====================================  ===========  ======
+
+All figures are in picoseconds unless marked. Input budgets are input delays
+and output budgets are output delays, counted from the mean clock arrival at
+the registers, with a 20 ps minimum for hold. The tightest path is the loop
+from the head register through the crossbar's grant back to the head refill,
+which leaves about 50 ps. It needs the farthest partition within 150 um of the
+crossbar and the grant within about 12 gate levels (round robin and pairing
+compares in parallel), with LVT or SLVT cells on that path.
+
+11.7 Hold-buffer share and SLVT
+-------------------------------
+
+Cells added for hold, in either mode at either corner, may take at most 8% of
+the cell area in the partition and 10% at the top, measured on the routed
+databases. The main sources are scan shift paths, the SRAM inputs at FF, the
+``cfg_clk`` to ``core_clk`` paths and the port inputs with their 20 ps minimum
+delay. Scan chains are ordered by placement and clock leaf so that neighbours
+share a leaf. The SRAM clock offset of section 5.1 meets the SRAM input hold
+(55 ps estimate) without delay cells. The ``cfg_clk`` tree is about 175 ps
+shorter than the core tree, so a ``cfg_clk`` to ``core_clk`` path needs about
+95 ps of logic, which the group-mask multiplexer already holds. Hold is repaired
+with the smallest delay cells and never with SLVT cells. The planned
+allowances are given below.
+
+==========  ==========  ===========================  ===============
+Level       Limit       Planned use                  Reserve
+==========  ==========  ===========================  ===============
+mce_port    8%          scan 4%, ports 1%            3%
+mce_top     10%         scan 4%, SRAM and cfg 2%,    3%
+                        ports 1%
+==========  ==========  ===========================  ===============
+
+SLVT cells are capped at 28% of the cells of each level. They are used on the
+B2 compare and merge-select cluster, the crossbar grant, the drain's pass
+selection and ``mce_line_split``, which together are planned at under 20% of
+the top's cells, and on the ingress refill and formatter paths in the
+partition, planned at under 10%. The routed databases give the figures.
