@@ -1,0 +1,39 @@
+# ==============================================================
+# mce_port.limits.toml  port partition sign-off limits
+# ==============================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[timing]
+max_delay_ns = 1.0
+
+# ---------------- clocks ----------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name           = "lnk_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.01, 0.3]
+
+# ---------------- layers ----------------
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M7"
