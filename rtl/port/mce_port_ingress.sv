@@ -1,0 +1,184 @@
+// ============================================================
+// mce_port_ingress.sv  receive register, ingress FIFO and head
+// ============================================================
+
+module mce_port_ingress
+  import mce_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                          test_enable,
+
+  input  logic                          lnk_clk,
+  input  logic                          lnk_rst,
+  input  logic                          lnk_rst_next,
+  input  logic                          rx_valid,
+  output logic                          rx_ready,
+  input  logic [DATA_WIDTH-1:0]         rx_data,
+  input  logic [BE_WIDTH-1:0]           rx_be,
+  input  logic [ADDR_MSB:BEAT_ADDR_LSB] rx_addr,
+  input  logic [GROUP_WIDTH-1:0]        rx_group,
+
+  input  logic                          core_clk,
+  input  logic                          core_rst,
+  input  logic                          core_rst_next,
+  output logic                          ingress_valid,
+  input  logic                          ingress_ready,
+  output logic [DATA_WIDTH-1:0]         ingress_data,
+  output logic [BE_WIDTH-1:0]           ingress_be,
+  output logic [ADDR_MSB:BEAT_ADDR_LSB] ingress_addr,
+  output logic [GROUP_WIDTH-1:0]        ingress_group,
+
+  input  logic                          fence_hold,
+  output logic                          fence_reply
+);
+
+  localparam int PTR_WIDTH = $clog2(2 * DEPTH);
+  localparam int SPAN      = 2 * DEPTH;
+
+  // ============================================================
+  // link side
+  // ============================================================
+
+  logic [INGRESS_WIDTH-1:0] rx_entry;
+  logic                     rx_keep;
+
+  assign rx_entry = {rx_group, rx_addr, rx_be, rx_data};
+  assign rx_keep  = rx_valid & rx_ready & (|rx_be);
+
+  // Receive register and spare register. rx_ready comes from a flop, so a beat
+  // taken while the FIFO is full waits in the spare register.
+  logic                     main_valid;
+  logic [INGRESS_WIDTH-1:0] main_entry;
+  logic                     spare_valid;
+  logic [INGRESS_WIDTH-1:0] spare_entry;
+  logic                     write_full;
+  logic                     write_push;
+  logic                     main_free;
+  logic                     main_valid_next;
+  logic                     spare_valid_next;
+
+  assign write_push       = main_valid & ~write_full;
+  assign main_free        = ~main_valid | write_push;
+  assign main_valid_next  = main_free ? (spare_valid | rx_keep) : 1'b1;
+  assign spare_valid_next = main_free ? 1'b0 : (spare_valid | rx_keep);
+
+  always_ff @(posedge lnk_clk) begin
+    if (lnk_rst) begin
+      main_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      rx_ready    <= 1'b0;
+    end else begin
+      main_valid  <= main_valid_next;
+      spare_valid <= spare_valid_next;
+      rx_ready    <= ~spare_valid_next & ~lnk_rst_next;
+    end
+  end
+
+  always_ff @(posedge lnk_clk) begin
+    if (main_free) begin
+      main_entry <= spare_valid ? spare_entry : rx_entry;
+    end
+    if (~main_free & rx_keep) begin
+      spare_entry <= rx_entry;
+    end
+  end
+
+  // ============================================================
+  // FIFO
+  // ============================================================
+
+  logic                     read_pop;
+  logic [INGRESS_WIDTH-1:0] read_entry;
+  logic                     read_empty;
+  logic [PTR_WIDTH-1:0]     unused_fifo_read_pointer;
+  logic [PTR_WIDTH-1:0]     write_pointer_seen;
+  logic [PTR_WIDTH-1:0]     unused_write_read_pointer;
+
+  mce_async_fifo #(
+    .WIDTH (INGRESS_WIDTH),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .test_enable        (test_enable),
+    .write_clk          (lnk_clk),
+    .write_rst          (lnk_rst),
+    .write_push         (write_push),
+    .write_data         (main_entry),
+    .write_full         (write_full),
+    .write_read_pointer (unused_write_read_pointer),
+    .read_clk           (core_clk),
+    .read_rst           (core_rst),
+    .read_pop           (read_pop),
+    .read_data          (read_entry),
+    .read_empty         (read_empty),
+    .read_pointer       (unused_fifo_read_pointer),
+    .read_write_pointer (write_pointer_seen)
+  );
+
+  // ============================================================
+  // core side
+  // ============================================================
+
+  // head register
+  logic                     head_valid;
+  logic [INGRESS_WIDTH-1:0] head_entry;
+  logic                     pop;
+  logic                     load;
+  logic                     head_valid_next;
+
+  assign pop             = ingress_valid & ingress_ready;
+  assign load            = ~head_valid | pop;
+  assign read_pop        = load & ~read_empty;
+  assign head_valid_next = load ? ~read_empty : head_valid;
+
+  // The head is refilled in the cycle it is popped. The data multiplexer select is
+  // the late load term only; whether the new entry is valid comes from read_empty.
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      head_entry <= read_entry;
+    end
+  end
+
+  // fence limit
+  // ingress_valid falls at the edge that raises link_reset, and rx_ready at the edge
+  // that starts the link side flush, so no transfer is offered while in reset.
+  logic [PTR_WIDTH-1:0] pop_pointer;
+  logic [PTR_WIDTH-1:0] pop_pointer_next;
+  logic [PTR_WIDTH-1:0] limit;
+  logic [PTR_WIDTH-1:0] limit_next;
+  logic                 limit_active;
+  logic                 match_hold;
+  logic                 match_pop;
+  logic                 at_limit;
+
+  assign pop_pointer_next = (pop_pointer == PTR_WIDTH'(SPAN - 1)) ? '0 : pop_pointer + 1'b1;
+  assign limit_next       = limit_active ? limit : write_pointer_seen;
+  assign match_hold       = (pop_pointer == limit_next);
+  assign match_pop        = (pop_pointer_next == limit_next);
+  assign at_limit         = pop ? match_pop : match_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      head_valid    <= 1'b0;
+      ingress_valid <= 1'b0;
+      pop_pointer   <= '0;
+      limit         <= '0;
+      limit_active  <= 1'b0;
+      fence_reply   <= fence_hold;
+    end else begin
+      head_valid    <= head_valid_next;
+      ingress_valid <= head_valid_next & ~(fence_hold & at_limit) & ~core_rst_next;
+      limit_active  <= fence_hold;
+      fence_reply   <= fence_hold & at_limit;
+      if (pop) begin
+        pop_pointer <= pop_pointer_next;
+      end
+      if (fence_hold & ~limit_active) begin
+        limit <= write_pointer_seen;
+      end
+    end
+  end
+
+  assign {ingress_group, ingress_addr, ingress_be, ingress_data} = head_entry;
+
+endmodule
