@@ -1,0 +1,129 @@
+// ============================================================
+// mce_fence.sv  fence capture, per-source holds and answers
+// ============================================================
+
+module mce_fence (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       scan_en,
+
+  input  logic       fence_req_valid,
+  input  logic [2:0] fence_req_source,
+  output logic       fence_req_ready,
+  output logic       fence_ack_valid,
+  output logic [2:0] fence_ack_source,
+
+  output logic [7:0] fence_hold,
+  output logic [7:0] fence_evict,
+
+  input  logic [7:0] fence_reply,
+  input  logic [7:0] xbar_busy_src,
+  input  logic [7:0] bank_0_busy_src,
+  input  logic [7:0] bank_1_busy_src,
+  input  logic [7:0] drain_busy_src
+);
+
+  logic       capture_valid;
+  logic [2:0] capture_source;
+  logic       capture_load;
+  logic       capture_gclk;
+  logic       capture_move;
+  logic       capture_valid_next;
+  logic [7:0] capture_onehot;
+  logic [7:0] answer_ready;
+  logic [7:0] answer_below;
+  logic [7:0] answer;
+  logic [2:0] answer_source;
+
+  // capture register
+  // The interface leaves about 320 ps for wire and the first flop, so no more
+  // than three gates sit between the request pins and these flops.
+  assign capture_load = fence_req_valid & fence_req_ready;
+
+  always_comb begin
+    capture_onehot = 8'd0;
+    capture_onehot[capture_source] = capture_valid;
+  end
+
+  assign capture_move       = |(capture_onehot & ~fence_hold);
+  assign capture_valid_next = (capture_valid & ~capture_move) | capture_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid   <= 1'b0;
+      fence_req_ready <= 1'b0;
+    end else begin
+      capture_valid   <= capture_valid_next;
+      fence_req_ready <= ~capture_valid_next;
+    end
+  end
+
+  // The source field follows the pins whenever the register is empty, so
+  // its gate enable is the ready flop and no logic sits after the pins.
+  mce_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (fence_req_ready),
+    .test_enable (scan_en),
+    .gclk        (capture_gclk)
+  );
+
+  always_ff @(posedge capture_gclk) begin
+    capture_source <= fence_req_source;
+  end
+
+  // answer rule
+  // The partition replies and every busy flag come straight from their own
+  // flops, all one register after the state that they describe.
+  assign answer_ready = fence_hold
+                      & fence_reply
+                      & ~xbar_busy_src
+                      & ~bank_0_busy_src
+                      & ~bank_1_busy_src
+                      & ~drain_busy_src;
+
+  // lowest source first
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      answer_below[s] = |(answer_ready & 8'((1 << s) - 1));
+    end
+  end
+
+  assign answer = answer_ready & ~answer_below;
+
+  always_comb begin
+    answer_source = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (answer[s]) begin
+        answer_source = answer_source | 3'(s);
+      end
+    end
+  end
+
+  // per-source table
+  // A source answered in this cycle takes a new fence one cycle later at the
+  // earliest, so its partition sees the hold low for one cycle and drops its
+  // reply before the next hold.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_hold <= 8'd0;
+    end else begin
+      fence_hold <= (fence_hold & ~answer) | (capture_onehot & ~fence_hold);
+    end
+  end
+
+  assign fence_evict = fence_hold;
+
+  // answer register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_ack_valid <= 1'b0;
+    end else begin
+      fence_ack_valid <= |answer_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fence_ack_source <= answer_source;
+  end
+
+endmodule
