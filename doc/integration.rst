@@ -15,7 +15,7 @@ with its GDS and LEF, the partition's timing model, constraints for the modes
 ``func`` and ``shift``, and the clock and hold report. This first version of
 the notes gives what the chip must provide at the block's boundary. Port
 names, budgets and behaviour are in the Cobbler-MCE Interface, and the
-figures quoted here is derived in the Cobbler-MCE Specification.
+figures quoted here are derived in the Cobbler-MCE Specification.
 
 2. Clocks
 =========
@@ -55,8 +55,9 @@ the chip constraints can time these paths as two-cycle paths on ``core_clk``
 (setup multiplier 2, hold multiplier 1). ``cfg_phase`` itself has a 0.5 ns
 output budget.
 
-``cfg_phase`` stays low during a core reset and until the block's register
-domain leaves reset. The master must not start a transfer before the first
+``cfg_phase`` falls on the second ``core_clk`` edge after the block's reset
+synchronizer samples ``core_rst_n`` low, with no shortened pulse, and stays
+low until the block's register domain leaves reset. The master must not start a transfer before the first
 pulse after reset. The slave's readies rise on the edge that ends that pulse.
 
 4. Resets
@@ -103,14 +104,18 @@ The answer has no ready signal and comes for one cycle only, so the unit must
 take it in any cycle. One fence per source can be in progress. A second
 request for the same source is accepted but waits, and while it waits no
 request of any source is accepted. A fence of a source that holds nothing
-is answered on the fourth ``core_clk`` edge after its accept edge.
+is answered on the fourth ``core_clk`` edge after its accept edge, and a
+request that waited is answered at the earliest on the fourth edge after the
+answer of the fence it waited behind. When several fences can be answered in
+one cycle, a fence at that earliest edge goes first and the others go lowest
+source first.
 
 6. Power
 ========
 
 The block runs from one supply of 0.7 V typical and ground. It takes its
 supplies as feed points on M9 on a 40 um pitch for each rail, which on the
-planned die of about 297 by 198 um is about 7 by 5 points per rail. All feed
+planned die of about 336 by 224 um is about 8 by 5 points per rail. All feed
 points must be connected. The static drop inside the block is at most 3% of
 the supply on each rail, shared as 1% in the partition and 2% in the top and
 measured from the feed points, so the chip's own drop to the feed points is
@@ -132,9 +137,11 @@ onto which the top drops its M7 straps. The partition's internal ``core_clk``
 latency is part of its timing model, and the top's clock tree is balanced
 with it counted.
 
-The outline of the partition and of the die follow from the first synthesis
-at 58% utilization in the partition and 52% in the top. Until then the
-planned partition is about 71 by 66 um and the die about 297 by 198 um.
+The outlines follow from synthesized cell area at 58% utilization in the
+partition and 52% in the top. The partition's outline from its first
+synthesis is 72.8 by 91.3 um. The top has not yet been synthesized whole, so
+the die of about 336 by 224 um is an estimate, and a larger top gives a
+taller die.
 
 8. Scan
 =======

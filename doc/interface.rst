@@ -84,8 +84,9 @@ cfg_phase                  out   1     core_clk    0.5 ns     high in a core cyc
 
 ``cfg_clk`` is ``core_clk`` divided by two inside the block and is not a port.
 The ``cfg_`` ports change and are sampled only on its rising edges, which
-``cfg_phase`` marks (section 4.3). All outputs are driven from flops.
-``rxI_ready`` depends on the block's state only, never on ``rxI_valid``.
+``cfg_phase`` marks (section 4.3). All outputs except ``rxI_ready`` are
+driven from flops. ``rxI_ready`` is decoded from the block's state only,
+never from ``rxI_valid``.
 Before scan insertion ``scan_out`` is tied to 0.
 
 3. Transfers
@@ -169,10 +170,12 @@ such a request waits, no other request is accepted.
 
 The answer is a one-cycle pulse of ``fence_ack_valid`` with
 ``fence_ack_source``. It has no ready signal, so the ordering unit must take
-each answer. At most one answer leaves per cycle, and when several fences can
-be answered in one cycle the lowest source is answered first. Each source has
-at most one fence in progress, and fences of one source are answered in the
-order of their requests.
+each answer. At most one answer leaves per cycle. When several fences can be
+answered in one cycle, a fence at its earliest answer edge (below) is
+answered first, and the others go in order of source number, lowest first.
+At most one fence is at its earliest answer edge in any cycle. Each source
+has at most one fence in progress, and fences of one source are answered in
+the order of their requests.
 
 A beat of source S accepted on ``rxS_`` at least N = 2 link cycles before the
 accept edge of a fence from S is included in that fence, provided ``rxS_ready``
@@ -191,9 +194,11 @@ loaded into that destination's ``tx_`` output stage. Any write that the block
 sends on that ``txI_`` later follows them. A fence orders only the writes of
 its own source.
 
-A fence from a source holding nothing is answered on the fourth ``core_clk``
-edge after the accept edge, so ``fence_ack_valid`` is high in the cycle that
-follows that edge. A fence from a source in link reset is answered once the
+A fence's earliest answer edge is the fourth ``core_clk`` edge after its
+accept edge, or, for a request that waited behind an earlier fence of its
+source, the fourth edge after that fence's answer. No fence is answered
+before it. A fence from a source holding nothing is answered on it, so
+``fence_ack_valid`` is high in the cycle that follows that edge. A fence from a source in link reset is answered once the
 block holds nothing of that source beyond its partition, whose beats the link
 reset drops.
 
@@ -221,7 +226,8 @@ Offset          Name            Access  Reset        Fields
 ==============  ==============  ======  ===========  ===========================================
 
 A line is evicted for age between three and four age periods after its first
-write, and a write of ``AGE_PERIOD`` restarts the period. The group mask of a
+write. A write of ``AGE_PERIOD`` with ``cfg_wstrb[0]`` or ``cfg_wstrb[1]``
+set restarts the period, and a write without either leaves it running. The group mask of a
 line's group is read once, two core cycles after the line is evicted, and kept
 for all of the line's passes. STATUS fields are sampled
 from the core domain on the ``cfg_clk`` edge that answers the read.
@@ -251,17 +257,29 @@ The slave serves one transaction at a time. Its behaviour is given below.
   offset changes nothing and answers SLVERR. A write to ID or STATUS changes
   nothing and answers OKAY.
 
-The readies are flops, so a read and a write can both be accepted on one edge
-when they arrive together at an idle slave. Both are then served, one after
-the other, in an order that is free.
+The readies are flops, so a read address and one or both write channels can
+be accepted on one edge when they arrive together at an idle slave. The read
+is then served first and returns the value from before the write. Counting
+from that edge (edge 0) and calling r the edge on which ``cfg_rready`` takes
+the read response, the timing is as follows.
+
+* ``cfg_rvalid`` is high from edge 1 until edge r.
+* When both write channels were accepted on edge 0, the write takes effect on
+  edge r + 1, and ``cfg_bvalid`` is high from edge r + 1.
+* When only one write channel was accepted on edge 0, the other channel's
+  ready rises on edge r. That channel can transfer on edge r + 1 at the
+  earliest, and the write then follows the rules above for its later
+  transfer.
 
 4.3 cfg_phase
 -------------
 
 ``cfg_phase`` is high in exactly the ``core_clk`` cycles that end on a
-``cfg_clk`` rising edge, while the block is out of reset. It is low during a
-core reset and until the cfg domain leaves reset, so its first pulse after a
-reset ends on the first ``cfg_clk`` edge on which the slave runs. A master on
+``cfg_clk`` rising edge, while the block is out of reset. It falls on the
+second ``core_clk`` edge after the reset synchronizer's first stage samples
+``core_rst_n`` low, with no shortened or extra pulse, and it stays low until
+the cfg domain leaves reset, so its first pulse after a reset ends on the
+first ``cfg_clk`` edge on which the slave runs. A master on
 ``core_clk`` changes the ``cfg_`` inputs and samples the ``cfg_`` outputs only
 on the ``core_clk`` edges that end a cycle with ``cfg_phase`` high.
 
@@ -363,7 +381,9 @@ in flight                                 beats are held until the answer. Beats
                                           between may fall on either side.
 A second fence from a source with one     It waits, and is answered after the first.
 outstanding                               ``fence_req_ready`` is low meanwhile.
-Several fences answerable in one cycle    One answer per cycle, lowest source first.
+Several fences answerable in one cycle    One answer per cycle. A fence at its
+                                          earliest answer edge goes first, then
+                                          the lowest source.
 A group mask written while lines of       Each line reads the mask once, just after
 that group drain                          its eviction, and keeps it. A line evicted
                                           after the write's response uses the new
@@ -381,8 +401,9 @@ The same offset in two groups             Two lines, merged and sent apart, each
 A line whose pattern needs the fallback   The line leaves as one write per non-empty
 split                                     quadword (section 3.2).
 A beat with all enables 0                 Accepted, no effect.
-A register read and write accepted on     Served one after the other in a free order.
-one edge                                  The read returns the old or the new value.
+A register read and write accepted on     The read is served first and returns the
+one edge                                  value from before the write, which completes
+                                          after the read response (section 4.2).
 Write address and write data in either    The write takes effect after both arrive.
 order
 ========================================  ==============================================

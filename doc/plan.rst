@@ -31,7 +31,9 @@ The main figures of the design are listed below.
 Figure                                Value
 ====================================  =========================================
 Levels                                ``mce_top`` and eight ``mce_port``
-Cells (estimate before synthesis)     about 18,000 top, about 20,000 per port
+Cells, first synthesis                21,043 per placed port, 16,400 generic
+                                      cells per bank
+Cells, estimate before synthesis      about 18,000 top, about 20,000 per port
 SRAMs                                 12 (four 64x256, eight 64x28)
 Core clock                            ``core_clk``, 1.0 GHz
 Ingress rate                          one beat per link clock per port
@@ -86,10 +88,17 @@ the pointers run through gray(k) for k from OFFSET to OFFSET + 2D - 1, where
 W = clog2(2D) and OFFSET = (2^W - 2D) / 2. The reflection makes the wrap a
 one-bit change as well. Each Gray pointer is a register updated on the edge
 that writes or frees an entry, and it crosses to the other clock through a
-two-flop ``mce_sync``.
+two-flop ``mce_sync``. The reset value of every pointer is gray(OFFSET), the
+code of index 0, and a side that is held in flush holds its own pointer and
+its synchronized copy of the other side's pointer at that code. Full and empty
+are decided on the binary indices, decoded from the Gray codes, modulo 2D. The
+FIFO is empty when the two indices are equal and full when they differ by D.
+The same pointers are used in the egress queues. For D = 24, W is 6, OFFSET is
+8 and index 0 is coded 001100.
 
 ``rx_ready`` is high when the rx register is empty or is written into the
-FIFO on the coming edge. It is decoded from the rx register's valid bit and
+FIFO on the coming edge. It is the one output of the block that is not driven
+from a flop. It is decoded from the rx register's valid bit and
 the comparison of the write pointer with the synchronized read pointer, with
 no register between the synchronizer and the pin. A register there would
 lengthen the pointer loop by two link cycles (section 11.1).
@@ -124,7 +133,9 @@ The bank takes the B1 pair at each clock edge, either into processing or
 into its two-pair hold FIFO H. ``bank_hold`` is a flop that is high while H
 is not empty. Two pairs of H are enough because the crossbar sees
 ``bank_hold`` one cycle late. In each cycle the bank processes one pair, the
-head of H if H is not empty and otherwise B1. That cycle is the B2 stage.
+head of H if H is not empty and otherwise B1. That cycle is the B2 stage. B2
+works directly on the B1 registers or on the head of H, with no register
+between.
 
 In B2 the line identity of slot 0 (34-bit tag, 6-bit index and 6-bit group)
 is compared with the open line. On a hit both slots merge into the open line
@@ -159,8 +170,9 @@ s + 3      Earliest first edge of the next switch, which can be decided in
 
 The fill is combined only when the row is valid and holds the same line
 identity. The byte enables and source masks are then ORed, and the line keeps
-the age of the resident copy. A valid row that holds a different line is a
-conflict. That line moves to the reserved drain buffer at s + 2 and the row
+the age and the eviction mark of the resident copy, so a line marked in its
+row stays marked in the open line. A valid row that holds a different line
+is a conflict. That line moves to the reserved drain buffer at s + 2 and the row
 becomes invalid. When WB and the new line share an index, WB moves straight
 to a drain buffer and is not written back, because the new line will later be
 written back to that row. The row of the open line's index is always invalid,
@@ -185,15 +197,21 @@ A line leaves a bank for a drain buffer on conflict, on age or on a fence.
 Age is counted per line in two bits. It is zero at the line's first write,
 and each age tick adds one. A tick that finds a line at age 3 marks it for
 eviction. A tick is generated every ``AGE_PERIOD`` core cycles, and a value of
-0 stops ticks. A write of ``AGE_PERIOD`` restarts the tick counter. A line
+0 stops ticks. A write of ``AGE_PERIOD`` with a strobe on bits [15:0]
+restarts the tick counter, and a write without one leaves it running. A line
 therefore leaves between three and four periods after its first write.
 
 While ``fence_evict[S]`` is high, each line whose source mask holds S is
 marked, the open line included. Lines that gain a byte of S while the fence is
 outstanding are marked as well.
 
-The open line and WB leave directly. A marked SRAM line is read out on an SRAM
-cycle that no line switch uses. Its valid bit clears on the edge that starts
+A marked open line leaves directly, but only into a drain buffer that no line
+switch or read-out has reserved. A line in WB is never moved to a drain
+buffer for a fence or for age. It is written back with its row's mark set and
+leaves later as a stored line. The only line that leaves from WB is a
+same-index write-back at a switch, which uses the buffer that the switch
+reserved. A marked SRAM line is read out on an SRAM cycle that no line switch
+uses. Its valid bit clears on the edge that starts
 the read, and the line enters a drain buffer on the next edge. When a line is
 marked and a drain buffer is free, the bank decides no new line switch until
 that read-out has started, so a stream of switches delays an eviction by at
@@ -212,8 +230,7 @@ enters a buffer, its byte enables pass through ``mce_line_split`` (section
 beat counts. The drain then sets the buffer's pending mask to the group mask
 of the line's group without the ports in link reset, and places the buffer
 last in the age order. Two buffers that arrive in one cycle are ordered bank 0
-first. A buffer whose pending mask is empty is freed at once, so a line of an
-empty group is discarded.
+first.
 
 A pass serves one buffer to a set of destinations. The drain picks the oldest
 buffer whose serve mask is not empty. A destination d is in the serve mask
@@ -227,9 +244,14 @@ The pass is decided on an edge P. The drain spends the credits and clears the
 served pending bits on that edge, and the four beats of the line enter the
 bus register on edges P + 1 to P + 4. The next pass is decided on P + 4 while
 the last beat is sent, so lines leave back to back. Destinations without
-credit stay pending and are served by a later pass. A buffer is freed with
-``dbuf_free`` on the edge on which the last beat of its last pass enters the
-bus register.
+credit stay pending and are served by a later pass.
+
+A buffer is freed with ``dbuf_free`` once its pending mask is empty and no
+pass of it is on the bus. When a pass is on the bus, that is the edge on which
+the last beat of the pass enters the bus register, even if a link reset clears
+the remaining pending bits earlier. Otherwise it is the edge on which the
+pending mask becomes empty, so a line of an empty group is discarded as soon
+as its mask is read.
 
 For each pass, served destination d and source S in the line's source mask,
 the drain records the data count of d after the line (``snap[S][d]``) and
@@ -338,21 +360,32 @@ Edge  Action
       ``fence_ack_source`` = S, and hold and evict fall.
 ====  =======================================================================
 
-The fence is answered when ``fence_hold[S]`` is high, the registered reply is
-high and all registered busy flags of S are low. Each place that a beat of S
-can occupy after the FIFO keeps a flag for S, and each flag is set on or
-before the edge on which the previous holder's flag clears. All flags reach
-the answer logic through the same number of registers as ``fence_reply``, so
-no gap appears between holders. When several sources can be answered in one
-cycle, the lowest source number is answered first.
+The fence is answered on an edge E when ``fence_hold[S]`` rose on edge E - 3
+or earlier, the registered reply is high and all registered busy flags of S
+are low. Three edges are the depth of the path from the hold through the
+partition's reply to the top's reply register, so a reply that the partition
+computed for an earlier fence of S can never answer a later one. Each place
+that a beat of S can occupy after the FIFO keeps a flag for S, and each flag
+is set on or before the edge on which the previous holder's flag clears. All
+flags reach the answer logic through the same number of registers as
+``fence_reply``, so no gap appears between holders.
+
+At most one fence is answered per edge. A fence whose hold rose exactly three
+edges earlier, which is its earliest answer edge, is answered first. Holds
+rise at least two edges apart, because ``fence_req_ready`` is low after each
+accept, so at most one fence is at its earliest answer edge. Among the other
+fences that can be answered, the lowest source number goes first. A fence
+from a source holding nothing therefore meets its four-cycle answer, and a
+fence that waited for lines can wait one cycle more.
 
 ``fence_req_ready`` is a flop that is high when the capture register is
 empty. A request for a source with an outstanding fence stays in the capture
 register, and ``fence_req_ready`` stays low, until the first fence of that
-source has been answered. The waiting request enters the table one cycle
-after the answer, so ``fence_hold[S]`` is low for at least one cycle and the
-partition latches a new limit. When ``fence_hold`` falls, the partition drops
-its limit.
+source has been answered. The waiting request enters the table, and its hold
+rises, on the edge after the answer, so ``fence_hold[S]`` is low for one cycle
+and the partition drops the old limit and latches a new one. Its earliest
+answer is on the fourth edge after the first fence's answer. When
+``fence_hold`` falls, the partition drops its limit.
 
 While ``link_reset[S]`` is high, partition S replies as soon as it sees
 ``fence_hold``, and the top's flags of S still apply. The beats of S that a
@@ -366,6 +399,29 @@ and holds 64 group masks of 8 bits, the age period and a status word. The
 register map and the bus behaviour are in the Cobbler-MCE Interface,
 section 4. The group-mask flops are placed in the centre beside the drain,
 which reads the mask of a line's group once, on ``dbuf_new``.
+
+2.14 Performance limits
+-----------------------
+
+The cases below lower the rate or delay a fence answer, but lose no byte and
+break no ordering rule. They are limits of this version of the design.
+
+==============================  ===============================================
+Case                            Effect
+==============================  ===============================================
+Two lines of one index in one   Each line switch is a same-index switch, so
+bank written in turn, such as   each write-back line goes to a drain buffer
+one offset written in two       instead of its row. Each port gets about one
+groups by two ports             beat in eight cycles, and the destinations
+                                receive many partial writes. Keeping the old
+                                line in its row would need a conflict check at
+                                write-back.
+A fence while its source still  The open line is marked and leaves, the next
+writes into the marked line     beat of the source opens a new version, which
+                                is marked again. The line leaves as several
+                                partial versions, and each delays the answer
+                                by about eight cycles.
+==============================  ===============================================
 
 3. Address map and line identity
 ================================
@@ -388,7 +444,8 @@ The line identity is the group together with the line address,
 tag, index and bank are all equal. The group is stored in the line record and
 compared wherever a line is matched (the open line, the slot pairing and the
 fill). The same offset written in two groups forms two lines, which are merged
-and delivered apart.
+and delivered apart. The two lines share a row, so while both are written
+they move at the lower rate of section 2.14.
 
 4. Line storage in the SRAMs
 ============================
@@ -426,7 +483,8 @@ minimum clock period   157 ps      173 ps           estimate
 =====================  ==========  ===============  ==============================
 
 The 64x256 macro is 33.25 um wide and 46.8 um tall in R0, and the 64x28 macro
-14.63 um by 6.0 um. Both have their signal pins on the west edge. With these estimates the fill path (``rd_out`` through the identity compare
+14.63 um by 6.0 um. Both have their signal pins on the west edge. With these
+estimates the fill path (``rd_out`` through the identity compare
 and the combine multiplexers into the open line) takes about 720 ps of the
 1.0 ns cycle.
 
@@ -470,15 +528,29 @@ cfg_clk     420 ps           100 ps      from port ``core_clk`` through the divi
 The core tree is a trunk along the spine that taps each partition's
 ``core_clk`` pin, balanced with the partition's internal latency counted.
 Each SRAM clock pin is tapped 40 to 60 ps earlier than the mean of the
-registers that drive its inputs. This meets the SRAM input hold at FF without
-delay cells and gives the same time to the ``rd_out`` paths (section 11.7).
-Macro pins are not registers, so the offset is outside the skew figure.
+registers that drive its inputs, which gives the ``rd_out`` paths that much
+more time. The buffers that make the offset give only about 21 to 31 ps at
+FF, less than the 55 ps input hold estimate, so the SRAM inputs are closed by
+the flow's hold repair at the fast corner (section 11.7). Macro pins are not
+registers, so the offset is outside the skew figure.
 
-Each path between registers of two asynchronous clocks (Gray pointers, FIFO
-and queue entries, the link reset handshake) is bounded by
-``set_max_delay -ignore_clock_latency`` of 1.0 ns with
-``set_false_path -hold``. Paths between ``core_clk`` and ``cfg_clk`` are timed
-as synchronous paths.
+The divider is the source of ``cfg_clk`` and is not a member of the core skew
+group. The core reset synchronizer and the next two flops of the reset chain
+sit beside it at the root. They drive only the divider's reset, the phase
+flop's reset, the ``cfg_phase`` mask and the chain itself, and are left out of
+the skew group as well. Every other core register, ``cfg_phase`` and the
+``core_rst`` register included, is at leaf latency. The few single-bit paths
+from these root flops to leaf registers launch about 500 ps early and are
+closed by the flow's hold repair.
+
+Each path from a register of one asynchronous clock into a synchronizer of
+another (Gray pointers and the link reset handshake flags) is bounded by
+``set_max_delay -ignore_clock_latency`` of 400 ps with
+``set_false_path -hold``. This bound sets the FIFO loop (section 11.1), the
+fence scope (section 11.5) and the minimum link reset length (section 6.5).
+The FIFO and queue entries are bounded at 1.0 ns, because an entry is read at
+least two cycles after the pointer that announces it. Paths between
+``core_clk`` and ``cfg_clk`` are timed as synchronous paths.
 
 5.2 Test multiplexers
 ---------------------
@@ -501,18 +573,27 @@ In ``shift`` the core root drives the core tree and every partition's
 5.3 Divider and cfg_phase
 -------------------------
 
-The divider is one flop on the core root that toggles on each edge and is
-held at 0 while ``div_rst`` is high (section 6.1). Its output is the ``cfg_clk``
-root through the cfg multiplexer, so ``cfg_clk`` rises on the core edge on
-which the divider goes to 1.
+The divider is one flop on the core root that toggles on each edge. It is
+held at 0 while ``div_rst`` and the first flop of the ``core_rst`` chain are
+both high (section 6.1), so it stops one edge after ``div_rst`` rises and
+starts on the first edge after ``div_rst`` falls. Its output is the
+``cfg_clk`` root through the cfg multiplexer, so ``cfg_clk`` rises on the core
+edge on which the divider goes to 1.
 
-``cfg_phase`` is a flop on the core root that loads the divider output ANDed
-with the inverse of ``core_rst`` and of the synchronized ``cfg_rst``. While the
-divider runs and neither domain is in reset, ``cfg_phase`` is high in exactly
-the core cycles that end on a ``cfg_clk`` rising edge. It stays low while
-either domain is in reset, so its first pulse after a reset ends on the first
-``cfg_clk`` edge on which the cfg domain runs. The AXI4-Lite master uses it as
-described in the Cobbler-MCE Integration Notes, section 3.
+A phase flop on the core tree, at leaf latency, follows the divider's phase
+without reading it. It is held at 1 under the divider's hold condition and
+otherwise toggles on every core edge, so it is high in exactly the core cycles in
+which the divider is 0. The ``cfg_phase`` port register, also at leaf latency,
+loads the phase flop's next value ANDed with the inverse of ``div_rst``,
+``core_rst`` and the synchronized ``cfg_rst``. While no domain is in reset,
+``cfg_phase`` is high in exactly the core cycles that end on a ``cfg_clk``
+rising edge. At the start of a reset the mask acts one edge before the
+divider stops, so the last pulse is always followed by a ``cfg_clk`` edge.
+``cfg_phase`` falls on the second core edge after the reset synchronizer's
+first stage samples ``core_rst_n`` low and stays low until the cfg domain
+leaves reset, so its first pulse after a reset ends on the first ``cfg_clk``
+edge on which the cfg domain runs. The AXI4-Lite
+master uses it as described in the Cobbler-MCE Integration Notes, section 3.
 
 6. Resets
 =========
@@ -538,7 +619,8 @@ The chains that make each domain's reset are listed below.
 Reset         Chain
 ============  ==========================================================================
 div_rst       ``core_rst_n`` through ``mce_sync`` (two stages) on the core root
-core_rst      ``div_rst`` through three more flops on the core root
+core_rst      ``div_rst`` through three more flops, two on the core root and the
+              last on the core tree at leaf latency
 cfg_rst       ``core_rst`` through ``mce_sync`` (two stages) on the cfg root
 partition     ``core_rst`` inverted and registered to each partition's
 core reset    ``core_rst_n`` pin, and registered once more inside the partition
@@ -558,12 +640,15 @@ A link reset flushes both sides of a partition's FIFO and queues through a
 handshake. The link side keeps ``lnk_flush``, which is set while the link
 request is high and clears only when the request has gone and the link side's
 synchronized copy of ``core_flush`` (the acknowledge) is high. While
-``lnk_flush`` is high, ``rx_ready`` and ``tx_valid`` are low, and each link
-side pointer and pointer synchronizer output is held at 0. The core side
-keeps ``core_flush``, a flop loaded with the synchronized ``lnk_flush`` ORed
-with the partition's core reset. While ``core_flush`` is high the ingress read
-side, the head register, the fence limit, the formatter and the queue write
-sides are reset and ``ingress_valid`` is low. The partition's ``link_reset``
+``lnk_flush`` is high, ``rx_ready`` is low, and each link side pointer and the
+link side's copy of each core side pointer are held at gray(OFFSET), the code
+of index 0 (section 2.1). The valid flop of the tx output register takes the
+link request itself as its reset and is held low while ``lnk_flush`` is high,
+so ``tx_valid`` stays a flop output. The core side keeps ``core_flush``, a
+flop loaded with the synchronized ``lnk_flush`` ORed with the partition's core
+reset. While ``core_flush`` is high the ingress read side, the head register,
+the fence limit, the formatter and the queue write sides are reset, their
+pointers to gray(OFFSET), and ``ingress_valid`` is low. The partition's ``link_reset``
 port is ``core_flush`` registered.
 
 While ``link_reset[i]`` is high the drain removes port i from all pending
@@ -642,7 +727,8 @@ flop on three edges. The core reset must therefore last at least four
 A link reset must hold the link request until the acknowledge reflects this
 reset, and not an acknowledge left from an earlier handshake or from a random
 start state. The round trip from ``lnk_flush`` to a fresh acknowledge is
-counted below in link cycles from the edge L that sets ``lnk_flush``.
+counted below in link cycles from the edge L that sets ``lnk_flush``, with
+each flag reaching its synchronizer within the 400 ps bound of section 5.1.
 
 ========  =============================================================
 Edge      Event (worst case, one late sample per crossing)
@@ -690,10 +776,16 @@ shift   1          timed against scan_clk    scan_clk on all trees
 ``scan_en`` is timed in ``shift`` because sign-off requires an inserted enable
 to change in some mode. Both levels have full scan and clock gating, and the
 ``test_enable`` of each ``mce_clock_gate`` is tied to the level's
-``scan_en``. A chain that crosses from link registers to core registers passes
-a lockup latch, because the two trees' insertion targets differ by about
-250 ps. No chain ends on a synchronizer's first stage. Chains are listed in
-the Cobbler-MCE Integration Notes, section 7.
+``scan_en``. Each partition chain holds its link registers first and its
+core registers after, so it crosses between the trees once, from link to
+core, through a lockup latch. In ``shift`` the link tree hangs below the
+partition's ``core_clk`` pin through the link root multiplexer, so the link
+registers clock 70 to 220 ps later than the core registers. The one crossing
+therefore launches on the later tree and is safe for hold in both modes. The
+top's chains mix core and cfg registers, and their ``shift`` skew is closed
+by the flow's hold repair in ``shift``. No chain ends on a synchronizer's
+first stage. Chains are listed in the Cobbler-MCE Integration Notes,
+section 8.
 
 8. Floorplan
 ============
@@ -719,26 +811,50 @@ sit side by side along the spine, so the spine keeps a band beside them with
 M2, M4 and M6 free, and their pins face the bank logic in that band. The
 64x28 macros stay in R0 or MY beside the bank logic. The placed top's global
 route must show no overflow at the bank columns, and the congestion map is the
-evidence.
+evidence. Each turned 64x256 has 521 M4 signal pins at a 48 nm pitch, and the
+via spacing may leave room for a via on only every other pin, so pin access
+is part of that evidence, with staggered escapes as the fallback.
 
 The outline is derived from cell areas. The partition's outline is its cell
 area over 58%. The top's placeable area (the core less the partitions'
 outlines) is its cell and macro area over 52%. The die is the sum at about
-3:2. The planning figures below come from the unit inventory, and the first
-synthesis replaces them.
+3:2. The partition's width is a quarter of the top's core less five channels,
+and its height follows from its area. The figures below give the estimate made
+before synthesis and the figures of the first synthesis. The top has not yet
+been synthesized whole, so its cell area, and with it the die and the spine,
+are still estimates.
 
-===============================  ============================================
-Item                             Planning figure
-===============================  ============================================
-partition cells                  about 2,700 um2 (20,000 cells)
-partition outline at 58%         about 4,700 um2, about 71 by 66 um
-top cells                        about 4,300 um2
-macros                           6,927 um2 (4 x 1,556 and 8 x 87.8)
-top placeable area at 52%        about 21,600 um2
-die                              about 59,000 um2, about 297 by 198 um
-spine height                     about 66 um
-channel width                    about 4.3 um
-===============================  ============================================
+==========================  ==========================  ===============================
+Item                        Estimate before synthesis   First synthesis
+==========================  ==========================  ===============================
+partition cells             20,000, about 2,700 um2     3,735 um2 synthesized, 21,043
+                                                        cells and 8,536 flops placed
+                                                        with 4,393 um2 after scan and
+                                                        repair
+partition outline           about 4,700 um2, 71 by      72.8 by 91.3 um (6,647 um2),
+                            66 um                       synthesized cells at 58% of
+                                                        the core, about 68% once placed
+bank                        not estimated alone         about 16,400 generic cells and
+                                                        4,184 flops each
+top cells                   about 4,300 um2             estimate kept
+macros                      6,927 um2 (4 x 1,556 and    same
+                            8 x 87.8)
+top placeable area at 52%   about 21,600 um2            about 21,600 um2 (estimate)
+die                         about 297 by 198 um         about 336 by 224 um (estimate)
+spine height                about 66 um                 about 41 um (estimate)
+channel width               about 4.3 um                about 8.7 um (estimate)
+==========================  ==========================  ===============================
+
+The two banks alone synthesize to about 32,800 generic cells, above the
+requirements' estimate of 18,000 cells for the whole top, so the top's mapped
+area will exceed the 4,300 um2 used here. The top's flow keeps the channels at
+12 um at most and gives the extra width back to the height, so a larger top
+makes the spine taller. At the estimate the spine is about 41 um tall, which
+leaves a band of about 7 um beside the turned 64x256 macros, against about
+33 um before synthesis. The top's trial global route decides whether the
+east-west cut through each bank closes. The fallback is to place the two east
+columns of partitions in MY and R180, so that their inner pins sit at the
+centre-side end of their edge and no inner pin column crosses a bank.
 
 The partitions are shaped from the first synthesis so that the spine keeps
 the routing band. The west edge of the spine carries ``core_clk``,
@@ -756,11 +872,12 @@ straps, and its power pins are the M6 straps. The top adds M7, M8 and M9 straps
 and connects each partition and SRAM through macro grids. The turned 64x256
 macros have their M4 supply pins running north to south, parallel to M5, so
 their grid lands on them from M6 with stacked vias. The top's supplies enter
-as feed points on M9 on a 40 um pitch for each rail, which gives about 7 by 5
-feed points per rail on the planned die.
+as feed points on M9 on a 40 um pitch for each rail, which gives about 8 by 5
+feed points per rail on the die of section 8.
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The split is given below.
+their drops add. The percentages are of the 0.7 V typical supply at which the
+static analysis runs, not of the 0.63 V of the slow timing corner. The split is given below.
 
 ==========  ===========  ==========  ========================================
 Level       Share        Drop        Load to carry
@@ -771,7 +888,8 @@ mce_top     2%           14 mV       top cells, eight partitions, 12 SRAMs
 
 The SRAMs are taken at 6 mW per 64x256 and 1.5 mW per 64x28, which is about
 8.6 mA and 2.1 mA at 0.7 V, or about 26 mA per bank. The drop is computed by
-sign-off on the routed databases with the workload's activity.
+sign-off on the routed databases with these figures as fixed macro power and
+with the workload's activity for the cells.
 
 10. Partition ports
 ===================
@@ -835,14 +953,20 @@ p           core synchronizer first stage
 5           e written again
 ==========  ==================================================================
 
-The loop is five link cycles. When a synchronizer samples on a coinciding edge
-and resolves to the old value, that crossing takes one cycle more. Only one of
-the two crossings can be marginal at a time, because their phases are p and
-1 - p, so the loop is five or six cycles.
+The loop is five link cycles when both pointers reach their synchronizers
+within the cycle in which they change. Each pointer path is bounded at 400 ps
+from the launching register's clock pin (section 5.1), and with about 30 ps of
+setup a pointer is sampled on the first edge more than 430 ps after its
+change. The write pointer misses its first core edge when p is below about
+0.43, and the read pointer misses its first link edge when p is above about
+0.57. Both cannot miss together, because 0.43 + 0.43 is less than one cycle,
+and a sample that resolves late counts as a miss. The loop is therefore five
+or six link cycles. With the 1.0 ns bound used for the entries, both
+crossings could miss together and the loop would reach seven cycles.
 
 At depth 6 a port writing on each link edge needs entry e again six link
-cycles after writing it, which the loop always allows, so the port sustains
-one beat per link clock with no extra register in the loop. A
+cycles after writing it, which the loop of at most six cycles allows, so the
+port sustains one beat per link clock with no extra register in the loop. A
 registered ``rx_ready`` would add two cycles and fail at depth 6. At depth 10
 the loop leaves four to five entries of margin, so ``rx_ready`` stays high
 through a crossbar stall of up to four core cycles. When ``lnk_clk`` runs
@@ -920,7 +1044,7 @@ of setup uncertainty, 320 ps remain for the wire and the first flop (input
 buffer, wire, setup and clock offset) or for the last flop and the wire
 (clock to output, output buffer, wire). The fence flops therefore sit within
 20 um of their west pins, where the wire takes about 16 ps. The path from the
-west end to the farthest partition is about 275 um, so ``fence_hold`` and
+west end to the farthest partition is about 295 um, so ``fence_hold`` and
 ``fence_reply`` are registered at both ends.
 
 11.5 Fence scope
@@ -929,12 +1053,14 @@ west end to the farthest partition is about 275 um, so ``fence_hold`` and
 A fence from S includes a beat if the beat's FIFO write reaches partition S's
 write-pointer synchronizer before the core edge that accepts the request
 (section 2.12, edge 0). A beat accepted on ``rx_`` at link edge k is written on
-edge k + 1 when ``rx_ready`` is high on that edge. With link registers at most
-350 ps and core registers at least 495 ps after their clock ports, plus about
-150 ps for the pointer's clock to output, wire and setup, the write reaches the
-synchronizer in time when the accept edge follows edge k by more than about
-1.0 ns at the ports. It still does with no core insertion at all (about
-1.5 ns). The fence scope is therefore N = 2 link cycles.
+edge k + 1 when ``rx_ready`` is high on that edge. The link registers clock at
+most 350 ps after the link port, the pointer path is bounded at 400 ps and
+setup takes about 30 ps, so the new pointer is at the synchronizer at most
+1.78 ns after port edge k. The core registers clock at least 495 ps after the
+core port, so the write is in time when the accept edge follows edge k by more
+than about 1.29 ns at the ports, or 1.78 ns with no core insertion at all.
+Both are less than two link cycles, so the fence scope is N = 2 link cycles,
+with at least 220 ps of margin.
 
 The rule as seen at the ports, including a beat that waits in the rx register
 while the FIFO is full, is given in the Cobbler-MCE Interface, section 3.3.
@@ -944,24 +1070,24 @@ while the FIFO is full, is given in the Cobbler-MCE Interface, section 3.3.
 
 Each core-side path has 970 ps after 30 ps of setup uncertainty. The budget
 gives the top its estimated share plus half of the path's slack, rounded to
-50 ps. The wire lengths follow from section 8 (about 150 um from the farthest
-partition to the centre and about 275 um to the west end).
+50 ps, except for the ingress pair, which is set by its loop. The wire lengths
+follow from section 8 (about 150 um from the farthest partition to the centre
+and about 295 um from the west end to partitions 3 and 7).
 
 ==============  ====  ==========  =====================================  ===========  ======
 Port            Dir   Wire        Top share                              Partition    Budget
 ==============  ====  ==========  =====================================  ===========  ======
-ingress_*       out   150 um      wire 120, crossbar and B1 mux 480,     130          750
+ingress_*       out   150 um      wire 120, crossbar and B1 mux 570,     130          820
                                   setup 30
-ingress_ready   in    2 x 150 um  head launch 130, wire 120,             190          750
-                                  arbitration 360, wire back 120
+ingress_ready   in    150 um      see the loop below                     190          760
 bus_*           in    150 um      clock to output 90, fan-out 60,        100          550
                                   wire 120
 credit_*        out   150 um      wire 120, setup 30                     130          500
-fence_hold      in    275 um      clock to output 90, wire 220,          180          550
+fence_hold      in    295 um      clock to output 90, wire 236,          180          550
                                   driver 30
-fence_reply     out   275 um      wire 220, setup 30                     130          550
-link_reset      out   275 um      wire 220, setup 30                     130          550
-core_rst_n      in    290 um      clock to output 90, wire 232,          50           650
+fence_reply     out   295 um      wire 236, setup 30                     130          550
+link_reset      out   295 um      wire 236, setup 30                     130          550
+core_rst_n      in    310 um      clock to output 90, wire 248,          50           650
                                   driver 30
 ``rx_ tx_``     both  none        top pins abut the partition pins       rest         350/350
 scan_in, out,   both  300 um      top budget 4.0 ns, wire 0.3 ns         rest         4.5 ns
@@ -970,11 +1096,35 @@ scan_en
 
 All figures are in picoseconds unless marked. Input budgets are input delays
 and output budgets are output delays, counted from the mean clock arrival at
-the registers, with a 20 ps minimum for hold. The tightest path is the loop
-from the head register through the crossbar's grant back to the head refill,
-which leaves about 50 ps. It needs the farthest partition within 150 um of the
-crossbar and the grant within about 12 gate levels (round robin and pairing
-compares in parallel), with LVT or SLVT cells on that path.
+the registers, with a 20 ps minimum for hold.
+
+The tightest path is the loop from the head register of one partition through
+the crossbar's grant to the head refill of every partition. Its shares are
+given below. The ``ingress_*`` output budget leaves the partition 150 ps to
+launch, the ``ingress_ready`` input budget leaves it 210 ps to capture, and
+the top's pin-to-pin path from ``ingress_*`` to ``ingress_ready`` is bounded
+at 560 ps.
+
+==============================  ===========  =========
+Part of the loop                Estimate     Share
+==============================  ===========  =========
+partition launch                130          150
+wire to the centre              120
+arbitration                     360
+wire back                       120
+top pin to pin                  600          560
+partition refill and setup      190          210
+total                           920          920
+==============================  ===========  =========
+
+The estimate uses 920 of the 970 ps. Clock skew between partitions and 5% OCV
+on the data and on the clock paths that the partitions do not share take about
+125 ps more, so the loop misses by about 75 ps. At least 130 ps must be
+recovered, which also brings the top within its share. The options are SLVT
+cells on the round robin and pairing compares, ingress pins at the
+centre-side end of each inner edge to shorten the wires, or a two-entry head
+register so that the grant can be registered and the loop is cut. The choice
+is made when the top is first placed, and until then the loop is open.
 
 11.7 Hold-buffer share and SLVT
 -------------------------------
@@ -984,20 +1134,33 @@ the cell area in the partition and 10% at the top, measured on the routed
 databases. The main sources are scan shift paths, the SRAM inputs at FF, the
 ``cfg_clk`` to ``core_clk`` paths and the port inputs with their 20 ps minimum
 delay. Scan chains are ordered by placement and clock leaf so that neighbours
-share a leaf. The SRAM clock offset of section 5.1 meets the SRAM input hold
-(55 ps estimate) without delay cells. The ``cfg_clk`` tree is about 175 ps
-shorter than the core tree, so a ``cfg_clk`` to ``core_clk`` path needs about
-95 ps of logic, which the group-mask multiplexer already holds. Hold is repaired
-with the smallest delay cells and never with SLVT cells. The planned
-allowances are given below.
+share a leaf. Hold is repaired with the smallest delay cells and never with
+SLVT cells. The kit's stock don't-use list removes its hold buffers, so the
+repair uses the smallest buffers, of about 0.06 to 0.07 um2 each.
 
-==========  ==========  ===========================  ===============
-Level       Limit       Planned use                  Reserve
-==========  ==========  ===========================  ===============
-mce_port    8%          scan 4%, ports 1%            3%
-mce_top     10%         scan 4%, SRAM and cfg 2%,    3%
-                        ports 1%
-==========  ==========  ===========================  ===============
+The SRAM inputs and the ``cfg_clk`` to ``core_clk`` paths are closed by the
+flow's hold repair at the fast corner. The SRAM clock offset of section 5.1
+shrinks to about 21 to 31 ps at FF, and the SRAM inputs then miss the 55 ps
+hold estimate by a few picoseconds before OCV. Each of the 1,344 SRAM inputs
+is planned with up to two buffers, about 2,700 cells and 160 to 200 um2. The cfg registers clock 320 to 420 ps after the core port and the
+core registers 495 to 595 ps, so a ``cfg_clk`` to ``core_clk`` path needs up
+to about 195 ps of logic. The group-mask multiplexer holds about 180 ps, so
+each of the 512 mask bits takes about one buffer, and each ``AGE_PERIOD`` bit
+a few, about 600 cells and 40 um2 in all. The planned allowances are given
+below.
+
+==========  ==========  ==================================  ===============
+Level       Limit       Planned use                         Reserve
+==========  ==========  ==================================  ===============
+mce_port    8%          scan 4%, ports 1%                   3%
+mce_top     10%         scan 4%, SRAM inputs 3.6 to 4.6%,   none to 0.9%
+                        cfg paths 1%, ports 0.5%
+==========  ==========  ==================================  ===============
+
+The top's shares are taken of the 4,300 um2 estimated before synthesis, at
+which the top has no reserve. The banks' synthesized size (section 8) makes
+the top's cell area larger and each share smaller. The routed top gives the
+figure.
 
 SLVT cells are capped at 28% of the cells of each level. They are used on the
 B2 compare and merge-select cluster, the crossbar grant, the drain's pass

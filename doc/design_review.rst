@@ -1,0 +1,365 @@
+.. ============================================================
+.. design_review.rst  faults found in the plan and specification
+.. ============================================================
+
+#########################
+Cobbler-MCE Design Review
+#########################
+
+1. Review
+=========
+
+The Cobbler-MCE Specification, with the Interface and the Integration Notes,
+was reviewed by three reviewers who had no part in the specification and read
+only it and the requirements. One took ordinary operation, one the limits,
+errors and mode changes, and one the budgets. Each worked concrete cases
+through the design step by step and reported only the faults that it could
+show with a failing case. A fault found by two reviewers is listed once. The
+faults found earlier in the architecture plan, from which the specification
+was written, are kept in sections 2 and 3.
+
+A fault is serious when it loses or corrupts data, breaks an ordering rule,
+hangs the engine or misses a target of the requirements. It is moderate when
+it costs rate or margin, and minor when it is a matter of wording. The last
+column names the test or run that is to cover each case. Results are kept in
+the run records, and this table makes no claim that any of them has passed.
+
+2. Architecture plan
+====================
+
+The faults found in the architecture plan before the specification was
+written are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Beats A, B, A in consecutive cycles to one bank: the second A, compared
+       against the old open line, merges into B. A, B, B stalls a streaming
+       port to 4 beats in 7 cycles, and a slot pair that straddles a switch
+       fails the same way.
+     - serious
+     - Compare and merge in one cycle in B2. Slot 1 is always in slot 0's
+       line, and a pair that misses switches as one.
+     - test=sequences, test=workload
+   * - The last pre-fence beat of a source is popped in cycle 0 and merges in
+       cycle 3, but nothing flags the crossbar slots or the bank stages, so
+       the answer leaves first. A beat accepted about 3.5 link cycles before
+       the request is not yet visible and merges after the answer.
+     - serious
+     - A busy flag per source at every stage after the FIFO, set before the
+       previous holder's clears. The fence scope N is stated at the ports.
+     - test=fence, make model
+   * - A write-pointer snapshot taken at the west end is a cycle old, and the
+       hold reaches the eastmost partition a cycle late, so a post-fence entry
+       merges with pre-fence bytes of the open line.
+     - serious
+     - The fence unit sends a registered hold, and the partition latches its
+       own synchronized write pointer as the limit.
+     - test=fence
+   * - Bytes 0-1, 4-7 and 8-9 form a three-dword write with first enables
+       0011. A middle dword 0010 inside a run writes three unwritten bytes.
+       The pattern 0x1111... needs 16 headers against 8 entries, so the line
+       never leaves and a fence hangs.
+     - serious
+     - The run rule of dword classes, at most eight writes and eight beats
+       per line, computed by one module in the drain and the formatter.
+     - test=holes
+   * - A line of eight writes waits for one destination, is rewritten and
+       leaves again as one write, and the destination gets the new version
+       first. Traffic that keeps that destination's header credit below eight
+       holds the older line, and a fence on it, for ever.
+     - serious
+     - Each destination is served in buffer age order across both banks.
+     - test=credit
+   * - A link reset leaves a fence limit above the reset pointers, so the
+       fence hangs. The drain's sent count against a read pointer reset to 0
+       gives negative free credit, and a line cut mid-broadcast leaves two
+       beats without a header.
+     - serious
+     - A link reset handshake that reaches the fence unit and the drain,
+       restores full credits and masks the bus to the next line start.
+     - test=reset_link, test=reset_min
+   * - The first outline of 312 by 208 um less eight partitions leaves the top
+       at 35% utilization.
+     - serious
+     - The outline is derived from cell areas at 58% and 52%.
+     - floorplan check in CI (utilization)
+   * - An east-west cut through a bank must carry about 1,680 wires, but over
+       the macros only M6 runs east-west, with 1,100 to 1,280 tracks.
+     - serious
+     - Drain buffers inside each bank, one beat a cycle to the bus, the
+       64x256 macros turned R90 so that the spine keeps a band.
+     - placement run of mce_top (global route overflow at the bank columns,
+       congestion map)
+   * - The egress credit loop leaves out the wait for a write's last beat.
+       The loop is about 14 cycles, and a 16-beat data queue carries 94% of
+       the bus rate.
+     - moderate
+     - A 24-beat data queue, with the loop recounted at 15 to 16 cycles.
+     - test=workload, tests/run_depths.sh
+   * - Two back-to-back lines of three writes and six beats arrive in
+       8 cycles, but the formatter needs about 12, so the second line
+       overwrites the first in a one-line buffer.
+     - moderate
+     - Formatter line buffers credited per line, four of them after the
+       recount of the formatter loop.
+     - test=holes, test=random,seed=1 and seed=2
+   * - The divider, reset by the synchronous core reset, holds ``cfg_clk``
+       still for the whole reset, so the cfg registers never reset and the
+       write and read responses come up valid from a random start.
+     - moderate
+     - The divider is reset by the synchronizer output and released first,
+       and the cfg reset spans two ``cfg_clk`` edges.
+     - test=reset_core, test=reset_min
+   * - The units add up to about 5,000 flops and 9,000 to 12,000 cells per
+       partition against 20,000, and to 21,000 top cells against 18,000, so
+       the planned areas and floorplan do not hold.
+     - moderate
+     - The first synthesis sets the sizes. Nothing is added or cut to reach
+       an estimate.
+     - placement runs of both levels, floorplan check in CI (utilization)
+   * - The raw reset pins have no constraint, which leaves unconstrained
+       paths into the synchronizers.
+     - minor
+     - ``set_max_delay`` to each first stage with ``set_false_path -hold``.
+     - signoff run --early on both levels
+
+3. Second reading of the plan
+=============================
+
+A second reading of the plan found the three faults below, each fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A legal pattern with bytes 0 and 7 of every quadword enabled: the plain
+       run rule sends dword 0 alone, pairs each H dword with the T dword after
+       it and sends dword 15 alone. Nine writes exceed the 8-entry header
+       queue, so the line never leaves and the drain hangs.
+     - serious
+     - A line that needs more than eight writes or beats leaves as one write
+       per non-empty quadword.
+     - test=holes
+   * - Lines are matched by address alone, so writes to one offset in two
+       groups merge into one line and reach the ports of one group only.
+     - serious
+     - The group is part of the line identity, compared at the open line,
+       the slot pairing and the fill, and is sent on ``tx_``.
+     - test=groups
+   * - A fence is answered once the source's drain buffers are freed, while
+       its lines still wait in a destination's formatter and egress queues,
+       so a write that the answer releases can reach that destination first.
+     - serious
+     - A per-source egress record per destination, cleared when that
+       destination's returned data count reaches the line.
+     - test=fence
+
+4. Specification
+================
+
+The faults found in the specification are listed below. Each fix is written
+into the specification, and each case without a fix is stated there as a
+limit or an open point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Back-to-back fences from one source: the second request enters the
+       table one edge after the first answer, and the top still holds the
+       partition's reply to the first fence, so the second is answered before
+       its beats leave. A request accepted on the answer edge fails the same
+       way.
+     - serious
+     - An answer needs the source's hold to have risen at least three edges
+       earlier, the depth of the hold to reply to register path.
+     - test=fence (back-to-back fences)
+   * - A fence from a source holding nothing is due on its fourth edge, when a
+       lower source's fence becomes answerable on the same edge. Lowest source
+       first answers the other, and the four-cycle answer is missed. A second
+       fence that waited behind its source's first is answered about seven
+       cycles after acceptance.
+     - serious
+     - A fence at its earliest answer edge goes first, then the lowest source.
+       Holds rise at least two edges apart, so only one fence can be at that
+       edge.
+     - test=fence (fence answer timing)
+   * - A register read address and write address accepted on one edge, with
+       the write data later. Serving the write first waits for write data that
+       cannot be accepted while the read holds the write readies low, and the
+       slave hangs. The stated response timings also contradict each other.
+     - serious
+     - The read is served first and returns the value before the write, and
+       the write completes after the read response, with both timings stated.
+     - test=axi (simultaneous read and write)
+   * - A line's pass serves port 1 only, and a link reset of port 3 then
+       clears the last pending bit. The buffer is freed while beats 2 and 3
+       are still to be sent, and a new line overwrites them.
+     - serious
+     - A buffer is freed only when the last beat of its last pass has entered
+       the bus register, or, with no pass on the bus, when its pending mask
+       empties.
+     - test=reset_link
+   * - Two ports write one offset in two groups. The two lines share a row,
+       each switch sends the write-back line to a drain buffer, each port gets
+       about one beat in eight cycles, and the destinations receive many
+       partial writes.
+     - moderate
+     - None. This costs rate only, and keeping the old line in its row needs a
+       conflict check at write-back. It is stated as a limit in the
+       specification.
+     - test=groups (data only), rate not yet covered
+   * - A fence while its source still streams into the marked line: each new
+       version is marked and leaves, so the line leaves as several partial
+       versions and each delays the answer by about eight cycles.
+     - moderate
+     - None. This costs rate and fence latency only, and is stated as a limit
+       in the specification.
+     - test=fence (data and order), latency not yet covered
+   * - A switch reserves the only free drain buffer, the fence then marks the
+       write-back line, and the fill finds a conflict, so two lines need the
+       one buffer.
+     - moderate
+     - A write-back line never leaves for a fence. It is written back marked
+       and read out later, and the open line leaves only into an unreserved
+       buffer.
+     - make model (bank pipeline)
+   * - B2 is described both as a register stage and as the cycle that works on
+       B1.
+     - minor
+     - B2 works on B1 or on the head of H, with no register between.
+     - test=sequences
+   * - After a link reset one side holds its Gray pointer at 000000 while the
+       other resets to the code of index 0, which is 001100 for the 24-entry
+       queue. The link side sees the queue as not empty and sends an unwritten
+       entry. Depths 6, 7, 9 and 10 of the ingress FIFO fail the same way.
+     - serious
+     - Every pointer resets and is held at gray(OFFSET), the code of index 0,
+       and full and empty are decided on binary indices modulo twice the
+       depth.
+     - test=reset_link, test=reset_min, tests/run_depths.sh
+   * - With pointer paths bounded only at 1.0 ns, both crossings of the
+       ingress loop can miss their first edge (0.6 ns each), so the loop takes
+       seven cycles, depth 6 loses rate, and the fence scope of two link
+       cycles no longer holds.
+     - moderate
+     - Pointer and handshake paths bounded at 400 ps. The loop is five or six
+       cycles and N = 2 holds with 220 ps of margin.
+     - tests/run_depths.sh, signoff run --early on both levels
+   * - At the start of a core reset the divider is held one edge before the
+       phase output knows it, so ``cfg_phase`` marks a core cycle that ends on
+       no ``cfg_clk`` edge.
+     - moderate
+     - ``cfg_phase`` is masked by the divider reset, which acts one edge
+       before the divider stops.
+     - test=reset_core
+   * - The divider, ``cfg_phase`` and the reset chain sit on the core root,
+       far outside the insertion window. ``cfg_phase`` leaves 300 to 400 ps
+       early, which breaks its output hold and the skew target, and
+       ``core_rst`` needs a hold repair at FF.
+     - moderate
+     - ``cfg_phase`` is made at leaf latency from a phase flop reset with the
+       divider. The divider and the root reset flops leave the skew group, and
+       ``core_rst`` is registered again on the tree.
+     - signoff run --early on mce_top, skew not yet covered
+   * - In ``shift`` the link tree hangs below the partition's core clock pin,
+       so link registers are 70 to 220 ps later than core registers, and a
+       core-to-link hop in a chain needs about 160 ps of hold. The top's cfg-
+       to-core hops are 200 to 300 ps early in ``shift``.
+     - moderate
+     - None needed in the partition. Each chain holds its link registers
+       first, so it crosses once, from link to core, where the later launch is
+       safe. The top's hops are closed by hold repair in ``shift``.
+     - floorplan check in CI (chains)
+   * - A line marked for age in its row is brought into the open line by a
+       fill, which drops the mark, so the line can stay for more than four age
+       periods.
+     - moderate
+     - The fill carries the row's mark, and a marked open line leaves
+       directly.
+     - make model (bank pipeline)
+   * - A write of ``AGE_PERIOD`` with no strobe on bits [15:0] may or may not
+       restart the age period.
+     - minor
+     - Only a write with a strobe on bits [15:0] restarts it.
+     - test=axi (strobes)
+   * - ``rx_ready`` and ``tx_valid`` are stated to come from flops, but
+       ``rx_ready`` is decoded and ``tx_valid`` is forced low by a flag.
+     - minor
+     - ``rx_ready`` is stated as decoded, and the ``tx_valid`` flop is reset
+       by the link request.
+     - test=reset_link
+   * - The partition holds about 8,500 flops (FIFO, four line buffers, egress
+       queues), so its cells take 3,000 to 4,000 um2 and its outline 5,100 to
+       6,900 um2, not 4,700 um2.
+     - serious
+     - The outline comes from the first synthesis: 3,735 um2 synthesized at
+       58%, an outline of 72.8 by 91.3 um, 21,043 cells and 8,536 flops
+       placed.
+     - placement run of mce_port, floorplan check in CI (utilization)
+   * - The grant loop from a partition's head register through the crossbar
+       back to every head refill uses 920 of 970 ps, and both ingress budgets
+       hand out the same slack (220 + 600 + 220 = 1,040 ps). Skew between
+       partitions and OCV leave it about 75 ps short.
+     - serious
+     - Budgets split (``ingress_*`` out 820 ps, ``ingress_ready`` in 760 ps)
+       with a 560 ps top pin-to-pin share. The 130 ps still to be recovered
+       stays open until the top is placed, with SLVT arbitration, centre-side
+       pins or a two-entry head as the options.
+     - placement run of mce_top (slow-corner setup slack)
+   * - The SRAM clock offset of 40 to 60 ps, made of buffers, shrinks to 21 to
+       31 ps at FF, and the SRAM inputs miss the 55 ps hold estimate by about
+       7 ps before OCV.
+     - serious
+     - Closed by hold repair at FF, about 2,700 cells and 160 to 200 um2,
+       counted in the top's 10% share.
+     - not yet covered
+   * - With one abstract in R0 and MX, every partition has its inner pins at
+       the same offset, so one inner pin column also crosses a bank. The cut
+       then needs about 1,090 nets, 386 of the bank's B1 and 193 of the
+       drain, against about 1,177 usable tracks.
+     - serious
+     - Open until the top's trial global route. The fallback is the east
+       columns in MY and R180, with their inner pins at the centre-side end.
+     - placement run of mce_top (global route overflow at the bank columns,
+       congestion map)
+   * - The cfg registers clock up to 275 ps before the core registers, so a
+       cfg-to-core path needs about 195 ps of logic, and the group-mask
+       multiplexer gives about 180 ps.
+     - moderate
+     - Closed by hold repair at FF, about 600 cells and 40 um2, counted in the
+       top's share.
+     - not yet covered
+   * - The kit's SRAM view gives about 2.7 mW at 1 GHz, while the IR analysis
+       must take 6 mW per 64x256 and 1.5 mW per 64x28.
+     - moderate
+     - The sign-off configuration applies 6 mW and 1.5 mW as fixed macro
+       power.
+     - not yet covered
+   * - Each turned 64x256 has 521 M4 pins at a 48 nm pitch, and the via
+       spacing may let only every other pin take a via.
+     - moderate
+     - Open until the trial placement. Pin access is part of the top's global-
+       route evidence, with staggered escapes as the fallback.
+     - placement run of mce_top (global route overflow at the bank columns)
+   * - Budget figures: the crossbar and B1 multiplexer need 570 ps, not 480
+       ps, partitions 3 and 7 lie about 295 um from the west end, and the IR
+       percentages name no reference voltage.
+     - minor
+     - Figures corrected, and the drop is taken of the 0.7 V typical supply.
+     - signoff run --early on both levels
