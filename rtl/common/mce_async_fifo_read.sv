@@ -72,6 +72,7 @@ module mce_async_fifo_read #(
     end
   end
 
-  assign empty = (write_gray_seen == read_gray);
+  // A side in reset reports empty, so it never reads.
+  assign empty = rst | (write_gray_sync == read_gray);
 
 endmodule

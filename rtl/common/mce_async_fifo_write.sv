@@ -82,6 +82,9 @@ module mce_async_fifo_write #(
     end
   end
 
-  assign full = (read_gray_seen == full_gray);
+  // A side in reset reports full, so it never writes. The compare of the codes is
+  // the compare of the binary indices modulo 2*DEPTH, because every index has its
+  // own code; it takes the synchronizer output directly to keep rx_ready shallow.
+  assign full = rst | (read_gray_sync == full_gray);
 
 endmodule

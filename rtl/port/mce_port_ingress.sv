@@ -1,5 +1,5 @@
 // ============================================================
-// mce_port_ingress.sv  receive register, ingress FIFO and head
+// mce_port_ingress.sv  ingress FIFO, head register and fence limit
 // ============================================================
 
 module mce_port_ingress
@@ -40,49 +40,17 @@ module mce_port_ingress
   // link side
   // ============================================================
 
+  // Each beat is written into the FIFO on the edge that accepts it, so no beat
+  // waits outside the FIFO where the fence limit, taken from the write pointer,
+  // would miss it. rx_ready is the write side's not-full term, decoded from the
+  // pointer flops with no register between the synchronizer and the pin.
   logic [INGRESS_WIDTH-1:0] rx_entry;
-  logic                     rx_keep;
-
-  assign rx_entry = {rx_group, rx_addr, rx_be, rx_data};
-  assign rx_keep  = rx_valid & rx_ready & (|rx_be);
-
-  // Receive register and spare register. rx_ready comes from a flop, so a beat
-  // taken while the FIFO is full waits in the spare register.
-  logic                     main_valid;
-  logic [INGRESS_WIDTH-1:0] main_entry;
-  logic                     spare_valid;
-  logic [INGRESS_WIDTH-1:0] spare_entry;
   logic                     write_full;
   logic                     write_push;
-  logic                     main_free;
-  logic                     main_valid_next;
-  logic                     spare_valid_next;
 
-  assign write_push       = main_valid & ~write_full;
-  assign main_free        = ~main_valid | write_push;
-  assign main_valid_next  = main_free ? (spare_valid | rx_keep) : 1'b1;
-  assign spare_valid_next = main_free ? 1'b0 : (spare_valid | rx_keep);
-
-  always_ff @(posedge lnk_clk) begin
-    if (lnk_rst) begin
-      main_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-      rx_ready    <= 1'b0;
-    end else begin
-      main_valid  <= main_valid_next;
-      spare_valid <= spare_valid_next;
-      rx_ready    <= ~spare_valid_next & ~lnk_rst_next;
-    end
-  end
-
-  always_ff @(posedge lnk_clk) begin
-    if (main_free) begin
-      main_entry <= spare_valid ? spare_entry : rx_entry;
-    end
-    if (~main_free & rx_keep) begin
-      spare_entry <= rx_entry;
-    end
-  end
+  assign rx_entry   = {rx_group, rx_addr, rx_be, rx_data};
+  assign rx_ready   = ~write_full & ~lnk_rst_next;
+  assign write_push = rx_valid & rx_ready & (|rx_be);
 
   // ============================================================
   // FIFO
@@ -103,7 +71,7 @@ module mce_port_ingress
     .write_clk          (lnk_clk),
     .write_rst          (lnk_rst),
     .write_push         (write_push),
-    .write_data         (main_entry),
+    .write_data         (rx_entry),
     .write_full         (write_full),
     .write_read_pointer (unused_write_read_pointer),
     .read_clk           (core_clk),
