@@ -1,5 +1,5 @@
 // ============================================================
-// mce_crossbar.sv  ingress heads to the two banks' B1 slots
+// mce_crossbar.sv  ingress buffers to the two banks' B1 slots
 // ============================================================
 
 module mce_crossbar (
@@ -28,6 +28,13 @@ module mce_crossbar (
 
   localparam int IDENTITY_WIDTH = 6 + 41;
 
+  logic [7:0]                     head_valid;
+  logic [7:0][127:0]              head_data;
+  logic [7:0][15:0]               head_be;
+  logic [7:0][46:4]               head_addr;
+  logic [7:0][5:0]                head_group;
+  logic [7:0]                     head_pop;
+  logic [7:0]                     held_next;
   logic [7:0][IDENTITY_WIDTH-1:0] identity;
   logic [7:0][7:0]                same_line;
   logic [1:0][7:0]                candidate;
@@ -69,12 +76,37 @@ module mce_crossbar (
     return index;
   endfunction
 
+  // ingress buffers
+  // Each port's beat lands in a local two-entry buffer and the grant works
+  // on the buffer heads only, because the loop from the partition's head
+  // register through this arbitration and back does not fit one cycle.
+  for (genvar i = 0; i < 8; i++) begin : g_port
+    mce_ingress_skid u_skid (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .in_valid   (ingress_valid[i]),
+      .in_ready   (ingress_ready[i]),
+      .in_data    (ingress_data[i]),
+      .in_be      (ingress_be[i]),
+      .in_addr    (ingress_addr[i]),
+      .in_group   (ingress_group[i]),
+      .head_valid (head_valid[i]),
+      .head_data  (head_data[i]),
+      .head_be    (head_be[i]),
+      .head_addr  (head_addr[i]),
+      .head_group (head_group[i]),
+      .head_pop   (head_pop[i]),
+      .held_next  (held_next[i])
+    );
+  end
+
   // line identity equalities
-  // All 28 pairs are compared in parallel from the head registers, so the
+  // All 28 pairs are compared in parallel from the buffer heads, so the
   // grant path only adds the partner select after the round-robin pick.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      identity[i] = {ingress_group[i], ingress_addr[i][46:6]};
+      identity[i] = {head_group[i], head_addr[i][46:6]};
     end
   end
 
@@ -109,7 +141,7 @@ module mce_crossbar (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int i = 0; i < 8; i++) begin
-        candidate[b][i] = ingress_valid[i] & (ingress_addr[i][6] == 1'(b));
+        candidate[b][i] = head_valid[i] & (head_addr[i][6] == 1'(b));
       end
 
       for (int i = 0; i < 8; i++) begin
@@ -133,7 +165,7 @@ module mce_crossbar (
   end
 
   always_comb begin
-    ingress_ready = grant_0[0] | grant_1[0] | grant_0[1] | grant_1[1];
+    head_pop = grant_0[0] | grant_1[0] | grant_0[1] | grant_1[1];
   end
 
   // round-robin pointer
@@ -151,6 +183,9 @@ module mce_crossbar (
   end
 
   // B1 valid and busy sources
+  // A source is busy while a beat of it is in its buffer or a B1 slot after
+  // this edge. A beat pushed in this cycle is therefore flagged on the same
+  // edge at which the partition's reply can first count it as gone.
   always_ff @(posedge clk) begin
     if (rst) begin
       b1_valid      <= '0;
@@ -160,7 +195,7 @@ module mce_crossbar (
         b1_valid[b][0] <= |grant_0[b];
         b1_valid[b][1] <= |grant_1[b];
       end
-      xbar_busy_src <= ingress_ready;
+      xbar_busy_src <= held_next | head_pop;
     end
   end
 
@@ -176,15 +211,15 @@ module mce_crossbar (
       beat_next[b]  = '0;
       for (int i = 0; i < 8; i++) begin
         if (first[b][i]) begin
-          data_next[b][0] = data_next[b][0] | ingress_data[i];
-          be_next[b][0]   = be_next[b][0]   | ingress_be[i];
-          addr_next[b]    = addr_next[b]    | ingress_addr[i];
-          group_next[b]   = group_next[b]   | ingress_group[i];
+          data_next[b][0] = data_next[b][0] | head_data[i];
+          be_next[b][0]   = be_next[b][0]   | head_be[i];
+          addr_next[b]    = addr_next[b]    | head_addr[i];
+          group_next[b]   = group_next[b]   | head_group[i];
         end
         if (second[b][i]) begin
-          data_next[b][1] = data_next[b][1] | ingress_data[i];
-          be_next[b][1]   = be_next[b][1]   | ingress_be[i];
-          beat_next[b]    = beat_next[b]    | ingress_addr[i][5:4];
+          data_next[b][1] = data_next[b][1] | head_data[i];
+          be_next[b][1]   = be_next[b][1]   | head_be[i];
+          beat_next[b]    = beat_next[b]    | head_addr[i][5:4];
         end
       end
     end

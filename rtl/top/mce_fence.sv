@@ -30,10 +30,25 @@ module mce_fence (
   logic       capture_move;
   logic       capture_valid_next;
   logic [7:0] capture_onehot;
+  logic [7:0] hold_last;
+  logic [7:0] hold_earlier;
+  logic [7:0] hold_settled;
+  logic [7:0] hold_first;
   logic [7:0] answer_ready;
-  logic [7:0] answer_below;
+  logic [7:0] answer_due;
+  logic [7:0] answer_lowest;
+  logic [7:0] answer_due_lowest;
   logic [7:0] answer;
   logic [2:0] answer_source;
+
+  // lowest set bit, one-hot
+  function automatic logic [7:0] lowest(input logic [7:0] request);
+    logic [7:0] below;
+    for (int s = 0; s < 8; s++) begin
+      below[s] = |(request & 8'((1 << s) - 1));
+    end
+    return request & ~below;
+  endfunction
 
   // capture register
   // The interface leaves about 320 ps for wire and the first flop, so no more
@@ -71,24 +86,43 @@ module mce_fence (
     capture_source <= fence_req_source;
   end
 
+  // hold age
+  // hold_last and hold_earlier hold the hold bits of the last two cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_last    <= 8'd0;
+      hold_earlier <= 8'd0;
+    end else begin
+      hold_last    <= fence_hold;
+      hold_earlier <= hold_last;
+    end
+  end
+
+  // A reply counts only once the hold has been high on the edge that raised
+  // it and on the edge at which the partition sampled it. A reply flop left
+  // high by an earlier fence of the source can then never answer a later one.
+  assign hold_settled = fence_hold & hold_last;
+  assign hold_first   = hold_settled & ~hold_earlier;
+
   // answer rule
   // The partition replies and every busy flag come straight from their own
   // flops, all one register after the state that they describe.
-  assign answer_ready = fence_hold
+  assign answer_ready = hold_settled
                       & fence_reply
                       & ~xbar_busy_src
                       & ~bank_0_busy_src
                       & ~bank_1_busy_src
                       & ~drain_busy_src;
 
-  // lowest source first
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      answer_below[s] = |(answer_ready & 8'((1 << s) - 1));
-    end
-  end
-
-  assign answer = answer_ready & ~answer_below;
+  // answer order
+  // A fence at its earliest answer edge goes first, which keeps the
+  // four-cycle answer for a source that holds nothing. Holds rise at least
+  // two edges apart, so at most one fence is at that edge. The others go
+  // lowest source first.
+  assign answer_due        = answer_ready & hold_first;
+  assign answer_lowest     = lowest(answer_ready);
+  assign answer_due_lowest = lowest(answer_due);
+  assign answer            = (|answer_due) ? answer_due_lowest : answer_lowest;
 
   always_comb begin
     answer_source = 3'd0;

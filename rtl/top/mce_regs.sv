@@ -81,9 +81,13 @@ module mce_regs (
   logic [1:0]  age_gclk;
 
   // write channel
+  // A write waits while a read samples the registers, so a read accepted on
+  // the same edge as either write channel returns the old value first. The
+  // wait is one cycle and never depends on rready, so no order of AW, W and
+  // AR can stall either channel.
   assign aw_accept = cfg_awvalid & cfg_awready;
   assign w_accept  = cfg_wvalid & cfg_wready;
-  assign write_now = aw_full & w_full;
+  assign write_now = aw_full & w_full & ~ar_full;
 
   assign aw_full_next = (aw_full & ~write_now) | aw_accept;
   assign w_full_next  = (w_full & ~write_now) | w_accept;
