@@ -61,6 +61,7 @@
       "rtl/top/mce_drain_credit.sv",
       "rtl/top/mce_drain_record.sv",
       "rtl/top/mce_fence.sv",
+      "rtl/top/mce_ingress_skid.sv",
       "rtl/top/mce_regs.sv",
       "rtl/top/mce_top.sv",
       "tb/mce_ref_model.sv",

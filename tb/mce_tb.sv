@@ -1,0 +1,1978 @@
+// ============================================================
+// mce_tb.sv  self-checking top-level testbench of mce_top
+// ============================================================
+
+`timescale 1ns/1ps
+
+module mce_tb;
+  import mce_ref_pkg::*;
+
+  // ============================================================
+  // minimum reset lengths and interface figures
+  // ============================================================
+
+  // minimum reset lengths of the specification
+  localparam real CORE_RESET_CYCLES     = 4.0;
+  localparam real LINK_RESET_CYCLES     = 9.0;
+
+  // link cycles before the accept edge from which a fence includes a beat
+  localparam int  FENCE_COVER_CYCLES    = 2;
+
+  // core cycles from capture to answer for a source that holds nothing
+  localparam int  FENCE_EMPTY_CYCLES    = 4;
+
+  // synchronizer allowance before a port in reset must refuse transfers
+  localparam int  LINK_GUARD_CYCLES     = 4;
+  localparam int  CORE_GUARD_CYCLES     = 14;
+  localparam int  FENCE_GUARD_CYCLES    = 6;
+  localparam int  FLUSH_LIMIT_CYCLES    = 24;
+
+  // registers
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_AGE_PERIOD = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_GROUP_MASK = 12'h100;
+  localparam logic [31:0] ID_VALUE       = 32'h4D43_4501;
+  localparam logic [31:0] AGE_RESET      = 32'h0000_0400;
+  localparam logic [1:0]  RESP_OKAY      = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR    = 2'b10;
+
+  // ============================================================
+  // clocks, resets and pins
+  // ============================================================
+
+  realtime      core_period;
+  realtime      link_period;
+  realtime      core_reset_ns;
+  realtime      link_reset_ns;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+  logic         lnk_clk     [8];
+  logic         lnk_rst_n   [8];
+
+  logic         rx_valid    [8];
+  logic         rx_ready    [8];
+  logic [127:0] rx_data     [8];
+  logic [15:0]  rx_be       [8];
+  logic [46:4]  rx_addr     [8];
+  logic [5:0]   rx_group    [8];
+
+  logic         tx_valid    [8];
+  logic         tx_ready    [8];
+  logic [127:0] tx_data     [8];
+  logic [46:2]  tx_addr     [8];
+  logic [4:0]   tx_length   [8];
+  logic [3:0]   tx_first_be [8];
+  logic [3:0]   tx_last_be  [8];
+  logic [5:0]   tx_group    [8];
+  logic         tx_sop      [8];
+  logic         tx_eop      [8];
+
+  logic         fence_req_valid;
+  logic [2:0]   fence_req_source;
+  logic         fence_req_ready;
+  logic         fence_ack_valid;
+  logic [2:0]   fence_ack_source;
+
+  logic         cfg_awvalid;
+  logic [11:0]  cfg_awaddr;
+  logic         cfg_wvalid;
+  logic [31:0]  cfg_wdata;
+  logic [3:0]   cfg_wstrb;
+  logic         cfg_bready;
+  logic         cfg_arvalid;
+  logic [11:0]  cfg_araddr;
+  logic         cfg_rready;
+  logic         cfg_awready;
+  logic         cfg_wready;
+  logic         cfg_bvalid;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arready;
+  logic         cfg_rvalid;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+  logic         cfg_phase;
+
+  // ============================================================
+  // design under test
+  // ============================================================
+
+  mce_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .scan_clk          (scan_clk),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .lnk_clk_0         (lnk_clk[0]),
+    .lnk_rst_n_0       (lnk_rst_n[0]),
+    .rx0_valid         (rx_valid[0]),
+    .rx0_ready         (rx_ready[0]),
+    .rx0_data          (rx_data[0]),
+    .rx0_be            (rx_be[0]),
+    .rx0_addr          (rx_addr[0]),
+    .rx0_group         (rx_group[0]),
+    .tx0_valid         (tx_valid[0]),
+    .tx0_ready         (tx_ready[0]),
+    .tx0_data          (tx_data[0]),
+    .tx0_addr          (tx_addr[0]),
+    .tx0_length        (tx_length[0]),
+    .tx0_first_be      (tx_first_be[0]),
+    .tx0_last_be       (tx_last_be[0]),
+    .tx0_group         (tx_group[0]),
+    .tx0_sop           (tx_sop[0]),
+    .tx0_eop           (tx_eop[0]),
+    .lnk_clk_1         (lnk_clk[1]),
+    .lnk_rst_n_1       (lnk_rst_n[1]),
+    .rx1_valid         (rx_valid[1]),
+    .rx1_ready         (rx_ready[1]),
+    .rx1_data          (rx_data[1]),
+    .rx1_be            (rx_be[1]),
+    .rx1_addr          (rx_addr[1]),
+    .rx1_group         (rx_group[1]),
+    .tx1_valid         (tx_valid[1]),
+    .tx1_ready         (tx_ready[1]),
+    .tx1_data          (tx_data[1]),
+    .tx1_addr          (tx_addr[1]),
+    .tx1_length        (tx_length[1]),
+    .tx1_first_be      (tx_first_be[1]),
+    .tx1_last_be       (tx_last_be[1]),
+    .tx1_group         (tx_group[1]),
+    .tx1_sop           (tx_sop[1]),
+    .tx1_eop           (tx_eop[1]),
+    .lnk_clk_2         (lnk_clk[2]),
+    .lnk_rst_n_2       (lnk_rst_n[2]),
+    .rx2_valid         (rx_valid[2]),
+    .rx2_ready         (rx_ready[2]),
+    .rx2_data          (rx_data[2]),
+    .rx2_be            (rx_be[2]),
+    .rx2_addr          (rx_addr[2]),
+    .rx2_group         (rx_group[2]),
+    .tx2_valid         (tx_valid[2]),
+    .tx2_ready         (tx_ready[2]),
+    .tx2_data          (tx_data[2]),
+    .tx2_addr          (tx_addr[2]),
+    .tx2_length        (tx_length[2]),
+    .tx2_first_be      (tx_first_be[2]),
+    .tx2_last_be       (tx_last_be[2]),
+    .tx2_group         (tx_group[2]),
+    .tx2_sop           (tx_sop[2]),
+    .tx2_eop           (tx_eop[2]),
+    .lnk_clk_3         (lnk_clk[3]),
+    .lnk_rst_n_3       (lnk_rst_n[3]),
+    .rx3_valid         (rx_valid[3]),
+    .rx3_ready         (rx_ready[3]),
+    .rx3_data          (rx_data[3]),
+    .rx3_be            (rx_be[3]),
+    .rx3_addr          (rx_addr[3]),
+    .rx3_group         (rx_group[3]),
+    .tx3_valid         (tx_valid[3]),
+    .tx3_ready         (tx_ready[3]),
+    .tx3_data          (tx_data[3]),
+    .tx3_addr          (tx_addr[3]),
+    .tx3_length        (tx_length[3]),
+    .tx3_first_be      (tx_first_be[3]),
+    .tx3_last_be       (tx_last_be[3]),
+    .tx3_group         (tx_group[3]),
+    .tx3_sop           (tx_sop[3]),
+    .tx3_eop           (tx_eop[3]),
+    .lnk_clk_4         (lnk_clk[4]),
+    .lnk_rst_n_4       (lnk_rst_n[4]),
+    .rx4_valid         (rx_valid[4]),
+    .rx4_ready         (rx_ready[4]),
+    .rx4_data          (rx_data[4]),
+    .rx4_be            (rx_be[4]),
+    .rx4_addr          (rx_addr[4]),
+    .rx4_group         (rx_group[4]),
+    .tx4_valid         (tx_valid[4]),
+    .tx4_ready         (tx_ready[4]),
+    .tx4_data          (tx_data[4]),
+    .tx4_addr          (tx_addr[4]),
+    .tx4_length        (tx_length[4]),
+    .tx4_first_be      (tx_first_be[4]),
+    .tx4_last_be       (tx_last_be[4]),
+    .tx4_group         (tx_group[4]),
+    .tx4_sop           (tx_sop[4]),
+    .tx4_eop           (tx_eop[4]),
+    .lnk_clk_5         (lnk_clk[5]),
+    .lnk_rst_n_5       (lnk_rst_n[5]),
+    .rx5_valid         (rx_valid[5]),
+    .rx5_ready         (rx_ready[5]),
+    .rx5_data          (rx_data[5]),
+    .rx5_be            (rx_be[5]),
+    .rx5_addr          (rx_addr[5]),
+    .rx5_group         (rx_group[5]),
+    .tx5_valid         (tx_valid[5]),
+    .tx5_ready         (tx_ready[5]),
+    .tx5_data          (tx_data[5]),
+    .tx5_addr          (tx_addr[5]),
+    .tx5_length        (tx_length[5]),
+    .tx5_first_be      (tx_first_be[5]),
+    .tx5_last_be       (tx_last_be[5]),
+    .tx5_group         (tx_group[5]),
+    .tx5_sop           (tx_sop[5]),
+    .tx5_eop           (tx_eop[5]),
+    .lnk_clk_6         (lnk_clk[6]),
+    .lnk_rst_n_6       (lnk_rst_n[6]),
+    .rx6_valid         (rx_valid[6]),
+    .rx6_ready         (rx_ready[6]),
+    .rx6_data          (rx_data[6]),
+    .rx6_be            (rx_be[6]),
+    .rx6_addr          (rx_addr[6]),
+    .rx6_group         (rx_group[6]),
+    .tx6_valid         (tx_valid[6]),
+    .tx6_ready         (tx_ready[6]),
+    .tx6_data          (tx_data[6]),
+    .tx6_addr          (tx_addr[6]),
+    .tx6_length        (tx_length[6]),
+    .tx6_first_be      (tx_first_be[6]),
+    .tx6_last_be       (tx_last_be[6]),
+    .tx6_group         (tx_group[6]),
+    .tx6_sop           (tx_sop[6]),
+    .tx6_eop           (tx_eop[6]),
+    .lnk_clk_7         (lnk_clk[7]),
+    .lnk_rst_n_7       (lnk_rst_n[7]),
+    .rx7_valid         (rx_valid[7]),
+    .rx7_ready         (rx_ready[7]),
+    .rx7_data          (rx_data[7]),
+    .rx7_be            (rx_be[7]),
+    .rx7_addr          (rx_addr[7]),
+    .rx7_group         (rx_group[7]),
+    .tx7_valid         (tx_valid[7]),
+    .tx7_ready         (tx_ready[7]),
+    .tx7_data          (tx_data[7]),
+    .tx7_addr          (tx_addr[7]),
+    .tx7_length        (tx_length[7]),
+    .tx7_first_be      (tx_first_be[7]),
+    .tx7_last_be       (tx_last_be[7]),
+    .tx7_group         (tx_group[7]),
+    .tx7_sop           (tx_sop[7]),
+    .tx7_eop           (tx_eop[7]),
+    .fence_req_valid   (fence_req_valid),
+    .fence_req_source  (fence_req_source),
+    .fence_req_ready   (fence_req_ready),
+    .fence_ack_valid   (fence_ack_valid),
+    .fence_ack_source  (fence_ack_source),
+    .cfg_awvalid       (cfg_awvalid),
+    .cfg_awaddr        (cfg_awaddr),
+    .cfg_wvalid        (cfg_wvalid),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_wstrb         (cfg_wstrb),
+    .cfg_bready        (cfg_bready),
+    .cfg_arvalid       (cfg_arvalid),
+    .cfg_araddr        (cfg_araddr),
+    .cfg_rready        (cfg_rready),
+    .cfg_awready       (cfg_awready),
+    .cfg_wready        (cfg_wready),
+    .cfg_bvalid        (cfg_bvalid),
+    .cfg_bresp         (cfg_bresp),
+    .cfg_arready       (cfg_arready),
+    .cfg_rvalid        (cfg_rvalid),
+    .cfg_rdata         (cfg_rdata),
+    .cfg_rresp         (cfg_rresp),
+    .cfg_phase         (cfg_phase)
+  );
+
+  // ============================================================
+  // bench state
+  // ============================================================
+
+  mce_ref_model model;
+  mce_random    rng;
+  string        test_name;
+  int           seed;
+  realtime      watchdog_ns;
+  bit           model_frozen;
+
+  // link agents
+  rx_beat_t     rx_queue          [8][$];
+  rx_beat_t     rx_current        [8];
+  logic         rx_ready_seen     [8];
+  int           rx_idle_pct       [8];
+  longint       rx_accepted       [8];
+  longint       rx_valid_cycles   [8];
+  realtime      rx_first_stall    [8];
+  realtime      rx_last_accept    [8];
+  int           tx_mode           [8];
+  int           tx_ready_pct      [8];
+  logic         tx_valid_seen     [8];
+  tx_beat_t     tx_seen           [8];
+  longint       tx_beats          [8];
+  realtime      tx_last_time      [8];
+  rx_beat_t     rx_waiting        [8][$];
+  realtime      rx_waiting_time   [8][$];
+
+  // After a core reset each link runs its reset handshake, seen as rx_ready low and then high.
+  localparam int FLUSH_NONE       = 0;
+  localparam int FLUSH_AWAIT_LOW  = 1;
+  localparam int FLUSH_AWAIT_HIGH = 2;
+  int           flush_state       [8];
+  realtime      flush_since       [8];
+  bit           cfg_running;
+  realtime      core_release_time;
+
+  // AXI4-Lite and barrier services, so that each sequence is built once
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;
+  } axi_request_t;
+  axi_request_t axi_requests      [$];
+  int           axi_issued;
+  int           axi_served;
+  logic [31:0]  axi_result_data;
+  logic [1:0]   axi_result_resp;
+  string        barrier_requests  [$];
+  int           barrier_timeouts  [$];
+  int           barrier_issued;
+  int           barrier_served;
+
+  // reset pins as the bench drives them
+  bit           link_pin_low      [8];
+  realtime      link_pin_since    [8];
+  bit           core_pin_low;
+  realtime      core_pin_since;
+
+  // fence requester
+  int           fence_queue       [$];
+  logic         fence_ready_seen;
+  realtime      fence_capture     [8][$];
+  int           fence_acks        [8];
+  int           fence_captures    [8];
+  int           fence_latency     [8];
+  realtime      fence_ack_time    [8];
+
+  localparam int MODE_READY  = 0;
+  localparam int MODE_RANDOM = 1;
+  localparam int MODE_LOW    = 2;
+
+  // ============================================================
+  // common functions
+  // ============================================================
+
+  function automatic void error(string text);
+    model.error(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE t=%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic int unsigned random32();
+    return rng.next();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return rng.below(limit);
+  endfunction
+
+  function automatic logic [511:0] random_line_data();
+    return rng.line_data();
+  endfunction
+
+  function automatic logic [63:0] random_enables(int density_pct);
+    return rng.enables(density_pct);
+  endfunction
+
+  function automatic logic [46:0] line_address(int bank, int index, longint tag);
+    logic [33:0] tag_bits;
+    logic [5:0]  index_bits;
+    tag_bits   = tag[33:0];
+    index_bits = index[5:0];
+    return {tag_bits, index_bits, bank[0], 6'b0};
+  endfunction
+
+  function automatic bit in_link_reset(int p, realtime now);
+    if (link_pin_low[p] && now - link_pin_since[p] >= LINK_GUARD_CYCLES * link_period)
+      return 1;
+    if (core_pin_low && now - core_pin_since >= CORE_GUARD_CYCLES * core_period)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic bit in_core_reset(realtime now, int cycles);
+    return core_pin_low && now - core_pin_since >= cycles * core_period;
+  endfunction
+
+  // ============================================================
+  // clocks
+  // ============================================================
+
+  // Each clock reads its own period, so no clock waits on a bench variable that a random start could preset.
+  function automatic real period_from_plusargs();
+    real period;
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  initial begin
+    real half;
+    half     = period_from_plusargs() / 2.0;
+    core_clk = 1'b0;
+    forever #(half) core_clk = ~core_clk;
+  end
+
+  // scan_clk runs in every test; test_mode stays 0, so it clocks nothing
+  initial begin
+    scan_clk = 1'b0;
+    forever #(5.0) scan_clk = ~scan_clk;
+  end
+
+  for (genvar gi = 0; gi < 8; gi++) begin : g_link
+    initial begin
+      real period;
+      period      = period_from_plusargs();
+      lnk_clk[gi] = 1'b0;
+      #(period * (0.13 + 0.109 * gi));
+      forever #(period / 2.0) lnk_clk[gi] = ~lnk_clk[gi];
+    end
+
+    always @(negedge lnk_clk[gi])
+      link_step(gi);
+  end
+
+  always @(negedge core_clk)
+    core_step();
+
+  // ============================================================
+  // link agent: rx driver and tx sink
+  // ============================================================
+
+  // Outputs are sampled at the falling edge, so each transfer is resolved half a cycle after its rising edge.
+  function automatic void link_step(int p);
+    realtime now;
+    bit      guard;
+    now   = $realtime;
+    guard = in_link_reset(p, now);
+
+    // beats waiting for an edge with rx_ready high, which sets their fence inclusion
+    if (rx_ready_seen[p] === 1'b1) begin
+      while (rx_waiting[p].size() > 0)
+        model.accept(p, rx_waiting[p].pop_front(), rx_waiting_time[p].pop_front(), now - link_period / 2.0);
+    end
+
+    // link reset handshake after a core reset
+    if (flush_state[p] == FLUSH_AWAIT_LOW && rx_ready_seen[p] === 1'b0 && now - flush_since[p] >= 6.0 * link_period)
+      flush_state[p] = FLUSH_AWAIT_HIGH;
+    else if (flush_state[p] == FLUSH_AWAIT_HIGH && rx_ready_seen[p] === 1'b1)
+      flush_state[p] = FLUSH_NONE;
+    if (flush_state[p] == FLUSH_AWAIT_LOW && now - flush_since[p] > FLUSH_LIMIT_CYCLES * link_period) begin
+      error($sformatf("rx%0d_ready never fell after the core reset, so its link reset handshake did not run", p));
+      flush_state[p] = FLUSH_NONE;
+    end
+
+    if (rx_valid[p] === 1'b1) begin
+      rx_valid_cycles[p]++;
+      if (rx_ready_seen[p] !== 1'b1 && rx_first_stall[p] < 0.0)
+        rx_first_stall[p] = now - link_period / 2.0;
+      if (rx_ready_seen[p] === 1'b1) begin
+        if (guard)
+          error($sformatf("rx%0d accepted a beat while its link is in reset", p));
+        if (!model_frozen && flush_state[p] == FLUSH_NONE) begin
+          rx_waiting[p].push_back(rx_current[p]);
+          rx_waiting_time[p].push_back(now - link_period / 2.0);
+        end else if (!core_pin_low && flush_state[p] != FLUSH_NONE) begin
+          note($sformatf("rx%0d accepted a beat after the core reset pin rose and before its link reset handshake, which drops it", p));
+        end
+        rx_accepted[p]++;
+        rx_last_accept[p] = now;
+        rx_valid[p]       = 1'b0;
+      end
+    end
+    if (guard && rx_ready[p] === 1'b1)
+      error($sformatf("rx%0d_ready is high while its link is in reset", p));
+
+    if (rx_valid[p] !== 1'b1) begin
+      rx_valid[p] = 1'b0;
+      if (rx_queue[p].size() > 0 && (rx_idle_pct[p] == 0 || random_below(100) >= rx_idle_pct[p])) begin
+        rx_current[p] = rx_queue[p].pop_front();
+        rx_valid[p]   = 1'b1;
+        rx_data[p]    = rx_current[p].data;
+        rx_be[p]      = rx_current[p].be;
+        rx_addr[p]    = rx_current[p].addr;
+        rx_group[p]   = rx_current[p].group;
+      end
+    end
+    rx_ready_seen[p] = rx_ready[p];
+
+    if (tx_ready[p] === 1'b1 && tx_valid_seen[p] === 1'b1) begin
+      if (guard)
+        error($sformatf("tx%0d delivered a beat while its link is in reset", p));
+      if (!model_frozen && !link_pin_low[p] && !core_pin_low && flush_state[p] == FLUSH_NONE)
+        model.tx_beat(p, tx_seen[p]);
+      tx_beats[p]++;
+      tx_last_time[p] = now;
+    end
+    if (guard && tx_valid[p] === 1'b1)
+      error($sformatf("tx%0d_valid is high while its link is in reset", p));
+
+    case (tx_mode[p])
+      MODE_READY:  tx_ready[p] = 1'b1;
+      MODE_RANDOM: tx_ready[p] = (random_below(100) < tx_ready_pct[p]);
+      default:     tx_ready[p] = 1'b0;
+    endcase
+    tx_valid_seen[p]     = tx_valid[p];
+    tx_seen[p].data      = tx_data[p];
+    tx_seen[p].addr      = tx_addr[p];
+    tx_seen[p].length    = tx_length[p];
+    tx_seen[p].first_be  = tx_first_be[p];
+    tx_seen[p].last_be   = tx_last_be[p];
+    tx_seen[p].group     = tx_group[p];
+    tx_seen[p].sop       = tx_sop[p];
+    tx_seen[p].eop       = tx_eop[p];
+
+    if (model.deferred_due(p, tx_valid_seen[p] === 1'b1))
+      model.run_deferred(p);
+  endfunction
+
+  // ============================================================
+  // fence requester and answer monitor
+  // ============================================================
+
+  function automatic void core_step();
+    realtime now;
+    int      source;
+    now = $realtime;
+
+    if (!core_pin_low && cfg_phase === 1'b1 && now - core_release_time > 6.0 * core_period)
+      cfg_running = 1;
+
+    if (fence_req_valid === 1'b1 && fence_ready_seen === 1'b1) begin
+      source = int'(fence_req_source);
+      if (fence_req_ready === 1'b1)
+        error("fence_req_ready is high in the cycle after an accepted request");
+      if (in_core_reset(now, FENCE_GUARD_CYCLES))
+        error("fence_req_ready accepted a request during the core reset");
+      if (!model_frozen) begin
+        model.fence_request(source, now - core_period / 2.0);
+        fence_capture[source].push_back(now);
+        fence_captures[source]++;
+      end
+      fence_req_valid = 1'b0;
+    end
+    if (in_core_reset(now, FENCE_GUARD_CYCLES) && fence_req_ready === 1'b1)
+      error("fence_req_ready is high during the core reset");
+
+    if (fence_req_valid !== 1'b1) begin
+      fence_req_valid = 1'b0;
+      if (fence_queue.size() > 0) begin
+        fence_req_source = 3'(fence_queue.pop_front());
+        fence_req_valid  = 1'b1;
+      end
+    end
+    fence_ready_seen = fence_req_ready;
+
+    if (fence_ack_valid === 1'b1 && !core_pin_low) begin
+      source = int'(fence_ack_source);
+      if (!model_frozen) begin
+        if (fence_capture[source].size() == 0) begin
+          error($sformatf("fence answer for source %0d with no request captured", source));
+        end else begin
+          fence_latency[source] = int'((now - fence_capture[source].pop_front()) / core_period + 0.5);
+          model.fence_answer(source);
+        end
+      end
+      fence_acks[source]++;
+      fence_ack_time[source] = now;
+    end
+  endfunction
+
+  // ============================================================
+  // AXI4-Lite master on core_clk
+  // ============================================================
+
+  // The master moves right after a cfg_clk rising edge, in the core cycle where cfg_phase is low.
+  task automatic cfg_tick();
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge core_clk);
+      guard++;
+    end while ((!cfg_running || cfg_phase !== 1'b0) && guard < 200);
+    if (guard >= 200)
+      error("cfg_phase gave no cfg_clk edge within 200 core cycles");
+  endtask
+
+  task automatic serve_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                             input int order, output logic [1:0] resp);
+    bit         aw_done;
+    bit         w_done;
+    bit         b_done;
+    logic       aw_ready_seen;
+    logic       w_ready_seen;
+    logic       b_valid_seen;
+    logic [1:0] b_resp_seen;
+    int         ticks;
+    cfg_tick();
+    cfg_awaddr    = addr;
+    cfg_wdata     = data;
+    cfg_wstrb     = strobe;
+    cfg_bready    = 1'b1;
+    cfg_awvalid   = (order != 2);
+    cfg_wvalid    = (order != 1);
+    aw_ready_seen = cfg_awready;
+    w_ready_seen  = cfg_wready;
+    b_valid_seen  = cfg_bvalid;
+    b_resp_seen   = cfg_bresp;
+    aw_done       = 0;
+    w_done        = 0;
+    b_done        = 0;
+    resp          = 2'bxx;
+    ticks         = 0;
+    while (!b_done && ticks < 200) begin
+      cfg_tick();
+      ticks++;
+      if (b_valid_seen === 1'b1) begin
+        if (!(aw_done && w_done))
+          error($sformatf("cfg_bvalid for 0x%03h before both AW and W were accepted", addr));
+        resp   = b_resp_seen;
+        b_done = 1;
+      end
+      if (cfg_awvalid && aw_ready_seen === 1'b1) begin
+        cfg_awvalid = 1'b0;
+        aw_done     = 1;
+      end
+      if (cfg_wvalid && w_ready_seen === 1'b1) begin
+        cfg_wvalid = 1'b0;
+        w_done     = 1;
+      end
+      if (order == 1 && aw_done && !w_done && !cfg_wvalid && ticks > 2)
+        cfg_wvalid = 1'b1;
+      if (order == 2 && w_done && !aw_done && !cfg_awvalid && ticks > 2)
+        cfg_awvalid = 1'b1;
+      if (b_done)
+        cfg_bready = 1'b0;
+      aw_ready_seen = cfg_awready;
+      w_ready_seen  = cfg_wready;
+      b_valid_seen  = cfg_bvalid;
+      b_resp_seen   = cfg_bresp;
+    end
+    if (!b_done) begin
+      error($sformatf("AXI write to 0x%03h got no response", addr));
+      cfg_awvalid = 1'b0;
+      cfg_wvalid  = 1'b0;
+      cfg_bready  = 1'b0;
+    end
+  endtask
+
+  task automatic serve_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit         ar_done;
+    bit         r_done;
+    logic       ar_ready_seen;
+    logic       r_valid_seen;
+    logic [31:0] r_data_seen;
+    logic [1:0] r_resp_seen;
+    int         ticks;
+    cfg_tick();
+    cfg_araddr    = addr;
+    cfg_arvalid   = 1'b1;
+    cfg_rready    = 1'b1;
+    ar_ready_seen = cfg_arready;
+    r_valid_seen  = cfg_rvalid;
+    r_data_seen   = cfg_rdata;
+    r_resp_seen   = cfg_rresp;
+    ar_done       = 0;
+    r_done        = 0;
+    data          = 'x;
+    resp          = 2'bxx;
+    ticks         = 0;
+    while (!r_done && ticks < 200) begin
+      cfg_tick();
+      ticks++;
+      if (r_valid_seen === 1'b1) begin
+        if (!ar_done)
+          error($sformatf("cfg_rvalid for 0x%03h before AR was accepted", addr));
+        data   = r_data_seen;
+        resp   = r_resp_seen;
+        r_done = 1;
+      end
+      if (cfg_arvalid && ar_ready_seen === 1'b1) begin
+        cfg_arvalid = 1'b0;
+        ar_done     = 1;
+      end
+      if (r_done)
+        cfg_rready = 1'b0;
+      ar_ready_seen = cfg_arready;
+      r_valid_seen  = cfg_rvalid;
+      r_data_seen   = cfg_rdata;
+      r_resp_seen   = cfg_rresp;
+    end
+    if (!r_done) begin
+      error($sformatf("AXI read of 0x%03h got no response", addr));
+      cfg_arvalid = 1'b0;
+      cfg_rready  = 1'b0;
+    end
+  endtask
+
+  initial begin
+    axi_issued = 0;
+    axi_served = 0;
+    forever begin
+      axi_request_t request;
+      logic [31:0]  data;
+      logic [1:0]   resp;
+      while (axi_requests.size() == 0)
+        @(negedge core_clk);
+      request = axi_requests.pop_front();
+      data    = '0;
+      if (request.write)
+        serve_write(request.addr, request.data, request.strobe, request.order, resp);
+      else
+        serve_read(request.addr, data, resp);
+      axi_result_data = data;
+      axi_result_resp = resp;
+      axi_served++;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] resp);
+    axi_requests.push_back('{write: 1, addr: addr, data: data, strobe: strobe, order: order});
+    axi_issued++;
+    while (axi_served < axi_issued)
+      @(negedge core_clk);
+    resp = axi_result_resp;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    axi_requests.push_back('{write: 0, addr: addr, data: 0, strobe: 0, order: 0});
+    axi_issued++;
+    while (axi_served < axi_issued)
+      @(negedge core_clk);
+    data = axi_result_data;
+    resp = axi_result_resp;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, 0, resp);
+    if (resp !== RESP_OKAY)
+      error($sformatf("write of 0x%08h to 0x%03h answered %02b, not OKAY", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      error($sformatf("read of 0x%03h answered %02b, not OKAY", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string label);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", label, addr, data, expected));
+  endtask
+
+  // The model takes a new mask after the write's response, since the engine may apply it up to then.
+  task automatic set_group(int group, logic [7:0] mask);
+    model.mask_ever[group] |= mask;
+    reg_write(REG_GROUP_MASK + 12'(4 * group), {24'h0, mask});
+    model.set_mask(group, mask);
+  endtask
+
+  task automatic set_age(int period);
+    reg_write(REG_AGE_PERIOD, 32'(period));
+  endtask
+
+  // ============================================================
+  // traffic functions
+  // ============================================================
+
+  function automatic void push_beat(int p, int group, logic [46:0] addr, logic [15:0] be, logic [127:0] data);
+    rx_beat_t beat;
+    beat.data  = data;
+    beat.be    = be;
+    beat.addr  = addr[46:4];
+    beat.group = 6'(group);
+    rx_queue[p].push_back(beat);
+  endfunction
+
+  function automatic void push_line(int p, int group, logic [46:0] addr, logic [63:0] be, logic [511:0] data);
+    for (int b = 0; b < 4; b++)
+      if (be[16*b +: 16] != 16'h0)
+        push_beat(p, group, {addr[46:6], 2'(b), 4'h0}, be[16*b +: 16], data[128*b +: 128]);
+  endfunction
+
+  task automatic link_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit rx_idle();
+    for (int p = 0; p < 8; p++)
+      if (rx_queue[p].size() > 0 || rx_valid[p] === 1'b1)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_rx_idle(int timeout_cycles, string label);
+    int cycles;
+    cycles = 0;
+    while (!rx_idle() && cycles < timeout_cycles) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!rx_idle())
+      error($sformatf("%s: ingress still busy after %0d cycles", label, timeout_cycles));
+  endtask
+
+  function automatic void fence_issue(int source);
+    fence_queue.push_back(source);
+  endfunction
+
+  task automatic wait_fence(int source, int count, int timeout_cycles, string label);
+    int cycles;
+    cycles = 0;
+    while (fence_acks[source] < count && cycles < timeout_cycles) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (fence_acks[source] < count)
+      error($sformatf("%s: fence of source %0d not answered within %0d cycles", label, source, timeout_cycles));
+  endtask
+
+  // fence every source and wait for every answer
+  task automatic fence_all(int timeout_cycles, string label);
+    int target [8];
+    for (int s = 0; s < 8; s++) begin
+      target[s] = fence_acks[s] + 1;
+      fence_issue(s);
+    end
+    for (int s = 0; s < 8; s++)
+      wait_fence(s, target[s], timeout_cycles, label);
+  endtask
+
+  // With the ingress idle and every source fenced, each destination holds the final image.
+  initial begin
+    barrier_issued = 0;
+    barrier_served = 0;
+    forever begin
+      string label;
+      int    timeout_cycles;
+      int    checked;
+      while (barrier_requests.size() == 0)
+        @(negedge core_clk);
+      label          = barrier_requests.pop_front();
+      timeout_cycles = barrier_timeouts.pop_front();
+      wait_rx_idle(timeout_cycles, label);
+      link_cycles(2 * FENCE_COVER_CYCLES + 8);
+      fence_all(timeout_cycles, label);
+      link_cycles(8);
+      checked = model.check_images(label);
+      note($sformatf("%s: image check of %0d destination bytes", label, checked));
+      barrier_served++;
+    end
+  end
+
+  task automatic barrier(string label, int timeout_cycles = 4000);
+    barrier_requests.push_back(label);
+    barrier_timeouts.push_back(timeout_cycles);
+    barrier_issued++;
+    while (barrier_served < barrier_issued)
+      @(negedge core_clk);
+  endtask
+
+  function automatic void expect_line(int port, int group, logic [46:0] addr, logic [63:0] be, logic [511:0] data, string label);
+    model.expect_line(port, group, addr, be, data, label);
+  endfunction
+
+  function automatic void expect_none(int port, int group, logic [46:0] addr, string label);
+    model.expect_none(port, group, addr, label);
+  endfunction
+
+  function automatic void reset_counters();
+    for (int p = 0; p < 8; p++) begin
+      rx_accepted[p]     = 0;
+      rx_valid_cycles[p] = 0;
+      rx_first_stall[p]  = -1.0;
+    end
+  endfunction
+
+  // ============================================================
+  // resets
+  // ============================================================
+
+  task automatic link_reset_assert(int p);
+    lnk_rst_n[p]      = 1'b0;
+    link_pin_low[p]   = 1;
+    link_pin_since[p] = $realtime;
+    model.link_reset_start(p);
+  endtask
+
+  task automatic link_reset_release(int p);
+    lnk_rst_n[p]    = 1'b1;
+    link_pin_low[p] = 0;
+    model.link_reset_end(p);
+  endtask
+
+  task automatic link_reset(int p, realtime length);
+    @(negedge lnk_clk[p]);
+    link_reset_assert(p);
+    #(length);
+    link_reset_release(p);
+  endtask
+
+  // Everything the engine holds is lost at a core reset, so the model restarts when the pin rises.
+  task automatic core_reset_assert();
+    core_rst_n     = 1'b0;
+    core_pin_low   = 1;
+    core_pin_since = $realtime;
+    model_frozen   = 1;
+    fence_queue.delete();
+    fence_req_valid = 1'b0;
+    cfg_running     = 0;
+    for (int s = 0; s < 8; s++)
+      fence_capture[s].delete();
+    for (int p = 0; p < 8; p++) begin
+      flush_state[p] = FLUSH_AWAIT_LOW;
+      flush_since[p] = $realtime;
+      rx_waiting[p].delete();
+      rx_waiting_time[p].delete();
+    end
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n        = 1'b1;
+    core_pin_low      = 0;
+    core_release_time = $realtime;
+    model.clear();
+    model_frozen = 0;
+  endtask
+
+  task automatic core_reset(realtime length);
+    @(negedge core_clk);
+    core_reset_assert();
+    #(length);
+    core_reset_release();
+  endtask
+
+  // ============================================================
+  // sustained workload
+  // ============================================================
+
+  task automatic test_workload();
+    logic [46:0]  addr;
+    logic [511:0] data;
+    real          rate;
+    real          rate_0;
+    real          rate_1;
+    int           lines;
+
+    // one port, back-to-back full lines to a group of all eight ports
+    set_group(1, 8'hFF);
+    lines = 1100;
+    for (int k = 0; k < lines; k++) begin
+      addr = 47'h0010_0000 + 47'(64 * k);
+      push_line(0, 1, addr, {64{1'b1}}, random_line_data());
+    end
+    reset_counters();
+    wait_rx_idle(4 * lines * 4, "workload stream");
+    rate = 100.0 * real'(rx_accepted[0]) / real'(rx_valid_cycles[0]);
+    note($sformatf("port 0 accepted %0d beats in %0d link cycles, first refused at %0.3f ns", rx_accepted[0], rx_valid_cycles[0],
+                   rx_first_stall[0]));
+    $display("FIGURE rx_beat_rate_pct %0d", int'($floor(rate + 1.0e-9)));
+    if (rx_valid_cycles[0] < 4000)
+      error("the sustained stream was shorter than 4000 cycles");
+    if (rate < 100.0)
+      error($sformatf("one port sustained %0.2f%% of one beat per link cycle", rate));
+    barrier("workload stream");
+
+    // two ports writing one open line of one bank
+    set_group(2, 8'hFF);
+    addr = line_address(0, 9, 3);
+    for (int k = 0; k < 2000; k++) begin
+      data = random_line_data();
+      push_beat(0, 2, {addr[46:6], 2'(k % 2), 4'h0}, 16'hFFFF, data[127:0]);
+      push_beat(1, 2, {addr[46:6], 2'(2 + k % 2), 4'h0}, 16'hFFFF, data[255:128]);
+    end
+    reset_counters();
+    wait_rx_idle(10000, "workload open line");
+    rate_0 = 100.0 * real'(rx_accepted[0]) / real'(rx_valid_cycles[0]);
+    rate_1 = 100.0 * real'(rx_accepted[1]) / real'(rx_valid_cycles[1]);
+    note($sformatf("open line: port 0 %0d beats in %0d cycles, port 1 %0d beats in %0d cycles",
+                   rx_accepted[0], rx_valid_cycles[0], rx_accepted[1], rx_valid_cycles[1]));
+    $display("FIGURE bank_beat_rate_pct %0d", int'($floor(rate_0 + rate_1 + 1.0e-9)));
+    if (rate_0 + rate_1 < 200.0)
+      error($sformatf("two ports on one open line got %0.2f%% of one beat per link cycle", rate_0 + rate_1));
+    barrier("workload open line");
+  endtask
+
+  // ============================================================
+  // byte enable patterns and the run rule
+  // ============================================================
+
+  task automatic test_holes();
+    logic [63:0]  patterns [$];
+    logic [63:0]  be;
+    logic [63:0]  half;
+    logic [46:0]  addr;
+    logic [511:0] data;
+    int           slot;
+
+    set_age(0);
+    set_group(3, 8'hFF);
+    patterns = '{64'h1111_1111_1111_1111, 64'h5555_5555_5555_5555, 64'h0F0F_0F0F_0F0F_0F0F,
+                 64'hF0F0_F0F0_F0F0_F0F0, 64'h8181_8181_8181_8181, 64'h0000_0000_0000_03F3,
+                 64'h0000_0000_0000_0F2F, 64'h8888_8888_8888_8888, 64'h2222_2222_2222_2222,
+                 64'h3333_3333_3333_3333, 64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0001,
+                 64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFE, 64'hFFFF_0000_0000_FFFF,
+                 64'h0000_0FF0_0000_0000, 64'hF7FF_FFFF_FFFF_FFEF, 64'h6666_6666_6666_6666,
+                 64'h1248_1248_1248_1248, 64'hEEEE_7777_EEEE_7777, 64'h0000_00F0_0000_000F,
+                 64'h5858_5858_5858_5858};
+    for (int i = 0; i < 24; i++)
+      patterns.push_back(random_enables(10 + 4 * i));
+
+    // one port per line
+    slot = 0;
+    foreach (patterns[i]) begin
+      addr = line_address(slot % 2, slot / 2, 40);
+      push_line(i % 8, 3, addr, patterns[i], random_line_data());
+      slot++;
+    end
+    wait_rx_idle(4000, "holes single");
+
+    // the same patterns merged from two ports
+    foreach (patterns[i]) begin
+      addr = line_address(slot % 2, slot / 2, 40);
+      half = random_enables(50);
+      data = random_line_data();
+      push_line(i % 8, 3, addr, patterns[i] & half, data);
+      push_line((i + 3) % 8, 3, addr, patterns[i] & ~half, data);
+      slot++;
+    end
+    wait_rx_idle(4000, "holes merged");
+
+    // two beats on one byte in one cycle
+    for (int i = 0; i < 16; i++) begin
+      addr = line_address(slot % 2, slot / 2, 41);
+      be   = random_enables(60);
+      push_line(2, 3, addr, be, random_line_data());
+      push_line(3, 3, addr, be, random_line_data());
+      slot++;
+      wait_rx_idle(400, "same byte");
+    end
+    barrier("holes");
+
+    // back-to-back three-write lines to one port
+    set_group(9, 8'h40);
+    for (int i = 0; i < 12; i++) begin
+      addr = line_address(i % 2, 20 + i / 2, 42);
+      push_line(4, 9, addr, 64'hFFFF_0FFF_FF0F_FFFF, random_line_data());
+    end
+    barrier("three-write lines");
+    note($sformatf("%0d line segments matched the run rule, %0d of them in the quadword fallback", model.delivered_lines, model.fallback_lines));
+    if (model.fallback_lines == 0)
+      error("no line needed the quadword fallback");
+  endtask
+
+  // ============================================================
+  // bank ordering: A,B,A and A,B,B, stride, conflicts, age, groups
+  // ============================================================
+
+  task automatic test_sequences();
+    logic [46:0]  line_a;
+    logic [46:0]  line_b;
+    logic [46:0]  addr;
+    logic [511:0] data_a;
+    logic [511:0] data_b;
+    logic [511:0] data;
+    real          rate;
+    realtime      start;
+    bit           seen;
+
+    set_age(0);
+    set_group(10, 8'h03);
+
+    // one port, then two ports, on one bank
+    for (int trial = 0; trial < 24; trial++) begin
+      line_a = line_address(trial % 2, 2 * trial, 50);
+      line_b = (trial % 3 == 0) ? line_address(trial % 2, 2 * trial, 51) : line_address(trial % 2, 2 * trial + 1, 50);
+      data_a = random_line_data();
+      data_b = random_line_data();
+      if (trial < 8) begin
+        push_beat(0, 10, {line_a[46:6], 2'd0, 4'h0}, 16'hFFFF, data_a[127:0]);
+        push_beat(0, 10, {line_b[46:6], 2'd0, 4'h0}, 16'hFFFF, data_b[127:0]);
+        push_beat(0, 10, {line_a[46:6], 2'd1, 4'h0}, 16'hFFFF, data_a[255:128]);
+        push_beat(0, 10, {line_a[46:6], 2'd2, 4'h0}, 16'h0FF0, data_a[383:256]);
+        push_beat(0, 10, {line_b[46:6], 2'd1, 4'h0}, 16'hFFFF, data_b[255:128]);
+        push_beat(0, 10, {line_b[46:6], 2'd2, 4'h0}, 16'hF00F, data_b[383:256]);
+      end else begin
+        push_beat(1, 10, {line_a[46:6], 2'd0, 4'h0}, 16'hFFFF, data_a[127:0]);
+        push_beat(1, 10, {line_b[46:6], 2'd0, 4'h0}, 16'hFFFF, data_b[127:0]);
+        push_beat(1, 10, {line_a[46:6], 2'd1, 4'h0}, 16'hFFFF, data_a[255:128]);
+        push_beat(2, 10, {line_a[46:6], 2'd3, 4'h0}, 16'hFFFF, data_a[511:384]);
+        push_beat(2, 10, {line_b[46:6], 2'd1, 4'h0}, 16'hFFFF, data_b[255:128]);
+        push_beat(2, 10, {line_b[46:6], 2'd2, 4'h0}, 16'hFFFF, data_b[383:256]);
+        push_beat(2, 10, {line_a[46:6], 2'd2, 4'h0}, 16'h00FF, data_a[383:256]);
+      end
+      wait_rx_idle(400, "sequence");
+    end
+    barrier("A,B,A and A,B,B");
+
+    // one port streaming full lines with a 128-byte stride
+    for (int k = 0; k < 600; k++)
+      push_line(2, 10, 47'h0040_0000 + 47'(128 * k), {64{1'b1}}, random_line_data());
+    reset_counters();
+    wait_rx_idle(8000, "stride");
+    rate = 100.0 * real'(rx_accepted[2]) / real'(rx_valid_cycles[2]);
+    note($sformatf("128-byte stride: %0d beats in %0d link cycles, first refused at %0.3f ns", rx_accepted[2], rx_valid_cycles[2],
+                   rx_first_stall[2]));
+    $display("FIGURE stride_beat_rate_pct %0d", int'($floor(rate + 1.0e-9)));
+    if (rate < 100.0)
+      error($sformatf("a port streaming with a 128-byte stride sustained %0.2f%%", rate));
+    barrier("stride");
+
+    // conflict with the open line, then with a resident line, delivered without a fence
+    line_a = line_address(0, 20, 7);
+    data   = random_line_data();
+    push_line(3, 10, line_a, {64{1'b1}}, data);
+    push_line(3, 10, line_address(0, 20, 8), {64{1'b1}}, random_line_data());
+    wait_rx_idle(400, "conflict");
+    link_cycles(200);
+    expect_line(0, 10, line_a, {64{1'b1}}, data, "conflict with the open line");
+    line_a = line_address(1, 21, 7);
+    data   = random_line_data();
+    push_line(3, 10, line_a, {64{1'b1}}, data);
+    push_line(3, 10, line_address(1, 22, 7), {64{1'b1}}, random_line_data());
+    push_line(3, 10, line_address(1, 21, 9), {64{1'b1}}, random_line_data());
+    wait_rx_idle(400, "conflict");
+    link_cycles(200);
+    expect_line(1, 10, line_a, {64{1'b1}}, data, "conflict with a resident line");
+    barrier("conflicts");
+
+    // age eviction: none with period 0, then within about four ticks
+    line_a = line_address(0, 30, 12);
+    data   = random_line_data();
+    push_line(4, 10, line_a, {64{1'b1}}, data);
+    wait_rx_idle(400, "age");
+    link_cycles(600);
+    expect_none(0, 10, line_a, "age period 0");
+    set_age(16);
+    link_cycles(200);
+    expect_line(0, 10, line_a, {64{1'b1}}, data, "age eviction of a line in the open line");
+    line_b = line_address(1, 31, 12);
+    data   = random_line_data();
+    push_line(4, 10, line_b, 64'h0000_FFFF_0000_FFFF, data);
+    push_line(4, 10, line_address(1, 32, 12), {64{1'b1}}, random_line_data());
+    wait_rx_idle(400, "age");
+    start = $realtime;
+    seen  = 0;
+    while (!seen && $realtime - start < 400.0) begin
+      link_cycles(1);
+      seen = (model.received(0, 10, line_b[46:6]) != 64'h0);
+    end
+    if (!seen)
+      error("a resident line was not evicted by age within 400 cycles at period 16");
+    else if ($realtime - start < 2.0 * 16.0 * core_period)
+      error($sformatf("a line left by age %0.1f ns after its write, before three ticks could pass", $realtime - start));
+    barrier("age");
+    set_age(0);
+
+    // same offset in two groups must not merge
+    set_group(11, 8'h10);
+    set_group(12, 8'h10);
+    for (int i = 0; i < 8; i++) begin
+      addr = line_address(i % 2, 40 + i, 60);
+      push_line(5, 11, addr, random_enables(50), random_line_data());
+      push_line(6, 12, addr, random_enables(50), random_line_data());
+      push_line(5, 12, addr, random_enables(30), random_line_data());
+    end
+    barrier("two groups");
+  endtask
+
+  // ============================================================
+  // fences
+  // ============================================================
+
+  task automatic measure_empty_fence(int source, string label);
+    int target;
+    target = fence_acks[source] + 1;
+    fence_issue(source);
+    wait_fence(source, target, 100, label);
+    if (fence_acks[source] >= target) begin
+      note($sformatf("%s: source %0d answered %0d cycles after capture", label, source, fence_latency[source]));
+      if (fence_latency[source] > FENCE_EMPTY_CYCLES)
+        error($sformatf("%s: fence of source %0d, which holds nothing, answered after %0d cycles, not within %0d",
+                        label, source, fence_latency[source], FENCE_EMPTY_CYCLES));
+    end
+  endtask
+
+  task automatic test_fence();
+    logic [46:0]  addr;
+    logic [511:0] data;
+    logic [31:0]  status;
+    int           target;
+    longint       goal;
+    int           next_tag;
+
+    set_age(0);
+    set_group(13, 8'h06);
+    set_group(14, 8'h20);
+    barrier("fence start");
+
+    // sources that hold nothing, idle and beside a streaming source
+    for (int s = 0; s < 8; s++)
+      measure_empty_fence(s, "empty fence");
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 40; k++)
+        push_line((s + 1) % 8, 13, line_address(k % 2, k / 2, 70 + s), {64{1'b1}}, random_line_data());
+      link_cycles(30);
+      measure_empty_fence(s, "empty fence beside traffic");
+      barrier("empty fence beside traffic");
+    end
+
+    // fence swept across the last pre-fence beat
+    next_tag = 100;
+    for (int offset = -8; offset <= 10; offset++) begin
+      for (int k = 0; k < 8; k++)
+        push_line(3, 13, line_address(k % 2, k, next_tag), 64'h0000_0000_FFFF_FFFF << (32 * (k % 2)), random_line_data());
+      next_tag++;
+      goal   = rx_accepted[3] + 16;
+      target = fence_acks[3] + 1;
+      if (offset < 0) begin
+        while (rx_accepted[3] < goal + offset)
+          @(negedge core_clk);
+      end else begin
+        while (rx_accepted[3] < goal)
+          @(negedge core_clk);
+        link_cycles(offset);
+      end
+      fence_issue(3);
+      wait_fence(3, target, 2000, "fence sweep");
+      barrier("fence sweep");
+    end
+
+    // a fence in each of eight consecutive cycles while the source streams
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int k = 0; k < 120; k++)
+        push_line(4, 13, line_address(k % 2, (k / 2) % 64, 200 + 4 * trial + k / 128), {64{1'b1}}, random_line_data());
+      link_cycles(60 + trial);
+      target = fence_acks[4] + 1;
+      fence_issue(4);
+      wait_fence(4, target, 4000, "fence in stream");
+      barrier("fence in stream");
+    end
+
+    // a fence while the destination holds tx_ready low
+    tx_mode[5] = MODE_LOW;
+    data = random_line_data();
+    addr = line_address(0, 50, 300);
+    push_line(2, 14, addr, {64{1'b1}}, data);
+    push_line(2, 14, line_address(1, 50, 300), 64'h00FF_00FF_00FF_00FF, random_line_data());
+    wait_rx_idle(400, "fence held");
+    link_cycles(20);
+    target = fence_acks[2] + 1;
+    fence_issue(2);
+    link_cycles(300);
+    if (fence_acks[2] >= target)
+      error("fence answered while its line waits behind tx_ready low");
+    reg_read(REG_STATUS, status);
+    if (!status[8 + 2])
+      error($sformatf("STATUS 0x%08h does not show the outstanding fence of source 2", status));
+    if (status[19:16] == 4'h0)
+      note($sformatf("STATUS 0x%08h shows no drain buffer occupied while the line waits in the egress queues", status));
+    tx_mode[5] = MODE_READY;
+    wait_fence(2, target, 400, "fence released");
+    expect_line(5, 14, addr, {64{1'b1}}, data, "fence held");
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'h00)
+      error($sformatf("STATUS 0x%08h shows a fence outstanding after every answer", status));
+
+    // two fences of one source back to back, and all sources at once under traffic
+    target = fence_acks[6] + 2;
+    push_line(6, 13, line_address(0, 60, 310), {64{1'b1}}, random_line_data());
+    wait_rx_idle(400, "double fence");
+    fence_issue(6);
+    fence_issue(6);
+    wait_fence(6, target, 1000, "double fence");
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 20; k++)
+        push_line(s, 13, line_address(k % 2, 2 * k + s % 2, 400 + s), random_enables(70), random_line_data());
+    link_cycles(40);
+    fence_all(4000, "fence under traffic");
+    barrier("fence end");
+  endtask
+
+  // ============================================================
+  // credits and line version order
+  // ============================================================
+
+  task automatic test_credit();
+    logic [46:0]  addr;
+    logic [46:0]  lines [$];
+    logic [511:0] datas [$];
+    logic [511:0] data;
+    longint       beats_before;
+    int           target;
+
+    set_age(16);
+    set_group(15, 8'h09);
+    set_group(16, 8'h09);
+    set_group(17, 8'h08);
+
+    // a starved destination is served on a later pass
+    tx_mode[3] = MODE_LOW;
+    beats_before = tx_beats[3];
+    // Eight lines fit the drain buffers and the starved port's egress queues, so the ingress keeps moving.
+    for (int k = 0; k < 8; k++) begin
+      addr = line_address(k % 2, k, 500);
+      data = random_line_data();
+      lines.push_back(addr);
+      datas.push_back(data);
+      push_line(1, 15, addr, {64{1'b1}}, data);
+    end
+    wait_rx_idle(2000, "starved");
+    link_cycles(600);
+    foreach (lines[i])
+      expect_line(0, 15, lines[i], {64{1'b1}}, datas[i], "served while another destination starves");
+    if (tx_beats[3] != beats_before)
+      error("port 3 transferred beats with tx_ready low");
+    tx_mode[3] = MODE_READY;
+    link_cycles(800);
+    foreach (lines[i])
+      expect_line(3, 15, lines[i], {64{1'b1}}, datas[i], "served on a later pass");
+    barrier("starved");
+
+    // two versions of one line wait for one destination and arrive in order
+    tx_mode[3] = MODE_LOW;
+    push_line(2, 17, line_address(1, 5, 510), 64'h0000_0000_0000_FFFF, random_line_data());
+    wait_rx_idle(400, "versions");
+    link_cycles(150);
+    addr = line_address(0, 6, 511);
+    push_line(1, 16, addr, 64'h1111_1111_1111_1111, random_line_data());
+    wait_rx_idle(400, "versions");
+    link_cycles(150);
+    data = random_line_data();
+    push_line(1, 16, addr, {64{1'b1}}, data);
+    wait_rx_idle(400, "versions");
+    link_cycles(150);
+    tx_mode[3] = MODE_READY;
+    link_cycles(400);
+    expect_line(3, 16, addr, {64{1'b1}}, data, "newer version of a line");
+    expect_line(0, 16, addr, {64{1'b1}}, data, "newer version of a line");
+    barrier("versions");
+
+    // a wide line is not starved by younger narrow lines in the other bank
+    tx_mode[3]     = MODE_RANDOM;
+    tx_ready_pct[3] = 40;
+    for (int k = 0; k < 8; k++)
+      push_line(6, 17, line_address(1, k, 520), 64'h0000_0000_0000_000F << (4 * (k % 16)), random_line_data());
+    link_cycles(40);
+    push_line(5, 16, line_address(0, 7, 521), 64'h1111_1111_1111_1111, random_line_data());
+    for (int k = 8; k < 200; k++)
+      push_line(6, 17, line_address(1, k % 64, 522 + k / 64), 64'h0000_0000_0000_000F << (4 * (k % 16)), random_line_data());
+    link_cycles(100);
+    target = fence_acks[5] + 1;
+    fence_issue(5);
+    wait_fence(5, target, 6000, "wide line beside narrow lines");
+    tx_mode[3] = MODE_READY;
+    barrier("wide line");
+
+    // throttled destinations under random traffic
+    set_group(18, 8'hFF);
+    for (int p = 0; p < 8; p++) begin
+      tx_mode[p]      = MODE_RANDOM;
+      tx_ready_pct[p] = 30 + 10 * p;
+      rx_idle_pct[p]  = 50;
+    end
+    for (int k = 0; k < 300; k++)
+      push_line(random_below(8), 18, line_address(random_below(2), random_below(64), 530 + random_below(3)),
+                random_enables(50 + random_below(50)), random_line_data());
+    wait_rx_idle(20000, "throttled");
+    barrier("throttled", 20000);
+    for (int p = 0; p < 8; p++) begin
+      tx_mode[p]     = MODE_READY;
+      rx_idle_pct[p] = 0;
+    end
+    set_age(0);
+  endtask
+
+  // ============================================================
+  // groups
+  // ============================================================
+
+  task automatic test_groups();
+    logic [46:0]  addr;
+    int           target;
+
+    set_age(0);
+
+    // a group with no destination
+    for (int k = 0; k < 10; k++)
+      push_line(4, 20, line_address(k % 2, k, 600), random_enables(80), random_line_data());
+    wait_rx_idle(400, "empty group");
+    link_cycles(20);
+    target = fence_acks[4] + 1;
+    fence_issue(4);
+    wait_fence(4, target, 200, "empty group");
+    barrier("empty group");
+
+    // group mask rewritten while its lines drain
+    set_age(16);
+    set_group(21, 8'h0F);
+    for (int p = 0; p < 8; p++) begin
+      tx_mode[p]      = MODE_RANDOM;
+      tx_ready_pct[p] = 50;
+    end
+    for (int k = 0; k < 60; k++)
+      push_line(5, 21, line_address(k % 2, k % 64, 610), {64{1'b1}}, random_line_data());
+    link_cycles(120);
+    set_group(21, 8'h3C);
+    link_cycles(200);
+    set_group(21, 8'hC3);
+    for (int k = 0; k < 30; k++)
+      push_line(6, 21, line_address(k % 2, k % 64, 611), random_enables(70), random_line_data());
+    wait_rx_idle(4000, "mask change");
+    barrier("mask change");
+    for (int p = 0; p < 8; p++)
+      tx_mode[p] = MODE_READY;
+
+    // same offset in two groups with the same destinations
+    set_age(0);
+    set_group(22, 8'h81);
+    set_group(23, 8'h81);
+    for (int k = 0; k < 16; k++) begin
+      addr = line_address(k % 2, k, 620);
+      push_line(k % 8, 22, addr, random_enables(60), random_line_data());
+      push_line((k + 1) % 8, 23, addr, random_enables(60), random_line_data());
+    end
+    barrier("same offset in two groups");
+  endtask
+
+  // ============================================================
+  // registers
+  // ============================================================
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [31:0] expected_age;
+    logic [7:0]  masks [64];
+    logic [11:0] unmapped [$];
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_AGE_PERIOD, AGE_RESET, "AGE_PERIOD reset value");
+    reg_expect(REG_STATUS, 32'h0, "STATUS at rest");
+    for (int g = 0; g < 64; g++)
+      reg_expect(REG_GROUP_MASK + 12'(4 * g), 32'h0, "GROUP_MASK reset value");
+
+    // every order of AW and W, and byte strobes
+    expected_age = AGE_RESET;
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] value;
+      logic [3:0]  strobe;
+      value  = random32();
+      strobe = 4'(random32());
+      axi_write(REG_AGE_PERIOD, value, strobe, i % 3, resp);
+      if (resp !== RESP_OKAY)
+        error($sformatf("AGE_PERIOD write answered %02b", resp));
+      for (int b = 0; b < 2; b++)
+        if (strobe[b])
+          expected_age[8*b +: 8] = value[8*b +: 8];
+      reg_expect(REG_AGE_PERIOD, expected_age & 32'h0000_FFFF, $sformatf("AGE_PERIOD after strobe %4b", strobe));
+    end
+    for (int g = 0; g < 64; g++) begin
+      masks[g] = 8'(random32());
+      axi_write(REG_GROUP_MASK + 12'(4 * g), {24'(random32()), masks[g]}, 4'hF, g % 3, resp);
+      if (resp !== RESP_OKAY)
+        error($sformatf("GROUP_MASK[%0d] write answered %02b", g, resp));
+    end
+    for (int g = 0; g < 64; g += 7) begin
+      axi_write(REG_GROUP_MASK + 12'(4 * g), 32'h0000_00A5, 4'hE, 0, resp);
+      if (resp !== RESP_OKAY)
+        error($sformatf("GROUP_MASK[%0d] write without byte 0 answered %02b", g, resp));
+    end
+    for (int g = 0; g < 64; g++)
+      reg_expect(REG_GROUP_MASK + 12'(4 * g), {24'h0, masks[g]}, $sformatf("GROUP_MASK[%0d]", g));
+
+    // read-only registers keep their values
+    axi_write(REG_ID, 32'h1234_5678, 4'hF, 0, resp);
+    if (resp !== RESP_OKAY)
+      error($sformatf("write to ID answered %02b, not OKAY", resp));
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    axi_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, 0, resp);
+    if (resp !== RESP_OKAY)
+      error($sformatf("write to STATUS answered %02b, not OKAY", resp));
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+
+    // address bits [1:0] are ignored
+    reg_expect(REG_ID | 12'h003, ID_VALUE, "ID at an unaligned address");
+    axi_write(REG_GROUP_MASK + 12'h002, 32'h0000_005A, 4'hF, 0, resp);
+    masks[0] = 8'h5A;
+    reg_expect(REG_GROUP_MASK + 12'h001, 32'h0000_005A, "GROUP_MASK[0] at an unaligned address");
+
+    // unmapped offsets
+    unmapped = '{12'h00C, 12'h010, 12'h020, 12'h0FC, 12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'h0)
+        error($sformatf("read of unmapped 0x%03h gave 0x%08h with %02b, not 0 with SLVERR", unmapped[i], data, resp));
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, i % 3, resp);
+      if (resp !== RESP_SLVERR)
+        error($sformatf("write of unmapped 0x%03h answered %02b, not SLVERR", unmapped[i], resp));
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after unmapped writes");
+    reg_expect(REG_AGE_PERIOD, expected_age & 32'h0000_FFFF, "AGE_PERIOD after unmapped writes");
+    for (int g = 0; g < 64; g++)
+      reg_expect(REG_GROUP_MASK + 12'(4 * g), {24'h0, masks[g]}, "GROUP_MASK after unmapped writes");
+
+    // the masks route traffic
+    for (int g = 0; g < 64; g++)
+      model.set_mask(g, masks[g]);
+    set_age(0);
+    for (int k = 0; k < 64; k++)
+      push_line(k % 8, k, line_address(k % 2, k, 700), random_enables(60), random_line_data());
+    barrier("masks route traffic");
+
+    // link reset seen in STATUS
+    link_reset_assert(6);
+    link_cycles(60);
+    reg_read(REG_STATUS, data);
+    if (data[7:0] != 8'h40)
+      error($sformatf("STATUS 0x%08h during the link reset of port 6", data));
+    link_reset_release(6);
+    link_cycles(60);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the link reset");
+  endtask
+
+  // ============================================================
+  // resets
+  // ============================================================
+
+  // Random traffic on every port to one group, each port on lines of its own.
+  function automatic void background_traffic(int group, int lines_per_port, int tag);
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < lines_per_port; k++)
+        push_line(p, group, line_address(k % 2, (k / 2) % 64, tag + 16 * p + k / 128), random_enables(40 + random_below(60)),
+                  random_line_data());
+  endfunction
+
+  function automatic void drop_traffic();
+    for (int p = 0; p < 8; p++)
+      rx_queue[p].delete();
+  endfunction
+
+  // Each port presents one beat through the reset, so it is offered in the first cycle after the reset ends.
+  task automatic probe_after_core_reset(int tag, string label);
+    logic [46:0]  probe_addr [8];
+    logic [511:0] probe_data [8];
+    logic [31:0]  data;
+    logic [1:0]   resp;
+    int           target;
+
+    core_reset(core_reset_ns);
+    for (int p = 0; p < 8; p++) begin
+      probe_addr[p] = line_address(p % 2, 60 + p / 2, tag);
+      probe_data[p] = random_line_data();
+      push_line(p, 24, probe_addr[p], 64'h0000_0000_0000_FFFF, probe_data[p]);
+    end
+    target = fence_acks[0] + 1;
+
+    fork
+      begin
+        fence_issue(0);
+        @(negedge core_clk);
+      end
+      begin
+        axi_read(REG_ID, data, resp);
+        if (data !== ID_VALUE || resp !== RESP_OKAY)
+          error($sformatf("%s: first read after the core reset gave 0x%08h with %02b", label, data, resp));
+      end
+    join
+    wait_fence(0, target, 400, $sformatf("%s: first fence after the core reset", label));
+    if (fence_acks[0] < target && fence_capture[0].size() > 0)
+      note($sformatf("%s: that fence was accepted at %0.3f ns, %0.1f ns after the reset pin rose",
+                     label, fence_capture[0][0], fence_capture[0][0] - core_release_time));
+    reg_expect(REG_AGE_PERIOD, AGE_RESET, $sformatf("%s: AGE_PERIOD after the core reset", label));
+    reg_expect(REG_GROUP_MASK + 12'(4 * 24), 32'h0, $sformatf("%s: GROUP_MASK after the core reset", label));
+    set_group(24, 8'hFF);
+    wait_rx_idle(400, label);
+    barrier(label);
+    for (int p = 1; p < 8; p++)
+      for (int d = 0; d < 8; d++)
+        expect_line(d, 24, probe_addr[p], 64'h0000_0000_0000_FFFF, probe_data[p], $sformatf("%s: beat of port %0d", label, p));
+  endtask
+
+  task automatic test_reset_core();
+    set_age(16);
+    set_group(25, 8'hFF);
+
+    // core reset in mid-traffic
+    for (int trial = 0; trial < 3; trial++) begin
+      background_traffic(25, 40, 800 + 200 * trial);
+      link_cycles(100 + 37 * trial);
+      drop_traffic();
+      probe_after_core_reset(790 + trial, $sformatf("core reset %0d", trial));
+      set_age(16);
+      set_group(25, 8'hFF);
+    end
+
+    // core reset with a fence outstanding and a line held by tx_ready low
+    set_group(26, 8'h04);
+    tx_mode[2] = MODE_LOW;
+    push_line(1, 26, line_address(0, 3, 850), {64{1'b1}}, random_line_data());
+    wait_rx_idle(400, "core reset held");
+    fence_issue(1);
+    link_cycles(100);
+    tx_mode[2] = MODE_READY;
+    probe_after_core_reset(851, "core reset with a held line");
+
+    // engine still works
+    set_group(25, 8'hFF);
+    background_traffic(25, 20, 860);
+    barrier("after core resets");
+  endtask
+
+  task automatic test_reset_link();
+    logic [46:0]  addr;
+    logic [511:0] data;
+    logic [46:0]  out_addr;
+    logic [511:0] out_data;
+    int           target;
+
+    set_age(16);
+    set_group(27, 8'hFF);
+
+    for (int p = 0; p < 8; p++) begin
+      // traffic on every port, with a fence of the port outstanding
+      background_traffic(27, 24, 900 + 200 * p);
+      link_cycles(80 + 13 * p);
+      target = fence_acks[p] + 1;
+      fence_issue(p);
+      link_cycles(3);
+
+      // the beat held on rx through the reset is offered in its first cycle
+      rx_queue[p].delete();
+      @(negedge lnk_clk[p]);
+      link_reset_assert(p);
+      repeat (LINK_GUARD_CYCLES + 1) @(negedge lnk_clk[p]);
+      addr = line_address(p % 2, 63, 1000 + p);
+      data = random_line_data();
+      push_line(p, 27, addr, 64'hFFFF_0000_0000_0000, data);
+      #(link_reset_ns - (LINK_GUARD_CYCLES + 1) * link_period);
+      link_reset_release(p);
+      wait_fence(p, target, 3000, $sformatf("fence outstanding through the link reset of port %0d", p));
+
+      // a line to the port right after its reset
+      out_addr = line_address((p + 1) % 2, 62, 1000 + p);
+      out_data = random_line_data();
+      push_line((p + 1) % 8, 27, out_addr, {64{1'b1}}, out_data);
+      wait_rx_idle(4000, "link reset");
+      barrier($sformatf("link reset of port %0d", p));
+      for (int d = 0; d < 8; d++)
+        expect_line(d, 27, addr, 64'hFFFF_0000_0000_0000, data, $sformatf("first beat after the link reset of port %0d", p));
+      expect_line(p, 27, out_addr, {64{1'b1}}, out_data, $sformatf("first line to port %0d after its link reset", p));
+    end
+
+    // link reset in each cycle of a line broadcast to that port
+    set_age(0);
+    set_group(28, 8'h11);
+    for (int offset = 0; offset < 14; offset++) begin
+      addr     = line_address(offset % 2, offset, 1100);
+      push_line(1, 28, addr, {64{1'b1}}, random_line_data());
+      wait_rx_idle(400, "reset during broadcast");
+      link_cycles(20);
+      target = fence_acks[1] + 1;
+      fence_issue(1);
+      while (fence_captures[1] < target)
+        @(negedge core_clk);
+      link_cycles(offset);
+      link_reset(4, link_reset_ns);
+      wait_fence(1, target, 2000, "reset during broadcast");
+      out_addr = line_address(offset % 2, offset, 1101);
+      out_data = random_line_data();
+      push_line(2, 28, out_addr, 64'h0F0F_0F0F_0F0F_0F0F, out_data);
+      barrier("reset during broadcast");
+      expect_line(4, 28, out_addr, 64'h0F0F_0F0F_0F0F_0F0F, out_data, $sformatf("line after a reset at offset %0d", offset));
+    end
+  endtask
+
+  // ============================================================
+  // resets at their minimum length
+  // ============================================================
+
+  task automatic recovery_check(int tag, string label);
+    logic [46:0]  addr;
+    logic [511:0] data;
+    int           port;
+    port = random_below(8);
+    addr = line_address(random_below(2), random_below(64), tag);
+    data = random_line_data();
+    push_line(port, 29, addr, {64{1'b1}}, data);
+    barrier(label);
+    for (int d = 0; d < 8; d++)
+      expect_line(d, 29, addr, {64{1'b1}}, data, label);
+  endtask
+
+  task automatic test_reset_min();
+    longint goal;
+    int     port;
+    realtime stamp;
+
+    set_age(16);
+    set_group(29, 8'hFF);
+
+    // core reset alone, each link reset alone, all together
+    background_traffic(29, 12, 1200);
+    link_cycles(60);
+    drop_traffic();
+    core_reset(core_reset_ns);
+    set_age(16);
+    set_group(29, 8'hFF);
+    recovery_check(1201, "minimum core reset");
+    for (int p = 0; p < 8; p++) begin
+      background_traffic(29, 8, 1210 + p);
+      link_cycles(30 + random_below(40));
+      link_reset(p, link_reset_ns);
+      wait_rx_idle(4000, "minimum link reset");
+      recovery_check(1220 + p, $sformatf("minimum link reset of port %0d", p));
+    end
+    background_traffic(29, 10, 1240);
+    link_cycles(50);
+    for (int p = 0; p < 8; p++)
+      link_reset_assert(p);
+    #(link_reset_ns);
+    for (int p = 0; p < 8; p++)
+      link_reset_release(p);
+    wait_rx_idle(4000, "all link resets");
+    recovery_check(1241, "every link reset together");
+    background_traffic(29, 10, 1250);
+    link_cycles(50);
+    drop_traffic();
+    @(negedge core_clk);
+    core_reset_assert();
+    for (int p = 0; p < 8; p++)
+      link_reset_assert(p);
+    #(core_reset_ns > link_reset_ns ? core_reset_ns : link_reset_ns);
+    for (int p = 0; p < 8; p++)
+      link_reset_release(p);
+    core_reset_release();
+    set_age(16);
+    set_group(29, 8'hFF);
+    recovery_check(1251, "core and link resets together");
+
+    // link reset in each cycle of a beat's crossing to the core
+    for (int offset = 0; offset < 10; offset++) begin
+      port = offset % 8;
+      goal = rx_accepted[port] + 1;
+      push_beat(port, 29, line_address(offset % 2, offset, 1260), 16'hFFFF, {random32(), random32(), random32(), random32()});
+      while (rx_accepted[port] < goal)
+        @(negedge lnk_clk[port]);
+      repeat (offset) @(negedge lnk_clk[port]);
+      link_reset_assert(port);
+      #(link_reset_ns);
+      link_reset_release(port);
+      recovery_check(1270 + offset, $sformatf("link reset %0d cycles after an accepted beat", offset));
+    end
+
+    // link reset in each cycle of a line's crossing to the link
+    set_group(30, 8'h20);
+    for (int offset = 0; offset < 10; offset++) begin
+      longint first;
+      first = tx_beats[5];
+      push_line(0, 30, line_address(offset % 2, offset, 1280), {64{1'b1}}, random_line_data());
+      wait_rx_idle(400, "egress crossing");
+      fence_issue(0);
+      stamp = $realtime;
+      while (tx_beats[5] == first && $realtime - stamp < 400.0)
+        @(negedge lnk_clk[5]);
+      repeat (offset % 4) @(negedge lnk_clk[5]);
+      link_reset_assert(5);
+      #(link_reset_ns);
+      link_reset_release(5);
+      recovery_check(1290 + offset, $sformatf("link reset %0d cycles into a line's egress", offset));
+    end
+
+    // core reset in each cycle of a fence crossing and of ingress traffic
+    for (int offset = 0; offset < 8; offset++) begin
+      background_traffic(29, 4, 1300 + offset);
+      fence_issue(offset);
+      link_cycles(offset);
+      drop_traffic();
+      @(negedge core_clk);
+      core_reset_assert();
+      #(core_reset_ns);
+      core_reset_release();
+      set_age(16);
+      set_group(29, 8'hFF);
+      recovery_check(1310 + offset, $sformatf("core reset %0d cycles after a fence", offset));
+    end
+  endtask
+
+  // ============================================================
+  // random traffic
+  // ============================================================
+
+  task automatic test_random();
+    int groups [4];
+    set_age(8 + random_below(40));
+    for (int i = 0; i < 4; i++) begin
+      groups[i] = 32 + i;
+      set_group(groups[i], 8'(random32() | 1));
+    end
+    for (int p = 0; p < 8; p++) begin
+      tx_mode[p]      = (random_below(3) == 0) ? MODE_READY : MODE_RANDOM;
+      tx_ready_pct[p] = 30 + random_below(70);
+      rx_idle_pct[p]  = random_below(60);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 150; k++) begin
+        int p;
+        int b;
+        logic [46:0] addr;
+        p    = random_below(8);
+        addr = line_address(random_below(2), random_below(8), 1400 + random_below(3));
+        if (random_below(4) == 0) begin
+          b = random_below(4);
+          push_beat(p, groups[random_below(4)], {addr[46:6], 2'(b), 4'h0}, 16'(random32()), {random32(), random32(), random32(), random32()});
+        end else begin
+          push_line(p, groups[random_below(4)], addr, random_enables(random_below(100)), random_line_data());
+        end
+        if (random_below(40) == 0)
+          fence_issue(random_below(8));
+      end
+      wait_rx_idle(20000, "random");
+      barrier($sformatf("random round %0d", round), 20000);
+    end
+  endtask
+
+  // ============================================================
+  // run control
+  // ============================================================
+
+  initial begin
+    real period;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    period        = period_from_plusargs();
+    core_period   = period;
+    link_period   = period;
+    core_reset_ns = CORE_RESET_CYCLES * core_period;
+    link_reset_ns = LINK_RESET_CYCLES * link_period;
+    rng = new(seed);
+
+    model = new();
+    model.link_period        = link_period;
+    model.fence_cover_cycles = FENCE_COVER_CYCLES;
+    cfg_running              = 0;
+    core_release_time        = 0.0;
+    model.reset_margin       = 40.0 * link_period;
+    // A beat can wait in a congested ingress FIFO for long, and a link reset drops it there.
+    model.maybe_window       = 2000.0 * link_period;
+    model.prune              = !(test_name == "reset_core" || test_name == "reset_link" || test_name == "reset_min");
+
+    // every input driven from time 0
+    test_mode        = 1'b0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
+    core_rst_n       = 1'b0;
+    core_pin_low     = 1;
+    core_pin_since   = 0.0;
+    model_frozen     = 1;
+    fence_req_valid  = 1'b0;
+    fence_req_source = 3'd0;
+    fence_ready_seen = 1'b0;
+    cfg_awvalid      = 1'b0;
+    cfg_awaddr       = '0;
+    cfg_wvalid       = 1'b0;
+    cfg_wdata        = '0;
+    cfg_wstrb        = '0;
+    cfg_bready       = 1'b0;
+    cfg_arvalid      = 1'b0;
+    cfg_araddr       = '0;
+    cfg_rready       = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      lnk_rst_n[p]       = 1'b0;
+      link_pin_low[p]    = 1;
+      link_pin_since[p]  = 0.0;
+      rx_valid[p]        = 1'b0;
+      rx_data[p]         = '0;
+      rx_be[p]           = '0;
+      rx_addr[p]         = '0;
+      rx_group[p]        = '0;
+      rx_ready_seen[p]   = 1'b0;
+      rx_idle_pct[p]     = 0;
+      rx_accepted[p]     = 0;
+      rx_valid_cycles[p] = 0;
+      rx_first_stall[p]  = -1.0;
+      rx_last_accept[p]  = 0.0;
+      tx_ready[p]        = 1'b0;
+      tx_mode[p]         = MODE_READY;
+      tx_ready_pct[p]    = 100;
+      tx_valid_seen[p]   = 1'b0;
+      tx_beats[p]        = 0;
+      tx_last_time[p]    = 0.0;
+      fence_acks[p]      = 0;
+      fence_captures[p]  = 0;
+      fence_latency[p]   = 0;
+      fence_ack_time[p]  = 0.0;
+      flush_state[p]     = FLUSH_AWAIT_LOW;
+      flush_since[p]     = 0.0;
+    end
+    case (test_name)
+      "workload":   watchdog_ns = 30000.0;
+      "reset_min":  watchdog_ns = 60000.0;
+      default:      watchdog_ns = 40000.0;
+    endcase
+
+    // power-on reset at the minimum length from whatever state the flops hold
+    #(core_reset_ns > link_reset_ns ? core_reset_ns : link_reset_ns);
+    for (int p = 0; p < 8; p++)
+      link_reset_release(p);
+    core_reset_release();
+    link_cycles(40);
+
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+    case (test_name)
+      "workload":   test_workload();
+      "holes":      test_holes();
+      "sequences":  test_sequences();
+      "fence":      test_fence();
+      "credit":     test_credit();
+      "groups":     test_groups();
+      "axi":        test_axi();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_min":  test_reset_min();
+      "random":     test_random();
+      default:      error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(1.0);
+    while ($realtime < watchdog_ns)
+      #(1000.0);
+    error($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    longint delivered;
+    delivered = 0;
+    for (int p = 0; p < 8; p++)
+      delivered += tx_beats[p];
+    note($sformatf("%0d beats accepted, %0d writes and %0d beats delivered", model.accepted_beats, model.delivered_writes, delivered));
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+    end
+    $finish;
+  endtask
+
+endmodule
