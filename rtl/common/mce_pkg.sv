@@ -48,13 +48,13 @@ package mce_pkg;
   localparam int DWORD_BE_WIDTH      = 4;
   localparam int HEADER_WIDTH        = DWORD_ADDR_WIDTH + LENGTH_WIDTH + 2 * DWORD_BE_WIDTH + GROUP_WIDTH;
 
-  // egress queues and formatter buffer
+  // egress queues and formatter line buffers, one line credit per buffer
   localparam int HEADER_QUEUE_DEPTH  = 8;
   localparam int DATA_QUEUE_DEPTH    = 24;
-  localparam int FORMATTER_LINES     = 2;
+  localparam int LINE_CREDITS        = 4;
   localparam int CREDIT_HEADER_WIDTH = 4;
   localparam int CREDIT_DATA_WIDTH   = 6;
-  localparam int CREDIT_LINE_WIDTH   = 2;
+  localparam int CREDIT_LINE_WIDTH   = 3;
 
   // writes and beats of one line
   localparam int LINE_MAX_WRITES     = 8;

@@ -233,9 +233,11 @@ module mce_port
   // credit return
   // ============================================================
 
+  // The credit registers take the flush one edge early, so every credit port
+  // reads 0 in each cycle in which link_reset is high.
   mce_port_credit u_credit (
     .clk                 (core_clk),
-    .rst                 (core_flush),
+    .rst                 (core_flush_next),
     .header_read_pointer (header_read_pointer),
     .data_read_pointer   (data_read_pointer),
     .line_done           (line_done),

@@ -25,6 +25,7 @@ module mce_port_formatter
 
   // a move follows its launch by the split latency
   localparam int LAUNCH_STAGES = LINE_SPLIT_LATENCY - 1;
+  localparam int SLOT_WIDTH    = $clog2(LINE_CREDITS);
 
   // ============================================================
   // bus input register
@@ -52,29 +53,29 @@ module mce_port_formatter
   end
 
   // ============================================================
-  // two-line input buffer
+  // line buffers
   // ============================================================
 
-  logic                       write_slot;
-  logic [FORMATTER_LINES-1:0] slot_full;
-  logic                       in_line_end;
-  logic                       move_pending;
-  logic                       move_slot;
+  logic [SLOT_WIDTH-1:0]   write_slot;
+  logic [LINE_CREDITS-1:0] slot_full;
+  logic                    in_line_end;
+  logic                    move_pending;
+  logic [SLOT_WIDTH-1:0]   move_slot;
 
   assign in_line_end = in_valid & (in_beat == 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 1'b0;
+      write_slot <= '0;
       slot_full  <= '0;
     end else begin
       if (in_line_end) begin
-        write_slot <= ~write_slot;
+        write_slot <= write_slot + 1'b1;
       end
-      for (int s = 0; s < FORMATTER_LINES; s++) begin
-        if (in_line_end & (write_slot == 1'(s))) begin
+      for (int s = 0; s < LINE_CREDITS; s++) begin
+        if (in_line_end & (write_slot == SLOT_WIDTH'(s))) begin
           slot_full[s] <= 1'b1;
-        end else if (move_pending & (move_slot == 1'(s))) begin
+        end else if (move_pending & (move_slot == SLOT_WIDTH'(s))) begin
           slot_full[s] <= 1'b0;
         end
       end
@@ -82,17 +83,17 @@ module mce_port_formatter
   end
 
   // slot storage, one clock gate per beat and one for the line identity
-  logic [LINE_DATA_WIDTH-1:0] slot_data [FORMATTER_LINES];
-  logic [LINE_BE_WIDTH-1:0]   slot_be   [FORMATTER_LINES];
-  logic [LINE_ID_WIDTH-1:0]   slot_line [FORMATTER_LINES];
+  logic [LINE_DATA_WIDTH-1:0] slot_data [LINE_CREDITS];
+  logic [LINE_BE_WIDTH-1:0]   slot_be   [LINE_CREDITS];
+  logic [LINE_ID_WIDTH-1:0]   slot_line [LINE_CREDITS];
 
-  for (genvar s = 0; s < FORMATTER_LINES; s++) begin : g_slot
+  for (genvar s = 0; s < LINE_CREDITS; s++) begin : g_slot
     logic                     line_clock;
     logic [LINE_ID_WIDTH-1:0] line;
 
     mce_clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (in_valid & (write_slot == 1'(s)) & (in_beat == 2'd0)),
+      .enable      (in_valid & (write_slot == SLOT_WIDTH'(s)) & (in_beat == 2'd0)),
       .test_enable (test_enable),
       .gclk        (line_clock)
     );
@@ -110,7 +111,7 @@ module mce_port_formatter
 
       mce_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (in_valid & (write_slot == 1'(s)) & (in_beat == 2'(k))),
+        .enable      (in_valid & (write_slot == SLOT_WIDTH'(s)) & (in_beat == 2'(k))),
         .test_enable (test_enable),
         .gclk        (beat_clock)
       );
@@ -130,15 +131,14 @@ module mce_port_formatter
   // ============================================================
 
   // A line is launched into the split when its last beat is in the input register
-  // or in the buffer, and the line in the work register will have issued its last
-  // beat by the time the split result is ready. The line then moves to the work
-  // register and its buffer slot is credited at once, because two credited lines
-  // sustain one full line every four cycles only if a slot is held for eight.
-  logic                          launch_slot;
+  // or in its buffer, and the line being issued will have issued its last beat by
+  // the time the split result is ready. The line then moves to issue, reading its
+  // beats straight from its buffer.
+  logic [SLOT_WIDTH-1:0]         launch_slot;
   logic                          line_ready;
   logic                          launch;
   logic [LAUNCH_STAGES-1:0]      launch_stage;
-  logic [LAUNCH_STAGES-1:0]      launch_slot_stage;
+  logic [SLOT_WIDTH-1:0]         launch_slot_stage [LAUNCH_STAGES];
   logic [LINE_BE_WIDTH-1:0]      split_be;
   logic                          first;
   logic [LINE_COUNT_WIDTH-1:0]   beats_left;
@@ -168,7 +168,7 @@ module mce_port_formatter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      launch_slot  <= 1'b0;
+      launch_slot  <= '0;
       launch_stage <= '0;
     end else begin
       launch_stage[0] <= launch;
@@ -176,7 +176,7 @@ module mce_port_formatter
         launch_stage[i] <= launch_stage[i-1];
       end
       if (launch) begin
-        launch_slot <= ~launch_slot;
+        launch_slot <= launch_slot + 1'b1;
       end
     end
   end
@@ -191,26 +191,23 @@ module mce_port_formatter
   assign move_pending = launch_stage[LAUNCH_STAGES-1];
   assign move_slot    = launch_slot_stage[LAUNCH_STAGES-1];
 
-  assign line_done = move_pending;
+  // issue slot
+  logic [SLOT_WIDTH-1:0]      read_slot;
+  logic [LINE_DATA_WIDTH-1:0] issue_data;
+  logic [LINE_BE_WIDTH-1:0]   issue_be;
+  logic [LINE_ID_WIDTH-1:0]   issue_line;
 
-  // work register
-  logic                       work_clock;
-  logic [LINE_DATA_WIDTH-1:0] work_data;
-  logic [LINE_BE_WIDTH-1:0]   work_be;
-  logic [LINE_ID_WIDTH-1:0]   work_line;
-
-  mce_clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (move_pending),
-    .test_enable (test_enable),
-    .gclk        (work_clock)
-  );
-
-  always_ff @(posedge work_clock) begin
-    work_data <= slot_data[move_slot];
-    work_be   <= slot_be[move_slot];
-    work_line <= slot_line[move_slot];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot <= '0;
+    end else if (move_pending) begin
+      read_slot <= move_slot;
+    end
   end
+
+  assign issue_data = slot_data[read_slot];
+  assign issue_be   = slot_be[read_slot];
+  assign issue_line = slot_line[read_slot];
 
   // ============================================================
   // beat issue
@@ -231,15 +228,22 @@ module mce_port_formatter
   logic [LINE_DWORDS-1:0] end_below;
   logic [LINE_DWORDS-1:0] end_position;
   logic                   issue;
+  logic                   issue_last;
 
   assign pending       = first ? split_beat_start : remaining;
   assign write_start   = first ? split_start : descriptor_start;
   assign beats_pending = first ? split_nbeats : beats_left;
   assign issue         = |pending;
+  assign issue_last    = ~|(pending & ~beat_position);
+
+  // A line buffer is released on the edge that issues the line's last beat, or
+  // after its first cycle if the line has no enabled byte, which the drain never
+  // sends but which would otherwise hold the buffer for good.
+  assign line_done = (first | issue) & issue_last;
 
   always_comb begin
     for (int i = 0; i < LINE_DWORDS; i++) begin
-      dword_used[i] = |work_be[4*i +: 4];
+      dword_used[i] = |issue_be[4*i +: 4];
     end
     for (int i = 0; i < LINE_DWORDS; i++) begin
       if (i == LINE_DWORDS - 1) begin
@@ -281,7 +285,7 @@ module mce_port_formatter
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i + k < LINE_DWORDS; i++) begin
         end_in_lane[k]        = end_in_lane[k] | (beat_position[i] & write_end[i+k]);
-        beat_data[32*k +: 32] = beat_data[32*k +: 32] | (work_data[32*(i+k) +: 32] & {32{beat_position[i]}});
+        beat_data[32*k +: 32] = beat_data[32*k +: 32] | (issue_data[32*(i+k) +: 32] & {32{beat_position[i]}});
       end
     end
 
@@ -304,8 +308,8 @@ module mce_port_formatter
     for (int i = 0; i < LINE_DWORDS; i++) begin
       beat_offset   = beat_offset | (4'(i) & {4{beat_position[i]}});
       end_offset    = end_offset | (4'(i) & {4{end_position[i]}});
-      beat_first_be = beat_first_be | (work_be[4*i +: 4] & {4{beat_position[i]}});
-      beat_last_be  = beat_last_be | (work_be[4*i +: 4] & {4{end_position[i]}});
+      beat_first_be = beat_first_be | (issue_be[4*i +: 4] & {4{beat_position[i]}});
+      beat_last_be  = beat_last_be | (issue_be[4*i +: 4] & {4{end_position[i]}});
     end
   end
 
@@ -358,7 +362,7 @@ module mce_port_formatter
     stage_end_offset <= end_offset;
     stage_first_be   <= beat_first_be;
     stage_last_be    <= beat_last_be;
-    stage_line       <= work_line;
+    stage_line       <= issue_line;
   end
 
   // header: dword address, length, first and last byte enables, group
