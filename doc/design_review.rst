@@ -16,7 +16,8 @@ errors and mode changes, and one the budgets. Each worked concrete cases
 through the design step by step and reported only the faults that it could
 show with a failing case. A fault found by two reviewers is listed once. The
 faults found earlier in the architecture plan, from which the specification
-was written, are kept in sections 2 and 3.
+was written, are kept in sections 2 and 3, and the counterexamples of the
+protocol models in section 5.
 
 A fault is serious when it loses or corrupts data, breaks an ordering rule,
 hangs the engine or misses a target of the requirements. It is moderate when
@@ -113,8 +114,9 @@ written are listed below.
        still for the whole reset, so the cfg registers never reset and the
        write and read responses come up valid from a random start.
      - moderate
-     - The divider is reset by the synchronizer output and released first,
-       and the cfg reset spans two ``cfg_clk`` edges.
+     - The divider is reset by a registered copy of the synchronizer output
+       and released eight edges before ``core_rst``, and the cfg reset spans
+       two ``cfg_clk`` edges before ``core_rst`` falls.
      - test=reset_core, test=reset_min
    * - The units add up to about 5,000 flops and 9,000 to 12,000 cells per
        partition against 20,000, and to 21,000 top cells against 18,000, so
@@ -189,9 +191,10 @@ limit or an open point.
      - An answer needs the source's hold to have risen at least three edges
        earlier, the depth of the hold to reply to register path.
      - test=fence (back-to-back fences)
-   * - A fence from a source holding nothing is due on its fourth edge, when a
-       lower source's fence becomes answerable on the same edge. Lowest source
-       first answers the other, and the four-cycle answer is missed. A second
+   * - A fence from a source holding nothing is due on its earliest answer
+       edge, when a lower source's fence becomes answerable on the same edge.
+       Lowest source first answers the other, and the four-cycle answer is
+       missed. A second
        fence that waited behind its source's first is answered about seven
        cycles after acceptance.
      - serious
@@ -259,7 +262,7 @@ limit or an open point.
        cycles no longer holds.
      - moderate
      - Pointer and handshake paths bounded at 400 ps. The loop is five or six
-       cycles and N = 2 holds with 220 ps of margin.
+       cycles and N = 2 holds with 1.22 ns of margin.
      - tests/run_depths.sh, signoff run --early on both levels
    * - At the start of a core reset the divider is held one edge before the
        phase output knows it, so ``cfg_phase`` marks a core cycle that ends on
@@ -317,11 +320,10 @@ limit or an open point.
        hand out the same slack (220 + 600 + 220 = 1,040 ps). Skew between
        partitions and OCV leave it about 75 ps short.
      - serious
-     - Budgets split (``ingress_*`` out 820 ps, ``ingress_ready`` in 760 ps)
-       with a 560 ps top pin-to-pin share. The 130 ps still to be recovered
-       stays open until the top is placed, with SLVT arbitration, centre-side
-       pins or a two-entry head as the options.
-     - placement run of mce_top (slow-corner setup slack)
+     - A two-entry skid buffer per port beside the crossbar, with
+       ``ingress_ready`` a flop at the top, so the crossing is two one-way
+       flop-to-flop paths of about 330 and 400 ps, each budgeted at 500 ps.
+     - placement run of mce_top (slow-corner setup slack), test=workload
    * - The SRAM clock offset of 40 to 60 ps, made of buffers, shrinks to 21 to
        31 ps at FF, and the SRAM inputs miss the 55 ps hold estimate by about
        7 ps before OCV.
@@ -363,3 +365,68 @@ limit or an open point.
      - minor
      - Figures corrected, and the drop is taken of the 0.7 V typical supply.
      - signoff run --early on both levels
+
+5. Protocol models
+==================
+
+The two Murphi models of the Cobbler-MCE Specification, section 12, found the
+counterexamples below, each with the rules of the plan as first written. Each
+fix is a rule of the specification. The model run with every rule on covers
+the failing case, and the testbench run named with it is to hold the same
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - An age or fence eviction takes the open line while its fill is
+       outstanding, and the fill then has no line to combine into, so the
+       resident bytes are lost.
+     - serious
+     - An open-line eviction waits until its fill is combined, and only in a
+       cycle in which B2 neither merges into it nor switches it.
+     - make model (both models), test=fence
+   * - A pass serves all its destinations, the buffer is freed, and a new
+       line enters it while the old line's beats are still on the bus.
+     - serious
+     - ``dbuf_free`` one edge after beat 3 of the buffer's last pass enters
+       the bus register.
+     - make model (message model), test=credit
+   * - With four writes, a line switch finds a conflict in its fill while
+       every drain buffer is taken, so the conflicting line has nowhere to
+       go.
+     - serious
+     - A switch that reads a valid row reserves a buffer until its fill is
+       combined, and other evictions need a free buffer besides it. The
+       committed message model, at three writes, cannot reach the case.
+     - make model (both models), test=sequences
+   * - A destination's link reset rises and falls between the choice of a
+       pass for it and the line's first beat, and it receives the line on
+       credits that the reset restored.
+     - serious
+     - When ``link_reset[d]`` rises, d leaves the chosen pass as well, and no
+       pass chosen before the fall carries d.
+     - make model (message model), test=reset_link
+   * - Buffers ranked by the order of ``dbuf_new`` rather than fill order let
+       an older version of a line overwrite a newer one at a destination.
+     - serious
+     - Buffers rank by fill order, and the split latency is fixed and equal
+       in both banks.
+     - make model (message model), test=credit
+   * - An eviction read picks the row that a fill is combining in the same
+       cycle, and the line's bytes are delivered twice.
+     - serious
+     - No eviction read is issued while a fill is outstanding.
+     - make model (pipeline model), test=sequences
+   * - Two ports writing one bank at two beats a cycle use every SRAM cycle,
+       so a fenced stored line is never read, and a source that hits the open
+       line every cycle keeps it from a fence eviction. Neither model can
+       show this, because each run is finite.
+     - serious
+     - Evictions go ahead of traffic, within the bounds of the Cobbler-MCE
+       Specification, section 2.5.
+     - test=fence (fence answer under two-port traffic)

@@ -67,13 +67,13 @@ The chip supplies the resets below. Both are active low and may be asserted
 and released asynchronously. The block synchronizes each one and bounds each
 pin to its first synchronizer stage with 1.0 ns.
 
-==============  ===========================  ==================  ====================================
-Reset           Entry                        Minimum low time    Effect
-==============  ===========================  ==================  ====================================
-core_rst_n      west pin                     4 core_clk cycles   whole block, including the register
-                                                                 domain and all link sides
-lnk_rst_n_i     partition i's outer edge     9 lnk_clk_i cycles  port i only
-==============  ===========================  ==================  ====================================
+==============  ===========================  ===================  ====================================
+Reset           Entry                        Minimum low time     Effect
+==============  ===========================  ===================  ====================================
+core_rst_n      west pin                     12 core_clk cycles   whole block, including the register
+                                                                  domain and all link sides
+lnk_rst_n_i     partition i's outer edge     10 lnk_clk_i cycles  port i only
+==============  ===========================  ===================  ====================================
 
 A pulse shorter than its minimum has no defined effect. A core reset drops
 all lines and outstanding fences, and the registers return to their
@@ -93,19 +93,15 @@ that source S has sent before a later event, the unit raises
 
 A write of S is ordered by the fence when its last beat was accepted on
 ``rxS_`` at least N = 2 link cycles before the ``core_clk`` edge that accepts
-the request, with ``rxS_ready`` high on the link edge after that beat. When
-``rxS_ready`` was low on that edge, the write is ordered if the first later
-link edge with ``rxS_ready`` high lies at least one link cycle before the
-accept edge. When the answer arrives,
-each ordered write has been loaded for each destination of its group, ahead
+the request. When the answer arrives, each ordered write has been loaded for each destination of its group, ahead
 of anything that the block sends to that destination later.
 
 The answer has no ready signal and comes for one cycle only, so the unit must
 take it in any cycle. One fence per source can be in progress. A second
 request for the same source is accepted but waits, and while it waits no
 request of any source is accepted. A fence of a source that holds nothing
-is answered on the fourth ``core_clk`` edge after its accept edge, and a
-request that waited is answered at the earliest on the fourth edge after the
+is answered on the third ``core_clk`` edge after its accept edge, and a
+request that waited is answered at the earliest on the third edge after the
 answer of the fence it waited behind. When several fences can be answered in
 one cycle, a fence at that earliest edge goes first and the others go lowest
 source first.

@@ -178,14 +178,10 @@ has at most one fence in progress, and fences of one source are answered in
 the order of their requests.
 
 A beat of source S accepted on ``rxS_`` at least N = 2 link cycles before the
-accept edge of a fence from S is included in that fence, provided ``rxS_ready``
-is high on the ``lnk_clk_S`` edge after the beat's acceptance. If
-``rxS_ready`` is low on that edge, the beat waits inside the block, and it is
-included when the first later edge with ``rxS_ready`` high lies at least one
-link cycle before the accept edge. A beat accepted later may or may not be
-included. Beats of S that are not included are held in the block until the
-answer, so ``rxS_ready`` can go low while a fence of S is outstanding. N is
-derived in the Cobbler-MCE Specification, section 11.5.
+accept edge of a fence from S is included in that fence. A beat accepted
+later may or may not be included. Beats of S that are not included are held
+in the block until the answer, so ``rxS_ready`` can go low while a fence of S
+is outstanding. N is derived in the Cobbler-MCE Specification, section 11.6.
 
 When the answer leaves, each line that holds a byte of an included beat has
 been sent to each destination that was in the line's group mask and not in
@@ -194,13 +190,14 @@ loaded into that destination's ``tx_`` output stage. Any write that the block
 sends on that ``txI_`` later follows them. A fence orders only the writes of
 its own source.
 
-A fence's earliest answer edge is the fourth ``core_clk`` edge after its
-accept edge, or, for a request that waited behind an earlier fence of its
-source, the fourth edge after that fence's answer. No fence is answered
-before it. A fence from a source holding nothing is answered on it, so
-``fence_ack_valid`` is high in the cycle that follows that edge. A fence from a source in link reset is answered once the
-block holds nothing of that source beyond its partition, whose beats the link
-reset drops.
+A fence's earliest answer edge is the third ``core_clk`` edge after its
+accept edge C, that is C + 3, or, for a request that waited behind an earlier
+fence of its source, the third edge after that fence's answer. No fence is
+answered before it. A fence from a source holding nothing is answered on it,
+so ``fence_ack_valid`` rises on edge C + 3 and is high in the fourth cycle
+when the cycle that begins on edge C is counted as the first. A fence from a
+source in link reset is answered once the block holds nothing of that source
+beyond its partition, whose beats the link reset drops.
 
 4. Registers
 ============
@@ -218,8 +215,8 @@ Offset          Name            Access  Reset        Fields
 0x004           AGE_PERIOD      RW      0x0000_0400  [15:0] core cycles per age tick, 0 stops
                                                      age eviction
 0x008           STATUS          RO      live         [7:0] port in link reset, [15:8] fence
-                                                     outstanding per source, [19:16] drain
-                                                     buffer occupied (bank 0 buffers 0 and 1,
+                                                     outstanding per source, [23:16] drain
+                                                     buffer occupied (bank 0 buffers 0 to 3,
                                                      then bank 1)
 0x100 + 4g      GROUP_MASK[g]   RW      0x0000_0000  [7:0] destination ports of group g,
 (g = 0 to 63)                                        bit i for port i
@@ -322,9 +319,11 @@ then the ingress of all ports stalls.
 
 No port accepts a transfer while the logic behind it is in reset. The states
 of the ports during each reset are listed below. The minimum reset lengths are
-4 ``core_clk`` cycles for ``core_rst_n`` and 9 ``lnk_clk_I`` cycles for
-``lnk_rst_n_I``, as derived in the Cobbler-MCE Specification, section 6.5.
-Shorter pulses have no defined effect.
+12 ``core_clk`` cycles for ``core_rst_n`` and 10 ``lnk_clk_I`` cycles for
+``lnk_rst_n_I``, as derived in the Cobbler-MCE Specification, section 6.6.
+Shorter pulses have no defined effect. An access offered in the first cycle
+after a reset's pin rises is held off by its ready, or by ``cfg_phase``, and
+is carried out once the ready rises.
 
 =====================  ======================================================
 Reset                  Ports
@@ -334,12 +333,12 @@ core_rst_n low         ``fence_req_ready`` and ``fence_ack_valid`` low. Each
                        reset handshake. ``cfg_phase`` low, so no ``cfg_``
                        transfer can take place. Outstanding fences are never
                        answered.
-core_rst_n released    ``fence_req_ready`` rises on the fifth core edge after
-                       the reset synchronizer's first stage samples the pin
-                       high. The first ``cfg_phase`` pulse ends on the tenth
-                       such edge, and the slave's readies rise on it, so the
-                       first ``cfg_`` transfer completes one ``cfg_clk`` edge
-                       later. Each ``rxI_ready`` rises when its link handshake
+core_rst_n released    ``fence_req_ready`` rises on the eleventh core edge
+                       after the reset synchronizer's first stage samples
+                       the pin high. The first ``cfg_phase`` pulse ends on
+                       the fifteenth such edge, and the slave's readies rise
+                       on it, so the first ``cfg_`` transfer completes one
+                       ``cfg_clk`` edge later. Each ``rxI_ready`` rises when its link handshake
                        completes, and lines are sent to port I from the first
                        line that starts after that.
 lnk_rst_n_I low        ``rxI_ready`` and ``txI_valid`` fall within four

@@ -53,16 +53,16 @@ section are core cycles unless they are marked as link cycles.
 =================  ========  ====================================================
 Unit               Level     Function
 =================  ========  ====================================================
-ingress            mce_port  rx register, asynchronous ingress FIFO, head
-                             register, fence limit
+ingress            mce_port  asynchronous ingress FIFO written on the ``rx_``
+                             edge, head register, fence limit
 formatter          mce_port  four-line input buffer, line split, header and
                              data queue writes
 egress queues      mce_port  asynchronous header queue (8) and data queue (24)
                              toward ``lnk_clk``, tx output register
-mce_crossbar       mce_top   per bank, grants up to two ingress heads a cycle
-                             and loads the B1 registers
+mce_crossbar       mce_top   two-entry skid buffer per port, grants up to two
+                             skid heads a cycle per bank, loads the B1 registers
 mce_bank (x2)      mce_top   hold FIFO, open line, write-back, fill, evictions,
-                             six SRAMs, two drain buffers
+                             six SRAMs, four drain buffers
 mce_drain          mce_top   pending masks, credits, passes, bus register,
                              egress records for fences
 mce_fence          mce_top   fence capture, per-source hold and evict, answer
@@ -76,13 +76,11 @@ mce_clock_reset    mce_top   clock roots, test multiplexers, ``cfg_clk``
 -----------
 
 The partition takes one beat per ``lnk_clk`` edge on ``rx_`` when
-``rx_valid`` and ``rx_ready`` are both high. The beat is captured in the rx
-register. A beat whose 16 byte enables are all zero is accepted and dropped
-there, and never reaches the FIFO.
-
-The rx register writes the ingress FIFO on the next ``lnk_clk`` edge when the
-FIFO is not full. The FIFO has ``PORT_FIFO_DEPTH`` entries (8, range 6 to 10)
-of 193 bits (data, byte enables, address and group). Its write and read
+``rx_valid`` and ``rx_ready`` are both high, and writes it into the ingress
+FIFO on that same edge. No register sits between the pins and the FIFO, so a
+beat is either refused or in the FIFO. A beat whose 16 byte enables are all
+zero is accepted and not written. The FIFO has ``PORT_FIFO_DEPTH`` entries
+(8, range 6 to 10) of 193 bits (data, byte enables, address and group). Its write and read
 pointers count modulo twice the depth in a reflected Gray code. For a depth D
 the pointers run through gray(k) for k from OFFSET to OFFSET + 2D - 1, where
 W = clog2(2D) and OFFSET = (2^W - 2D) / 2. The reflection makes the wrap a
@@ -91,49 +89,63 @@ that writes or frees an entry, and it crosses to the other clock through a
 two-flop ``mce_sync``. The reset value of every pointer is gray(OFFSET), the
 code of index 0, and a side that is held in flush holds its own pointer and
 its synchronized copy of the other side's pointer at that code. Full and empty
-are decided on the binary indices, decoded from the Gray codes, modulo 2D. The
-FIFO is empty when the two indices are equal and full when they differ by D.
+follow the binary indices modulo 2D. The FIFO is empty when the two indices are equal and full when they differ by D.
 The same pointers are used in the egress queues. For D = 24, W is 6, OFFSET is
 8 and index 0 is coded 001100.
 
-``rx_ready`` is high when the rx register is empty or is written into the
-FIFO on the coming edge. It is the one output of the block that is not driven
-from a flop. It is decoded from the rx register's valid bit and
-the comparison of the write pointer with the synchronized read pointer, with
+``rx_ready`` is high when the FIFO is not full and the link side is not in
+reset. It is the one output of the block that is not driven from a flop. Full
+is found by comparing the synchronized read pointer with a register that
+holds the code of the write index plus D, and the reset term is the OR of the link
+side's reset requests, so ``rx_ready`` is 3 to 5 gate levels from flops, with
 no register between the synchronizer and the pin. A register there would
-lengthen the pointer loop by two link cycles (section 11.1).
+lengthen the pointer loop by two link cycles (section 11.1). A side that is in
+reset reports its FIFO full (write side) or empty (read side), so it neither
+writes nor reads.
 
 On the core side the head register loads the oldest visible entry whenever it
-is empty or popped, and the entry is freed by that load. The head register
-therefore refills in the cycle in which it is popped, and a port sustains one
-beat per cycle. ``ingress_valid`` is high when the head register holds an
-entry below the fence limit (section 2.12).
+is empty or popped, and the entry is freed by that load. The head is popped on
+an edge on which ``ingress_valid`` and ``ingress_ready`` are both high. The
+head register therefore refills in the cycle in which it is popped, and a port
+sustains one beat per cycle. ``ingress_valid`` is high when the head register
+holds an entry below the fence limit (section 2.12).
 
 2.2 Crossbar and pairing rule
 -----------------------------
 
-Each bank b owns two B1 slots in the crossbar. In each cycle the crossbar
-grants, per bank, one head by round robin among the ports whose head is valid
-and has ``addr[6]`` equal to b. It grants a second head only from a different
-port whose head has the same line identity as the first (section 3). The
+Each port has a two-entry skid buffer at the top beside the crossbar. A
+popped partition head is written into the skid on the edge that pops it.
+``ingress_ready`` is a flop at the top that means the top takes the
+partition's head in this cycle. It is 1 only when the skid can take one more
+beat even if nothing is popped from it in the cycle, so it never depends on
+the crossbar's grant. A port that streams one beat per cycle keeps one entry
+in its skid and ``ingress_ready`` stays high. Each beat spends one core cycle
+in the skid, which adds one core cycle to the ingress latency.
+
+Each bank b owns two B1 slots in the crossbar, which arbitrates among the skid
+heads. In each cycle the crossbar grants, per bank, one skid head by round
+robin among the ports whose skid head is valid and has ``addr[6]`` equal to
+b. It grants a second skid head only from a different port whose head has
+the same line identity as the first (section 3). The
 first grant goes to slot 0, the second to slot 1, so slot 1 is always in
-slot 0's line. A port presents one head at a time, so each port's beats
+slot 0's line. A skid presents one head at a time, so each port's beats
 reach the banks in order.
 
-The grant is driven back to each partition as ``ingress_ready`` in the same
-cycle, and the B1 registers load at the end of the cycle. A B1 pair is valid
-for one cycle. The crossbar grants nothing to bank b in a cycle in which
-``bank_hold[b]`` is high. ``xbar_busy_src[S]`` is a flop that is high when a
-B1 slot holds a beat of source S at the end of the cycle.
+A grant pops the skid head, and the B1 registers load at the end of the
+cycle. A B1 pair is valid for one cycle. The crossbar grants nothing to bank b
+in a cycle in which ``bank_hold[b]`` is high. ``xbar_busy_src[S]`` is a flop
+that is high when S's skid or a B1 slot holds a beat of source S at the end of
+the cycle.
 
 2.3 Combining bank
 ------------------
 
 The bank takes the B1 pair at each clock edge, either into processing or
 into its two-pair hold FIFO H. ``bank_hold`` is a flop that is high while H
-is not empty. Two pairs of H are enough because the crossbar sees
-``bank_hold`` one cycle late. In each cycle the bank processes one pair, the
-head of H if H is not empty and otherwise B1. That cycle is the B2 stage. B2
+is not empty. In each cycle the bank processes one pair, the head of H if H
+is not empty and otherwise B1. Two pairs of H are enough, because the
+crossbar sees ``bank_hold`` one cycle late and H's head always goes before
+B1, so H never overruns. That cycle is the B2 stage. B2
 works directly on the B1 registers or on the head of H, with no register
 between.
 
@@ -145,38 +157,49 @@ byte-enable bits). The open-line register, its compare and the multiplexers
 are placed as one cluster, and the compare output fans out through a balanced
 buffer tree.
 
-A pair that misses starts a line switch when no fill is outstanding and a
-drain buffer is free that no due read-out has claimed (section 2.5).
+A pair that misses starts a line switch when no fill is outstanding, WB is
+empty, no eviction takes the cycle (section 2.5) and a drain buffer is free.
 Otherwise the pair waits in H.
 
 2.4 Line switch, write-back and fill
 ------------------------------------
 
 A line switch moves the open line to the write-back register WB and opens the
-pair's line in the open line. The steps of a switch decided in cycle s are
-listed below.
+pair's line in the open line. Every SRAM input comes from a flop, so a
+command decided in a cycle reaches the macros one edge later. The steps of a
+switch decided in cycle s, which ends on edge s + 1, are listed below.
 
 =========  ====================================================================
 Edge       Action
 =========  ====================================================================
-s + 1      OL moves to WB and OL opens holding the pair's bytes. The SRAMs
-           read the new line's row.
-s + 2      The SRAMs write WB to its row. The fill (the row read at s + 1) is
-           combined into OL under OL's bytes. Beats that hit OL in cycle s + 1
+s + 1      OL moves to WB and OL opens holding the pair's bytes. The read
+           command for the new line's row is registered.
+s + 2      The SRAMs read the new line's row. The write-back command is
+           registered.
+s + 3      The SRAMs write WB to its row. The fill (the row read at s + 2) is
+           combined into OL under OL's bytes. Beats that hit OL in cycle s + 2
            merge at the same edge, and the newest byte wins.
-s + 3      Earliest first edge of the next switch, which can be decided in
-           cycle s + 2 once the fill has been combined.
 =========  ====================================================================
+
+A switch whose new row holds no valid line reads nothing, and the next
+switch can be decided in cycle s + 2, once WB's write command has been
+issued. A switch that reads a valid row holds off the next switch until the
+fill has been combined, so the next one is decided in cycle s + 3 at the
+earliest. A switch needs WB empty.
 
 The fill is combined only when the row is valid and holds the same line
 identity. The byte enables and source masks are then ORed, and the line keeps
 the age and the eviction mark of the resident copy, so a line marked in its
-row stays marked in the open line. A valid row that holds a different line
-is a conflict. That line moves to the reserved drain buffer at s + 2 and the row
-becomes invalid. When WB and the new line share an index, WB moves straight
-to a drain buffer and is not written back, because the new line will later be
-written back to that row. The row of the open line's index is always invalid,
-so a same-index switch never also finds a conflict.
+row stays marked in the open line. The combine clears the row's valid bit,
+because the line now lives in the open line. A valid row that holds a
+different line is a conflict. That line moves at s + 3 into the drain buffer
+that the switch reserved, and the row becomes invalid. A switch that reads a
+valid row reserves a drain buffer in cycle s and keeps it until the fill has
+been combined, whether or not a conflict is found, so a conflict always finds
+a buffer. When WB and the new line share an index, the open line moves
+straight to a drain buffer on edge s + 1 and is not written back, because the
+new line will later be written back to that row. The row of the open line's
+index is always invalid, so a same-index switch never also finds a conflict.
 
 A beat for a line in WB misses the open line and waits for the fill of the
 previous switch. Its own switch then reads the row after WB has been written,
@@ -187,7 +210,8 @@ new version of that line, which leaves after the buffered version (section
 2.6).
 
 Two sources that interleave different lines in one bank cost a line switch per
-beat, and switches are at most one every two cycles.
+beat, and switches are at most one every two cycles, or one every three when
+each reads a valid row.
 
 2.5 Evictions
 -------------
@@ -205,32 +229,55 @@ While ``fence_evict[S]`` is high, each line whose source mask holds S is
 marked, the open line included. Lines that gain a byte of S while the fence is
 outstanding are marked as well.
 
-A marked open line leaves directly, but only into a drain buffer that no line
-switch or read-out has reserved. A line in WB is never moved to a drain
-buffer for a fence or for age. It is written back with its row's mark set and
-leaves later as a stored line. The only line that leaves from WB is a
-same-index write-back at a switch, which uses the buffer that the switch
-reserved. A marked SRAM line is read out on an SRAM cycle that no line switch
-uses. Its valid bit clears on the edge that starts
-the read, and the line enters a drain buffer on the next edge. When a line is
-marked and a drain buffer is free, the bank decides no new line switch until
-that read-out has started, so a stream of switches delays an eviction by at
-most one switch.
+A marked open line leaves directly from the open-line register, never from
+B2's merged output, and only into a drain buffer that no line switch or
+read-out has reserved. It leaves only once its own fill has been combined,
+and in a cycle in which B2 neither merges into it nor switches it, so no
+resident byte and no beat of that cycle is lost. The eviction takes the
+cycle, and the pair in B2 waits in H. The open line never enters a drain
+buffer in the cycle in which an eviction read returns. A line in WB is never
+moved to a drain buffer for a fence or for age. It is written back with its
+row's mark set and leaves later as a stored line.
+
+A marked SRAM line is read out on an SRAM cycle that no line switch owns. A
+switch owns the cycle of its read and the cycle of its write-back. The
+read-out is chosen from registered state (row marks, valid bits and the
+drain buffer free flags), and the command that issues it clears the row's
+valid bit and reserves a drain buffer besides any buffer that a switch holds.
+The line enters that buffer when the read returns. No read-out is issued while
+a fill is outstanding, so a read-out never picks the row that a fill is
+combining.
+
+Evictions go ahead of traffic. A marked open line is evicted ahead of any
+merge into it, and a read-out goes ahead of a line switch decided in the same
+cycle. A marked row that has been chosen for read-out therefore waits only
+for a switch already under way (its write-back and fill cycles) and for one
+open-line eviction, and is read within four core cycles once a drain buffer
+is free. A marked open line waits at most for its fill, three cycles. No
+traffic of other sources, such as two ports writing one bank at two beats a
+cycle or a source that hits the open line every cycle, can keep a fenced
+line in a bank beyond these bounds. The wait for a free drain buffer depends
+on destination credit and is not bounded by the engine.
 
 ``bank_busy_src[S]`` is a flop that is high while a byte of S is in H, B2,
 the open line, WB, the fill path, a valid SRAM line (flop copy of the source
-mask), an eviction in flight or a drain buffer that is not yet freed.
+mask), an eviction in flight or a drain buffer that is not yet freed. Its D
+input is the OR of every one of these places, including the pair in B2 in
+the current cycle, so the flag is registered once.
 
 2.6 Drain buffers and passes
 ----------------------------
 
-Each bank holds two drain buffers beside its logic, four in all. When a line
-enters a buffer, its byte enables pass through ``mce_line_split`` (section
-2.8) and ``dbuf_new`` is raised two cycles later with the line's write and
-beat counts. The drain then sets the buffer's pending mask to the group mask
-of the line's group without the ports in link reset, and places the buffer
-last in the age order. Two buffers that arrive in one cycle are ordered bank 0
-first.
+Each bank holds four drain buffers beside its logic, eight in all. When a
+line enters a buffer, its byte enables pass through ``mce_line_split``
+(section 2.8) and ``dbuf_new`` is raised two cycles later with the line's
+write and beat counts. The split latency is fixed and the same in both banks,
+so ``dbuf_new`` keeps the order in which the buffers were filled. The drain
+then sets the buffer's pending mask to the group mask of the line's group
+without the ports in link reset, and places the buffer last in the age order.
+The eight buffers are ranked by fill order across both banks, and two buffers
+filled on one edge are ordered bank 0 first. Four buffers per bank are needed
+for a stream of lines from one bank (section 11.4).
 
 A pass serves one buffer to a set of destinations. The drain picks the oldest
 buffer whose serve mask is not empty. A destination d is in the serve mask
@@ -247,11 +294,17 @@ the last beat is sent, so lines leave back to back. Destinations without
 credit stay pending and are served by a later pass.
 
 A buffer is freed with ``dbuf_free`` once its pending mask is empty and no
-pass of it is on the bus. When a pass is on the bus, that is the edge on which
-the last beat of the pass enters the bus register, even if a link reset clears
-the remaining pending bits earlier. Otherwise it is the edge on which the
-pending mask becomes empty, so a line of an empty group is discarded as soon
-as its mask is read.
+current or chosen pass reads it. After a pass, ``dbuf_free`` rises one edge
+after the edge on which beat 3 of the buffer's last pass enters the bus
+register, even if a link reset clears the remaining pending bits earlier.
+With no pass chosen or on the bus, it rises one edge after the pending mask
+becomes empty, so a line of an empty group is discarded as soon as its mask
+is read.
+
+When ``link_reset[d]`` rises, d is removed from every pending mask and from
+the pass already chosen, and no pass chosen before ``link_reset[d]`` falls
+carries d. A line chosen for d before a short link reset therefore never
+reaches d on the credits that the reset restored.
 
 For each pass, served destination d and source S in the line's source mask,
 the drain records the data count of d after the line (``snap[S][d]``) and
@@ -341,55 +394,68 @@ d's credit values, so d's credits are full when ``link_reset[d]`` falls.
 ---------------
 
 A fence from source S is handled where S's beats are. The steps for a source
-that holds nothing are listed below, numbered by the edge on which the
-request is accepted (edge 0).
+that holds nothing are listed below, numbered from the edge C on which the
+request is accepted.
 
-====  =======================================================================
-Edge  Action
-====  =======================================================================
-0     The request enters the capture register. Partition S's write-pointer
-      synchronizer samples on the same core edge.
-1     ``fence_hold[S]`` and ``fence_evict[S]`` rise.
-2     Partition S sees ``fence_hold`` high for the first time and latches its
-      synchronized write pointer as the limit. Entries at or beyond the limit
-      are no longer presented. ``fence_reply`` rises once no entry below the
-      limit remains in the FIFO or the head register.
-3     The top registers ``fence_reply`` and, in parallel, registers each busy
-      flag (``xbar_busy_src``, ``bank_busy_src``, ``drain_busy_src``).
-4     The answer is registered. ``fence_ack_valid`` is high for one cycle with
-      ``fence_ack_source`` = S, and hold and evict fall.
-====  =======================================================================
+======  =====================================================================
+Edge    Action
+======  =====================================================================
+C       The request enters the capture register, and ``fence_req_ready``
+        falls. Partition S's write-pointer synchronizer samples on the same
+        core edge.
+C + 1   ``fence_hold[S]`` and ``fence_evict[S]`` rise, and
+        ``fence_req_ready`` rises again.
+C + 2   Partition S sees ``fence_hold`` high for the first time and latches
+        its synchronized write pointer as the limit. Entries at or beyond the
+        limit are no longer presented. Its ``fence_reply`` flop is loaded
+        high if no entry below the limit remains in the FIFO or the head
+        register after this edge's pop. The busy flags (``xbar_busy_src``,
+        ``bank_busy_src``, ``drain_busy_src``) are loaded from the places
+        that they describe.
+C + 3   The answer is registered. ``fence_ack_valid`` rises with
+        ``fence_ack_source`` = S, and hold and evict fall.
+======  =====================================================================
 
-The fence is answered on an edge E when ``fence_hold[S]`` rose on edge E - 3
-or earlier, the registered reply is high and all registered busy flags of S
-are low. Three edges are the depth of the path from the hold through the
-partition's reply to the top's reply register, so a reply that the partition
+``fence_ack_valid`` is therefore high in the fourth cycle when the cycle that
+begins on edge C is counted as the first. The fence limit is taken from the
+write pointer that the partition had synchronized on edge C, so the entries in
+the FIFO when the hold is raised are pre-fence. The hold and the reply are
+flopped at both ends of their wires, and ``fence_reply`` enters the answer
+logic directly from the partition's flop.
+
+The fence is answered on an edge E only when ``fence_hold[S]`` has been high
+on the last three edges, that is, it rose on edge E - 2 or earlier and is
+still high, and the reply and all busy flags of S read clear in the cycle
+before E. Three edges are the depth of the path from the hold through the
+partition's reply flop to the answer, so a reply that the partition
 computed for an earlier fence of S can never answer a later one. Each place
 that a beat of S can occupy after the FIFO keeps a flag for S, and each flag
 is set on or before the edge on which the previous holder's flag clears. All
-flags reach the answer logic through the same number of registers as
-``fence_reply``, so no gap appears between holders.
+flags reach the answer logic through one register each, as ``fence_reply``
+does, so no gap appears between holders. A line that a fence marks leaves its
+bank within the bounds stated in section 2.5 once a drain buffer is free.
 
-At most one fence is answered per edge. A fence whose hold rose exactly three
-edges earlier, which is its earliest answer edge, is answered first. Holds
-rise at least two edges apart, because ``fence_req_ready`` is low after each
-accept, so at most one fence is at its earliest answer edge. Among the other
-fences that can be answered, the lowest source number goes first. A fence
-from a source holding nothing therefore meets its four-cycle answer, and a
-fence that waited for lines can wait one cycle more.
+At most one fence is answered per edge. A fence at its earliest answer edge,
+whose hold rose exactly two edges earlier, is answered first. Holds rise at
+least two edges apart, because ``fence_req_ready`` is low for a cycle after
+each accept, so at most one fence is at its earliest answer edge. Among the
+other fences that can be answered, the lowest source number goes first. A
+fence from a source holding nothing therefore meets its four-cycle answer,
+and a fence that waited for lines can wait one cycle more.
 
 ``fence_req_ready`` is a flop that is high when the capture register is
-empty. A request for a source with an outstanding fence stays in the capture
-register, and ``fence_req_ready`` stays low, until the first fence of that
-source has been answered. The waiting request enters the table, and its hold
-rises, on the edge after the answer, so ``fence_hold[S]`` is low for one cycle
-and the partition drops the old limit and latches a new one. Its earliest
-answer is on the fourth edge after the first fence's answer. When
-``fence_hold`` falls, the partition drops its limit.
+empty, and it is 0 while the fence unit is in reset. A request for a source
+with an outstanding fence stays in the capture register, and
+``fence_req_ready`` stays low, until the first fence of that source has been
+answered. The waiting request enters the table, and its hold rises, on the
+edge after the answer, so ``fence_hold[S]`` is low for one cycle and the
+partition drops the old limit and latches a new one. Its earliest answer is
+on the third edge after the first fence's answer. When ``fence_hold`` falls,
+the partition drops its limit.
 
 While ``link_reset[S]`` is high, partition S replies as soon as it sees
 ``fence_hold``, and the top's flags of S still apply. The beats of S that a
-fence includes are given by the rule of section 11.5.
+fence includes are given by the rule of section 11.6.
 
 2.13 Registers
 --------------
@@ -531,23 +597,23 @@ Each SRAM clock pin is tapped 40 to 60 ps earlier than the mean of the
 registers that drive its inputs, which gives the ``rd_out`` paths that much
 more time. The buffers that make the offset give only about 21 to 31 ps at
 FF, less than the 55 ps input hold estimate, so the SRAM inputs are closed by
-the flow's hold repair at the fast corner (section 11.7). Macro pins are not
+the flow's hold repair at the fast corner (section 11.8). Macro pins are not
 registers, so the offset is outside the skew figure.
 
 The divider is the source of ``cfg_clk`` and is not a member of the core skew
-group. The core reset synchronizer and the next two flops of the reset chain
-sit beside it at the root. They drive only the divider's reset, the phase
-flop's reset, the ``cfg_phase`` mask and the chain itself, and are left out of
-the skew group as well. Every other core register, ``cfg_phase`` and the
-``core_rst`` register included, is at leaf latency. The few single-bit paths
-from these root flops to leaf registers launch about 500 ps early and are
-closed by the flow's hold repair.
+group. The core reset synchronizer and the divider reset register sit beside
+it at the root. They drive only the divider's reset, the phase flop's reset,
+the ``cfg_phase`` mask and the release register, and are left out of the skew
+group as well. Every other core register, the phase flop, ``cfg_phase``, the
+release register and ``core_rst`` included, is at leaf latency. The few
+single-bit paths from these root flops to leaf registers launch about 500 ps
+early and are closed by the flow's hold repair.
 
 Each path from a register of one asynchronous clock into a synchronizer of
 another (Gray pointers and the link reset handshake flags) is bounded by
 ``set_max_delay -ignore_clock_latency`` of 400 ps with
 ``set_false_path -hold``. This bound sets the FIFO loop (section 11.1), the
-fence scope (section 11.5) and the minimum link reset length (section 6.5).
+fence scope (section 11.6) and the minimum link reset length (section 6.6).
 The FIFO and queue entries are bounded at 1.0 ns, because an entry is read at
 least two cycles after the pointer that announces it. Paths between
 ``core_clk`` and ``cfg_clk`` are timed as synchronous paths.
@@ -574,26 +640,29 @@ In ``shift`` the core root drives the core tree and every partition's
 -------------------------
 
 The divider is one flop on the core root that toggles on each edge. It is
-held at 0 while ``div_rst`` and the first flop of the ``core_rst`` chain are
-both high (section 6.1), so it stops one edge after ``div_rst`` rises and
-starts on the first edge after ``div_rst`` falls. Its output is the
-``cfg_clk`` root through the cfg multiplexer, so ``cfg_clk`` rises on the core
-edge on which the divider goes to 1.
+held at 0 on each edge that samples ``div_rst`` high (section 6.1), so it
+stops one edge after ``div_rst`` rises and goes to 1 on the first edge after
+``div_rst`` falls. Its output is the ``cfg_clk`` root through the cfg
+multiplexer, so ``cfg_clk`` rises on the core edge on which the divider goes
+to 1.
 
-A phase flop on the core tree, at leaf latency, follows the divider's phase
-without reading it. It is held at 1 under the divider's hold condition and
-otherwise toggles on every core edge, so it is high in exactly the core cycles in
-which the divider is 0. The ``cfg_phase`` port register, also at leaf latency,
-loads the phase flop's next value ANDed with the inverse of ``div_rst``,
-``core_rst`` and the synchronized ``cfg_rst``. While no domain is in reset,
-``cfg_phase`` is high in exactly the core cycles that end on a ``cfg_clk``
-rising edge. At the start of a reset the mask acts one edge before the
-divider stops, so the last pulse is always followed by a ``cfg_clk`` edge.
-``cfg_phase`` falls on the second core edge after the reset synchronizer's
-first stage samples ``core_rst_n`` low and stays low until the cfg domain
-leaves reset, so its first pulse after a reset ends on the first ``cfg_clk``
-edge on which the cfg domain runs. The AXI4-Lite
-master uses it as described in the Cobbler-MCE Integration Notes, section 3.
+The phase flop is a toggle flop on the core tree, at leaf latency, that
+follows the divider's phase without reading it. It is set to 1 under
+``div_rst`` and otherwise toggles on every core edge, so it is high in
+exactly the core cycles in which the divider is 0. The ``cfg_phase`` port
+register, also at leaf latency, loads the inverse of the phase flop masked by
+every reset: the reset request out of the synchronizer (the next value of
+``div_rst``), the next value of ``core_rst`` and ``cfg_rst``. While no domain
+is in reset, ``cfg_phase`` is high in exactly the core cycles that end on a
+``cfg_clk`` rising edge. At the start of a reset the mask acts one edge
+before the divider stops, so the last pulse is always followed by a
+``cfg_clk`` edge. ``cfg_phase`` falls on the second core edge after the reset
+synchronizer's first stage samples ``core_rst_n`` low and stays low until the
+cfg domain leaves reset, so its first pulse after a reset ends on the first
+``cfg_clk`` edge on which the cfg domain runs (section 6.4). ``cfg_rst`` masks
+one cycle late, which hides no pulse, because it falls on a ``cfg_clk`` edge
+and rises only while ``core_rst`` is high. The AXI4-Lite master uses
+``cfg_phase`` as described in the Cobbler-MCE Integration Notes, section 3.
 
 6. Resets
 =========
@@ -618,20 +687,26 @@ The chains that make each domain's reset are listed below.
 ============  ==========================================================================
 Reset         Chain
 ============  ==========================================================================
-div_rst       ``core_rst_n`` through ``mce_sync`` (two stages) on the core root
-core_rst      ``div_rst`` through three more flops, two on the core root and the
-              last on the core tree at leaf latency
+div_rst       ``core_rst_n`` through ``mce_sync`` (two stages) on the core root, then
+              one register, the divider reset register
+core_rst      the last flop of an eight-flop release register that loads all ones
+              on each edge that samples ``div_rst`` high and otherwise shifts in
+              zeros, so ``core_rst`` rises one edge after ``div_rst`` and falls
+              eight edges after ``div_rst`` falls
 cfg_rst       ``core_rst`` through ``mce_sync`` (two stages) on the cfg root
-partition     ``core_rst`` inverted and registered to each partition's
-core reset    ``core_rst_n`` pin, and registered once more inside the partition
+partition     ``core_rst`` inverted and registered by one flop per partition, placed
+core reset    at the partition's inner edge, to its ``core_rst_n`` pin. Inside the
+              partition the core side registers the pin once more.
 link request  ``mce_sync`` of ``!lnk_rst_n`` ORed with ``mce_sync`` of the partition's
-              ``!core_rst_n``, both on the link root
+              ``!core_rst_n`` pin, both on the link root
 ============  ==========================================================================
 
-The divider is released two edges before the three flops release
-``core_rst``, so ``cfg_clk`` runs while ``core_rst`` is still high. The cfg
-synchronizer then samples ``core_rst`` high on two ``cfg_clk`` edges, and the
-cfg registers see ``cfg_rst`` on two edges.
+The divider is released eight edges before ``core_rst``, so ``cfg_clk`` runs
+while ``core_rst`` is still high. The cfg synchronizer samples ``core_rst``
+high on the first ``cfg_clk`` edge after the divider starts, and the cfg
+registers see ``cfg_rst`` on two ``cfg_clk`` edges before ``core_rst`` falls
+and on two more after it. The cfg reset is thus the same for every length of
+the core reset.
 
 6.2 Link reset handshake
 ------------------------
@@ -639,49 +714,102 @@ cfg registers see ``cfg_rst`` on two edges.
 A link reset flushes both sides of a partition's FIFO and queues through a
 handshake. The link side keeps ``lnk_flush``, which is set while the link
 request is high and clears only when the request has gone and the link side's
-synchronized copy of ``core_flush`` (the acknowledge) is high. While
-``lnk_flush`` is high, ``rx_ready`` is low, and each link side pointer and the
-link side's copy of each core side pointer are held at gray(OFFSET), the code
-of index 0 (section 2.1). The valid flop of the tx output register takes the
-link request itself as its reset and is held low while ``lnk_flush`` is high,
-so ``tx_valid`` stays a flop output. The core side keeps ``core_flush``, a
-flop loaded with the synchronized ``lnk_flush`` ORed with the partition's core
-reset. While ``core_flush`` is high the ingress read side, the head register,
-the fence limit, the formatter and the queue write sides are reset, their
-pointers to gray(OFFSET), and ``ingress_valid`` is low. The partition's ``link_reset``
-port is ``core_flush`` registered.
+synchronized copy of ``core_flush`` (the acknowledge, through three stages) is
+high. The acknowledge has one stage more than the pointer synchronizers,
+because the core side pointers are reset one edge after ``core_flush`` rises,
+and the link side must see them reset before it runs. While ``lnk_flush`` is
+high, ``rx_ready`` is low, and each link side pointer and the link side's
+copy of each core side pointer are held at gray(OFFSET), the code of index 0
+(section 2.1). ``rx_ready`` falls in the cycle in which the link request
+rises. The valid flop of the tx output register takes the link request itself
+as its reset, so ``tx_valid`` falls on the edge that sets ``lnk_flush`` and
+stays a flop output.
+
+The core side keeps ``core_flush``, a flop loaded with the synchronized
+``lnk_flush`` ORed with the partition's registered core reset. A core reset
+that ends before the link side's flush has been seen is bridged by a hold
+flop, which keeps ``core_flush`` high until the synchronized ``lnk_flush``
+arrives, so ``link_reset`` never falls for a cycle and rises again. While
+``core_flush`` is high the ingress read side, the head register, the fence
+limit, the formatter and the queue write sides are reset, their pointers to
+gray(OFFSET), and ``ingress_valid`` is low. The partition's ``link_reset``
+port is the ``core_flush`` flop.
 
 While ``link_reset[i]`` is high the drain removes port i from all pending
-masks and egress records and holds port i's credits full, and the fence
-unit treats source i as holding nothing in its partition.
+masks, the chosen pass and the egress records and holds port i's credits
+full, and the fence unit treats source i as holding nothing in its
+partition.
 
-6.3 Release after a core reset
-------------------------------
+6.3 Entry into a core reset
+---------------------------
 
-The edges below are counted from R0, the first core edge on which the first
-synchronizer stage samples ``core_rst_n`` high.
+The edges below are counted from A, the first core edge on which the first
+synchronizer stage samples ``core_rst_n`` low. Link edges are given in core
+cycles, at the latest, with one late sample.
 
 ===========  ===============================================================
 Edge         Event
 ===========  ===============================================================
-R0 + 1       ``div_rst`` falls
-R0 + 2       the divider starts, first ``cfg_clk`` edge (c1), the cfg
-             synchronizer samples ``core_rst`` high
-R0 + 4       ``core_rst`` falls after this edge. The second ``cfg_clk``
-             edge (c2) samples it still high.
-R0 + 5       the top's core units leave reset
-R0 + 6       c3, first cfg reset edge
-R0 + 7       the partitions' core sides leave reset and stay in
-             ``core_flush``
-R0 + 8       c4, second cfg reset edge
-R0 + 8       the link requests fall and ``lnk_flush`` clears, one link edge
-to R0 + 9    later with a late sample, so ``rx_ready`` can rise
-R0 + 10      c5, the cfg domain runs, end of the first ``cfg_phase`` pulse
-R0 + 12      ``core_flush`` falls after two crossings, and ``link_reset``
-to R0 + 14   falls one edge later
+A + 1        the second stage falls, and the reset request is high
+A + 2        ``div_rst`` rises and ``cfg_phase`` falls. The divider toggles
+             on this edge for the last time.
+A + 3        ``core_rst`` rises. The divider is held at 0, so ``cfg_clk``
+             stops.
+A + 4        the top's core units sample ``core_rst``. ``fence_req_ready``,
+             ``fence_ack_valid`` and every ``ingress_ready`` are low, and the
+             per-partition ``core_rst_n`` flops fall.
+A + 5        each partition's core side registers its ``core_rst_n`` pin
+A + 6        ``core_flush`` and ``link_reset`` rise, and ``ingress_valid``
+             is low
+A + 7        link edge on which the link synchronizer's first stage has
+             sampled the partition's ``core_rst_n`` low
+A + 8        link edge of the second stage. The link request rises, and
+             ``rx_ready`` falls.
+A + 9        link edge that sets ``lnk_flush``. ``tx_valid`` falls.
 ===========  ===============================================================
 
-6.4 What each reset does alone
+The cfg registers see no edge while the divider is held. ``cfg_phase`` is low
+from A + 2, so no ``cfg_`` transfer can take place, and the AXI4-Lite readies
+are reset on the ``cfg_clk`` edges after the release.
+
+6.4 Release after a core reset
+------------------------------
+
+The edges below are counted from R0, the first core edge on which the first
+synchronizer stage samples ``core_rst_n`` high. The ``cfg_clk`` edges are
+numbered c1, c2 and so on from the release.
+
+===========  ===============================================================
+Edge         Event
+===========  ===============================================================
+R0 + 1       the second stage rises, and the reset request falls
+R0 + 2       ``div_rst`` falls, and the release register starts to shift
+R0 + 3       the divider goes to 1, c1. The cfg synchronizer samples
+             ``core_rst`` high.
+R0 + 5       c2, ``cfg_rst`` rises
+R0 + 7       c3, first cfg reset edge
+R0 + 9       c4, second cfg reset edge
+R0 + 10      ``core_rst`` falls
+R0 + 11      the top's core units leave reset. ``fence_req_ready`` and each
+             ``ingress_ready`` rise, and the per-partition ``core_rst_n``
+             flops rise. c5, third cfg reset edge.
+R0 + 12      the partitions' core sides leave their core reset and stay in
+             ``core_flush``
+R0 + 13      c6, fourth cfg reset edge, ``cfg_rst`` falls
+R0 + 14      ``cfg_phase`` rises
+R0 + 14      the link requests fall and ``lnk_flush`` clears, so ``rx_ready``
+to R0 + 16   can rise (link edges)
+R0 + 15      c7, the cfg domain runs. The first ``cfg_phase`` pulse ends,
+             and the slave's readies rise.
+R0 + 16      ``core_flush`` falls after the crossing of ``lnk_flush``, and
+to R0 + 20   ``link_reset`` with it
+===========  ===============================================================
+
+An access offered in the first cycle after the pin rises meets a low ready
+(``fence_req_ready``, ``rxI_ready``) or a low ``cfg_phase``, waits and is
+carried out once the ready rises.
+
+6.5 What each reset does alone
 ------------------------------
 
 A reset of one domain alone has the effects listed below. The ports are
@@ -690,39 +818,64 @@ listed with their states in the Cobbler-MCE Interface, section 6.
 ==========  ==================================================================
 Reset       Effect
 ==========  ==================================================================
-core        Clears both banks (valid bits, open line, WB, H), each drain
-            buffer, pending mask, credit and egress record, the fence unit
-            with its outstanding fences, which are not answered, and the
-            partitions' core sides. It also resets the cfg domain and forces
-            all link sides through the link reset handshake. Lines in the
-            engine are lost.
+core        Clears both banks (valid bits, open line, WB, H), each skid
+            buffer, drain buffer, pending mask, credit and egress record, the
+            fence unit with its outstanding fences, which are not answered,
+            and the partitions' core sides. It also resets the cfg domain and
+            forces all link sides through the link reset handshake. Lines in
+            the engine are lost.
 cfg         The cfg domain has no reset pin. ``cfg_rst`` follows the core
             reset only, so a reset of the cfg domain alone cannot occur.
-link i      Drops the beats in partition i's rx register and FIFO, and each
-            line and write held in its formatter and queues. A write that is
-            in progress on ``tx_`` is cut. Beats of source i already in the
-            top are merged and delivered. Lines are not sent to port i from
-            the start of the reset to the first line start after
-            ``link_reset[i]`` falls. Group masks and the other ports are
-            unaffected.
+link i      Drops the beats in partition i's FIFO, and each line and write
+            held in its formatter and queues. A write that is in progress on
+            ``tx_`` is cut. Beats of source i already in the top (skid
+            buffer, crossbar and banks) are merged and delivered. Lines are
+            not sent to port i from the start of the reset to the first line
+            start after ``link_reset[i]`` falls. Group masks and the other
+            ports are unaffected.
 ==========  ==================================================================
 
-6.5 Minimum reset lengths
+No port accepts a transfer while the logic behind it is in reset. ``rx_ready``
+is low while the link side is in flush, ``ingress_ready`` and
+``fence_req_ready`` are low while the top's core units are in reset, and
+``cfg_phase`` is low while any domain is in reset.
+
+6.6 Minimum reset lengths
 -------------------------
 
 An asynchronous low pulse of W cycles at a synchronizer gives at least W - 1
 clean low samples. The pin-to-stage bound delays both edges of the pulse
-alike, to within a few tens of picoseconds.
+alike, to within a few tens of picoseconds. With A the first clean low
+sample, the first stage can sample the pin high on edge A + W - 1 at the
+earliest.
 
-The core reset must give the cfg synchronizer two ``cfg_clk`` edges with
-``core_rst`` high after the divider starts. With k clean samples the divider
-starts on edge s + k + 2 (s being the first sample) and ``core_rst`` is high
-for the flops on edges s + 5 to s + k + 4, so the first ``cfg_clk`` edge finds
-it high only when k is at least 3. Three samples also give the partition's
-``core_rst_n`` a low pulse of three core cycles, which the link synchronizer
-samples cleanly at least twice, and they reset each bank and drain control
-flop on three edges. The core reset must therefore last at least four
-``core_clk`` cycles (4 ns).
+The core reset must reach every port's link side and every ready before the
+pin rises. The chain is counted below in core cycles from A, with the link
+edges at their latest.
+
+============  ======================================================  =======
+Step          Delay                                                   Edge
+============  ======================================================  =======
+stage 1       first clean sample of the pin                           A
+stage 2       one edge                                                A + 1
+div_rst       divider reset register                                  A + 2
+core_rst      release register                                        A + 3
+top readies   ``fence_req_ready`` and ``ingress_ready`` reset          A + 4
+partition     per-partition ``core_rst_n`` flop at the top            A + 4
+wire          flop to the partition's link synchronizer, within the   A + 5
+              650 ps input budget and the partition's own path
+link stage 1  next link edge, one more for a late sample              A + 7
+link stage 2  one link edge, ``rx_ready`` low                         A + 8
+tx_valid      link edge that sets ``lnk_flush``                       A + 9
+============  ======================================================  =======
+
+The partition's core side registers the pin once more and raises
+``core_flush`` on A + 6, which is not on the path to the link side. The last
+step, on edge A + 9, must come no later than edge A + W - 1, so W must be at
+least 10 cycles. The minimum core reset is 12 ``core_clk`` cycles (12 ns),
+which leaves two cycles of margin, one of them for the pin's own 1.0 ns bound
+to the synchronizer. The cfg domain needs nothing from the pulse length
+(section 6.1), and every core control flop samples ``core_rst`` on at least 18 edges.
 
 A link reset must hold the link request until the acknowledge reflects this
 reset, and not an acknowledge left from an earlier handshake or from a random
@@ -737,15 +890,16 @@ L         ``lnk_flush`` set
 L + 2     core synchronizer first stage samples it
 L + 3     second stage
 L + 4     ``core_flush`` set
-L + 6     link synchronizer first stage samples ``core_flush``
-L + 7     second stage, fresh acknowledge
+L + 6     acknowledge synchronizer first stage samples ``core_flush``
+L + 7     second stage
+L + 8     third stage, fresh acknowledge
 ========  =============================================================
 
-The request must therefore be high on eight consecutive link edges, and the
-pin pulse needs one cycle more for a clean first sample. A link reset must
-last at least nine ``lnk_clk`` cycles (9 ns). ``core_flush`` then stays high
-for at least six core cycles, longer than the four cycles in which a beat
-that the drain sent before it saw ``link_reset`` can still reach the
+The request must therefore be high on the nine consecutive link edges L to
+L + 8, and the pin pulse needs one cycle more for a clean first sample. A link
+reset must last at least ten ``lnk_clk`` cycles (10 ns). ``core_flush`` then
+stays high for at least six core cycles, longer than the four cycles in which
+a beat that the drain sent before it saw ``link_reset`` can still reach the
 partition (``link_reset`` register, drain register, bus register, partition
 input register).
 
@@ -754,9 +908,9 @@ The resulting minimum lengths are given below.
 ============  ==================  ==================================================
 Reset         Minimum low time    Set by
 ============  ==================  ==================================================
-core_rst_n    4 core_clk cycles   one cycle for a clean sample, three samples for
-                                  two cfg edges after the divider starts
-lnk_rst_n_i   9 lnk_clk cycles    one cycle for a clean sample, eight for the
+core_rst_n    12 core_clk cycles  the chain from the pin to ``tx_valid`` on every
+                                  link side, ten cycles, and two cycles of margin
+lnk_rst_n_i   10 lnk_clk cycles   one cycle for a clean sample, nine for the
                                   handshake round trip
 cfg           none                follows ``core_rst``
 ============  ==================  ==================================================
@@ -908,7 +1062,7 @@ scan_in[3:0], scan_out[3:0]               in/out  four chains
 ingress_valid                             out     head valid and below the fence limit
 ingress_data[127:0], ingress_be[15:0]     out     head register data and enables
 ingress_addr[46:4], ingress_group[5:0]    out     head register address and group
-ingress_ready                             in      crossbar pops the head this cycle
+ingress_ready                             in      the top takes the head this cycle
 bus_valid                                 in      this partition is a destination
 bus_data[127:0], bus_be[15:0]             in      broadcast beat data and enables
 bus_beat[1:0], bus_addr[46:6]             in      beat number and line address
@@ -921,8 +1075,9 @@ fence_reply                               out     hold seen and no entry below t
 link_reset                                out     ``core_flush`` registered
 ========================================  ======  ========================================
 
-All outputs are driven from flops. The budgets of these ports are derived in
-section 11.6.
+All core-side outputs are driven from flops, and on the link side only
+``rx_ready`` is decoded (section 2.1). The budgets of these ports are derived
+in section 11.7.
 
 11. Sizes and margins
 =====================
@@ -943,14 +1098,15 @@ p after the link edges (0 < p < 1).
 ==========  ==================================================================
 Time        Event
 ==========  ==================================================================
-0           entry e written, write Gray pointer register updated
+0           beat accepted on ``rx_`` and written into entry e, write Gray
+            pointer register updated
 p           core synchronizer first stage
 1 + p       second stage, e visible to the read side
 2 + p       head register loads e (the read follows the first visible entry),
             read Gray pointer register updated, e free
 3           link synchronizer first stage
-4           second stage, the write side sees e free
-5           e written again
+4           second stage, the write side sees e free and ``rx_ready`` is high
+5           the next beat for e accepted and written
 ==========  ==================================================================
 
 The loop is five link cycles when both pointers reach their synchronizers
@@ -1036,7 +1192,47 @@ formatter has four line buffers of 576 bits of data and enables each, and
 ``credit_line`` counts modulo 8. A line of eight output beats keeps the
 formatter busy for eight cycles, and the buffers absorb it without overrun.
 
-11.4 Fence interface
+11.4 Drain buffers
+------------------
+
+A drain buffer is held from the cycle in which a switch reserves it until
+the bank sees it free again. The steps are listed below for a conflict line
+whose switch is decided in cycle s and whose first pass serves every
+destination, with the pass at its earliest edge P.
+
+=========  ==================================================================
+Edge       Event
+=========  ==================================================================
+s          switch decided, buffer reserved
+s + 2      the SRAMs read the row
+s + 3      fill combined, the conflicting line enters the buffer
+s + 5      split counts registered, ``dbuf_new``
+s + 6      group mask read, pending mask loaded
+s + 7      earliest pass edge P
+P + 1      beat 0 in the bus register
+P + 4      beat 3 in the bus register
+P + 5      ``dbuf_free``
+P + 6      the bank's registered free flag is set, and a switch decided in
+           this cycle can reserve the buffer again
+=========  ==================================================================
+
+A buffer is therefore held for at least 13 cycles per line, from cycle s to
+cycle s + 12. A port streaming with a 128-byte stride sends every beat to one
+bank, since address bit 6 does not change, and opens a new line with each
+beat. Once the rows are filled, each switch finds a conflict, so each switch
+sends one line to the drain. For the bus to carry one line every four cycles
+from that bank, with B buffers per bank used in turn, line k + B reuses the
+buffer of line k. That buffer can be reserved again 6 cycles after the pass
+of line k, and line k + B must have it 7 cycles before its own pass, which
+comes 4B cycles after that of line k. So 4B must be at least 13, and B at
+least 4. Four
+buffers leave three cycles of slack, enough for a switch that reads a valid
+row and comes at most once every three cycles. Two buffers would carry two
+lines per 13 cycles, 62% of the bus rate, and three would carry 92%. Each
+bank therefore has four drain buffers, eight in all, and lines from both
+banks share the bus in fill order.
+
+11.5 Fence interface
 --------------------
 
 The fence ports have 650 ps budgets in and out at the west pins. After 30 ps
@@ -1047,39 +1243,40 @@ buffer, wire, setup and clock offset) or for the last flop and the wire
 west end to the farthest partition is about 295 um, so ``fence_hold`` and
 ``fence_reply`` are registered at both ends.
 
-11.5 Fence scope
+11.6 Fence scope
 ----------------
 
 A fence from S includes a beat if the beat's FIFO write reaches partition S's
-write-pointer synchronizer before the core edge that accepts the request
-(section 2.12, edge 0). A beat accepted on ``rx_`` at link edge k is written on
-edge k + 1 when ``rx_ready`` is high on that edge. The link registers clock at
-most 350 ps after the link port, the pointer path is bounded at 400 ps and
-setup takes about 30 ps, so the new pointer is at the synchronizer at most
-1.78 ns after port edge k. The core registers clock at least 495 ps after the
-core port, so the write is in time when the accept edge follows edge k by more
-than about 1.29 ns at the ports, or 1.78 ns with no core insertion at all.
-Both are less than two link cycles, so the fence scope is N = 2 link cycles,
-with at least 220 ps of margin.
+write-pointer synchronizer before the core edge C that accepts the request
+(section 2.12). A beat accepted on ``rx_`` at link edge k is written into the
+FIFO on that edge. The link registers clock at most 350 ps after the link
+port, the pointer path is bounded at 400 ps and setup takes about 30 ps, so
+the new pointer is at the synchronizer at most 0.78 ns after port edge k. The
+core registers clock at least 495 ps after the core port, so the write is in
+time when the accept edge follows edge k by more than about 0.29 ns at the
+ports, or 0.78 ns with no core insertion at all. The fence scope is
+N = 2 link cycles, which leaves at least 1.22 ns of margin. A beat that is
+refused waits outside the block, so no accepted beat is held between the pins
+and the FIFO.
 
-The rule as seen at the ports, including a beat that waits in the rx register
-while the FIFO is full, is given in the Cobbler-MCE Interface, section 3.3.
+The rule as seen at the ports is given in the Cobbler-MCE Interface, section
+3.3.
 
-11.6 Partition port budgets
+11.7 Partition port budgets
 ---------------------------
 
 Each core-side path has 970 ps after 30 ps of setup uncertainty. The budget
 gives the top its estimated share plus half of the path's slack, rounded to
-50 ps, except for the ingress pair, which is set by its loop. The wire lengths
+50 ps. The wire lengths
 follow from section 8 (about 150 um from the farthest partition to the centre
 and about 295 um from the west end to partitions 3 and 7).
 
 ==============  ====  ==========  =====================================  ===========  ======
 Port            Dir   Wire        Top share                              Partition    Budget
 ==============  ====  ==========  =====================================  ===========  ======
-ingress_*       out   150 um      wire 120, crossbar and B1 mux 570,     130          820
-                                  setup 30
-ingress_ready   in    150 um      see the loop below                     190          760
+ingress_*       out   150 um      wire 120, push gate 30, clock gate     130          500
+                                  setup 50
+ingress_ready   in    150 um      clock to output 90, wire 120           190          500
 bus_*           in    150 um      clock to output 90, fan-out 60,        100          550
                                   wire 120
 credit_*        out   150 um      wire 120, setup 30                     130          500
@@ -1098,35 +1295,34 @@ All figures are in picoseconds unless marked. Input budgets are input delays
 and output budgets are output delays, counted from the mean clock arrival at
 the registers, with a 20 ps minimum for hold.
 
-The tightest path is the loop from the head register of one partition through
-the crossbar's grant to the head refill of every partition. Its shares are
-given below. The ``ingress_*`` output budget leaves the partition 150 ps to
-launch, the ``ingress_ready`` input budget leaves it 210 ps to capture, and
-the top's pin-to-pin path from ``ingress_*`` to ``ingress_ready`` is bounded
-at 560 ps.
+The ingress crossing is two one-way paths, each from a flop to a flop. The
+partition's head register drives the skid buffer at the top, where
+``ingress_valid`` and the ready flop enable the clock gate of the entry that
+loads the head fields. The top's ready flop drives the partition's refill,
+which is the pop term, the FIFO read, the head multiplexer select and the
+next value of ``ingress_valid``. The crossbar's round robin, pairing compare
+and B1 multiplexer (about 570 ps) work on the skid heads beside them, inside
+the top, and are on neither path. The two paths are given below.
 
-==============================  ===========  =========
-Part of the loop                Estimate     Share
-==============================  ===========  =========
-partition launch                130          150
-wire to the centre              120
-arbitration                     360
-wire back                       120
-top pin to pin                  600          560
-partition refill and setup      190          210
-total                           920          920
-==============================  ===========  =========
+==========================  =================================  ========  ======
+Path                        Part                               Estimate  Budget
+==========================  =================================  ========  ======
+head to skid                partition launch                   130       470
+                            wire to the centre                 120
+                            push gate and clock gate setup     80
+                            total                              330       970
+skid ready to refill        ready flop clock to output         90
+                            wire to the partition              120
+                            partition refill and setup         190       470
+                            total                              400       970
+==========================  =================================  ========  ======
 
-The estimate uses 920 of the 970 ps. Clock skew between partitions and 5% OCV
-on the data and on the clock paths that the partitions do not share take about
-125 ps more, so the loop misses by about 75 ps. At least 130 ps must be
-recovered, which also brings the top within its share. The options are SLVT
-cells on the round robin and pairing compares, ingress pins at the
-centre-side end of each inner edge to shorten the wires, or a two-entry head
-register so that the grant can be registered and the loop is cut. The choice
-is made when the top is first placed, and until then the loop is open.
+Each path uses at most 400 of its 970 ps, so after the 100 ps skew between a
+partition and the top and 5% OCV on the unshared clock and data paths, about
+400 ps of slack remain on each. The partition gets 470 ps on each path,
+against 130 ps and 190 ps estimated.
 
-11.7 Hold-buffer share and SLVT
+11.8 Hold-buffer share and SLVT
 -------------------------------
 
 Cells added for hold, in either mode at either corner, may take at most 8% of
@@ -1167,3 +1363,102 @@ B2 compare and merge-select cluster, the crossbar grant, the drain's pass
 selection and ``mce_line_split``, which together are planned at under 20% of
 the top's cells, and on the ingress refill and formatter paths in the
 partition, planned at under 10%. The routed databases give the figures.
+
+12. Protocol models
+===================
+
+The line, drain and fence protocol is checked by two Murphi models, which
+``make model`` compiles with rumur (C built with -O2 -mcx16) and runs on four
+threads, outside CI. A message that a state does not expect, a lost or
+duplicated byte, a version out of order, an answer before an included byte
+has left, or a state that cannot drain is an error, and the run stops with its
+trace. Each model is cut down to run in under five minutes. Runs with every
+rule on gave the figures below.
+
+==================  ===============================  ===========  =======
+Model               Size                             States       Time
+==================  ===============================  ===========  =======
+mce_messages        2 sources, 2 destinations,       34,373,914   214 s
+                    3 lines of one bank (lines 0
+                    and 1 share a row), 2 bytes a
+                    line, 2 drain buffers, FIFO of
+                    1, header queue 2, data queue
+                    1, formatter 1, at most 3
+                    writes, 1 fence and 1 link
+                    reset
+mce_bank_pipeline   one rule per core cycle, the     1,283,137    105 s
+                    same 3 lines and 2 sources, H
+                    of 2, 2 drain buffers, ages
+                    that expire after 2 ticks, at
+                    most 3 beats and 1 fence
+==================  ===============================  ===========  =======
+
+The message model has one rule per message of the design, each atomic, and
+covers merging, line switches, fills, conflicts, age and fence evictions, the
+drain's passes and credits, the formatter, the egress queues, the fence
+answer and a link reset of a destination. It leaves out the second bank, the
+crossbar pairing, the partition's fence snapshot timing, group mask changes,
+the registers and a link reset of a source port, and it lets an age tick
+evict any resident line at any time instead of counting ages.
+
+The pipeline model steps one bank cycle by cycle through B1, H, B2, the line
+switch, write-back, fill, conflict and same-index cases with one fill
+outstanding, a single-ported SRAM, and age and fence evictions into two drain
+buffers. It leaves out the drain's passes, credits and the fence answer,
+which are in the message model, and frees buffers in fill order. It reads the
+new row on the edge that ends the switch cycle, one edge earlier than the
+bank, whose SRAM inputs come from flops (section 2.4). With two rows it
+cannot reach an eviction read in the cycle of a conflicting fill.
+
+Before the rules below were part of the design, the models found the faults
+listed here. Each fault is now a rule of sections 2.4 to 2.6.
+
+===  ==============================================  ==================================
+No.  Fault found                                     Rule
+===  ==============================================  ==================================
+1    the open line evicted while its fill is         an open-line eviction waits for its
+     outstanding drops the resident bytes            fill, in a cycle without a merge
+                                                     into it or a switch
+2    a drain buffer freed while its line is on the   ``dbuf_free`` only after the last
+     bus                                             beat of the last pass
+3    a fill conflict finds no free drain buffer      a switch that reads a valid row
+     (four writes, 822,000 states)                   reserves a buffer until its fill
+                                                     is combined
+4    a destination's link reset rises and falls      the destination leaves the chosen
+     before a chosen line starts, and it receives    pass, and no pass chosen before
+     the line on credits reset to full               the fall carries it
+5    buffer age taken from the order of              buffers rank by fill order, with a
+     ``dbuf_new`` lets an older version overwrite    fixed split latency in both banks
+     a newer one
+6    an eviction read and a fill combine on one      no eviction read while a fill is
+     row in one cycle duplicate bytes                outstanding
+===  ==============================================  ==================================
+
+The models also rest on the decisions below, which are part of the design
+(sections 2.3 to 2.6 and 2.12).
+
+====  =========================================================================
+No.   Decision
+====  =========================================================================
+D1    a combine clears the row's valid bit, so a line is in one place
+D2    a second switch comes two cycles after the first at the earliest
+D3    the open line is evicted from its register, not from B2's merged output
+D4    an eviction read clears the row's valid bit and reserves its buffer on
+      the edge that issues it
+D5    evictions start from registered buffer state
+D6    a same-index switch sends the open line to a drain buffer in the switch
+      cycle
+D7    ``bank_busy_src`` is registered once from every place, the pair in B2
+      included
+D8    B2 takes H's head before B1, and H of two pairs never overruns
+D9    a switch needs WB empty
+D10   the entries in the FIFO when the hold is raised are pre-fence
+====  =========================================================================
+
+Two starvation cases lie outside what the models can show, because every run
+is finite. Two ports writing one bank at two
+beats a cycle leave no SRAM cycle for a fenced stored line, and a source that
+hits the open line every cycle keeps it from a fence eviction. Both are
+closed by the priority of evictions over traffic (section 2.5). Each
+counterexample is also a case of the testbench, listed in the Cobbler-MCE
+Design Review, section 5.
