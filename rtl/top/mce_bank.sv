@@ -3,40 +3,41 @@
 // ============================================================
 
 module mce_bank #(
-  parameter logic BANK = 1'b0
+  parameter logic BANK    = 1'b0,
+  parameter int   BUFFERS = 4
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                scan_en,
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
 
-  input  logic [1:0]          b1_valid,
-  input  logic [1:0][2:0]     b1_port,
-  input  logic [1:0][127:0]   b1_data,
-  input  logic [1:0][15:0]    b1_be,
-  input  logic [1:0][46:4]    b1_addr,
-  input  logic [1:0][5:0]     b1_group,
-  output logic                bank_hold,
+  input  logic [1:0]                 b1_valid,
+  input  logic [1:0][2:0]            b1_port,
+  input  logic [1:0][127:0]          b1_data,
+  input  logic [1:0][15:0]           b1_be,
+  input  logic [1:0][46:4]           b1_addr,
+  input  logic [1:0][5:0]            b1_group,
+  output logic                       bank_hold,
 
-  input  logic [15:0]         age_period,
-  input  logic [7:0]          fence_evict,
-  output logic [7:0]          bank_busy_src,
+  input  logic [15:0]                age_period,
+  input  logic [7:0]                 fence_evict,
+  output logic [7:0]                 bank_busy_src,
 
-  output logic [1:0]          dbuf_new,
-  output logic [1:0][5:0]     dbuf_group,
-  output logic [1:0][46:6]    dbuf_addr,
-  output logic [1:0][7:0]     dbuf_srcmask,
-  output logic [1:0][3:0]     dbuf_nwrites,
-  output logic [1:0][3:0]     dbuf_nbeats,
-  input  logic [1:0]          dbuf_free,
+  output logic [BUFFERS-1:0]         dbuf_new,
+  output logic [BUFFERS-1:0][5:0]    dbuf_group,
+  output logic [BUFFERS-1:0][46:6]   dbuf_addr,
+  output logic [BUFFERS-1:0][7:0]    dbuf_srcmask,
+  output logic [BUFFERS-1:0][3:0]    dbuf_nwrites,
+  output logic [BUFFERS-1:0][3:0]    dbuf_nbeats,
+  input  logic [BUFFERS-1:0]         dbuf_free,
 
   // the beat read is combinational, the drain qualifies it with its own valid
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                dbuf_rd_valid,
+  input  logic                       dbuf_rd_valid,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                dbuf_rd_buf,
-  input  logic [1:0]          dbuf_rd_beat,
-  output logic [127:0]        dbuf_rd_data,
-  output logic [15:0]         dbuf_rd_be
+  input  logic [$clog2(BUFFERS)-1:0] dbuf_rd_buf,
+  input  logic [1:0]                 dbuf_rd_beat,
+  output logic [127:0]               dbuf_rd_data,
+  output logic [15:0]                dbuf_rd_be
 );
 
   // pair in B2
@@ -79,9 +80,6 @@ module mce_bank #(
   logic              line_evict;
   logic              pick_issue;
   logic              fill_return;
-  logic [1:0]        reserve;
-  logic [1:0]        load_rd;
-  logic [1:0]        load_line;
   logic              keep;
   logic              command_ce;
   logic              command_we;
@@ -109,12 +107,16 @@ module mce_bank #(
   logic [5:0]        rd_index;
 
   // drain buffers
-  logic [1:0]        buffer_free;
-  logic [1:0][33:0]  buffer_tag;
-  logic [1:0][5:0]   buffer_index;
-  logic [1:0][7:0]   buffer_src;
-  logic [1:0][127:0] buffer_read_data;
-  logic [1:0][15:0]  buffer_read_be;
+  logic [BUFFERS-1:0]        buffer_free;
+  logic [BUFFERS-1:0][33:0]  buffer_tag;
+  logic [BUFFERS-1:0][5:0]   buffer_index;
+  logic [BUFFERS-1:0][7:0]   buffer_src;
+  logic [BUFFERS-1:0][127:0] buffer_read_data;
+  logic [BUFFERS-1:0][15:0]  buffer_read_be;
+  logic [7:0]                buffers_src;
+  logic [BUFFERS-1:0]        reserve;
+  logic [BUFFERS-1:0]        load_rd;
+  logic [BUFFERS-1:0]        load_line;
 
   mce_bank_hold u_hold (
     .clk         (clk),
@@ -185,7 +187,17 @@ module mce_bank #(
 
   assign line_src = {8{line_valid}} & line_srcmask;
 
-  mce_bank_control u_control (
+  // sources held in the drain buffers
+  always_comb begin
+    buffers_src = 8'd0;
+    for (int k = 0; k < BUFFERS; k++) begin
+      buffers_src = buffers_src | buffer_src[k];
+    end
+  end
+
+  mce_bank_control #(
+    .BUFFERS (BUFFERS)
+  ) u_control (
     .clk             (clk),
     .rst             (rst),
     .pair_valid      (pair_valid[0]),
@@ -221,7 +233,7 @@ module mce_bank #(
     .pair_src        (pair_src),
     .line_src        (line_src),
     .rows_src        (rows_src),
-    .buffer_src      (buffer_src[0] | buffer_src[1]),
+    .buffer_src      (buffers_src),
     .bank_busy_src   (bank_busy_src)
   );
 
@@ -278,7 +290,7 @@ module mce_bank #(
     .rd_index      (rd_index)
   );
 
-  for (genvar k = 0; k < 2; k++) begin : g_buffer
+  for (genvar k = 0; k < BUFFERS; k++) begin : g_buffer
     mce_bank_drain_buffer u_buffer (
       .clk            (clk),
       .rst            (rst),

@@ -2,71 +2,76 @@
 // mce_bank_control.sv  line switch, fill and eviction schedule
 // ============================================================
 
-module mce_bank_control (
-  input  logic       clk,
-  input  logic       rst,
+module mce_bank_control #(
+  parameter int BUFFERS = 4
+) (
+  input  logic               clk,
+  input  logic               rst,
 
-  input  logic       pair_valid,
-  input  logic [5:0] pair_index,
-  input  logic       hit,
-  input  logic       same_index,
-  input  logic       line_valid,
-  input  logic       line_evict_want,
-  input  logic       lookup_valid,
-  input  logic       fill_match,
+  input  logic               pair_valid,
+  input  logic [5:0]         pair_index,
+  input  logic               hit,
+  input  logic               same_index,
+  input  logic               line_valid,
+  input  logic               line_evict_want,
+  input  logic               lookup_valid,
+  input  logic               fill_match,
 
-  input  logic       pick_ready,
-  input  logic [5:0] pick_index,
-  input  logic [7:0] pick_srcmask,
-  input  logic [5:0] wb_index,
-  input  logic [7:0] wb_srcmask,
+  input  logic               pick_ready,
+  input  logic [5:0]         pick_index,
+  input  logic [7:0]         pick_srcmask,
+  input  logic [5:0]         wb_index,
+  input  logic [7:0]         wb_srcmask,
 
-  input  logic [1:0] buffer_free,
-  input  logic [7:0] fence_evict,
-  output logic [7:0] fence_mask,
+  input  logic [BUFFERS-1:0] buffer_free,
+  input  logic [7:0]         fence_evict,
+  output logic [7:0]         fence_mask,
 
-  output logic       take,
-  output logic       switch_line,
-  output logic       switch_wb,
-  output logic       write_slot,
-  output logic       line_evict,
-  output logic       pick_issue,
-  output logic       fill_return,
+  output logic               take,
+  output logic               switch_line,
+  output logic               switch_wb,
+  output logic               write_slot,
+  output logic               line_evict,
+  output logic               pick_issue,
+  output logic               fill_return,
 
-  output logic [1:0] reserve,
-  output logic [1:0] load_rd,
-  output logic [1:0] load_line,
-  output logic       keep,
+  output logic [BUFFERS-1:0] reserve,
+  output logic [BUFFERS-1:0] load_rd,
+  output logic [BUFFERS-1:0] load_line,
+  output logic               keep,
 
-  output logic       command_ce,
-  output logic       command_we,
-  output logic [5:0] command_index,
+  output logic               command_ce,
+  output logic               command_we,
+  output logic [5:0]         command_index,
 
-  input  logic [7:0] pair_src,
-  input  logic [7:0] line_src,
-  input  logic [7:0] rows_src,
-  input  logic [7:0] buffer_src,
-  output logic [7:0] bank_busy_src
+  input  logic [7:0]         pair_src,
+  input  logic [7:0]         line_src,
+  input  logic [7:0]         rows_src,
+  input  logic [7:0]         buffer_src,
+  output logic [7:0]         bank_busy_src
 );
 
-  logic       read_1_valid;
-  logic       read_1_fill;
-  logic       read_1_buffer;
-  logic [7:0] read_1_srcmask;
-  logic       read_2_valid;
-  logic       read_2_fill;
-  logic       read_2_buffer;
-  logic [7:0] read_2_srcmask;
-  logic       fill_pending;
-  logic       buffer_available;
-  logic       allocate;
-  logic       can_switch;
-  logic       can_move;
-  logic       can_change;
-  logic       switch_read;
-  logic       switch_same;
-  logic [7:0] evict_src;
-  logic [7:0] wb_src;
+  localparam int BUFFER_WIDTH = $clog2(BUFFERS);
+
+  logic                    read_1_valid;
+  logic                    read_1_fill;
+  logic [BUFFER_WIDTH-1:0] read_1_buffer;
+  logic [7:0]              read_1_srcmask;
+  logic                    read_2_valid;
+  logic                    read_2_fill;
+  logic [BUFFER_WIDTH-1:0] read_2_buffer;
+  logic [7:0]              read_2_srcmask;
+  logic                    fill_pending;
+  logic                    buffer_available;
+  logic [BUFFER_WIDTH-1:0] allocate;
+  logic                    switch_last;
+  logic                    can_switch;
+  logic                    can_move;
+  logic                    can_change;
+  logic                    switch_read;
+  logic                    switch_same;
+  logic [7:0]              evict_src;
+  logic [7:0]              wb_src;
 
   // fence request, registered at the bank
   always_ff @(posedge clk) begin
@@ -77,14 +82,24 @@ module mce_bank_control (
     end
   end
 
-  // drain buffer allocation
+  // drain buffer allocation, lowest free buffer first
   assign buffer_available = |buffer_free;
-  assign allocate         = !buffer_free[0];
+
+  always_comb begin
+    allocate = '0;
+    for (int k = BUFFERS - 1; k >= 0; k--) begin
+      if (buffer_free[k]) begin
+        allocate = BUFFER_WIDTH'(k);
+      end
+    end
+  end
 
   // stall conditions
+  // A switch is never decided in the cycle after a switch, even one that
+  // neither writes back nor reads, so switches stay at least two cycles apart.
   assign fill_pending = (read_1_valid && read_1_fill) || (read_2_valid && read_2_fill);
   assign line_evict   = line_evict_want && !fill_pending && !read_2_valid && buffer_available;
-  assign can_switch   = !fill_pending && !write_slot && buffer_available && !line_evict;
+  assign can_switch   = !fill_pending && !write_slot && !switch_last && buffer_available && !line_evict;
 
   // The open line never enters a drain buffer in the cycle that an eviction read
   // returns. An evicted row can be reopened in the cycle after its eviction is
@@ -98,6 +113,10 @@ module mce_bank_control (
   // issued while a fill is outstanding, so the fill row cannot be taken twice.
   // The eviction is decided from flops and goes ahead of a line switch in the
   // same cycle, which keeps the compare off the row and SRAM command logic.
+  // A switch and a read-out need the same free cycle and the same free
+  // buffer, so a read-out that is ready and has a free buffer waits at most
+  // three cycles: two that an earlier switch holds and one behind an
+  // open-line eviction.
   assign pick_issue = pick_ready && !line_evict && !write_slot && !fill_pending && buffer_available;
 
   // merge or line switch
@@ -120,10 +139,12 @@ module mce_bank_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot   <= 1'b0;
+      switch_last  <= 1'b0;
       read_1_valid <= 1'b0;
       read_2_valid <= 1'b0;
     end else begin
       write_slot   <= switch_wb;
+      switch_last  <= switch_line;
       read_1_valid <= switch_read || pick_issue;
       read_2_valid <= read_1_valid;
     end
@@ -143,10 +164,10 @@ module mce_bank_control (
 
   // buffer commands
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      reserve[k]   = (switch_read || pick_issue) && (allocate == k[0]);
-      load_line[k] = (switch_same || line_evict) && (allocate == k[0]);
-      load_rd[k]   = read_2_valid && (read_2_buffer == k[0]);
+    for (int k = 0; k < BUFFERS; k++) begin
+      reserve[k]   = (switch_read || pick_issue) && (allocate == BUFFER_WIDTH'(k));
+      load_line[k] = (switch_same || line_evict) && (allocate == BUFFER_WIDTH'(k));
+      load_rd[k]   = read_2_valid && (read_2_buffer == BUFFER_WIDTH'(k));
     end
   end
 

@@ -2,42 +2,48 @@
 // mce_drain_credit.sv  egress credit counters of one destination
 // ============================================================
 
-module mce_drain_credit (
-  input  logic            clk,
-  input  logic            rst,
+module mce_drain_credit
+  import mce_pkg::LINE_CREDITS;
+  import mce_pkg::CREDIT_LINE_WIDTH;
+#(
+  parameter int BUFFERS = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst,
 
-  input  logic            link_reset,
-  input  logic [3:0]      credit_header,
-  input  logic [5:0]      credit_data,
-  input  logic [1:0]      credit_line,
+  input  logic                         link_reset,
+  input  logic [3:0]                   credit_header,
+  input  logic [5:0]                   credit_data,
+  input  logic [CREDIT_LINE_WIDTH-1:0] credit_line,
 
-  input  logic            spend,
-  input  logic [3:0]      spend_writes,
-  input  logic [3:0]      spend_beats,
+  input  logic                         spend,
+  input  logic [3:0]                   spend_writes,
+  input  logic [3:0]                   spend_beats,
 
-  input  logic [3:0][3:0] buffer_writes,
-  input  logic [3:0][3:0] buffer_beats,
+  input  logic [BUFFERS-1:0][3:0]      buffer_writes,
+  input  logic [BUFFERS-1:0][3:0]      buffer_beats,
 
-  output logic [3:0]      credit_ok,
-  output logic [4:0]      data_outstanding
+  output logic [BUFFERS-1:0]           credit_ok,
+  output logic [4:0]                   data_outstanding
 );
 
   localparam int HEADER_DEPTH = 8;
   localparam int DATA_DEPTH   = 24;
   localparam int DATA_MODULUS = 2 * DATA_DEPTH;
 
-  logic [3:0] header_sent;
-  logic [5:0] data_sent;
-  logic [1:0] line_sent;
-  logic [6:0] data_sum;
-  logic [5:0] data_sent_next;
-  logic [6:0] data_difference;
-  logic [3:0] header_used;
-  logic [4:0] data_used;
-  logic [1:0] line_used;
-  logic [3:0] header_free;
-  logic [4:0] data_free;
-  logic [3:0] credit_ok_next;
+  logic [3:0]                   header_sent;
+  logic [5:0]                   data_sent;
+  logic [CREDIT_LINE_WIDTH-1:0] line_sent;
+  logic [6:0]                   data_sum;
+  logic [5:0]                   data_sent_next;
+  logic [6:0]                   data_difference;
+  logic [3:0]                   header_used;
+  logic [4:0]                   data_used;
+  logic [CREDIT_LINE_WIDTH-1:0] line_used;
+  logic [3:0]                   header_free;
+  logic [4:0]                   data_free;
+  logic                         line_free;
+  logic [BUFFERS-1:0]           credit_ok_next;
 
   // data count after this spend, mod 48
   assign data_sum       = 7'(data_sent) + 7'(spend_beats);
@@ -51,7 +57,7 @@ module mce_drain_credit (
     if (rst) begin
       header_sent <= 4'd0;
       data_sent   <= 6'd0;
-      line_sent   <= 2'd0;
+      line_sent   <= '0;
     end else if (link_reset) begin
       header_sent <= credit_header;
       data_sent   <= credit_data;
@@ -59,7 +65,7 @@ module mce_drain_credit (
     end else if (spend) begin
       header_sent <= header_sent + spend_writes;
       data_sent   <= data_sent_next;
-      line_sent   <= line_sent + 2'd1;
+      line_sent   <= line_sent + 1'b1;
     end
   end
 
@@ -71,23 +77,24 @@ module mce_drain_credit (
   assign line_used       = line_sent - credit_line;
   assign header_free     = 4'(HEADER_DEPTH) - header_used;
   assign data_free       = 5'(DATA_DEPTH) - data_used;
+  assign line_free       = (line_used < CREDIT_LINE_WIDTH'(LINE_CREDITS));
 
   // beats still queued once this line is in, for the egress record
   assign data_outstanding = data_used + 5'(spend_beats);
 
   // room for each buffered line
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < BUFFERS; n++) begin
       credit_ok_next[n] = (buffer_writes[n] <= header_free)
                         & (5'(buffer_beats[n]) <= data_free)
-                        & (line_used <= 2'd1)
+                        & line_free
                         & ~link_reset;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit_ok <= 4'd0;
+      credit_ok <= '0;
     end else begin
       credit_ok <= credit_ok_next;
     end

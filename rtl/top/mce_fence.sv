@@ -5,6 +5,7 @@
 module mce_fence (
   input  logic       clk,
   input  logic       rst,
+  input  logic       core_rst_n,
   input  logic       scan_en,
 
   input  logic       fence_req_valid,
@@ -23,6 +24,8 @@ module mce_fence (
   input  logic [7:0] drain_busy_src
 );
 
+  logic       reset_pin_sync;
+  logic       reset_coming;
   logic       capture_valid;
   logic [2:0] capture_source;
   logic       capture_load;
@@ -50,6 +53,23 @@ module mce_fence (
     return request & ~below;
   endfunction
 
+  // reset ahead of rst
+  // This synchronizer and the core reset synchronizer see the reset pin
+  // within one edge of each other, and rst follows the other one by two more
+  // flops. fence_req_ready is then low on the first edge of rst, so no request
+  // is taken on an edge that resets the capture register. Only the release
+  // of rst raises it again.
+  mce_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_reset_sync (
+    .clk (clk),
+    .d   (core_rst_n),
+    .q   (reset_pin_sync)
+  );
+
+  assign reset_coming = ~reset_pin_sync;
+
   // capture register
   // The interface leaves about 320 ps for wire and the first flop, so no more
   // than three gates sit between the request pins and these flops.
@@ -65,10 +85,16 @@ module mce_fence (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_valid   <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= capture_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || reset_coming) begin
       fence_req_ready <= 1'b0;
     end else begin
-      capture_valid   <= capture_valid_next;
       fence_req_ready <= ~capture_valid_next;
     end
   end

@@ -2,7 +2,9 @@
 // mce_top.sv  multicast write-combining engine top level
 // ============================================================
 
-module mce_top (
+module mce_top
+  import mce_pkg::CREDIT_LINE_WIDTH;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_clk,
@@ -219,15 +221,15 @@ module mce_top (
   logic [7:0]             ingress_ready;
 
   // partition returns
-  logic [7:0][3:0]        credit_header;
-  logic [7:0][5:0]        credit_data;
-  logic [7:0][1:0]        credit_line;
-  logic [7:0]             link_reset;
-  logic [7:0][3:0]        credit_header_q;
-  logic [7:0][5:0]        credit_data_q;
-  logic [7:0][1:0]        credit_line_q;
-  logic [7:0]             link_reset_q;
-  logic [7:0]             fence_reply;
+  logic [7:0][3:0]                   credit_header;
+  logic [7:0][5:0]                   credit_data;
+  logic [7:0][CREDIT_LINE_WIDTH-1:0] credit_line;
+  logic [7:0]                        link_reset;
+  logic [7:0][3:0]                   credit_header_q;
+  logic [7:0][5:0]                   credit_data_q;
+  logic [7:0][CREDIT_LINE_WIDTH-1:0] credit_line_q;
+  logic [7:0]                        link_reset_q;
+  logic [7:0]                        fence_reply;
 
   // fence
   logic [7:0]             fence_hold;
@@ -245,20 +247,21 @@ module mce_top (
   logic [1:0][1:0][5:0]   b1_group;
   logic [1:0]             bank_hold;
 
-  // drain buffers
-  logic [1:0][1:0]        dbuf_new;
-  logic [1:0][1:0][5:0]   dbuf_group;
-  logic [1:0][1:0][46:6]  dbuf_addr;
-  logic [1:0][1:0][7:0]   dbuf_srcmask;
-  logic [1:0][1:0][3:0]   dbuf_nwrites;
-  logic [1:0][1:0][3:0]   dbuf_nbeats;
-  logic [1:0][1:0]        dbuf_free;
+  // drain buffers, four in each bank
+  logic [1:0][3:0]        dbuf_new;
+  logic [1:0][3:0][5:0]   dbuf_group;
+  logic [1:0][3:0][46:6]  dbuf_addr;
+  logic [1:0][3:0][7:0]   dbuf_srcmask;
+  logic [1:0][3:0][3:0]   dbuf_nwrites;
+  logic [1:0][3:0][3:0]   dbuf_nbeats;
+  logic [1:0][3:0]        dbuf_free;
   logic [1:0]             dbuf_rd_valid;
-  logic [1:0]             dbuf_rd_buf;
+  logic [1:0][1:0]        dbuf_rd_buf;
   logic [1:0][1:0]        dbuf_rd_beat;
   logic [1:0][127:0]      dbuf_rd_data;
   logic [1:0][15:0]       dbuf_rd_be;
-  logic [3:0]             buffer_occupied;
+  logic [7:0]             buffer_occupied;
+  logic [3:0]             buffer_pair_occupied;
 
   // broadcast bus
   logic [7:0]             bus_valid;
@@ -696,7 +699,8 @@ module mce_top (
 
   // combining bank 0
   mce_bank #(
-    .BANK (1'b0)
+    .BANK    (1'b0),
+    .BUFFERS (4)
   ) u_bank_0 (
     .clk           (core_root),
     .rst           (core_rst),
@@ -727,7 +731,8 @@ module mce_top (
 
   // combining bank 1
   mce_bank #(
-    .BANK (1'b1)
+    .BANK    (1'b1),
+    .BUFFERS (4)
   ) u_bank_1 (
     .clk           (core_root),
     .rst           (core_rst),
@@ -757,7 +762,9 @@ module mce_top (
   );
 
   // drain and broadcast bus
-  mce_drain u_drain (
+  mce_drain #(
+    .BANK_BUFFERS (4)
+  ) u_drain (
     .clk             (core_root),
     .rst             (core_rst),
     .scan_en         (scan_en),
@@ -795,6 +802,7 @@ module mce_top (
   mce_fence u_fence (
     .clk              (core_root),
     .rst              (core_rst),
+    .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .fence_req_valid  (fence_req_valid),
     .fence_req_source (fence_req_source),
@@ -809,6 +817,13 @@ module mce_top (
     .bank_1_busy_src  (bank_busy_src[1]),
     .drain_busy_src   (drain_busy_src)
   );
+
+  // STATUS shows one bit for each pair of drain buffers
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      buffer_pair_occupied[j] = buffer_occupied[2*j] | buffer_occupied[2*j+1];
+    end
+  end
 
   // registers
   mce_regs u_regs (
@@ -834,7 +849,7 @@ module mce_top (
     .cfg_rresp         (cfg_rresp),
     .status_link_reset (link_reset_q),
     .status_fence      (fence_hold),
-    .status_buffers    (buffer_occupied),
+    .status_buffers    (buffer_pair_occupied),
     .group_mask        (group_mask),
     .age_period        (age_period)
   );
