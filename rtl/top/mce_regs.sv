@@ -33,7 +33,7 @@ module mce_regs (
 
   input  logic [7:0]      status_link_reset,
   input  logic [7:0]      status_fence,
-  input  logic [3:0]      status_buffers,
+  input  logic [7:0]      status_buffers,
 
   output logic [63:0][7:0] group_mask,
   output logic [15:0]      age_period
@@ -74,7 +74,7 @@ module mce_regs (
   logic        write_known;
   logic        read_known;
   logic [31:0] read_value;
-  logic [19:0] status_q;
+  logic [23:0] status_q;
   logic [63:0] group_load;
   logic [1:0]  age_load;
   logic [63:0] group_gclk;
@@ -253,7 +253,7 @@ module mce_regs (
     end else if (read_word == WORD_AGE) begin
       read_value[15:0] = age_period;
     end else if (read_word == WORD_STATUS) begin
-      read_value[19:0] = status_q;
+      read_value[23:0] = status_q;
     end else begin
       read_known = 1'b0;
     end

@@ -261,7 +261,6 @@ module mce_top
   logic [1:0][127:0]      dbuf_rd_data;
   logic [1:0][15:0]       dbuf_rd_be;
   logic [7:0]             buffer_occupied;
-  logic [3:0]             buffer_pair_occupied;
 
   // broadcast bus
   logic [7:0]             bus_valid;
@@ -818,13 +817,6 @@ module mce_top
     .drain_busy_src   (drain_busy_src)
   );
 
-  // STATUS shows one bit for each pair of drain buffers
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      buffer_pair_occupied[j] = buffer_occupied[2*j] | buffer_occupied[2*j+1];
-    end
-  end
-
   // registers
   mce_regs u_regs (
     .clk               (cfg_root),
@@ -849,7 +841,7 @@ module mce_top
     .cfg_rresp         (cfg_rresp),
     .status_link_reset (link_reset_q),
     .status_fence      (fence_hold),
-    .status_buffers    (buffer_pair_occupied),
+    .status_buffers    (buffer_occupied),
     .group_mask        (group_mask),
     .age_period        (age_period)
   );
