@@ -45,7 +45,6 @@ package mce_ref_pkg;
     logic [7:0] value;
     int         source;
     realtime    t;
-    realtime    t_ready;
   } candidate_t;
 
   typedef struct {
@@ -74,6 +73,16 @@ package mce_ref_pkg;
     realtime t_cover;
     realtime t_ack;
   } fence_done_t;
+
+  typedef struct {
+    realtime t_request;
+    realtime t_ack;
+  } fence_span_t;
+
+  typedef struct {
+    int      source;
+    realtime t;
+  } writer_t;
 
   localparam realtime NEVER = 1.0e18;
 
@@ -261,6 +270,7 @@ package mce_ref_pkg;
     logic [5:0]   group;
     logic [46:6]  addr;
     candidate_t   candidates[64][$];
+    writer_t      writers[64][$];
     bit [255:0]   ever_values[64];
     logic [63:0]  ever;
     logic [7:0]   sources;
@@ -303,6 +313,7 @@ package mce_ref_pkg;
     window_t       reset_windows[PORTS][$];
     fence_request_t fence_pending[PORTS][$];
     fence_done_t   fence_done[PORTS][$];
+    fence_span_t   fence_log[PORTS][$];
     delivery_check_t deferred[PORTS][$];
     longint        tx_beats_seen[PORTS];
     longint        deferred_mark[PORTS];
@@ -310,6 +321,7 @@ package mce_ref_pkg;
     // write assembly and line runs per destination
     bit            assembling[PORTS];
     tx_beat_t      header[PORTS];
+    realtime       header_time[PORTS];
     int            beat_count[PORTS];
     logic [31:0]   payload[PORTS][16];
     bit            run_open[PORTS];
@@ -356,6 +368,7 @@ package mce_ref_pkg;
         reset_windows[p].delete();
         fence_pending[p].delete();
         fence_done[p].delete();
+        fence_log[p].delete();
         assembling[p] = 0;
         beat_count[p] = 0;
         run_open[p]   = 0;
@@ -448,13 +461,13 @@ package mce_ref_pkg;
 
     function realtime fenced_at(candidate_t candidate);
       foreach (fence_done[candidate.source][i])
-        if (fence_done[candidate.source][i].t_cover >= candidate.t_ready)
+        if (fence_done[candidate.source][i].t_cover >= candidate.t)
           return fence_done[candidate.source][i].t_ack;
       return NEVER;
     endfunction
 
-    // t_accept is the link edge of the transfer, t_ready the first later edge with rx_ready high.
-    function void accept(int port, rx_beat_t beat, realtime t_accept, realtime t_ready);
+    // t_accept is the link edge of the transfer.
+    function void accept(int port, rx_beat_t beat, realtime t_accept);
       line_record record;
       realtime    now;
       if (beat.be == 16'h0000)
@@ -476,7 +489,8 @@ package mce_ref_pkg;
               record.candidates[x].delete(i);
           end
         end
-        record.candidates[x].push_back('{value: value, source: port, t: now, t_ready: t_ready});
+        record.candidates[x].push_back('{value: value, source: port, t: now});
+        record.writers[x].push_back('{source: port, t: now});
         record.ever_values[x][value] = 1;
         record.ever[x] = 1;
       end
@@ -537,10 +551,41 @@ package mce_ref_pkg;
     // fences
     // ------------------------------------------------------------
 
-    // A beat is included when its first ready edge after acceptance lies a link cycle before the accept edge.
+    // A beat is included when it was accepted at least N link cycles before the accept edge.
     function void fence_request(int source, realtime t_accept_edge);
       fence_pending[source].push_back('{t_request: t_accept_edge,
-                                        t_cover: t_accept_edge - (fence_cover_cycles - 1) * link_period});
+                                        t_cover: t_accept_edge - fence_cover_cycles * link_period});
+      fence_log[source].push_back('{t_request: t_accept_edge, t_ack: NEVER});
+    endfunction
+
+    // A request that waited behind a fence of its source latches its limit after that fence's answer.
+    // Only the fences still outstanding at the delivery are searched, newest back to oldest.
+    function bit held_by_fence(int source, realtime t_accept, realtime now);
+      realtime previous_ack;
+      realtime start;
+      int      first;
+      first = fence_log[source].size();
+      while (first > 0 && fence_log[source][first-1].t_ack > now)
+        first--;
+      previous_ack = (first > 0) ? fence_log[source][first-1].t_ack : -1.0;
+      for (int i = first; i < fence_log[source].size(); i++) begin
+        start = (fence_log[source][i].t_request > previous_ack) ? fence_log[source][i].t_request : previous_ack;
+        if (t_accept > start + fence_cover_cycles * link_period && t_accept < fence_log[source][i].t_ack
+            && !reset_overlaps(source, start, t_accept))
+          return 1;
+        previous_ack = fence_log[source][i].t_ack;
+      end
+      return 0;
+    endfunction
+
+    // A byte that only beats held by an outstanding fence have written must not leave before the answer.
+    function bit byte_held(line_record record, int x, realtime now);
+      if (record.writers[x].size() == 0)
+        return 0;
+      foreach (record.writers[x][i])
+        if (!held_by_fence(record.writers[x][i].source, record.writers[x][i].t, now))
+          return 0;
+      return 1;
     endfunction
 
     function int fences_outstanding(int source);
@@ -558,6 +603,11 @@ package mce_ref_pkg;
         return;
       end
       request = fence_pending[source].pop_front();
+      foreach (fence_log[source][i])
+        if (fence_log[source][i].t_ack == NEVER) begin
+          fence_log[source][i].t_ack = now;
+          break;
+        end
       foreach (lines[key]) begin
         line_record record;
         record = lines[key];
@@ -574,7 +624,7 @@ package mce_ref_pkg;
           if (last < 0)
             continue;
           candidate = record.candidates[x][last];
-          if (candidate.t_ready > request.t_cover || maybe_lost(candidate))
+          if (candidate.t > request.t_cover || maybe_lost(candidate))
             continue;
           receivers = mask_always(record.group, candidate.t, now) & ~reset_ports(candidate.t, now);
           for (int d = 0; d < PORTS; d++) begin
@@ -627,9 +677,10 @@ package mce_ref_pkg;
           error($sformatf("port %0d: beat without sop outside a write (addr 0x%0h)", port, {beat.addr, 2'b0}));
           return;
         end
-        assembling[port] = 1;
-        header[port]     = beat;
-        beat_count[port] = 0;
+        assembling[port]  = 1;
+        header[port]      = beat;
+        header_time[port] = $realtime;
+        beat_count[port]  = 0;
       end else begin
         if (beat.sop)
           error($sformatf("port %0d: sop inside a write", port));
@@ -666,7 +717,9 @@ package mce_ref_pkg;
       write_t      write;
       line_record  record;
       logic [46:6] line;
+      int          held_reported;
       head  = header[port];
+      held_reported = 0;
       fault = pcie_fault(head.addr, head.length, head.first_be, head.last_be);
       if (fault != "") begin
         error($sformatf("port %0d: write to 0x%0h violates the PCIe byte enable rules: %s", port, {head.addr, 2'b0}, fault));
@@ -704,6 +757,11 @@ package mce_ref_pkg;
           else if (!record.ever_values[x][value])
             error($sformatf("port %0d received 0x%02h at byte %0d of group %0d line 0x%0h, a value never written there",
                             port, value, x, head.group, {line, 6'b0}));
+          if (held_reported == 0 && byte_held(record, x, header_time[port])) begin
+            held_reported = 1;
+            error($sformatf("port %0d: byte %0d of group %0d line 0x%0h left on tx_ before the answer of the fence that holds every beat that wrote it",
+                            port, x, head.group, {line, 6'b0}));
+          end
           record.image_value[port][x] = value;
           record.image_has[port][x]   = 1;
           record.image_time[port][x]  = $realtime;

@@ -12,20 +12,30 @@ module mce_tb;
   // ============================================================
 
   // minimum reset lengths of the specification
-  localparam real CORE_RESET_CYCLES     = 4.0;
-  localparam real LINK_RESET_CYCLES     = 9.0;
+  localparam real CORE_RESET_CYCLES     = 12.0;
+  localparam real LINK_RESET_CYCLES     = 10.0;
 
   // link cycles before the accept edge from which a fence includes a beat
   localparam int  FENCE_COVER_CYCLES    = 2;
 
-  // core cycles from capture to answer for a source that holds nothing
-  localparam int  FENCE_EMPTY_CYCLES    = 4;
+  // core edges from the accept edge to the answer edge for a source that holds nothing
+  localparam int  FENCE_EMPTY_CYCLES    = 3;
 
   // synchronizer allowance before a port in reset must refuse transfers
   localparam int  LINK_GUARD_CYCLES     = 4;
-  localparam int  CORE_GUARD_CYCLES     = 14;
+  localparam int  CORE_GUARD_CYCLES     = 11;
   localparam int  FENCE_GUARD_CYCLES    = 6;
   localparam int  FLUSH_LIMIT_CYCLES    = 24;
+
+  // core edge after the first high sample of core_rst_n on which fence_req_ready rises
+  localparam int  FENCE_READY_EDGE      = 11;
+
+  // A marked line waits at most four cycles for a read-out or three for its fill, whatever the traffic of
+  // other sources, so a fence beside such traffic may take that much longer than the same fence alone.
+  localparam int  FENCE_TRAFFIC_CYCLES  = 4;
+
+  // wait for an answer where the specification gives no bound
+  localparam int  FENCE_BOUND_CYCLES    = 2000;
 
   // registers
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -306,8 +316,6 @@ module mce_tb;
   tx_beat_t     tx_seen           [8];
   longint       tx_beats          [8];
   realtime      tx_last_time      [8];
-  rx_beat_t     rx_waiting        [8][$];
-  realtime      rx_waiting_time   [8][$];
 
   // After a core reset each link runs its reset handshake, seen as rx_ready low and then high.
   localparam int FLUSH_NONE       = 0;
@@ -317,6 +325,8 @@ module mce_tb;
   realtime      flush_since       [8];
   bit           cfg_running;
   realtime      core_release_time;
+  int           cfg_release_check;
+  bit           release_fence_check;
 
   // AXI4-Lite and barrier services, so that each sequence is built once
   typedef struct {
@@ -455,12 +465,6 @@ module mce_tb;
     now   = $realtime;
     guard = in_link_reset(p, now);
 
-    // beats waiting for an edge with rx_ready high, which sets their fence inclusion
-    if (rx_ready_seen[p] === 1'b1) begin
-      while (rx_waiting[p].size() > 0)
-        model.accept(p, rx_waiting[p].pop_front(), rx_waiting_time[p].pop_front(), now - link_period / 2.0);
-    end
-
     // link reset handshake after a core reset
     if (flush_state[p] == FLUSH_AWAIT_LOW && rx_ready_seen[p] === 1'b0 && now - flush_since[p] >= 6.0 * link_period)
       flush_state[p] = FLUSH_AWAIT_HIGH;
@@ -478,11 +482,11 @@ module mce_tb;
       if (rx_ready_seen[p] === 1'b1) begin
         if (guard)
           error($sformatf("rx%0d accepted a beat while its link is in reset", p));
-        if (!model_frozen && flush_state[p] == FLUSH_NONE) begin
-          rx_waiting[p].push_back(rx_current[p]);
-          rx_waiting_time[p].push_back(now - link_period / 2.0);
-        end else if (!core_pin_low && flush_state[p] != FLUSH_NONE) begin
-          note($sformatf("rx%0d accepted a beat after the core reset pin rose and before its link reset handshake, which drops it", p));
+        // Every beat accepted after core_rst_n rises must be delivered, even one taken before the handshake ran.
+        if (!model_frozen) begin
+          model.accept(p, rx_current[p], now - link_period / 2.0);
+          if (flush_state[p] != FLUSH_NONE)
+            note($sformatf("rx%0d accepted a beat after core_rst_n rose and before its link reset handshake was seen", p));
         end
         rx_accepted[p]++;
         rx_last_accept[p] = now;
@@ -544,8 +548,35 @@ module mce_tb;
     int      source;
     now = $realtime;
 
-    if (!core_pin_low && cfg_phase === 1'b1 && now - core_release_time > 6.0 * core_period)
+    // The slave's readies rise on the edge that ends the first cfg_phase pulse after a core reset.
+    if (!core_pin_low && cfg_release_check == 2) begin
+      if (cfg_awready !== 1'b1 || cfg_wready !== 1'b1 || cfg_arready !== 1'b1)
+        error($sformatf("cfg readies aw %b w %b ar %b are not all high after the first cfg_phase pulse that ends a core reset",
+                        cfg_awready, cfg_wready, cfg_arready));
+      cfg_release_check = 0;
+    end
+    if (!core_pin_low && cfg_phase === 1'b1 && now - core_release_time > 6.0 * core_period) begin
+      if (cfg_release_check == 1) begin
+        if (cfg_awready === 1'b1 || cfg_wready === 1'b1 || cfg_arready === 1'b1 || cfg_bvalid === 1'b1 || cfg_rvalid === 1'b1)
+          error($sformatf("cfg outputs aw %b w %b ar %b b %b r %b during the first cfg_phase pulse after a core reset, before its readies may rise",
+                          cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
+        cfg_release_check = 2;
+      end
       cfg_running = 1;
+    end
+
+    // fence_req_ready rises on a fixed core edge after the first high sample of the pin
+    if (!core_pin_low && release_fence_check) begin
+      if (now - core_release_time < (FENCE_READY_EDGE + 0.75) * core_period) begin
+        if (fence_req_ready === 1'b1)
+          error($sformatf("fence_req_ready is high %0.1f core cycles after core_rst_n rose, before edge %0d after its first high sample",
+                          (now - core_release_time) / core_period, FENCE_READY_EDGE));
+      end else begin
+        if (fence_req_ready !== 1'b1)
+          error($sformatf("fence_req_ready is %b after edge %0d that follows the first high sample of core_rst_n", fence_req_ready, FENCE_READY_EDGE));
+        release_fence_check = 0;
+      end
+    end
 
     if (fence_req_valid === 1'b1 && fence_ready_seen === 1'b1) begin
       source = int'(fence_req_source);
@@ -578,7 +609,7 @@ module mce_tb;
         if (fence_capture[source].size() == 0) begin
           error($sformatf("fence answer for source %0d with no request captured", source));
         end else begin
-          fence_latency[source] = int'((now - fence_capture[source].pop_front()) / core_period + 0.5);
+          fence_latency[source] = int'($floor((now - fence_capture[source].pop_front()) / core_period + 0.5));
           model.fence_answer(source);
         end
       end
@@ -936,12 +967,23 @@ module mce_tb;
     for (int p = 0; p < 8; p++) begin
       flush_state[p] = FLUSH_AWAIT_LOW;
       flush_since[p] = $realtime;
-      rx_waiting[p].delete();
-      rx_waiting_time[p].delete();
     end
   endtask
 
+  // A core reset of the minimum length reaches every ready before the pin rises.
   task automatic core_reset_release();
+    if ($realtime - core_pin_since >= CORE_RESET_CYCLES * core_period - 0.001) begin
+      for (int p = 0; p < 8; p++) begin
+        if (rx_ready[p] === 1'b1)
+          error($sformatf("rx%0d_ready is high as core_rst_n rises after %0.1f core cycles low", p, ($realtime - core_pin_since) / core_period));
+        if (tx_valid[p] === 1'b1)
+          error($sformatf("tx%0d_valid is high as core_rst_n rises after %0.1f core cycles low", p, ($realtime - core_pin_since) / core_period));
+      end
+      if (fence_req_ready === 1'b1)
+        error($sformatf("fence_req_ready is high as core_rst_n rises after %0.1f core cycles low", ($realtime - core_pin_since) / core_period));
+    end
+    cfg_release_check   = 1;
+    release_fence_check = 1;
     core_rst_n        = 1'b1;
     core_pin_low      = 0;
     core_release_time = $realtime;
@@ -1188,6 +1230,141 @@ module mce_tb;
       push_line(5, 12, addr, random_enables(30), random_line_data());
     end
     barrier("two groups");
+
+    test_bank_cases();
+  endtask
+
+  // ============================================================
+  // bank pipeline cases from the protocol models
+  // ============================================================
+
+  task automatic wait_accepted(int p, longint goal, int timeout_cycles, string label);
+    int cycles;
+    cycles = 0;
+    while (rx_accepted[p] < goal && cycles < timeout_cycles) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (rx_accepted[p] < goal)
+      error($sformatf("%s: port %0d accepted %0d of %0d beats within %0d cycles", label, p, rx_accepted[p], goal, timeout_cycles));
+  endtask
+
+  function automatic logic [127:0] random_beat_data();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  // Age ticks and fences land in each cycle of a switch and of the fill that combines a resident copy.
+  task automatic eviction_sweep(string label, int trials, int tag_base, int group);
+    logic [46:0]  line_x;
+    logic [46:0]  line_y;
+    logic [46:0]  line_z;
+    logic [63:0]  be;
+    logic [511:0] data;
+    longint       goal;
+    int           target;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      line_x = line_address(0, 32 + trial % 32, tag_base + trial);
+      line_y = line_address(0, 32 + (trial + 7) % 32, tag_base + 1000 + trial);
+      line_z = line_address(0, 32 + trial % 32, tag_base + 2000 + trial);
+
+      // first version of X from port 0, switched out to its row by Y
+      data = random_line_data();
+      be   = random_enables(50) | 64'h0001_0000_0000_0001;
+      goal = rx_accepted[0] + 3;
+      push_beat(0, group, {line_x[46:6], 2'd0, 4'h0}, be[15:0], data[127:0]);
+      push_beat(0, group, {line_x[46:6], 2'd1, 4'h0}, be[31:16], data[255:128]);
+      push_beat(0, group, {line_y[46:6], 2'd0, 4'h0}, 16'hFFFF, data[383:256]);
+      wait_accepted(0, goal, 400, label);
+      link_cycles(trial % 13);
+
+      // X again from port 1 with other bytes, combined under the resident copy
+      data = random_line_data();
+      be   = random_enables(50) | 64'h0000_0001_0000_0001;
+      goal = rx_accepted[1] + 2;
+      push_beat(1, group, {line_x[46:6], 2'd0, 4'h0}, be[15:0], data[127:0]);
+      push_beat(1, group, {line_x[46:6], 2'd2, 4'h0}, be[47:32], data[383:256]);
+      wait_accepted(1, goal, 400, label);
+
+      // fence of the resident copy's source, swept across the switch and the combine
+      target = fence_acks[0] + 1;
+      link_cycles((5 * trial) % 12);
+      fence_issue(0);
+
+      // X back to its row, then a conflicting line on that row
+      if (trial % 3 != 0) begin
+        link_cycles(trial % 5);
+        push_beat(2, group, {line_y[46:6], 2'd1, 4'h0}, 16'h00FF, data[255:128]);
+        push_beat(2, group, {line_z[46:6], 2'd3, 4'h0}, 16'hFF00, data[511:384]);
+      end
+      wait_fence(0, target, FENCE_BOUND_CYCLES, label);
+    end
+    wait_rx_idle(4000, label);
+  endtask
+
+  // Ports 0 and 1 give one beat each of a new line in each cycle, so every pair asks for a line switch.
+  task automatic pair_switches(string label, int group, int tag_base);
+    logic [46:0]  addr;
+    logic [63:0]  be;
+    logic [511:0] data;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int k = 0; k < 32; k++) begin
+          case (variant)
+            0:       addr = line_address(1, k, tag_base);
+            1:       addr = line_address(1, 50, tag_base + 1 + k % 2);
+            default: addr = line_address(1, k % 4, tag_base + 3 + k % 3);
+          endcase
+          be   = random_enables(70) | 64'h0000_0000_0001_0001;
+          data = random_line_data();
+          push_beat(0, group, {addr[46:6], 2'(k % 4), 4'h0}, be[15:0], data[127:0]);
+          push_beat(1, group, {addr[46:6], 2'((k + 1) % 4), 4'h0}, be[31:16], data[255:128]);
+        end
+        wait_rx_idle(4000, label);
+      end
+    end
+  endtask
+
+  task automatic test_bank_cases();
+    logic [31:0] status;
+
+    set_age(0);
+    set_group(10, 8'h03);
+
+    // switches in consecutive cycles at two beats per cycle
+    pair_switches("switch in each cycle", 10, 3000);
+    barrier("switch in each cycle");
+
+    // evictions around switches and fills with a short age period
+    set_age(5);
+    eviction_sweep("eviction around a switch", 36, 3100, 10);
+    barrier("eviction around a switch");
+
+    // the same with all bank 0 drain buffers but the last held by a starved destination
+    // Eight bank 1 lines spend the starved port's credit of six full lines without filling the bank 1 buffers.
+    set_group(19, 8'h40);
+    tx_mode[6] = MODE_LOW;
+    for (int k = 0; k < 8; k++)
+      push_line(3, 19, line_address(1, k, 3200), {64{1'b1}}, random_line_data());
+    wait_rx_idle(2000, "buffers held");
+    link_cycles(200);
+    for (int k = 0; k < 3; k++)
+      push_line(3, 19, line_address(0, 3 + k, 3201), {64{1'b1}}, random_line_data());
+    wait_rx_idle(400, "buffers held");
+    link_cycles(60);
+    reg_read(REG_STATUS, status);
+    note($sformatf("STATUS 0x%08h with the starved port holding drain buffers", status));
+    if ($countones(status[19:16]) < 3)
+      error($sformatf("STATUS 0x%08h shows fewer than three bank 0 drain buffers held by the starved port, so the last-buffer case cannot run",
+                      status));
+    if (status[23:20] == 4'h0)
+      error($sformatf("STATUS 0x%08h shows no bank 1 drain buffer occupied while two bank 1 lines wait beyond the starved port's credit",
+                      status));
+    eviction_sweep("eviction with the last drain buffer free", 36, 3300, 10);
+    tx_mode[6] = MODE_READY;
+    barrier("eviction with the last drain buffer free");
+    set_age(0);
   endtask
 
   // ============================================================
@@ -1207,11 +1384,36 @@ module mce_tb;
     end
   endtask
 
+  // Answer time of one fence from its capture, in core cycles, or -1 when it is not answered.
+  task automatic fence_timed(int source, string label, output int cycles);
+    int target;
+    target = fence_acks[source] + 1;
+    fence_issue(source);
+    wait_fence(source, target, FENCE_BOUND_CYCLES, label);
+    cycles = (fence_acks[source] >= target) ? fence_latency[source] : -1;
+  endtask
+
+  // Traffic of other sources may delay a fence only by the eviction bounds of the specification.
+  task automatic fence_beside_traffic(int source, string label, int alone, int busy_0, int busy_1);
+    int cycles;
+    fence_timed(source, label, cycles);
+    note($sformatf("%s: answered %0d cycles after its capture, %0d without the traffic", label, cycles, alone));
+    if (cycles < 0)
+      return;
+    if (rx_queue[busy_0].size() == 0 || rx_queue[busy_1].size() == 0)
+      error($sformatf("%s: the traffic of ports %0d and %0d ended before the answer, so the case did not load the bank",
+                      label, busy_0, busy_1));
+    if (cycles > alone + FENCE_TRAFFIC_CYCLES)
+      error($sformatf("%s: answered after %0d cycles, more than %0d beyond the %0d cycles of the same fence without the traffic",
+                      label, cycles, FENCE_TRAFFIC_CYCLES, alone));
+  endtask
+
   task automatic test_fence();
     logic [46:0]  addr;
     logic [511:0] data;
     logic [31:0]  status;
     int           target;
+    int           alone;
     longint       goal;
     int           next_tag;
 
@@ -1279,7 +1481,7 @@ module mce_tb;
     reg_read(REG_STATUS, status);
     if (!status[8 + 2])
       error($sformatf("STATUS 0x%08h does not show the outstanding fence of source 2", status));
-    if (status[19:16] == 4'h0)
+    if (status[23:16] == 8'h00)
       note($sformatf("STATUS 0x%08h shows no drain buffer occupied while the line waits in the egress queues", status));
     tx_mode[5] = MODE_READY;
     wait_fence(2, target, 400, "fence released");
@@ -1287,6 +1489,67 @@ module mce_tb;
     reg_read(REG_STATUS, status);
     if (status[15:8] != 8'h00)
       error($sformatf("STATUS 0x%08h shows a fence outstanding after every answer", status));
+
+    // an open line hit in every cycle by two sources while a fence of its first writer waits
+    set_group(42, 8'h02);
+    addr = line_address(0, 33, 1500);
+    push_beat(0, 42, addr, 16'hFFFF, random_beat_data());
+    for (int b = 1; b < 4; b++)
+      push_beat(1, 42, {addr[46:6], 2'(b), 4'h0}, 16'hFFFF, random_beat_data());
+    wait_rx_idle(400, "open line alone");
+    link_cycles(20);
+    fence_timed(0, "fence of an open line alone", alone);
+    addr = line_address(0, 33, 1501);
+    push_beat(0, 42, addr, 16'hFFFF, random_beat_data());
+    wait_rx_idle(400, "open line hit in every cycle");
+    for (int k = 0; k < 500; k++) begin
+      push_beat(1, 42, {addr[46:6], 2'(k % 4), 4'h0}, 16'hFFFF, random_beat_data());
+      push_beat(2, 42, {addr[46:6], 2'((k + 1) % 4), 4'h0}, 16'hFFFF, random_beat_data());
+    end
+    link_cycles(100);
+    fence_beside_traffic(0, "fence of an open line hit in every cycle by two other sources", alone, 1, 2);
+    wait_rx_idle(6000, "open line hit in every cycle");
+    barrier("open line hit in every cycle");
+
+    // two ports switching lines at two beats per cycle while a fence waits for a resident line
+    set_group(43, 8'h80);
+    set_group(44, 8'h01);
+    push_line(6, 43, line_address(0, 63, 1598), 64'h0000_0000_FFFF_FFFF, random_line_data());
+    push_beat(4, 44, line_address(0, 0, 1599), 16'hFFFF, random_beat_data());
+    wait_rx_idle(400, "resident line alone");
+    link_cycles(20);
+    fence_timed(6, "fence of a resident line alone", alone);
+    push_line(6, 43, line_address(0, 63, 1600), 64'h0000_0000_FFFF_FFFF, random_line_data());
+    wait_rx_idle(400, "resident line under a switch stream");
+    for (int k = 0; k < 300; k++) begin
+      addr = line_address(0, k % 63, 1601);
+      push_beat(4, 44, {addr[46:6], 2'd0, 4'h0}, 16'hFFFF, random_beat_data());
+      push_beat(5, 44, {addr[46:6], 2'd2, 4'h0}, 16'hFFFF, random_beat_data());
+      push_beat(4, 44, {addr[46:6], 2'd1, 4'h0}, 16'hFFFF, random_beat_data());
+      push_beat(5, 44, {addr[46:6], 2'd3, 4'h0}, 16'hFFFF, random_beat_data());
+    end
+    link_cycles(100);
+    fence_beside_traffic(6, "fence of a resident line under two ports switching at two beats a cycle", alone, 4, 5);
+    wait_rx_idle(8000, "resident line under a switch stream");
+    barrier("resident line under a switch stream");
+
+    // two fences of one source back to back while it streams
+    for (int trial = 0; trial < 4; trial++) begin
+      int gaps [4];
+      gaps = '{0, 3, 10, 30};
+      for (int k = 0; k < 60; k++)
+        push_line(7, 13, line_address(k % 2, (k / 2) % 32, 1700 + trial), {64{1'b1}}, random_line_data());
+      link_cycles(30);
+      target = fence_acks[7] + 2;
+      fence_issue(7);
+      link_cycles(gaps[trial]);
+      fence_issue(7);
+      wait_fence(7, target, 4000, $sformatf("two fences %0d cycles apart while the source streams", gaps[trial]));
+      if (rx_queue[7].size() == 0)
+        note($sformatf("the stream of port 7 had ended when the second fence %0d cycles after the first was answered", gaps[trial]));
+      wait_rx_idle(4000, "two fences in a stream");
+    end
+    barrier("two fences in a stream");
 
     // two fences of one source back to back, and all sources at once under traffic
     target = fence_acks[6] + 2;
@@ -1312,6 +1575,7 @@ module mce_tb;
     logic [46:0]  lines [$];
     logic [511:0] datas [$];
     logic [511:0] data;
+    logic [511:0] data_2;
     longint       beats_before;
     int           target;
 
@@ -1362,6 +1626,30 @@ module mce_tb;
     expect_line(0, 16, addr, {64{1'b1}}, data, "newer version of a line");
     barrier("versions");
 
+    // two versions of one line evicted back to back while a destination is short of credit
+    set_group(41, 8'h01);
+    tx_mode[3] = MODE_LOW;
+    for (int k = 0; k < 14; k++)
+      push_line(2, 17, line_address(1, 10 + k, 540), {64{1'b1}}, random_line_data());
+    wait_rx_idle(2000, "back-to-back versions");
+    link_cycles(200);
+    addr   = line_address(0, 9, 541);
+    data   = random_line_data();
+    data_2 = random_line_data();
+    push_line(1, 16, addr, 64'h0000_FFFF_FFFF_0000, data);
+    push_beat(1, 41, line_address(0, 9, 542), 16'hFFFF, random_beat_data());
+    push_line(1, 16, addr, 64'hFFFF_FFFF_0000_0000, data_2);
+    push_beat(1, 41, line_address(0, 9, 543), 16'hFFFF, random_beat_data());
+    wait_rx_idle(400, "back-to-back versions");
+    link_cycles(150);
+    expect_line(0, 16, addr, 64'h0000_0000_FFFF_0000, data, "first of two versions evicted back to back");
+    expect_line(0, 16, addr, 64'hFFFF_FFFF_0000_0000, data_2, "second of two versions evicted back to back");
+    tx_mode[3] = MODE_READY;
+    link_cycles(800);
+    expect_line(3, 16, addr, 64'h0000_0000_FFFF_0000, data, "first of two versions after the credit returns");
+    expect_line(3, 16, addr, 64'hFFFF_FFFF_0000_0000, data_2, "second of two versions after the credit returns");
+    barrier("back-to-back versions");
+
     // a wide line is not starved by younger narrow lines in the other bank
     tx_mode[3]     = MODE_RANDOM;
     tx_ready_pct[3] = 40;
@@ -1377,6 +1665,33 @@ module mce_tb;
     wait_fence(5, target, 6000, "wide line beside narrow lines");
     tx_mode[3] = MODE_READY;
     barrier("wide line");
+
+    // a line served to every port in one pass, then the next eviction in each following cycle
+    set_age(0);
+    set_group(31, 8'hFF);
+    for (int gap = 0; gap < 10; gap++) begin
+      logic [46:0] line_1;
+      logic [46:0] line_2;
+      longint      goal;
+      line_1 = line_address(0, 44, 560 + 2 * gap);
+      line_2 = line_address(0, 44, 561 + 2 * gap);
+      data   = random_line_data();
+      data_2 = random_line_data();
+      goal   = rx_accepted[0] + 5;
+      push_line(0, 31, line_1, {64{1'b1}}, data);
+      push_beat(0, 31, {line_2[46:6], 2'd1, 4'h0}, 16'hF00F, data_2[255:128]);
+      wait_accepted(0, goal, 400, "eviction after a pass");
+      link_cycles(gap);
+      push_beat(0, 31, line_address(0, 44, 600 + gap), 16'h0001, random_beat_data());
+      wait_rx_idle(400, "eviction after a pass");
+      link_cycles(80);
+      for (int d = 0; d < 8; d++) begin
+        expect_line(d, 31, line_1, {64{1'b1}}, data, $sformatf("line before an eviction %0d cycles later", gap));
+        expect_line(d, 31, line_2, 64'h0000_0000_F00F_0000, data_2, $sformatf("line evicted %0d cycles after a pass", gap));
+      end
+    end
+    barrier("eviction after a pass");
+    set_age(16);
 
     // throttled destinations under random traffic
     set_group(18, 8'hFF);
@@ -1562,15 +1877,15 @@ module mce_tb;
       rx_queue[p].delete();
   endfunction
 
-  // Each port presents one beat through the reset, so it is offered in the first cycle after the reset ends.
-  task automatic probe_after_core_reset(int tag, string label);
+  // Each port, the fence requester and the AXI4-Lite master offer an access in the first cycle after the pin rises.
+  task automatic probe_after_core_reset(int tag, string label, realtime length);
     logic [46:0]  probe_addr [8];
     logic [511:0] probe_data [8];
     logic [31:0]  data;
     logic [1:0]   resp;
     int           target;
 
-    core_reset(core_reset_ns);
+    core_reset(length);
     for (int p = 0; p < 8; p++) begin
       probe_addr[p] = line_address(p % 2, 60 + p / 2, tag);
       probe_data[p] = random_line_data();
@@ -1593,12 +1908,14 @@ module mce_tb;
     if (fence_acks[0] < target && fence_capture[0].size() > 0)
       note($sformatf("%s: that fence was accepted at %0.3f ns, %0.1f ns after the reset pin rose",
                      label, fence_capture[0][0], fence_capture[0][0] - core_release_time));
+    if (fence_acks[0] >= target)
+      note($sformatf("%s: first fence after the core reset answered %0d cycles after its capture", label, fence_latency[0]));
     reg_expect(REG_AGE_PERIOD, AGE_RESET, $sformatf("%s: AGE_PERIOD after the core reset", label));
     reg_expect(REG_GROUP_MASK + 12'(4 * 24), 32'h0, $sformatf("%s: GROUP_MASK after the core reset", label));
     set_group(24, 8'hFF);
     wait_rx_idle(400, label);
     barrier(label);
-    for (int p = 1; p < 8; p++)
+    for (int p = 0; p < 8; p++)
       for (int d = 0; d < 8; d++)
         expect_line(d, 24, probe_addr[p], 64'h0000_0000_0000_FFFF, probe_data[p], $sformatf("%s: beat of port %0d", label, p));
   endtask
@@ -1612,7 +1929,8 @@ module mce_tb;
       background_traffic(25, 40, 800 + 200 * trial);
       link_cycles(100 + 37 * trial);
       drop_traffic();
-      probe_after_core_reset(790 + trial, $sformatf("core reset %0d", trial));
+      // the last trial holds the pin low past the minimum, so the ports are seen refusing inside the reset
+      probe_after_core_reset(790 + trial, $sformatf("core reset %0d", trial), (trial == 2) ? 2.0 * core_reset_ns : core_reset_ns);
       set_age(16);
       set_group(25, 8'hFF);
     end
@@ -1625,7 +1943,7 @@ module mce_tb;
     fence_issue(1);
     link_cycles(100);
     tx_mode[2] = MODE_READY;
-    probe_after_core_reset(851, "core reset with a held line");
+    probe_after_core_reset(851, "core reset with a held line", core_reset_ns);
 
     // engine still works
     set_group(25, 8'hFF);
@@ -1661,7 +1979,11 @@ module mce_tb;
       push_line(p, 27, addr, 64'hFFFF_0000_0000_0000, data);
       #(link_reset_ns - (LINK_GUARD_CYCLES + 1) * link_period);
       link_reset_release(p);
+
+      // a fence of the port offered in the first cycle after the reset waits behind the outstanding one
+      fence_issue(p);
       wait_fence(p, target, 3000, $sformatf("fence outstanding through the link reset of port %0d", p));
+      wait_fence(p, target + 1, 3000, $sformatf("fence offered in the first cycle after the link reset of port %0d", p));
 
       // a line to the port right after its reset
       out_addr = line_address((p + 1) % 2, 62, 1000 + p);
@@ -1807,6 +2129,62 @@ module mce_tb;
       set_group(29, 8'hFF);
       recovery_check(1310 + offset, $sformatf("core reset %0d cycles after a fence", offset));
     end
+
+    // link reset at its minimum length starting in each cycle around a pass for the port and its line
+    set_age(0);
+    set_group(45, 8'h11);
+    for (int offset = -12; offset <= 13; offset++) begin
+      logic [46:0]  addr;
+      logic [511:0] data;
+      logic [46:0]  burst_addr [8];
+      logic [511:0] burst_data [8];
+      int           target;
+      string        label;
+      label = $sformatf("link reset %0d cycles from a fence that starts a line to the port", offset);
+      addr  = line_address((offset + 12) % 2, 40 + (offset + 12) % 20, 1400);
+      data  = random_line_data();
+      push_line(1, 45, addr, {64{1'b1}}, data);
+      wait_rx_idle(400, label);
+      link_cycles(20);
+      target = fence_acks[1] + 1;
+      if (offset < 0) begin
+        fork
+          link_reset(4, link_reset_ns);
+        join_none
+        link_cycles(-offset);
+        fence_issue(1);
+      end else begin
+        fence_issue(1);
+        link_cycles(offset);
+        fork
+          link_reset(4, link_reset_ns);
+        join_none
+      end
+      wait_fence(1, target, 2000, label);
+      while (link_pin_low[4])
+        @(negedge core_clk);
+      link_cycles(30);
+      expect_line(0, 45, addr, {64{1'b1}}, data, label);
+
+      // a burst to the port under back-pressure shows whether its credits match its queues
+      tx_mode[4]      = MODE_RANDOM;
+      tx_ready_pct[4] = 30;
+      for (int k = 0; k < 8; k++) begin
+        burst_addr[k] = line_address(k % 2, k, 1410 + offset);
+        burst_data[k] = random_line_data();
+        push_line(2, 45, burst_addr[k], {64{1'b1}}, burst_data[k]);
+      end
+      wait_rx_idle(1000, label);
+      link_cycles(10);
+      target = fence_acks[2] + 1;
+      fence_issue(2);
+      wait_fence(2, target, 2000, label);
+      tx_mode[4] = MODE_READY;
+      link_cycles(20);
+      for (int k = 0; k < 8; k++)
+        expect_line(4, 45, burst_addr[k], {64{1'b1}}, burst_data[k], $sformatf("%s: burst line %0d after the reset", label, k));
+    end
+    barrier("link reset around a pass");
   endtask
 
   // ============================================================
@@ -1869,6 +2247,8 @@ module mce_tb;
     model.fence_cover_cycles = FENCE_COVER_CYCLES;
     cfg_running              = 0;
     core_release_time        = 0.0;
+    cfg_release_check        = 0;
+    release_fence_check      = 0;
     model.reset_margin       = 40.0 * link_period;
     // A beat can wait in a congested ingress FIFO for long, and a link reset drops it there.
     model.maybe_window       = 2000.0 * link_period;
@@ -1925,6 +2305,7 @@ module mce_tb;
     case (test_name)
       "workload":   watchdog_ns = 30000.0;
       "reset_min":  watchdog_ns = 60000.0;
+      "reset_link": watchdog_ns = 50000.0;
       default:      watchdog_ns = 40000.0;
     endcase
 

@@ -47,12 +47,14 @@ bench: bench-build
 	for run in $(TB_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=1.0"; \
 	  log=$(TB_BUILD)/run.$$run.log; \
+	  run_start=$$(date +%s.%N); \
 	  $(TB_BUILD)/obj/mce_tb +verilator+seed+1 $$args > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$run_start" | bc); \
 	  last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^[[:space:]]*$$' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "PASS $$run"; \
+	    echo "PASS $$run ($$seconds s)"; \
 	  else \
-	    echo "FAIL $$run: $$(grep -m1 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    echo "FAIL $$run ($$seconds s): $$(grep -m1 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '%Error' $$log)"; \
 	    failed=1; \
 	  fi; \
 	  grep '^FIGURE ' $$log || true; \
