@@ -21,6 +21,9 @@ module mce_tb;
   // core edges from the accept edge to the answer edge for a source that holds nothing
   localparam int  FENCE_EMPTY_CYCLES    = 3;
 
+  // core cycles from an age eviction's read-out to the line's bytes on tx_: read-out, split, pass, bus, formatter, queue crossing
+  localparam int  AGE_DRAIN_CYCLES      = 48;
+
   // synchronizer allowance before a port in reset must refuse transfers
   localparam int  LINK_GUARD_CYCLES     = 4;
   localparam int  CORE_GUARD_CYCLES     = 11;
@@ -1130,6 +1133,7 @@ module mce_tb;
     logic [511:0] data;
     real          rate;
     realtime      start;
+    realtime      written;
     bit           seen;
 
     set_age(0);
@@ -1204,6 +1208,7 @@ module mce_tb;
     expect_line(0, 10, line_a, {64{1'b1}}, data, "age eviction of a line in the open line");
     line_b = line_address(1, 31, 12);
     data   = random_line_data();
+    written = $realtime;
     push_line(4, 10, line_b, 64'h0000_FFFF_0000_FFFF, data);
     push_line(4, 10, line_address(1, 32, 12), {64{1'b1}}, random_line_data());
     wait_rx_idle(400, "age");
@@ -1217,6 +1222,9 @@ module mce_tb;
       error("a resident line was not evicted by age within 400 cycles at period 16");
     else if ($realtime - start < 2.0 * 16.0 * core_period)
       error($sformatf("a line left by age %0.1f ns after its write, before three ticks could pass", $realtime - start));
+    else if ($realtime - written > (4.0 * 16.0 + AGE_DRAIN_CYCLES) * core_period)
+      error($sformatf("a resident line left by age %0.1f ns after its first write, later than four periods and the drain path",
+                      $realtime - written));
     barrier("age");
     set_age(0);
 
