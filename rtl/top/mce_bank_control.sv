@@ -74,6 +74,10 @@ module mce_bank_control #(
   logic [7:0]              wb_src;
 
   // fence request, registered at the bank
+  // Both banks register the same request, and flat synthesis would merge the
+  // two copies into one flop driving both banks across the die. keep holds one
+  // copy in each bank.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       fence_mask <= 8'd0;

@@ -48,6 +48,8 @@ module mce_bank_rows (
   logic             set_expired_ticked;
 
   // age tick
+  // keep holds one tick counter in each bank, as for the fence request.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count <= 16'd0;
