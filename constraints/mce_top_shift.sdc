@@ -1,0 +1,72 @@
+# ==============================================================
+# mce_top_shift.sdc  top level, scan shift mode
+# ==============================================================
+
+source /opt/signoff/sdc.tcl
+
+# ---------------- clocks ----------------
+
+set scan_period 10000
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
+set_clock_uncertainty -hold  10                           [get_clocks scan_clk]
+
+# ---------------- mode ----------------
+
+# Shift mode: scan_clk drives the core and cfg roots, each partition's core_clk pin and, through the partition's
+# link root, its link registers.
+set_case_analysis 1 [get_ports test_mode]
+
+# ---------------- drivers and loads ----------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ---------------- derates ----------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAMs have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# ---------------- scan interface ----------------
+
+set scan_clock [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_clock -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$scan_clock -min 20   [get_ports {scan_in* scan_en}]
+set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -min 20   [get_ports scan_out*]
+
+# ---------------- core-side ports ----------------
+
+set data_inputs  [get_ports {fence_req_valid fence_req_source* cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata*
+                             cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}]
+set data_outputs [get_ports {fence_req_ready fence_ack_valid fence_ack_source* cfg_awready cfg_wready cfg_bvalid
+                             cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_phase}]
+
+set_input_delay  {*}$scan_clock -max 4000 $data_inputs
+set_input_delay  {*}$scan_clock -min 20   $data_inputs
+set_output_delay {*}$scan_clock -max 4000 $data_outputs
+set_output_delay {*}$scan_clock -min 20   $data_outputs
+
+# ---------------- resets ----------------
+
+# core_rst_n is asynchronous. It is bounded to its synchronizer's first stage, and the zero input delay gives the
+# bound a start.
+set_input_delay -clock scan_clk 0 [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+
+# Asynchronous reset input: no hold relation exists.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Each link reset is asynchronous and is synchronized inside its partition, which keeps 700 ps of the 1 ns.
+set_input_delay -clock scan_clk 0 [get_ports lnk_rst_n_*]
+set_max_delay -ignore_clock_latency 300 -from [get_ports lnk_rst_n_*] -to [get_pins u_port_*/lnk_rst_n]
+
+# Asynchronous reset input: no hold relation exists.
+set_false_path -hold -from [get_ports lnk_rst_n_*]

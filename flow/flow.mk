@@ -1,0 +1,81 @@
+# ============================================================
+# flow.mk  implementation targets for the partition and top
+# ============================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= 6
+FLOW_BUILD ?= build/flow
+
+# The platform sets DONT_USE_CELLS itself, so it is given on ORFS's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------- ORFS per level ----------------
+
+# $(1) level, then targets and variables
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=flow/$(1)/config.mk \
+    WORK_HOME=$(FLOW_BUILD)/$(1) \
+    RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+    LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+    REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+    OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+    NUM_CORES=$(FLOW_CORES) \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_LEVELS = mce_port mce_top
+
+define flow_level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs
+
+$(1)-synth:
+	$$(call flow_orfs,$(1)) synth
+
+$(1)-floorplan: $(1)-synth
+	$$(call flow_orfs,$(1)) floorplan
+
+$(1)-place: $(1)-floorplan
+	$$(call flow_orfs,$(1)) place
+
+$(1)-place-report: $(1)-place
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
+	    MCE_PICTURE_DIR=$(FLOW_BUILD)/$(1)/reports
+	sed -n '/GRT-0096/,/GRT-0014/p' $(FLOW_BUILD)/$(1)/logs/3_place_report.log > $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/place_pictures.tcl RUN_LOG_NAME_STEM=3_place_pictures \
+	    MCE_PICTURE_DIR=$(FLOW_BUILD)/$(1)/reports OPENROAD_CMD="openroad -gui -no_init -threads $(FLOW_CORES)"
+
+$(1)-cts: $(1)-place
+	$$(call flow_orfs,$(1)) cts
+
+$(1)-route: $(1)-cts
+	$$(call flow_orfs,$(1)) route
+
+$(1)-final: $(1)-route
+	$$(call flow_orfs,$(1)) finish
+
+# Any ORFS target, such as ORFS_TARGETS="do-floorplan do-place" to redo stages without their dependencies
+$(1)-orfs:
+	$$(call flow_orfs,$(1)) $$(ORFS_TARGETS)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# ---------------- partition abstract ----------------
+
+# Each corner's view is written in a session of its own, since with several corners loaded every view gets the
+# slow corner's clock-to-output. MCE_ABSTRACT_STAGE picks the database (3_place before the partition is routed,
+# with a trial tree).
+MCE_ABSTRACT_STAGE ?= 3_place
+
+MCE_PORT_VIEWS = $(FLOW_BUILD)/mce_port/abstract
+
+.PHONY: mce_port-abstract
+mce_port-abstract: mce_port-place
+	$(MAKE) -f flow/flow.mk $(MCE_PORT_VIEWS)/mce_port.lef
+
+$(MCE_PORT_VIEWS)/mce_port.lef: $(FLOW_BUILD)/mce_port/results/$(MCE_ABSTRACT_STAGE).odb
+	$(call flow_orfs,mce_port) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	    MCE_VIEW_CORNER=slow MCE_ABSTRACT_STAGE=$(MCE_ABSTRACT_STAGE) MCE_VIEW_DIR=$(MCE_PORT_VIEWS)
+	$(call flow_orfs,mce_port) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	    MCE_VIEW_CORNER=fast MCE_ABSTRACT_STAGE=$(MCE_ABSTRACT_STAGE) MCE_VIEW_DIR=$(MCE_PORT_VIEWS)
+
+mce_top-synth: mce_port-abstract

@@ -1,0 +1,8 @@
+# ============================================================
+# parasitics.tcl  layer and wire estimates for placement
+# ============================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above, which has 19.
+set_wire_rc -clock -layer M5

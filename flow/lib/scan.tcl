@@ -1,0 +1,372 @@
+# ============================================================
+# scan.tcl  scan flop swap and chain stitching by location
+# ============================================================
+
+# ---------------- netlist queries ----------------
+
+proc mce_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc mce_is_buffer {master} {
+    regexp {^(BUF|INV|HB[0-9])} [$master getName]
+}
+
+proc mce_is_clock_gate {master} {
+    regexp {^ICG} [$master getName]
+}
+
+proc mce_is_scan_flop {master} {
+    regexp {^SDFH} [$master getName]
+}
+
+# The net that a clock pin traces back to through buffers and clock gates: a port, a multiplexer or a divider.
+proc mce_clock_root {net} {
+    while {1} {
+        if {[mce_has_input_port $net]} {
+            return $net
+        }
+        set driver [mce_net_driver $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        if {[mce_is_clock_gate $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[mce_is_buffer $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+}
+
+proc mce_has_input_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The instance behind a net's buffers and inverters, or "" for an input port.
+proc mce_source_inst {net} {
+    while {1} {
+        if {[mce_has_input_port $net]} {
+            return ""
+        }
+        set driver [mce_net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![mce_is_buffer [$inst getMaster]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc mce_port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 901 "scan: port $name not found"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc mce_new_net {name} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    return $net
+}
+
+# ---------------- flop swap ----------------
+
+# Every DFFHQN becomes the SDFH of its drive and flavour, keeping its name. Both have QN = !D in capture.
+proc mce_scan_swap {scan_enable} {
+    set db       [ord::get_db]
+    set block    [ord::get_db_block]
+    set enable   [mce_port_net $scan_enable]
+    set swapped  0
+    set skipped  {}
+
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![mce_is_clock_gate $master] && ![$master isBlock]} {
+                lappend skipped "[$inst getName] $master_name"
+            }
+            continue
+        }
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+        set name        [$inst getName]
+        set nets        [dict create]
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_inst findITerm $pin] connect $net
+            }
+        }
+        [$scan_inst findITerm SE] connect $enable
+        incr swapped
+    }
+
+    utl::info FLW 902 "scan: $swapped flops swapped to SDFH, [llength $skipped] sequential cells left as they are"
+    foreach entry $skipped {
+        utl::info FLW 903 "scan: not swapped: $entry"
+    }
+    return $swapped
+}
+
+# ---------------- chain order ----------------
+
+# Flops in a serpentine over horizontal bands, so that each contiguous share of the list is one region.
+proc mce_serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        set key [expr {($row % 2) ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+# A first synchronizer stage samples a port or a register of another clock domain.
+proc mce_is_first_stage {inst domain_of} {
+    set source [mce_source_inst [[$inst findITerm D] getNet]]
+    if {$source eq ""} {
+        return 1
+    }
+    if {![dict exists $domain_of $source]} {
+        return 0
+    }
+    expr {[dict get $domain_of $source] ne [dict get $domain_of $inst]}
+}
+
+proc mce_split {items count} {
+    set total [llength $items]
+    set parts {}
+    for {set i 0} {$i < $count} {incr i} {
+        set first [expr {($i * $total) / $count}]
+        set last  [expr {(($i + 1) * $total) / $count - 1}]
+        lappend parts [lrange $items $first $last]
+    }
+    return $parts
+}
+
+# ---------------- stitching ----------------
+
+# Stitches chain i from scan_in[i] to scan_out[i]. Each chain takes one share of every clock domain, in the order of
+# domain_patterns (early trees first), and a lockup latch on the earlier domain's root where it passes to the next.
+proc mce_scan_stitch {args} {
+    set options [dict create -chains 4 -domains {} -band 10.0 -lockup DLLx1 -buffer BUFx2 -flavour R \
+                     -scan_in scan_in -scan_out scan_out -first 0 -report ""]
+    foreach {key value} $args {
+        dict set options $key $value
+    }
+    set chains   [dict get $options -chains]
+    set flavour  [dict get $options -flavour]
+    set db       [ord::get_db]
+    set block    [ord::get_db_block]
+    set dbu      [$block getDbUnitsPerMicron]
+    set lockup   [$db findMaster [dict get $options -lockup]_ASAP7_75t_$flavour]
+    set buffer   [$db findMaster [dict get $options -buffer]_ASAP7_75t_$flavour]
+
+    # Clock domain of each scan flop
+    set domain_of  [dict create]
+    set root_net   [dict create]
+    set members    [dict create]
+    set root_users [dict create]
+    foreach inst [$block getInsts] {
+        if {![mce_is_scan_flop [$inst getMaster]]} {
+            continue
+        }
+        set root [mce_clock_root [[$inst findITerm CLK] getNet]]
+        set domain [$root getName]
+        dict set domain_of $inst $domain
+        dict set root_net $domain $root
+        dict lappend members $domain $inst
+    }
+
+    # A flop that feeds a clock root's driver makes a clock and stays out of the chains.
+    set clock_makers {}
+    dict for {domain root} $root_net {
+        set driver [mce_net_driver $root]
+        if {$driver eq ""} {
+            continue
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [mce_source_inst [$iterm getNet]]
+                if {$source ne "" && [dict exists $domain_of $source]} {
+                    lappend clock_makers $source
+                }
+            }
+        }
+    }
+    foreach inst $clock_makers {
+        set domain [dict get $domain_of $inst]
+        dict set members $domain [lsearch -all -inline -not -exact [dict get $members $domain] $inst]
+        utl::info FLW 904 "scan: [$inst getName] drives a clock root and is left out of the chains"
+    }
+
+    # Domain order: the listed patterns first, in their order, then the rest
+    set ordered_domains {}
+    foreach pattern [dict get $options -domains] {
+        foreach domain [lsort [dict keys $members]] {
+            if {[string match $pattern $domain] && $domain ni $ordered_domains} {
+                lappend ordered_domains $domain
+            }
+        }
+    }
+    foreach domain [lsort [dict keys $members]] {
+        if {$domain ni $ordered_domains} {
+            set ordered_domains [linsert $ordered_domains 0 $domain]
+        }
+    }
+
+    # Shares of each domain, by location
+    set band [expr {int([dict get $options -band] * $dbu)}]
+    set shares [dict create]
+    foreach domain $ordered_domains {
+        dict set shares $domain [mce_split [mce_serpentine [dict get $members $domain] $band] $chains]
+    }
+
+    set enable_net ""
+    set report {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port_index [expr {$chain + [dict get $options -first]}]
+        set order {}
+        foreach domain $ordered_domains {
+            foreach inst [lindex [dict get $shares $domain] $chain] {
+                lappend order [list $domain $inst]
+            }
+        }
+        if {[llength $order] == 0} {
+            utl::error FLW 905 "scan: chain $chain has no flops"
+        }
+
+        # The last flop must not be a synchronizer's first stage
+        set last [expr {[llength $order] - 1}]
+        set probe $last
+        while {$probe > 0 && [mce_is_first_stage [lindex $order $probe 1] $domain_of]} {
+            incr probe -1
+        }
+        if {$probe != $last} {
+            set tail  [lindex $order $probe]
+            set order [lreplace $order $probe $probe]
+            lappend order $tail
+        }
+
+        set previous_net    [mce_port_net "[dict get $options -scan_in]\[$port_index\]"]
+        set previous_domain ""
+        set previous_inst   ""
+        set lockups 0
+        lappend report "chain $chain: [dict get $options -scan_in]\[$port_index\] -> [dict get $options -scan_out]\[$port_index\], [llength $order] flops"
+        foreach entry $order {
+            lassign $entry domain inst
+            if {$previous_domain ne "" && $domain ne $previous_domain} {
+                set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_[incr lockups]"]
+                set latch_out [mce_new_net "scan_lockup_${chain}_${lockups}_q"]
+                [$latch findITerm D]   connect $previous_net
+                [$latch findITerm CLK] connect [dict get $root_net $previous_domain]
+                [$latch findITerm Q]   connect $latch_out
+                lassign [$previous_inst getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                set previous_net $latch_out
+                lappend report "  lockup [$latch getName] on $previous_domain"
+            }
+            [$inst findITerm SI] connect $previous_net
+            set previous_net    [[$inst findITerm QN] getNet]
+            set previous_domain $domain
+            set previous_inst   $inst
+            lappend report "  [$inst getName] $domain"
+        }
+
+        # The port's tie cell is replaced by a buffer from the last flop
+        set out_net [mce_port_net "[dict get $options -scan_out]\[$port_index\]"]
+        foreach iterm [$out_net getITerms] {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+                set used 0
+                foreach other [$tie getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other isOutputSignal]} {
+                        set used 1
+                    }
+                }
+                if {!$used} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+        }
+        set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        [$out_buffer findITerm A] connect $previous_net
+        [$out_buffer findITerm Y] connect $out_net
+        lassign [$previous_inst getLocation] x y
+        $out_buffer setLocation $x $y
+        $out_buffer setPlacementStatus PLACED
+        lappend report "  inversions [expr {[llength $order]}], lockups $lockups"
+        utl::info FLW 906 "scan: chain $chain has [llength $order] flops and $lockups lockup latches"
+    }
+
+    if {[dict get $options -report] ne ""} {
+        set file [open [dict get $options -report] w]
+        puts $file [join $report "\n"]
+        close $file
+    }
+}
+
+# Registers that a net reaches through at most depth gates, buffers and inverters not counted.
+proc mce_sink_flops {net {depth 3}} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            if {![mce_is_clock_gate $master] && ![$master isBlock]} {
+                lappend flops $inst
+            }
+            continue
+        }
+        if {[$master isBlock]} {
+            continue
+        }
+        set next [expr {[mce_is_buffer $master] ? $depth : $depth - 1}]
+        set output [$inst getFirstOutput]
+        if {$next >= 0 && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend flops {*}[mce_sink_flops [$output getNet] $next]
+        }
+    }
+    return $flops
+}

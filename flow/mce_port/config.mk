@@ -1,0 +1,74 @@
+# ============================================================
+# config.mk  port partition flow settings
+# ============================================================
+
+# ---------------- design ----------------
+
+export PLATFORM           = asap7
+export DESIGN_NAME        = mce_port
+export DESIGN_NICKNAME    = mce_port
+
+export VERILOG_FILES      = $(filter-out rtl/common/mce_sram_%,$(sort $(wildcard rtl/common/*.sv))) \
+                            $(sort $(wildcard rtl/port/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE           = constraints/mce_port_flow.sdc
+export MCE_SDC_FILE       = constraints/mce_port_flow.sdc
+
+# ---------------- libraries ----------------
+
+# LVT first gives the flops and clock buffers. SLVT is held under 28% of the cells.
+export ASAP7_USE_VT          = LVT RVT SLVT
+export CORNER                = WC
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = flow/lib/parasitics.tcl
+
+# ---------------- synthesis ----------------
+
+# The stock adder map and ABC's script in synth leave 1 GHz out of reach at this size.
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_MEMORY_MAX_BITS  = 16384
+
+# ---------------- floorplan ----------------
+
+# The partition's width follows from the top: four partitions and five channels span the top's core, which is
+# 3:2 and holds eight outlines plus the top's cells and macros at 52%. MCE_TOP_AREA is the top's synthesized cell
+# area plus its twelve SRAMs (6,927 um2).
+export MCE_UTILIZATION     = 58
+export MCE_TOP_UTILIZATION = 52
+export MCE_TOP_AREA        = 11227
+export MCE_TOP_ASPECT      = 1.5
+export MCE_CHANNEL         = 8.0
+export MCE_CORE_MARGIN     = 0.54
+
+export PRE_FLOORPLAN_TCL  = flow/mce_port/floorplan.tcl
+export FOOTPRINT_TCL      = flow/mce_port/pins.tcl
+export POST_FLOORPLAN_TCL = flow/mce_port/scan_swap.tcl
+export PDN_TCL            = flow/mce_port/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------- placement ----------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = flow/mce_port/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
+
+# ---------------- clock tree ----------------
+
+# A BUFx12 tree on M5 and above keeps the insertion near the link target of 350 ps.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/lib/clock.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------- reports ----------------
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,86 @@
+# ============================================================
+# config.mk  top level flow settings
+# ============================================================
+
+# ---------------- design ----------------
+
+export PLATFORM           = asap7
+export DESIGN_NAME        = mce_top
+export DESIGN_NICKNAME    = mce_top
+
+# The partition is a hardened block here: its ports come from its timing view, since its RTL would hand the
+# black box a parameter that the view lacks.
+export VERILOG_FILES      = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE           = constraints/mce_top_flow.sdc
+export MCE_SDC_FILE       = constraints/mce_top_flow.sdc
+
+# ---------------- macros ----------------
+
+MCE_PORT_VIEWS  = build/flow/mce_port/abstract
+MCE_SRAM_LEFS   = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+MCE_SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+export ADDITIONAL_LEFS = $(MCE_SRAM_LEFS) $(MCE_PORT_VIEWS)/mce_port.lef
+export ADDITIONAL_LIBS = $(MCE_SRAM_LIBS) $(MCE_PORT_VIEWS)/mce_port_slow.lib
+
+# ---------------- libraries ----------------
+
+# LVT first gives the flops and clock buffers. SLVT is held under 28% of the cells.
+export ASAP7_USE_VT          = LVT RVT SLVT
+export CORNER                = WC
+export CORNERS               = slow fast
+# The SRAMs have one typical view, used at both corners with the SDC's 10% derate.
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(MCE_SRAM_LIBS) $(MCE_PORT_VIEWS)/mce_port_slow.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(MCE_SRAM_LIBS) $(MCE_PORT_VIEWS)/mce_port_fast.lib
+export LAYER_PARASITICS_FILE = flow/lib/parasitics.tcl
+
+# ---------------- synthesis ----------------
+
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_MEMORY_MAX_BITS  = 16384
+
+# ---------------- floorplan ----------------
+
+export MCE_UTILIZATION   = 52
+export MCE_ASPECT        = 1.5
+export MCE_CORE_MARGIN   = 2.16
+export MCE_MAX_CHANNEL   = 12.0
+export MCE_FENCE_REACH   = 20.0
+
+export PRE_FLOORPLAN_TCL   = flow/mce_top/floorplan.tcl
+export FOOTPRINT_TCL       = flow/mce_top/pins.tcl
+export POST_FLOORPLAN_TCL  = flow/mce_top/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/mce_top/macros.tcl
+export PDN_TCL             = flow/mce_top/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------- placement ----------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Repair buffers on nets that cross a partition land inside its outline, up to 40 um from the nearest row.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 200}
+export POST_GLOBAL_PLACE_TCL  = flow/mce_top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
+
+# ---------------- clock tree ----------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/lib/clock.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------- reports ----------------
+
+export SKIP_REPORT_METRICS = 1
+export GDS_ALLOW_EMPTY     = fakeram.*

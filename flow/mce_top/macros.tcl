@@ -1,0 +1,158 @@
+# ============================================================
+# macros.tcl  top partitions, bank SRAMs, keep-outs, fence region
+# ============================================================
+
+source flow/lib/setup.tcl
+source flow/mce_top/geometry.tcl
+
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set geometry [mce_top_geometry]
+lassign [dict get $geometry core]  x0 y0 x1 y1
+lassign [dict get $geometry spine] spine_x0 spine_y0 spine_x1 spine_y1
+set gap 1.08
+
+# ---------------- partitions ----------------
+
+set partitions [mce_instances_of mce_port]
+if {[llength $partitions] != 8} {
+    utl::error FLW 940 "macros: expected 8 partitions, found [llength $partitions]"
+}
+foreach name $partitions {
+    regexp {([0-9]+)$} $name -> index
+    lassign [mce_top_partition_place $geometry $index] x y orientation
+    mce_place_macro $name $x $y $orientation
+}
+
+# ---------------- spine zones ----------------
+
+# The spine holds, west to east, the roots, registers and fence unit, bank 0, the crossbar and drain, and bank 1.
+# Each bank's SRAMs take a fixed width, and the rest of the spine is shared by the zones' register areas: only
+# registers and clock gates keep their hierarchical names through synthesis.
+proc mce_zone_of {name} {
+    if {[regexp {^u_bank_([01])[./]} $name -> bank]} {
+        return bank_$bank
+    }
+    if {[regexp {^(u_clock_reset|u_regs|u_fence)[./]} $name]} {
+        return west
+    }
+    return centre
+}
+
+set zone_area [dict create west 0.0 bank_0 0.0 centre 0.0 bank_1 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+        continue
+    }
+    dict set zone_area [mce_zone_of [$inst getName]] \
+        [expr {[dict get $zone_area [mce_zone_of [$inst getName]]] + [$master getArea] / double($dbu * $dbu)}]
+}
+
+set data_srams   [mce_instances_of fakeram7_64x256]
+set record_srams [mce_instances_of fakeram7_64x28]
+lassign [mce_macro_size [lindex $data_srams 0]]   data_width   data_height
+lassign [mce_macro_size [lindex $record_srams 0]] record_width record_height
+
+# Turned R90, a 64x256 is data_height wide; the four 64x28 stand in one column beside it.
+set bank_macros [expr {2 * $data_height + $record_width + 3 * $gap}]
+set free_length [expr {($spine_x1 - $spine_x0) - 2 * $bank_macros}]
+set total_area  [tcl::mathop::+ {*}[dict values $zone_area]]
+set zone_length [dict create]
+dict for {zone area} $zone_area {
+    dict set zone_length $zone [expr {$free_length * $area / $total_area}]
+}
+
+# The west zone keeps at least the fence registers' reach, so that no SRAM covers the fence and AXI4-Lite pins.
+set west_minimum $::env(MCE_FENCE_REACH)
+if {[dict get $zone_length west] < $west_minimum} {
+    set shortfall [expr {$west_minimum - [dict get $zone_length west]}]
+    set others    [expr {$free_length - [dict get $zone_length west]}]
+    foreach zone {bank_0 centre bank_1} {
+        dict set zone_length $zone [expr {[dict get $zone_length $zone] * (1.0 - $shortfall / $others)}]
+    }
+    dict set zone_length west $west_minimum
+}
+
+set west_end    [expr {$spine_x0 + [dict get $zone_length west]}]
+set bank_0_end  [expr {$west_end + $bank_macros + [dict get $zone_length bank_0]}]
+set centre_end  [expr {$bank_0_end + [dict get $zone_length centre]}]
+set bank_1_end  $spine_x1
+
+# ---------------- bank SRAMs ----------------
+
+# Data SRAMs flank their bank's logic with the pins on top (MXR90), facing the band where the logic sits. The
+# record SRAMs stand in a column beside the outer data SRAM, pins toward the logic.
+proc mce_place_bank {bank x_start x_end data_srams record_srams} {
+    upvar data_height data_height record_width record_width record_height record_height spine_y0 spine_y0 gap gap
+    set data   [lsort -dictionary [lsearch -all -inline -glob $data_srams "u_bank_${bank}*"]]
+    set record [lsort -dictionary [lsearch -all -inline -glob $record_srams "u_bank_${bank}*"]]
+    if {[llength $data] != 2 || [llength $record] != 4} {
+        utl::error FLW 941 "macros: bank $bank has [llength $data] data and [llength $record] record SRAMs"
+    }
+    set y      [mce_snap [expr {$spine_y0 + $gap}] 0.54]
+    set west_x [mce_snap [expr {$x_start + $gap}] 0.432]
+    set east_x [mce_snap [expr {$x_end - $gap - $data_height}] 0.432]
+
+    # Bank 0's outer SRAM is its western one, bank 1's its eastern one.
+    if {$bank == 0} {
+        set outer_x     $west_x
+        set inner_x     $east_x
+        set column_x    [mce_snap [expr {$west_x + $data_height + $gap}] 0.432]
+        set orientation MY
+    } else {
+        set outer_x     $east_x
+        set inner_x     $west_x
+        set column_x    [mce_snap [expr {$east_x - $gap - $record_width}] 0.432]
+        set orientation R0
+    }
+    mce_place_macro [lindex $data 0] $outer_x $y MXR90
+    mce_place_macro [lindex $data 1] $inner_x $y MXR90
+
+    set row 0
+    foreach name $record {
+        mce_place_macro $name $column_x [mce_snap [expr {$y + $row * ($record_height + $gap)}] 0.54] $orientation
+        incr row
+    }
+}
+
+mce_place_bank 0 $west_end   $bank_0_end $data_srams $record_srams
+mce_place_bank 1 $centre_end $bank_1_end $data_srams $record_srams
+
+# ---------------- keep-outs ----------------
+
+# A strip along each partition's inner edge keeps its pins reachable.
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    set left  [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    if {[$box yMin] > ($y0 + 1.0) * $dbu} {
+        set edge [expr {[$box yMin] / double($dbu)}]
+        mce_keepout $left [expr {$edge - $gap}] $right $edge
+    } else {
+        set edge [expr {[$box yMax] / double($dbu)}]
+        mce_keepout $left $edge $right [expr {$edge + $gap}]
+    }
+}
+
+# ---------------- fence registers ----------------
+
+# The fence interface leaves about 320 ps for wire and the first flop, so its registers stay near the west pins.
+set fence_flops {}
+foreach bterm [$block getBTerms] {
+    if {![string match fence_* [$bterm getName]]} {
+        continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set source [mce_source_inst [$bterm getNet]]
+        if {$source ne "" && [[$source getMaster] isSequential]} {
+            lappend fence_flops $source
+        }
+    } else {
+        lappend fence_flops {*}[mce_sink_flops [$bterm getNet]]
+    }
+}
+set fence_flops [lsort -unique $fence_flops]
+set reach [expr {$::env(MCE_FENCE_REACH) - 2.0}]
+mce_region fence_io $x0 $spine_y0 [expr {$x0 + $reach}] $spine_y1 $fence_flops
+utl::info FLW 942 "macros: [llength $fence_flops] fence registers kept within $::env(MCE_FENCE_REACH) um of the west edge"

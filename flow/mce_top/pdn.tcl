@@ -1,0 +1,50 @@
+# ============================================================
+# pdn.tcl  top power grid to M9, partition and SRAM grids
+# ============================================================
+
+# ---------------- supplies ----------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------- core grid ----------------
+
+# M8 and M9 carry the bumps' current down to M7, and the M9 straps are the supply pins. The M6-M7 and M8-M9
+# vias need wider cut pitches than pdngen's defaults, or they break the deck's V6 spacing and the stream-out check.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.60  -spacing 0.40  -pitch 20.00 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.60  -spacing 0.40  -pitch 20.00 -offset 4.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---------------- partitions ----------------
+
+# The partitions' supply pins are their M6 straps, joined from the top's M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mce_port -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ---------------- SRAMs ----------------
+
+# The SRAMs' M4 straps are joined from M5 where they run east to west (R0, MY) and from M6 where the
+# macro is turned (MXR90). The grid's own M5 straps reach the record SRAMs that the core straps miss.
+# No halo: the core straps must reach the rows left between an SRAM and a partition.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} \
+    -halo {0 0 0 0}
+add_pdn_stripe  -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.70 -offset 0.300
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_connect -grid srams -layers {M5 M6}
