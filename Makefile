@@ -1,0 +1,75 @@
+# ==============================================================
+# Makefile  Cobbler-MCE build, checks and sign-off
+# ==============================================================
+
+SHELL       := /bin/bash
+NUM_CORES   ?= 8
+FLOW_CORES  ?= $(NUM_CORES)
+export TMPDIR ?= /tmp
+
+include tb/tb.mk
+include flow/flow.mk
+include model/model.mk
+
+PORT_RESULTS := build/flow/mce_port/results
+TOP_RESULTS  := build/flow/mce_top/results
+
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-fault depths signoff views clean
+
+all: mce_top-place
+
+# ---------------- continuous integration ----------------
+
+# Each step prints its own verdict; the summary line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-flow ci-early ci-floorplan ci-floorplan-fault; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci step $$step: FAIL"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/mce_top.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_function
+
+# The partition through global placement and repair; the flow stops on unconstrained endpoints, unmatched
+# constraints, illegal macros and unconnected supplies (flow/lib/place_report.tcl).
+ci-flow: mce_port-place-report
+
+ci-early: ci-flow
+	signoff run signoff/mce_port.toml --early $(PORT_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/ci_early_port
+	$(MAKE) --no-print-directory mce_top-synth
+	signoff run signoff/mce_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(NUM_CORES) --out build/signoff/ci_early_top
+
+ci-floorplan: ci-flow
+	MCE_LEVEL=mce_port MCE_START_ODB=$(PORT_RESULTS)/2_1_floorplan.odb MCE_PLACED=$(PORT_RESULTS)/3_place.odb \
+	  MCE_CONFIG=flow/mce_port/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a partition with a pin on the wrong edge and a broken chain.
+ci-floorplan-fault: ci-flow
+	mkdir -p build/checks
+	MCE_PLACED=$(PORT_RESULTS)/3_place.odb MCE_FAULTY=build/checks/faulty.odb \
+	  openroad -exit -no_init tests/cases/floorplan_fault.tcl > build/checks/fault.log 2>&1
+	! MCE_LEVEL=mce_port MCE_START_ODB=$(PORT_RESULTS)/2_1_floorplan.odb MCE_PLACED=build/checks/faulty.odb \
+	  MCE_CONFIG=flow/mce_port/config.mk openroad -exit -no_init scripts/check_floorplan.tcl > build/checks/fault_check.log 2>&1
+	grep -q "FAIL  pins/sides" build/checks/fault_check.log
+	grep -q "FAIL  scan/chains" build/checks/fault_check.log
+	@echo "floorplan check fails on the planted faults"
+
+# ---------------- own checks ----------------
+
+depths:
+	bash tests/run_depths.sh
+
+# ---------------- sign-off ----------------
+
+signoff: mce_port-final mce_top-final
+	signoff run signoff/mce_port.toml -j $(NUM_CORES)
+	signoff run signoff/mce_top.toml -j $(NUM_CORES)
+
+clean:
+	rm -rf build/flow build/signoff build/tb build/checks
