@@ -14,27 +14,36 @@ include model/model.mk
 PORT_RESULTS := build/flow/mce_port/results
 TOP_RESULTS  := build/flow/mce_top/results
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-fault depths signoff views clean
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean
 
 all: mce_top-place
 
 # ---------------- continuous integration ----------------
 
-# Each step prints its own verdict; the summary line counts them.
+# The function checks run beside the flow; each step prints its own verdict and the summary line counts them.
 ci:
-	@passed=0; failed=0; \
-	for step in ci-function ci-flow ci-early ci-floorplan ci-floorplan-fault; do \
-	  if $(MAKE) --no-print-directory $$step; then \
+	@mkdir -p build/ci; \
+	$(MAKE) --no-print-directory ci-function NUM_CORES=6 > build/ci/function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; \
+	for step in ci-flow ci-early ci-floorplan ci-floorplan-fault; do \
+	  if $(MAKE) --no-print-directory $$step FLOW_CORES=8; then \
 	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "ci step $$step: FAIL"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	if wait $$function_job; then \
+	  echo "ci step ci-function: pass"; passed=$$((passed + 1)); \
+	else \
+	  echo "ci step ci-function: FAIL"; failed=$$((failed + 1)); \
+	fi; \
+	tail -25 build/ci/function.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/mce_top.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_function
+	signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_function
+	signoff run signoff/mce_port.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_function_port
 
 # The partition through global placement and repair; the flow stops on unconstrained endpoints, unmatched
 # constraints, illegal macros and unconnected supplies (flow/lib/place_report.tcl).
@@ -59,6 +68,11 @@ ci-floorplan-fault: ci-flow
 	grep -q "FAIL  pins/sides" build/checks/fault_check.log
 	grep -q "FAIL  scan/chains" build/checks/fault_check.log
 	@echo "floorplan check fails on the planted faults"
+
+# The top is placed outside CI.
+check-floorplan-top: mce_top-place
+	MCE_LEVEL=mce_top MCE_START_ODB=$(TOP_RESULTS)/2_1_floorplan.odb MCE_PLACED=$(TOP_RESULTS)/3_place.odb \
+	  MCE_CONFIG=flow/mce_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 # ---------------- own checks ----------------
 

@@ -22,13 +22,34 @@ array set target_chains      { mce_port 4    mce_top 8 }
 set utilization_tolerance 1.5
 set channel_limit         12.0
 
+# ---------------- open items ----------------
+
+# Rows of signoff/pending keyed floorplan.LEVEL.ITEM are known misses: they print as OPEN and do not fail the run.
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending r]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^floorplan\.(\S+)\.(\S+)\s} $line -> row_level row_item] && $row_level eq $level} {
+            lappend pending $row_item
+        }
+    }
+    close $handle
+}
+
 # ---------------- reporting ----------------
 
 proc verdict {name ok text} {
-    global failed checked
+    global failed checked pending
     incr checked
     if {$ok} {
-        puts [format "pass  %-28s %s" $name $text]
+        if {$name in $pending} {
+            puts [format "FAIL  %-28s %s (passes, so its row in signoff/pending must go)" $name $text]
+            incr failed
+        } else {
+            puts [format "pass  %-28s %s" $name $text]
+        }
+    } elseif {$name in $pending} {
+        puts [format "OPEN  %-28s %s" $name $text]
     } else {
         puts [format "FAIL  %-28s %s" $name $text]
         incr failed
