@@ -12,9 +12,10 @@ include flow/flow.mk
 include model/model.mk
 
 PORT_RESULTS := build/flow/mce_port/results
+CHECK_SDC    ?= constraints/mce_port_func.sdc
 TOP_RESULTS  := build/flow/mce_top/results
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean
+.PHONY: all ci ci-function ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean
 
 all: mce_top-place
 
@@ -25,7 +26,7 @@ ci:
 	@mkdir -p build/ci; \
 	$(MAKE) --no-print-directory ci-function NUM_CORES=6 > build/ci/function.log 2>&1 & function_job=$$!; \
 	passed=0; failed=0; \
-	for step in ci-flow ci-early ci-floorplan ci-floorplan-fault; do \
+	for step in ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault; do \
 	  if $(MAKE) --no-print-directory $$step FLOW_CORES=8; then \
 	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
 	  else \
@@ -45,9 +46,18 @@ ci-function:
 	signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_function
 	signoff run signoff/mce_port.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_function_port
 
-# The partition through global placement and repair; the flow stops on unconstrained endpoints, unmatched
-# constraints, illegal macros and unconnected supplies (flow/lib/place_report.tcl).
+# The partition through global placement and repair, then a gate that fails on a name in the SDC that matches
+# nothing, an unconstrained endpoint, an illegal placement or macro, or a supply pin on no net.
 ci-flow: mce_port-place-report
+	$(call flow_orfs,mce_port) run RUN_SCRIPT=scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_place_check \
+	  MCE_PLACED=$(PORT_RESULTS)/3_place.odb MCE_SDC=$(CHECK_SDC)
+
+# The same gate must fail on an SDC that names a port the partition does not have.
+ci-flow-fault: ci-flow
+	mkdir -p build/checks
+	! $(MAKE) --no-print-directory -o mce_port-place-report ci-flow CHECK_SDC=tests/cases/unmatched_port.sdc > build/checks/flow_fault.log 2>&1
+	grep -q "FAIL  sdc/unmatched" build/checks/flow_fault.log
+	@echo "placed-design gate fails on the planted unmatched name"
 
 ci-early: ci-flow
 	signoff run signoff/mce_port.toml --early $(PORT_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/ci_early_port
