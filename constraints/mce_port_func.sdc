@@ -54,17 +54,20 @@ set_output_delay {*}$link_clock -min 20  $link_outputs
 set core_clock [at_mean_arrival core_clk]
 
 set ingress_outputs [get_ports {ingress_valid ingress_data* ingress_be* ingress_addr* ingress_group*}]
-set status_outputs  [get_ports {credit_header* credit_data* credit_line* fence_reply link_reset}]
+set credit_outputs  [get_ports {credit_header* credit_data* credit_line*}]
+set fence_outputs   [get_ports {fence_reply link_reset}]
 set bus_inputs      [get_ports {bus_valid bus_data* bus_be* bus_beat* bus_addr* bus_group*}]
 
-set_input_delay  {*}$core_clock -max 650 [get_ports ingress_ready]
-set_input_delay  {*}$core_clock -max 450 $bus_inputs
+# Budgets from the specification's partition port budgets: the top's share of each path plus half its slack.
+set_input_delay  {*}$core_clock -max 500 [get_ports ingress_ready]
+set_input_delay  {*}$core_clock -max 550 $bus_inputs
 set_input_delay  {*}$core_clock -max 550 [get_ports fence_hold]
-set_input_delay  {*}$core_clock -max 500 [get_ports core_rst_n]
+set_input_delay  {*}$core_clock -max 650 [get_ports core_rst_n]
 set_input_delay  {*}$core_clock -min 20  [get_ports {ingress_ready bus_* fence_hold core_rst_n}]
 
-set_output_delay {*}$core_clock -max 600 $ingress_outputs
-set_output_delay {*}$core_clock -max 600 $status_outputs
+set_output_delay {*}$core_clock -max 500 $ingress_outputs
+set_output_delay {*}$core_clock -max 500 $credit_outputs
+set_output_delay {*}$core_clock -max 550 $fence_outputs
 set_output_delay {*}$core_clock -min 20  [get_ports {ingress_valid ingress_data* ingress_be* ingress_addr* ingress_group* credit_* fence_reply link_reset}]
 
 # ---------------- scan and test ----------------
@@ -73,6 +76,12 @@ set_input_delay  {*}$core_clock -max 600 [get_ports scan_in*]
 set_input_delay  {*}$core_clock -min 20  [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 600 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 20  [get_ports scan_out*]
+
+# The timing view keeps the scan output paths, because the top's shift mode times the chains through the view.
+if {![info exists ::mce_timing_view]} {
+    # The last flop of each chain reaches scan_out only in shift mode, which times that path against scan_clk.
+    set_false_path -to [get_ports scan_out*]
+}
 
 # ---------------- resets ----------------
 

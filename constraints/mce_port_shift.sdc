@@ -32,15 +32,18 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 
 set scan_clock [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$scan_clock -max 4000 [get_ports {scan_in* scan_en}]
+# The specification gives the partition 4.5 ns of the scan period on each side.
+set_input_delay  {*}$scan_clock -max 4500 [get_ports {scan_in* scan_en}]
 set_input_delay  {*}$scan_clock -min 20   [get_ports {scan_in* scan_en}]
-set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -max 4500 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 20   [get_ports scan_out*]
 
 # ---------------- functional ports ----------------
 
 set data_inputs  [get_ports {rx_valid rx_data* rx_be* rx_addr* rx_group* tx_ready ingress_ready bus_* fence_hold core_rst_n}]
-set data_outputs [get_ports {rx_ready tx_* ingress_valid ingress_data* ingress_be* ingress_addr* ingress_group* credit_* fence_reply link_reset}]
+set data_outputs [get_ports {rx_ready tx_valid tx_data* tx_addr* tx_length* tx_first_be* tx_last_be* tx_group*
+                              tx_sop tx_eop ingress_valid ingress_data* ingress_be* ingress_addr* ingress_group*
+                              credit_* fence_reply link_reset}]
 
 set_input_delay  {*}$scan_clock -max 4000 $data_inputs
 set_input_delay  {*}$scan_clock -min 20   $data_inputs

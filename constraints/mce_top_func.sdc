@@ -93,17 +93,19 @@ set_output_delay {*}$core_clock -min 20   [get_ports cfg_phase]
 
 # ---------------- scan ----------------
 
-set_input_delay  {*}$core_clock -max 600 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 20  [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 600 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 20  [get_ports scan_out*]
 
-# Scan data moves only in shift mode, which times it against scan_clk. The partitions' views relate their scan
-# pins to their own clock pins, which no functional clock of the top can meet.
-set_false_path -from [get_ports scan_in*]
-
-# See above.
+# The last flop of each chain reaches scan_out only in shift mode, which times that path against scan_clk.
 set_false_path -to [get_ports scan_out*]
+
+# Scan data moves only in shift mode. Here the partitions' views relate their scan inputs to the link clocks, so
+# every scan input is bounded like an asynchronous input, and the zero input delay gives the bound a start.
+set_input_delay -clock core_clk 0 [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
+
+# Scan inputs carry no data in this mode, so no hold relation exists.
+set_false_path -hold -from [get_ports scan_in*]
 
 # ---------------- resets ----------------
 

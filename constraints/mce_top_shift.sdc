@@ -8,7 +8,10 @@ source /opt/signoff/sdc.tcl
 
 set scan_period 10000
 
-create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+# The partitions' timing views clock their link registers from the lnk_clk pins. In this mode each partition's
+# link root selects its core_clk pin, which carries scan_clk, so scan_clk is defined on the link clock ports too
+# and reaches those pins as it reaches the link registers.
+create_clock -name scan_clk -period $scan_period [get_ports {scan_clk lnk_clk_*}]
 
 set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
 set_clock_uncertainty -hold  10                           [get_clocks scan_clk]
@@ -42,12 +45,15 @@ set_input_delay  {*}$scan_clock -min 20   [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 20   [get_ports scan_out*]
 
-# ---------------- core-side ports ----------------
+# ---------------- functional ports ----------------
 
 set data_inputs  [get_ports {fence_req_valid fence_req_source* cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata*
-                             cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}]
+                             cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready rx*_valid rx*_data*
+                             rx*_be* rx*_addr* rx*_group* tx*_ready}]
 set data_outputs [get_ports {fence_req_ready fence_ack_valid fence_ack_source* cfg_awready cfg_wready cfg_bvalid
-                             cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_phase}]
+                             cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_phase rx*_ready tx*_valid
+                             tx*_data* tx*_addr* tx*_length* tx*_first_be* tx*_last_be* tx*_group* tx*_sop
+                             tx*_eop}]
 
 set_input_delay  {*}$scan_clock -max 4000 $data_inputs
 set_input_delay  {*}$scan_clock -min 20   $data_inputs

@@ -27,8 +27,10 @@ FLOW_LEVELS = mce_port mce_top
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs
 
+# Sign-off and the early check read the synthesized netlist as 1_synth.v.
 $(1)-synth:
 	$$(call flow_orfs,$(1)) synth
+	cp $(FLOW_BUILD)/$(1)/results/1_2_yosys.v $(FLOW_BUILD)/$(1)/results/1_synth.v
 
 $(1)-floorplan: $(1)-synth
 	$$(call flow_orfs,$(1)) floorplan
@@ -38,10 +40,10 @@ $(1)-place: $(1)-floorplan
 
 $(1)-place-report: $(1)-place
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
-	    MCE_PICTURE_DIR=$(FLOW_BUILD)/$(1)/reports
-	sed -n '/GRT-0096/,/GRT-0014/p' $(FLOW_BUILD)/$(1)/logs/3_place_report.log > $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/place_pictures.tcl RUN_LOG_NAME_STEM=3_place_pictures \
 	    MCE_PICTURE_DIR=$(FLOW_BUILD)/$(1)/reports OPENROAD_CMD="openroad -gui -no_init -threads $(FLOW_CORES)"
+	sed -n '/GRT-0096/,/GRT-0014/p' $(FLOW_BUILD)/$(1)/logs/3_place_report.log > $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
+	grep -q GRT-0096 $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
+	cat $(FLOW_BUILD)/$(1)/reports/3_place_congestion_columns.txt >> $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
 
 $(1)-cts: $(1)-place
 	$$(call flow_orfs,$(1)) cts
@@ -62,8 +64,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # ---------------- partition abstract ----------------
 
 # Each corner's view is written in a session of its own, since with several corners loaded every view gets the
-# slow corner's clock-to-output. MCE_ABSTRACT_STAGE picks the database (3_place before the partition is routed,
-# with a trial tree).
+# slow corner's clock-to-output. The typical view serves sign-off's power check. MCE_ABSTRACT_STAGE picks the
+# database (3_place before the partition is routed, with a trial tree).
 MCE_ABSTRACT_STAGE ?= 3_place
 
 MCE_PORT_VIEWS = $(FLOW_BUILD)/mce_port/abstract
@@ -77,5 +79,7 @@ $(MCE_PORT_VIEWS)/mce_port.lef: $(FLOW_BUILD)/mce_port/results/$(MCE_ABSTRACT_ST
 	    MCE_VIEW_CORNER=slow MCE_ABSTRACT_STAGE=$(MCE_ABSTRACT_STAGE) MCE_VIEW_DIR=$(MCE_PORT_VIEWS)
 	$(call flow_orfs,mce_port) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	    MCE_VIEW_CORNER=fast MCE_ABSTRACT_STAGE=$(MCE_ABSTRACT_STAGE) MCE_VIEW_DIR=$(MCE_PORT_VIEWS)
+	$(call flow_orfs,mce_port) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	    MCE_VIEW_CORNER=typical MCE_ABSTRACT_STAGE=$(MCE_ABSTRACT_STAGE) MCE_VIEW_DIR=$(MCE_PORT_VIEWS)
 
 mce_top-synth: mce_port-abstract

@@ -46,3 +46,77 @@ scheme = "reset"
 from   = ["lnk_rst_n"]
 modes  = ["func"]
 reason = "the link reset pin is asynchronous and is released through the link domain's own synchronizer"
+
+# ---------------- port budgets ----------------
+
+# The partition's budgets are derived from the top's in the specification's
+# partition port budget section; link ports keep the top's 350/350 ps.
+
+[[timing.port]]
+name      = "rx_*"
+modes     = ["func"]
+input_ns  = [0.02, 0.35]
+output_ns = [0.02, 0.35]
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["func"]
+input_ns  = [0.02, 0.35]
+output_ns = [0.02, 0.35]
+
+[[timing.port]]
+name      = "ingress_ready"
+modes     = ["func"]
+input_ns  = [0.02, 0.5]
+
+[[timing.port]]
+name      = "ingress_*"
+modes     = ["func"]
+output_ns = [0.02, 0.5]
+
+[[timing.port]]
+name      = "bus_*"
+modes     = ["func"]
+input_ns  = [0.02, 0.55]
+
+[[timing.port]]
+name      = "credit_*"
+modes     = ["func"]
+output_ns = [0.02, 0.5]
+
+[[timing.port]]
+name      = "fence_hold"
+modes     = ["func"]
+input_ns  = [0.02, 0.55]
+
+[[timing.port]]
+name      = "fence_reply"
+modes     = ["func"]
+output_ns = [0.02, 0.55]
+
+[[timing.port]]
+name      = "link_reset"
+modes     = ["func"]
+output_ns = [0.02, 0.55]
+
+[[timing.port]]
+name      = "core_rst_n"
+modes     = ["func"]
+input_ns  = [0.02, 0.65]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.02, 4.5]
+output_ns = [0.02, 4.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 4.0]
+output_ns = [0.02, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4

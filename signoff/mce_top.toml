@@ -35,7 +35,7 @@ model = ["rtl/sram_models/fakeram7_64x28.sv"]
 name = "mce_port"
 lef  = "build/flow/mce_port/abstract/mce_port.lef"
 gds  = "build/flow/mce_port/results/6_final.gds"
-lib  = { slow = "build/flow/mce_port/abstract/mce_port_slow.lib", fast = "build/flow/mce_port/abstract/mce_port_fast.lib" }
+lib  = { slow = "build/flow/mce_port/abstract/mce_port_slow.lib", typical = "build/flow/mce_port/abstract/mce_port_typical.lib", fast = "build/flow/mce_port/abstract/mce_port_fast.lib" }
 
 # ---------------- scan ----------------
 
@@ -52,3 +52,18 @@ scheme = "reset"
 from   = ["core_rst_n", "lnk_rst_n_*"]
 modes  = ["func"]
 reason = "reset pins are asynchronous and each is released through its own domain's synchronizer"
+
+# ---------------- port budgets ----------------
+
+# Shift mode times every functional port against scan_clk at the scan budget.
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 4.0]
+output_ns = [0.02, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4

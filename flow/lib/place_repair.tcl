@@ -10,6 +10,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
+
+# Repair buffers from this stage and the resizer before it join no supply until the rules are applied again.
+global_connect
 estimate_parasitics -placement
 
 # ---------------- reports ----------------

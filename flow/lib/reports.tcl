@@ -88,6 +88,97 @@ proc mce_report_timing {file scene} {
     report_worst_slack -max -digits 1 >> $file
 }
 
+# ---------------- congestion ----------------
+
+# Routing usage of the trial route at each SRAM column of the spine, from the congestion map's bins (usage over
+# capacity in percent, over 100 where a bin overflows). A column is the x span of SRAMs that overlap in x, taken
+# between the partition rows, since the partitions' own bins read as full.
+proc mce_report_column_usage {map_file file} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set y_low  [expr {[$core yMin] / double($dbu)}]
+    set y_high [expr {[$core yMax] / double($dbu)}]
+    set middle [expr {($y_low + $y_high) / 2.0}]
+
+    set spans {}
+    set rows  0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box    [$inst getBBox]
+        if {[$master getName] eq "mce_port"} {
+            set rows 1
+            if {[$box yMax] / double($dbu) < $middle} {
+                set y_low [expr {max($y_low, [$box yMax] / double($dbu))}]
+            } else {
+                set y_high [expr {min($y_high, [$box yMin] / double($dbu))}]
+            }
+        } elseif {[string match fakeram* [$master getName]]} {
+            lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+
+    # Overlapping spans merge into one column
+    set columns {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span x1 x2
+        if {[llength $columns] > 0 && $x1 <= [lindex $columns end 1]} {
+            lset columns end 1 [expr {max($x2, [lindex $columns end 1])}]
+        } else {
+            lappend columns [list $x1 $x2]
+        }
+    }
+
+    set whole   [expr {$rows ? "spine" : "core"}]
+    set regions [list [list $whole 0 1e9]]
+    set index 0
+    foreach column $columns {
+        lappend regions [list column_$index {*}$column]
+        incr index
+    }
+    set figures [dict create]
+    foreach region $regions {
+        dict set figures [lindex $region 0] [list 0 0 0.0]
+    }
+
+    set in [open $map_file]
+    gets $in header
+    while {[gets $in line] >= 0} {
+        lassign [split $line ,] x1 y1 x2 y2 value
+        set x [expr {($x1 + $x2) / 2.0}]
+        set y [expr {($y1 + $y2) / 2.0}]
+        if {$y < $y_low || $y > $y_high} {
+            continue
+        }
+        foreach region $regions {
+            lassign $region name low high
+            if {$x >= $low && $x <= $high} {
+                lassign [dict get $figures $name] bins over worst
+                incr bins
+                if {$value > 100.0} {
+                    incr over
+                }
+                dict set figures $name [list $bins $over [expr {max($worst, $value)}]]
+            }
+        }
+    }
+    close $in
+
+    set out [open $file w]
+    puts $out [format "Trial route usage per gcell over y %.1f to %.1f um (the %s)" $y_low $y_high $whole]
+    puts $out [format "%-10s %16s %8s %10s %10s" region x_span_um bins over_100% worst_%]
+    foreach region $regions {
+        lassign $region name low high
+        set span [expr {$name eq $whole ? "all" : [format "%.1f-%.1f" $low $high]}]
+        lassign [dict get $figures $name] bins over worst
+        puts $out [format "%-10s %16s %8d %10d %10.0f" $name $span $bins $over $worst]
+    }
+    if {[llength $columns] == 0} {
+        puts $out "No SRAMs at this level, so no SRAM columns."
+    }
+    close $out
+}
+
 # ---------------- pictures ----------------
 
 proc mce_save_pictures {directory stem} {
@@ -97,7 +188,9 @@ proc mce_save_pictures {directory stem} {
     set die   [$block getDieArea]
     set area  [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
                    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-    set resolution [expr {[$die dx] / double($dbu) / 640.0}]
+    # Cells of a few hundred nanometres are drawn only at a fine scale, so the pictures are drawn 2,400 pixels
+    # wide and reduced.
+    set resolution [expr {[$die dx] / double($dbu) / 2400.0}]
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -106,20 +199,25 @@ proc mce_save_pictures {directory stem} {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Signal" visible false
 
-    # Rails and M5 straps would hide the cells.
-    foreach layer {M1 M2 M5} {
-        gui::set_display_controls "Layers/$layer" visible false
-    }
+    # The supply rails and straps would hide the cells.
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -area $area -resolution $resolution $directory/${stem}_layout.png
+    mce_shrink_picture $directory/${stem}_layout.png
 
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
     save_image -area $area -resolution $resolution $directory/${stem}_congestion.png
+    mce_shrink_picture $directory/${stem}_congestion.png
     gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 }
 
+# Reduced to 480 pixels wide and a palette of 64 colours, each picture stays under 300 KB.
+proc mce_shrink_picture {file} {
+    exec convert $file -resize 480x -strip -colors 64 PNG8:$file
+}

@@ -23,6 +23,7 @@ export CORNER                = WC
 export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = flow/lib/parasitics.tcl
 
 # ---------------- synthesis ----------------
@@ -37,10 +38,11 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 
 # The partition's width follows from the top: four partitions and five channels span the top's core, which is
 # 3:2 and holds eight outlines plus the top's cells and macros at 52%. MCE_TOP_AREA is the top's synthesized cell
-# area plus its twelve SRAMs (6,927 um2).
+# area, 11,336 um2 (yosys's chip area of mce_top less the Liberty areas of its partitions and SRAMs), plus the
+# LEF outlines of its twelve SRAMs, 6,927 um2. Redo it when the top's RTL changes.
 export MCE_UTILIZATION     = 58
 export MCE_TOP_UTILIZATION = 52
-export MCE_TOP_AREA        = 11227
+export MCE_TOP_AREA        = 18262
 export MCE_TOP_ASPECT      = 1.5
 export MCE_CHANNEL         = 8.0
 export MCE_CORE_MARGIN     = 0.54
@@ -59,6 +61,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = flow/mce_port/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
+
+# The trial global route after placement keeps the router's stock number of rip-up passes.
+export MCE_ROUTE_ITERATIONS   = 50
 
 # ---------------- clock tree ----------------
 

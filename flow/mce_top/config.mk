@@ -73,6 +73,10 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 200}
 export POST_GLOBAL_PLACE_TCL  = flow/mce_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
 
+# The trial global route after placement is capped at five rip-up passes, about two minutes each here, so
+# its overflow reads higher than a full route's.
+export MCE_ROUTE_ITERATIONS   = 5
+
 # ---------------- clock tree ----------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
