@@ -152,9 +152,11 @@ proc expected_edge {level name} {
     if {[regexp {^(rx|tx)([0-7])_} $name -> kind index] || [regexp {^lnk_(?:clk|rst_n)_([0-7])$} $name -> index]} {
         return [expr {$index < 4 ? "north" : "south"}]
     }
-    if {[regexp {^(scan_in|scan_out|scan_en|scan_clk)} $name]} {
+    if {[regexp {^(scan_in|scan_out|scan_en)} $name]} {
         return east
     }
+
+    # The clock root and its test multiplexer sit mid-west, so scan_clk enters there with core_clk.
     return west
 }
 
