@@ -1,0 +1,21 @@
+.. ============================================================
+.. runs.rst  table of implementation runs
+.. ============================================================
+
+Runs
+====
+
+Each row is one run of the flow; the record named in the last column holds
+its report lines and diagnosis. Setup slack is at the slow corner (SS, 5%
+OCV, 30 ps uncertainty). Hold and DRC are not judged before the clock tree
+and routing; overflow is the trial global route's.
+
+========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
+Run                       Level     Stage       WNS (ps)  TNS (ns)    Hold     Overflow     DRC    Cells um2   Record
+========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
+first RTL                 mce_port  placement   +3.1      0           n/a      not run      n/a    4,393       2026-12-25_placement
+rx path                   mce_port  placement   +13.0     0           n/a      0            n/a    4,134       2026-12-25_placement
+ingress skid              mce_top   placement   -68.6     -20.6       n/a      stopped      n/a    11,191      2026-12-25_placement
+four formatter lines      mce_port  placement   +49.1     0           n/a      0            n/a    4,568       2026-12-25_placement
+four drain buffers, keep  mce_top   placement   -3.7      -0.01       n/a      378,372      n/a    13,311      2026-12-25_placement
+========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

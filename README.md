@@ -8,7 +8,7 @@ replicates each line to every port of its group. It is built on ASAP7 for a
 and placed eight times, and the top `mce_top` with the crossbar, the two banks
 and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
-![mce_top placed, slow-corner setup at placement](runs/pictures/mce_top_layout.png)
+![mce_top placed: global-route congestion over the spine](runs/pictures/mce_top_place_congestion.png)
 
 **Not signed off.** The design is at the trial netlist: full RTL that passes
 its testbench, and both levels placed on the floorplan. Clock trees, routing,
@@ -16,14 +16,62 @@ GDS and the full sign-off run are not done yet.
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT` unless the row names another run;
-each run's record is in `runs/`.
+The table gives each target of the specification against what has been
+measured so far. Placement figures use estimated parasitics at the slow
+corner (SS, 5% OCV, 30 ps setup uncertainty) and are not sign-off figures.
 
-TARGET_TABLE
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at 1.0 GHz, partition | met at sign-off | +49.1 ps at placement | `runs/2026-12-25_placement.rst`, commit 6d1f908 |
+| Setup at 1.0 GHz, top | met at sign-off | -3.7 ps at placement | same |
+| Hold at every corner | met | not measured (no clock tree) | |
+| `rx_beat_rate_pct` | at least 100 | 100 | testbench workload run, commit 6d1f908 (RTL and bench unchanged since) |
+| `bank_beat_rate_pct` | at least 200 | 200 | same |
+| One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 |
+| Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
+| Partition cells | about 20,000 | 21,795 synthesized, 21,834 placed | `runs/2026-12-25_first_synthesis.rst` |
+| Top cells of its own | about 18,000 | about 76,000 synthesized, 92,381 placed | same; open item |
+| Partition utilization at start | 58% | 57.7% of synthesized cells, 67.4% at placement start with scan flops | floorplan check; open item |
+| Top utilization at start | 52% | 51.9% of synthesized cells, 55.4% at placement start | floorplan check; open item |
+| Die aspect | about 3:2 | 372.8 x 250.6 um (1.49) | placement record |
+| Channels between partitions | at most 12 um | 8.2 um | floorplan check |
+| Top global route | no overflow at the bank columns | 378,372 overflow (capped trial route), spine saturated | placement record; open |
+| SLVT share | at most 28% | 10.8% partition, 10.5% top | placement reports |
+| Clock skew and insertion | item 5 of the requirements | not measured (no tree) | |
+| Hold-buffer share | 8% partition, 10% top | not measured | |
+| Static IR drop | 1% partition, 2% top | not measured | |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | `runs/2026-12-25_mutants.rst` |
+| Protocol models | no error | no error (34.4M and 1.28M states) | `make model` |
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed:
+
+- Specification, interface, integration notes and the design review of the
+  specification (`doc/`), with the plan's earlier findings and the protocol
+  models' counterexamples in one table.
+- Two Murphi models, clean with every rule of the specification.
+- Full RTL of both levels; the twelve testbench runs pass
+  (`signoff run --only lock,design,bench` passes on both levels), mutants pass.
+- Both levels placed at the slow corner with the worst setup slack within
+  50 ps of zero; `signoff run --early` passes on both levels.
+
+Open, each with its figure in `signoff/pending` or in the run records:
+
+- The top's trial global route overflows along the whole spine (378,372 at
+  five rip-up passes). The floorplan must change before routing.
+- The top holds about four times the estimated cells of its own, over the
+  size check's bound of 1.5 x 36,000; the storage that causes it is
+  function.
+- Utilization at placement start is 67% in the partition and 55% at the top,
+  because the outlines are sized before the scan flop swap.
+- The SRAMs have no placement halo, and the cfg_clk divider flop is a scan
+  flop off every chain.
+- Not started: clock trees, routing, GDS, views, the full sign-off run,
+  coverage, the scan shift simulation, flat timing, IR drop and the clock
+  and hold reports.
+
+RTL freeze has not been declared.
 
 ## Using the repository
 
