@@ -244,7 +244,7 @@ begin
   return true;
 end;
 
--- Contract rule frees at pend = 0; the fixed rule also waits for the bus.
+-- The first rule frees at pend = 0; the fixed rule also waits for the bus.
 procedure try_free(k : Buf);
 begin
   if db[k].st = DB_ACTIVE & pend_empty(k) then
