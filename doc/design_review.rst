@@ -430,3 +430,45 @@ case.
      - Evictions go ahead of traffic, within the bounds of the Cobbler-MCE
        Specification, section 2.5.
      - test=fence (fence answer under two-port traffic)
+
+6. Status of the covering runs
+==============================
+
+The covering runs were made on the RTL of commit 6d1f908, in a clean
+checkout through ``make ci`` and by hand for the rest. Their results are
+listed below; a finding stays open until its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Run
+     - Result
+     - Findings it closes, or why they stay open
+   * - Twelve testbench runs (workload, holes, sequences, fence, credit,
+       groups, axi, reset_core, reset_link, reset_min, random seeds 1 and 2)
+     - pass
+     - every finding whose covering column names a testbench run
+   * - ``tests/run_depths.sh`` at depths 6 and 10
+     - pass (100, 100)
+     - the FIFO round trip at both depths
+   * - ``make model``, both models with every rule on
+     - no error
+     - the model counterexamples of section 5
+   * - ``signoff run --early`` on both levels
+     - pass (partial, as an early run is)
+     - the reset pin bounds
+   * - First synthesis record
+     - run
+     - the cell count finding; the top is about four times its estimate,
+       which stays open as the size item
+   * - Placement of the top, trial global route
+     - fail (overflow 378,372 along the whole spine)
+     - the east-west cut at the bank columns and the pin access on the
+       turned SRAMs stay open
+   * - Floorplan check on both placed levels
+     - fail on utilization (67.4% partition, 55.4% top, at placement start)
+     - the top utilization finding stays open
+   * - Placement of both levels, ingress paths at the slow corner
+     - within 50 ps of zero at placement (+49.1 ps partition, -3.7 ps top)
+     - the ingress handshake loop, now two one-way paths through the skid
