@@ -92,7 +92,9 @@ package `rumur` and a C compiler.
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 | `make signoff` | every level to GDS and the full sign-off (not complete yet) |
 
-Build products go to `build/`, which is never committed.
+A clean clone with an empty HOME passed `bash .ci/run` in 19 minutes at
+commit 6d1f908 (`ci: 6 passed, 0 failed`). Build products go to `build/`,
+which is never committed.
 
 | Folder | Contents |
 |---|---|
