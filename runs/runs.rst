@@ -18,4 +18,5 @@ rx path                   mce_port  placement   +13.0     0           n/a      0
 ingress skid              mce_top   placement   -68.6     -20.6       n/a      stopped      n/a    11,191      2026-12-25_placement
 four formatter lines      mce_port  placement   +49.1     0           n/a      0            n/a    4,568       2026-12-25_placement
 four drain buffers, keep  mce_top   placement   -3.7      -0.01       n/a      378,372      n/a    13,311      2026-12-25_placement
+rx path, first tree       mce_port  cts         n/a       n/a         -41.4    n/a          n/a    n/a         2026-12-25_cts_trial
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
