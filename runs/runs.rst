@@ -19,4 +19,6 @@ ingress skid              mce_top   placement   -68.6     -20.6       n/a      s
 four formatter lines      mce_port  placement   +49.1     0           n/a      0            n/a    4,568       2026-12-25_placement
 four drain buffers, keep  mce_top   placement   -3.7      -0.01       n/a      378,372      n/a    13,311      2026-12-25_placement
 rx path, first tree       mce_port  cts         n/a       n/a         -41.4    n/a          n/a    n/a         2026-12-25_cts_trial
+no port buffers (trial)   mce_top   global pl.  -368.0    -67.2       n/a      179,287      n/a    n/a         2026-12-25_top_congestion_trial
+aspect 1.3 (trial)        mce_top   global pl.  -373.5    -34.5       n/a      50,229       n/a    n/a         2026-12-25_top_congestion_trial
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
