@@ -6,11 +6,9 @@ source constraints/mce_port_func.sdc
 
 # ---------------- mode ----------------
 
-# The flow leaves test_mode and scan_en free, so that core_clk also reaches the link registers and the shift
-# paths between both trees get hold repair.
-unset_case_analysis [get_ports test_mode]
-
-# See above.
+# The flow leaves scan_en free, so that the shift paths inside each tree get hold repair. test_mode stays at 0:
+# left free, it sends core_clk through each link root multiplexer and times shift hops and lockup latches at the
+# core period, which shift never runs at. The shift path from link flops to core flops passes a lockup latch.
 unset_case_analysis [get_ports scan_en]
 
 # ---------------- scan enable ----------------

@@ -103,6 +103,20 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks lnk_clk] -to [get_clo
 # Core to link crossings: as above.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks lnk_clk]
 
+# Gray pointers and the reset handshake flags are bounded tighter, at 400 ps from the launching register's clock
+# pin, because the bound sets the FIFO loop, the fence scope and the minimum link reset length. Synchronizers fed
+# from a reset port keep that port's own bound.
+set synchronizer_inputs {}
+foreach cell [get_cells *_sync.stage*] {
+    if {[regexp {_sync\.stage\\?\[0\\?\]} [get_full_name $cell]]} {
+        lappend synchronizer_inputs {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+}
+set_max_delay -ignore_clock_latency 400 -from [all_registers -clock lnk_clk] -to $synchronizer_inputs
+
+# See above.
+set_max_delay -ignore_clock_latency 400 -from [all_registers -clock core_clk] -to $synchronizer_inputs
+
 # Asynchronous crossings have no hold relation.
 set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks core_clk]
 

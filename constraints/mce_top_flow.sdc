@@ -6,10 +6,8 @@ source constraints/mce_top_func.sdc
 
 # ---------------- mode ----------------
 
-# The flow leaves test_mode and scan_en free, so that the shift paths get hold repair.
-unset_case_analysis [get_ports test_mode]
-
-# See above.
+# The flow leaves scan_en free, so that the shift paths get hold repair. test_mode stays at 0, since shift runs
+# on scan_clk at a tenth of the core rate and its multiplexed tree is timed by sign-off's shift mode.
 unset_case_analysis [get_ports scan_en]
 
 # ---------------- scan enable ----------------

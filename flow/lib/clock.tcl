@@ -4,12 +4,24 @@
 
 source flow/lib/setup.tcl
 
+# ---------------- scan order ----------------
+
+mce_scan_reorder scan_in $::env(MCE_SCAN_CHAINS)
+
+# ---------------- repair ----------------
+
 # Port budgets follow the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(MCE_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper -setup
+
+# Hold repair may use the HB delay cells, which the platform's dont-use list bars from every other step. A
+# shift hop between two leaves of the tree needs about one of them, where a buffer gives too little delay.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement

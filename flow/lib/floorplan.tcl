@@ -17,6 +17,36 @@ proc mce_cell_area {} {
     expr {$area / ($dbu * $dbu)}
 }
 
+# Area that the scan swap adds: each DFFHQN becomes the SDFH of its drive and flavour after the floorplan, so
+# the outline is sized for the scan flops. Instances that match keep_plain stay plain flops.
+proc mce_scan_swap_area {{keep_plain {}}} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set added 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+            continue
+        }
+        if {[mce_matches_any [$inst getName] $keep_plain]} {
+            continue
+        }
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+        set added [expr {$added + [$scan_master getArea] - [$master getArea]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    expr {$added / ($dbu * $dbu)}
+}
+
+proc mce_matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc mce_macro_area {} {
     set block [ord::get_db_block]
     set area 0.0

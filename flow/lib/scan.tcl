@@ -98,7 +98,8 @@ proc mce_new_net {name} {
 # ---------------- flop swap ----------------
 
 # Every DFFHQN becomes the SDFH of its drive and flavour, keeping its name. Both have QN = !D in capture.
-proc mce_scan_swap {scan_enable} {
+# Instances that match keep_plain, such as a clock divider, stay plain flops.
+proc mce_scan_swap {scan_enable {keep_plain {}}} {
     set db       [ord::get_db]
     set block    [ord::get_db_block]
     set enable   [mce_port_net $scan_enable]
@@ -112,6 +113,10 @@ proc mce_scan_swap {scan_enable} {
             if {[$master isSequential] && ![mce_is_clock_gate $master] && ![$master isBlock]} {
                 lappend skipped "[$inst getName] $master_name"
             }
+            continue
+        }
+        if {[mce_matches_any [$inst getName] $keep_plain]} {
+            lappend skipped "[$inst getName] $master_name"
             continue
         }
         set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
@@ -342,6 +347,145 @@ proc mce_scan_stitch {args} {
         puts $file [join $report "\n"]
         close $file
     }
+}
+
+# ---------------- chain order after the tree ----------------
+
+# The scan input or lockup latch that a net feeds next along a chain, through buffers: {inst pin} or "".
+proc mce_chain_next {net {depth 3}} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {([mce_is_scan_flop [$inst getMaster]] && $pin eq "SI") || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D")} {
+            return [list $inst $pin]
+        }
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set found [mce_chain_next [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# Stretches of consecutive scan flops of one chain, from its scan input port, split at lockup latches.
+proc mce_chain_stretches {port_name} {
+    set stretches {}
+    set current {}
+    set next [mce_chain_next [mce_port_net $port_name]]
+    while {$next ne ""} {
+        lassign $next inst pin
+        if {$pin eq "D"} {
+            lappend stretches $current
+            set current {}
+            set next [mce_chain_next [[$inst findITerm Q] getNet]]
+            continue
+        }
+        lappend current $inst
+        set next [mce_chain_next [[$inst findITerm QN] getNet]]
+    }
+    lappend stretches $current
+    return $stretches
+}
+
+# Nearest-neighbour order of instances from a point.
+proc mce_nearest_order {insts x y} {
+    set left    $insts
+    set ordered {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_cost 1e18
+        set index 0
+        foreach inst $left {
+            lassign [$inst getLocation] inst_x inst_y
+            set cost [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+            if {$cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend ordered $inst
+        lassign [$inst getLocation] x y
+    }
+    return $ordered
+}
+
+# After the tree is built, each stretch of a chain is reordered so that flops on one leaf net of the tree follow
+# each other, nearest first, and leaf groups follow nearest first. Neighbours then share a clock edge, where
+# location order alone put two thirds of the shift hops across leaves and gave each a hold buffer. Each stretch
+# keeps its first input and its last flop, so lockup latches and chain ends stay as stitched.
+proc mce_scan_reorder {scan_in chains} {
+    set hops 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        foreach stretch [mce_chain_stretches "$scan_in\[$chain\]"] {
+            if {[llength $stretch] < 3} {
+                continue
+            }
+            set first    [lindex $stretch 0]
+            set last     [lindex $stretch end]
+            set entry    [[$first findITerm SI] getNet]
+            set movable  [lrange $stretch 0 end-1]
+
+            set groups [dict create]
+            foreach inst $movable {
+                dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+            lassign [$first getLocation] x y
+            set ordered {}
+            set left [dict keys $groups]
+            while {[llength $left] > 0} {
+                set best 0
+                set best_cost 1e18
+                set index 0
+                foreach leaf $left {
+                    foreach inst [dict get $groups $leaf] {
+                        lassign [$inst getLocation] inst_x inst_y
+                        set cost [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+                        if {$cost < $best_cost} {
+                            set best $index
+                            set best_cost $cost
+                        }
+                    }
+                    incr index
+                }
+                set leaf [lindex $left $best]
+                set left [lreplace $left $best $best]
+                set group [mce_nearest_order [dict get $groups $leaf] $x $y]
+                lappend ordered {*}$group
+                lassign [[lindex $group end] getLocation] x y
+            }
+            lappend ordered $last
+
+            foreach inst $ordered {
+                [$inst findITerm SI] disconnect
+            }
+            set previous $entry
+            set previous_leaf ""
+            foreach inst $ordered {
+                [$inst findITerm SI] connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                set leaf [[[$inst findITerm CLK] getNet] getName]
+                if {$leaf ne $previous_leaf} {
+                    incr hops
+                }
+                set previous_leaf $leaf
+            }
+        }
+    }
+    utl::info FLW 907 "scan: chains reordered by leaf net, $hops hops between leaves"
 }
 
 # Registers that a net reaches through at most depth gates, buffers and inverters not counted.

@@ -38,13 +38,14 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 
 # The partition's width follows from the top: four partitions and five channels span the top's core, which is
 # 3:2 and holds eight outlines plus the top's cells and macros at 52%. MCE_TOP_AREA is the top's synthesized cell
-# area, 11,336 um2 (yosys's chip area of mce_top less the Liberty areas of its partitions and SRAMs), plus the
-# LEF outlines of its twelve SRAMs, 6,927 um2. Redo it when the top's RTL changes.
+# area, 11,336 um2 (yosys's chip area of mce_top less the Liberty areas of its partitions and SRAMs), plus what
+# the scan swap adds to its 16,686 scan flops, 1,216 um2, plus the LEF outlines of its twelve SRAMs, 6,927 um2.
+# Redo it when the top's RTL changes. Narrow channels leave the height to the spine, which carries the buses.
 export MCE_UTILIZATION     = 58
 export MCE_TOP_UTILIZATION = 52
-export MCE_TOP_AREA        = 18262
+export MCE_TOP_AREA        = 19479
 export MCE_TOP_ASPECT      = 1.5
-export MCE_CHANNEL         = 8.0
+export MCE_CHANNEL         = 2.16
 export MCE_CORE_MARGIN     = 0.54
 
 export PRE_FLOORPLAN_TCL  = flow/mce_port/floorplan.tcl
@@ -60,6 +61,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = flow/mce_port/scan_stitch.tcl
+export MCE_SCAN_CHAINS        = 4
 export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
 
 # The trial global route after placement keeps the router's stock number of rip-up passes.
@@ -71,7 +73,9 @@ export MCE_ROUTE_ITERATIONS   = 50
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/lib/clock.tcl
-export HOLD_SLACK_MARGIN      = 20
+
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------- reports ----------------

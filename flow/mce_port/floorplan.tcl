@@ -6,7 +6,9 @@ source flow/lib/setup.tcl
 
 # ---------------- outline ----------------
 
-set cell_area    [mce_cell_area]
+set synth_area   [mce_cell_area]
+set scan_area    [mce_scan_swap_area]
+set cell_area    [expr {$synth_area + $scan_area}]
 set core_area    [expr {$cell_area / ($::env(MCE_UTILIZATION) / 100.0)}]
 set margin       $::env(MCE_CORE_MARGIN)
 set channel      $::env(MCE_CHANNEL)
@@ -26,6 +28,8 @@ set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {
 
 file mkdir $::env(REPORTS_DIR)
 set out [open $::env(REPORTS_DIR)/outline.txt w]
+puts $out [format "%-20s %10.1f um2" "synthesized area" $synth_area]
+puts $out [format "%-20s %10.1f um2" "scan swap adds" $scan_area]
 puts $out [format "%-20s %10.1f um2" "cell area"   $cell_area]
 puts $out [format "%-20s %10.1f um2" "core at $::env(MCE_UTILIZATION)%" $core_area]
 puts $out [format "%-20s %10.1f um"  "top core width" $top_width]
