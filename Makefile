@@ -43,8 +43,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_function
-	signoff run signoff/mce_port.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_function_port
+	signoff run signoff/mce_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
+	signoff run signoff/mce_port.toml --only lock,design,bench,coverage -j $(NUM_CORES) --out build/signoff/ci_function_port
 
 # The partition through global placement and repair, then a gate that fails on a name in the SDC that matches
 # nothing, an unconstrained endpoint, an illegal placement or macro, or a supply pin on no net.
@@ -61,7 +61,7 @@ ci-flow-fault: ci-flow
 
 ci-early: ci-flow
 	signoff run signoff/mce_port.toml --early $(PORT_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/ci_early_port
-	$(MAKE) --no-print-directory mce_top-synth
+	$(MAKE) --no-print-directory mce_top-synth MCE_ABSTRACT_STAGE=3_place
 	signoff run signoff/mce_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(NUM_CORES) --out build/signoff/ci_early_top
 
 ci-floorplan: ci-flow

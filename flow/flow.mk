@@ -65,13 +65,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # Each corner's view is written in a session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output. The typical view serves sign-off's power check. MCE_ABSTRACT_STAGE picks the
-# database (3_place before the partition is routed, with a trial tree).
-MCE_ABSTRACT_STAGE ?= 3_place
+# database: the routed partition for the top's build, the placed one (with a trial tree) for CI's early checks.
+MCE_ABSTRACT_STAGE ?= 6_final
 
 MCE_PORT_VIEWS = $(FLOW_BUILD)/mce_port/abstract
+MCE_PORT_STAGE = $(if $(filter 6_final,$(MCE_ABSTRACT_STAGE)),final,place)
 
 .PHONY: mce_port-abstract
-mce_port-abstract: mce_port-place
+mce_port-abstract: mce_port-$(MCE_PORT_STAGE)
 	$(MAKE) -f flow/flow.mk $(MCE_PORT_VIEWS)/mce_port.lef
 
 $(MCE_PORT_VIEWS)/mce_port.lef: $(FLOW_BUILD)/mce_port/results/$(MCE_ABSTRACT_STAGE).odb
@@ -83,3 +84,29 @@ $(MCE_PORT_VIEWS)/mce_port.lef: $(FLOW_BUILD)/mce_port/results/$(MCE_ABSTRACT_ST
 	    MCE_VIEW_CORNER=typical MCE_ABSTRACT_STAGE=$(MCE_ABSTRACT_STAGE) MCE_VIEW_DIR=$(MCE_PORT_VIEWS)
 
 mce_top-synth: mce_port-abstract
+
+# ---------------- hand-off views ----------------
+
+# GDS, LEF, netlist and SPEF of each routed level, the partition's Liberty for each corner and the SDC of each
+# mode, gathered under one folder.
+VIEWS = build/views
+
+.PHONY: views views-mce_port views-mce_top
+views: views-mce_port views-mce_top
+
+views-mce_port: mce_port-abstract
+	mkdir -p $(VIEWS)/mce_port
+	cp $(FLOW_BUILD)/mce_port/results/6_final.gds  $(VIEWS)/mce_port/mce_port.gds
+	cp $(FLOW_BUILD)/mce_port/results/6_final.v    $(VIEWS)/mce_port/mce_port.v
+	cp $(FLOW_BUILD)/mce_port/results/6_final.spef $(VIEWS)/mce_port/mce_port.spef
+	cp $(MCE_PORT_VIEWS)/mce_port.lef $(MCE_PORT_VIEWS)/mce_port_slow.lib $(MCE_PORT_VIEWS)/mce_port_typical.lib \
+	    $(MCE_PORT_VIEWS)/mce_port_fast.lib $(VIEWS)/mce_port/
+	cp constraints/mce_port_func.sdc constraints/mce_port_shift.sdc $(VIEWS)/mce_port/
+
+views-mce_top: mce_top-final
+	mkdir -p $(VIEWS)/mce_top
+	$(call flow_orfs,mce_top) run RUN_SCRIPT=flow/lib/lef.tcl RUN_LOG_NAME_STEM=lef MCE_LEF=$(VIEWS)/mce_top/mce_top.lef
+	cp $(FLOW_BUILD)/mce_top/results/6_final.gds  $(VIEWS)/mce_top/mce_top.gds
+	cp $(FLOW_BUILD)/mce_top/results/6_final.v    $(VIEWS)/mce_top/mce_top.v
+	cp $(FLOW_BUILD)/mce_top/results/6_final.spef $(VIEWS)/mce_top/mce_top.spef
+	cp constraints/mce_top_func.sdc constraints/mce_top_shift.sdc $(VIEWS)/mce_top/

@@ -51,6 +51,12 @@ export MCE_CORE_MARGIN   = 2.16
 export MCE_MAX_CHANNEL   = 12.0
 export MCE_FENCE_REACH   = 20.0
 
+# Eight rows beside each die edge, outside the partitions' 1.08 um row halo, hold the link ports' buffers.
+export MCE_EDGE_BAND     = 3.24
+
+# The cfg_clk divider's output is a clock, and scan_clk replaces it in shift, so it is not a scan flop.
+export MCE_PLAIN_FLOPS   = u_clock_reset.divider_q*
+
 export PRE_FLOORPLAN_TCL   = flow/mce_top/floorplan.tcl
 export FOOTPRINT_TCL       = flow/mce_top/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/mce_top/scan_swap.tcl
@@ -70,7 +76,12 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 
 # Repair buffers on nets that cross a partition land inside its outline, up to 40 um from the nearest row.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 200}
+
+# The placement improver moved cells off the die beside the mid-spine SRAMs (DPL-0314 and DPL-0033, 3,091 cells
+# up to 115 um outside), so the top keeps the legalizer's result.
+export ENABLE_DPO             = 0
 export POST_GLOBAL_PLACE_TCL  = flow/mce_top/scan_stitch.tcl
+export MCE_SCAN_CHAINS        = 8
 export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
 
 # The trial global route after placement is capped at five rip-up passes, about two minutes each here, so
@@ -80,8 +91,9 @@ export MCE_ROUTE_ITERATIONS   = 5
 # ---------------- clock tree ----------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/lib/clock.tcl
-export HOLD_SLACK_MARGIN      = 20
+export PRE_CTS_TCL            = flow/mce_top/clock_tree.tcl
+export POST_CTS_TCL           = flow/mce_top/clock.tcl
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------- reports ----------------

@@ -13,7 +13,8 @@ set width     [expr {[$master getWidth] / double($dbu)}]
 set height    [expr {[$master getHeight] / double($dbu)}]
 set outline   [expr {$width * $height}]
 
-set cell_area 0.0
+# The cfg_clk divider stays a plain flop, because its output is a clock.
+set cell_area [mce_scan_swap_area $::env(MCE_PLAIN_FLOPS)]
 set sram_area 0.0
 set blocks    0
 foreach inst [$block getInsts] {
@@ -48,10 +49,10 @@ set margin      $::env(MCE_CORE_MARGIN)
 set ::env(DIE_AREA)  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 
-set spine [expr {$core_height - 2 * $height}]
+set spine [expr {$core_height - 2 * ($height + $::env(MCE_EDGE_BAND))}]
 file mkdir $::env(REPORTS_DIR)
 set out [open $::env(REPORTS_DIR)/outline.txt w]
-puts $out [format "%-26s %10.1f um2" "top cell area"            $cell_area]
+puts $out [format "%-26s %10.1f um2" "top cell area, scan flops" $cell_area]
 puts $out [format "%-26s %10.1f um2" "SRAM area"                $sram_area]
 puts $out [format "%-26s %10.1f um2" "partition outlines"       [expr {$blocks * $outline}]]
 puts $out [format "%-26s %10.1f um2" "placeable at $::env(MCE_UTILIZATION)%" $placeable]

@@ -3,7 +3,8 @@
 # ============================================================
 
 # Partition places, the spine and its zones, derived from the core box and the partition's outline. Every hook
-# of the top calls this, so that pins, macros and keep-outs agree.
+# of the top calls this, so that pins, macros and keep-outs agree. A band of rows between each partition row and
+# the die edge holds the link ports' buffers.
 proc mce_top_geometry {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -26,16 +27,18 @@ proc mce_top_geometry {} {
         lappend lefts [expr {$x0 + $end + $i * ($width + $channel)}]
     }
 
-    dict create core [list $x0 $y0 $x1 $y1] width $width height $height channel $channel lefts $lefts \
-        spine [list $x0 [expr {$y0 + $height}] $x1 [expr {$y1 - $height}]]
+    set band $::env(MCE_EDGE_BAND)
+    dict create core [list $x0 $y0 $x1 $y1] width $width height $height channel $channel lefts $lefts band $band \
+        spine [list $x0 [expr {$y0 + $band + $height}] $x1 [expr {$y1 - $band - $height}]]
 }
 
 # Partition i: {x y orientation}. The northern row is u_port_0 to 3, the southern row 4 to 7, mirrored.
 proc mce_top_partition_place {geometry index} {
     set lefts [dict get $geometry lefts]
     lassign [dict get $geometry core] x0 y0 x1 y1
+    set band [dict get $geometry band]
     if {$index < 4} {
-        return [list [lindex $lefts $index] [expr {$y1 - [dict get $geometry height]}] R0]
+        return [list [lindex $lefts $index] [expr {$y1 - $band - [dict get $geometry height]}] R0]
     }
-    return [list [lindex $lefts [expr {$index - 4}]] $y0 MX]
+    return [list [lindex $lefts [expr {$index - 4}]] [expr {$y0 + $band}] MX]
 }

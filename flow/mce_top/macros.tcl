@@ -26,8 +26,9 @@ foreach name $partitions {
 
 # ---------------- spine zones ----------------
 
-# The spine holds, west to east, the roots, registers and fence unit, bank 0, the crossbar and drain, and bank 1.
-# Each bank's SRAMs take a fixed width, and the rest of the spine is shared by the zones' register areas: only
+# The spine holds, west to east, the roots, registers and fence unit, bank 0's SRAMs, bank 0, the crossbar and
+# drain, bank 1, and bank 1's SRAMs. The SRAMs stand at the spine's ends, where the fewest buses cross, because
+# over an SRAM only M6 runs east to west. The rest of the spine is shared by the zones' register areas: only
 # registers and clock gates keep their hierarchical names through synthesis.
 proc mce_zone_of {name} {
     if {[regexp {^u_bank_([01])[./]} $name -> bank]} {
@@ -54,8 +55,8 @@ set record_srams [mce_instances_of fakeram7_64x28]
 lassign [mce_macro_size [lindex $data_srams 0]]   data_width   data_height
 lassign [mce_macro_size [lindex $record_srams 0]] record_width record_height
 
-# Turned R90, a 64x256 is data_height wide; the four 64x28 stand in one column beside it.
-set bank_macros [expr {2 * $data_height + $record_width + 3 * $gap}]
+# Turned R90, a 64x256 is data_height wide; the four 64x28 stand in one column beside the pair.
+set bank_macros [expr {2 * $data_height + $record_width + 4 * $gap}]
 set free_length [expr {($spine_x1 - $spine_x0) - 2 * $bank_macros}]
 set total_area  [tcl::mathop::+ {*}[dict values $zone_area]]
 set zone_length [dict create]
@@ -74,50 +75,58 @@ if {[dict get $zone_length west] < $west_minimum} {
     dict set zone_length west $west_minimum
 }
 
-set west_end    [expr {$spine_x0 + [dict get $zone_length west]}]
-set bank_0_end  [expr {$west_end + $bank_macros + [dict get $zone_length bank_0]}]
-set centre_end  [expr {$bank_0_end + [dict get $zone_length centre]}]
-set bank_1_end  $spine_x1
+set bank_0_start [expr {$spine_x0 + [dict get $zone_length west]}]
+set bank_1_end   $spine_x1
 
 # ---------------- bank SRAMs ----------------
 
-# Data SRAMs flank their bank's logic with the pins on top (MXR90), facing the band where the logic sits. The
-# record SRAMs stand in a column beside the outer data SRAM, pins toward the logic.
-proc mce_place_bank {bank x_start x_end data_srams record_srams} {
-    upvar data_height data_height record_width record_width record_height record_height spine_y0 spine_y0 gap gap
+# Each bank's pair stands side by side at mid-height of the spine, so that the partitions' inner pins above and
+# below stay open. The outer SRAM's pins face north and the inner one's south (MXR90 and R90), which splits the
+# data wires between the bands above and below. The record column stands on the logic side, pins toward it.
+proc mce_place_bank {bank x_start data_srams record_srams} {
+    upvar data_height data_height data_width data_width record_width record_width record_height record_height \
+          spine_y0 spine_y0 spine_y1 spine_y1 gap gap
     set data   [lsort -dictionary [lsearch -all -inline -glob $data_srams "u_bank_${bank}*"]]
     set record [lsort -dictionary [lsearch -all -inline -glob $record_srams "u_bank_${bank}*"]]
     if {[llength $data] != 2 || [llength $record] != 4} {
         utl::error FLW 941 "macros: bank $bank has [llength $data] data and [llength $record] record SRAMs"
     }
-    set y      [mce_snap [expr {$spine_y0 + $gap}] 0.54]
-    set west_x [mce_snap [expr {$x_start + $gap}] 0.432]
-    set east_x [mce_snap [expr {$x_end - $gap - $data_height}] 0.432]
+    set middle   [expr {($spine_y0 + $spine_y1) / 2.0}]
+    set data_y   [mce_snap [expr {$middle - $data_width / 2.0}] 0.54]
+    set column   [expr {4 * $record_height + 3 * $gap}]
+    set record_y [mce_snap [expr {$middle - $column / 2.0}] 0.54]
 
-    # Bank 0's outer SRAM is its western one, bank 1's its eastern one.
+    # Bank 0 runs outer SRAM, inner SRAM, records from west to east; bank 1 the mirror image.
+    set step [expr {$data_height + $gap}]
     if {$bank == 0} {
-        set outer_x     $west_x
-        set inner_x     $east_x
-        set column_x    [mce_snap [expr {$west_x + $data_height + $gap}] 0.432]
+        set outer_x     [mce_snap [expr {$x_start + $gap}] 0.432]
+        set inner_x     [mce_snap [expr {$outer_x + $step}] 0.432]
+        set column_x    [mce_snap [expr {$inner_x + $step}] 0.432]
         set orientation MY
     } else {
-        set outer_x     $east_x
-        set inner_x     $west_x
-        set column_x    [mce_snap [expr {$east_x - $gap - $record_width}] 0.432]
+        set column_x    [mce_snap [expr {$x_start + $gap}] 0.432]
+        set inner_x     [mce_snap [expr {$column_x + $record_width + $gap}] 0.432]
+        set outer_x     [mce_snap [expr {$inner_x + $step}] 0.432]
         set orientation R0
     }
-    mce_place_macro [lindex $data 0] $outer_x $y MXR90
-    mce_place_macro [lindex $data 1] $inner_x $y MXR90
+    mce_place_macro [lindex $data 0] $outer_x $data_y MXR90
+    mce_place_macro [lindex $data 1] $inner_x $data_y R90
 
     set row 0
     foreach name $record {
-        mce_place_macro $name $column_x [mce_snap [expr {$y + $row * ($record_height + $gap)}] 0.54] $orientation
+        mce_place_macro $name $column_x [mce_snap [expr {$record_y + $row * ($record_height + $gap)}] 0.54] $orientation
         incr row
     }
 }
 
-mce_place_bank 0 $west_end   $bank_0_end $data_srams $record_srams
-mce_place_bank 1 $centre_end $bank_1_end $data_srams $record_srams
+mce_place_bank 0 $bank_0_start $data_srams $record_srams
+mce_place_bank 1 [expr {$bank_1_end - $bank_macros}] $data_srams $record_srams
+
+# A halo keeps standard cells a gap away from every SRAM edge. It is held as the distance on each side.
+set reach [expr {round($gap * $dbu)}]
+foreach name [concat $data_srams $record_srams] {
+    odb::dbBox_create [$block findInst $name] $reach $reach $reach $reach
+}
 
 # ---------------- keep-outs ----------------
 

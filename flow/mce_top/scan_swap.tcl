@@ -4,4 +4,4 @@
 
 source flow/lib/setup.tcl
 
-mce_scan_swap scan_en
+mce_scan_swap scan_en $::env(MCE_PLAIN_FLOPS)
