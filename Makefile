@@ -19,6 +19,8 @@ TOP_RESULTS  := build/flow/mce_top/results
 
 all: mce_top-place
 
+include tb/xcheck/xcheck.mk
+
 # ---------------- continuous integration ----------------
 
 # The function checks run beside the flow; each step prints its own verdict and the summary line counts them.
@@ -42,7 +44,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function:
+ci-function: xcheck
 	signoff run signoff/mce_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	signoff run signoff/mce_port.toml --only lock,design,bench,coverage -j $(NUM_CORES) --out build/signoff/ci_function_port
 
