@@ -15,7 +15,8 @@ PORT_RESULTS := build/flow/mce_port/results
 CHECK_SDC    ?= constraints/mce_port_func.sdc
 TOP_RESULTS  := build/flow/mce_top/results
 
-.PHONY: all ci ci-function ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean
+.PHONY: all ci ci-function ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean \
+        scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top
 
 all: mce_top-place
 
@@ -90,6 +91,24 @@ check-floorplan-top: mce_top-place
 
 depths:
 	bash tests/run_depths.sh
+
+# Shift through every chain of a routed level's netlist; the top's 32 partition chains run through the
+# partition's netlist. The planted case breaks two chains of a copy and must fail on them.
+scan-shift-port: mce_port-final
+	scripts/scan_shift.sh mce_port $(PORT_RESULTS)/6_final.v
+
+scan-shift-top: mce_top-final
+	scripts/scan_shift.sh mce_top $(TOP_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.v
+
+scan-shift-fault: mce_port-final
+	tests/cases/scan_shift_fault.sh $(PORT_RESULTS)/6_final.v
+
+# Hold-cell area and SLVT share of each routed level.
+cell-shares-port: mce_port-final
+	MCE_ODB=$(PORT_RESULTS)/6_final.odb openroad -no_init -threads 1 -exit scripts/cell_shares.tcl
+
+cell-shares-top: mce_top-final
+	MCE_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -threads 1 -exit scripts/cell_shares.tcl
 
 # ---------------- sign-off ----------------
 
