@@ -82,6 +82,7 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 200}
 export ENABLE_DPO             = 0
 export POST_GLOBAL_PLACE_TCL  = flow/mce_top/scan_stitch.tcl
 export MCE_SCAN_CHAINS        = 8
+export PRE_DETAIL_PLACE_TCL   = flow/mce_top/release_bands.tcl
 export POST_DETAIL_PLACE_TCL  = flow/lib/place_repair.tcl
 
 # The trial global route after placement is capped at five rip-up passes, about two minutes each here, so
@@ -90,6 +91,8 @@ export MCE_ROUTE_ITERATIONS   = 5
 
 # ---------------- clock tree ----------------
 
+# A BUFx12 tree on M5 and above; the trunk spans the 390 um spine.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/mce_top/clock_tree.tcl
 export POST_CTS_TCL           = flow/mce_top/clock.tcl

@@ -1,5 +1,5 @@
 # ============================================================
-# macros.tcl  top partitions, bank SRAMs, keep-outs, fence region
+# macros.tcl  top partitions, bank SRAMs, keep-outs, edge bands
 # ============================================================
 
 source flow/lib/setup.tcl
@@ -130,6 +130,7 @@ foreach name [concat $data_srams $record_srams] {
 
 # ---------------- keep-outs ----------------
 
+
 # A strip along each partition's inner edge keeps its pins reachable.
 foreach name $partitions {
     set box [[$block findInst $name] getBBox]
@@ -144,24 +145,30 @@ foreach name $partitions {
     }
 }
 
-# ---------------- fence registers ----------------
+# ---------------- edge bands and channels ----------------
 
-# The fence interface leaves about 320 ps for wire and the first flop, so its registers stay near the west pins.
-set fence_flops {}
-foreach bterm [$block getBTerms] {
-    if {![string match fence_* [$bterm getName]]} {
-        continue
-    }
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        set source [mce_source_inst [$bterm getNet]]
-        if {$source ne "" && [[$source getMaster] isSequential]} {
-            lappend fence_flops $source
+# The rows beside the die edges and between partitions are for the link ports' buffers and repair buffers. Hard
+# blockages over those rows keep the global placer's logic in the spine, and release_bands.tcl lifts them before
+# legalization, which then puts the port buffers next to their pins. Each blockage stops at the partitions' row
+# halo. Soft blockages, a spine region, and these blockages together with a region for the fence registers each
+# stopped the global placer (GPL-0304), so the fence registers are moved by release_bands.tcl instead.
+set band [dict get $geometry band]
+set halo $::env(MACRO_ROWS_HALO_X)
+mce_keepout $x0 $y0 $x1 [expr {$y0 + $band - $halo}]
+mce_keepout $x0 [expr {$y1 - $band + $halo}] $x1 $y1
+foreach row {{0 1 2 3} {4 5 6 7}} {
+    set bottom [expr {[lindex $row 0] < 4 ? $spine_y1 + $halo : $y0 + $band + $halo}]
+    set top    [expr {[lindex $row 0] < 4 ? $y1 - $band - $halo : $spine_y0 - $halo}]
+    set left   $x0
+    foreach index $row {
+        set box   [[$block findInst u_port_$index] getBBox]
+        set right [expr {[$box xMin] / double($dbu) - $halo}]
+        if {$right > $left} {
+            mce_keepout $left $bottom $right $top
         }
-    } else {
-        lappend fence_flops {*}[mce_sink_flops [$bterm getNet]]
+        set left [expr {[$box xMax] / double($dbu) + $halo}]
+    }
+    if {$x1 > $left} {
+        mce_keepout $left $bottom $x1 $top
     }
 }
-set fence_flops [lsort -unique $fence_flops]
-set reach [expr {$::env(MCE_FENCE_REACH) - 2.0}]
-mce_region fence_io $x0 $spine_y0 [expr {$x0 + $reach}] $spine_y1 $fence_flops
-utl::info FLW 942 "macros: [llength $fence_flops] fence registers kept within $::env(MCE_FENCE_REACH) um of the west edge"
