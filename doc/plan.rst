@@ -31,8 +31,8 @@ The main figures of the design are listed below.
 Figure                                Value
 ====================================  =========================================
 Levels                                ``mce_top`` and eight ``mce_port``
-Cells, first synthesis                21,043 per placed port, 16,400 generic
-                                      cells per bank
+Cells, synthesized                   21,795 per port, about 76,000 of the
+                                      top's own
 Cells, estimate before synthesis      about 18,000 top, about 20,000 per port
 SRAMs                                 12 (four 64x256, eight 64x28)
 Core clock                            ``core_clk``, 1.0 GHz
@@ -41,6 +41,7 @@ Bank rate on open-line hits           two beats per core cycle per bank
 Broadcast                             one line to all credited ports in
                                       four core cycles
 Fence answer, source holding nothing  four core cycles
+Die at 58% and 52% start utilization  394.85 by 265.14 um (104,690 um2)
 ====================================  =========================================
 
 2. Units and pipeline
@@ -960,63 +961,65 @@ M1 to M4 and M5 and M7 run north to south. Each east-west cut through a bank
 must carry the crossbar beats, the ingress buses of the outer partitions and
 the broadcast bus with margin. The drain buffers therefore sit inside each
 bank and send one beat a cycle to the bus, and the 64x256 macros are turned
-(R90 or MX R90, 46.8 um wide and 33.25 um tall). The turned macros of a bank
-sit side by side along the spine, so the spine keeps a band beside them with
-M2, M4 and M6 free, and their pins face the bank logic in that band. The
-64x28 macros stay in R0 or MY beside the bank logic. The placed top's global
-route must show no overflow at the bank columns, and the congestion map is the
-evidence. Each turned 64x256 has 521 M4 signal pins at a 48 nm pitch, and the
-via spacing may leave room for a via on only every other pin, so pin access
-is part of that evidence, with staggered escapes as the fallback.
+(R90 or MX R90, 46.8 um wide and 33.25 um tall). Both turned macros of a bank
+stand side by side at mid-height of the spine at its outer end, bank 0's east
+of the west zone and bank 1's against the east edge, because the fewest buses
+cross the spine there. The outer macro's pins face north and the inner one's
+south, which splits the data wires between the bands above and below, and the
+partitions' inner pins above and below stay open. The four 64x28 macros stand
+in a column on the bank logic's side of the pair, in MY (bank 0) or R0 (bank
+1), with their pins toward the logic. Every SRAM has a placement halo of
+1.08 um.
+
+A band of eight rows lies between each partition row and the die edge. It
+holds the buffers of the link ports, so each link wire runs straight from its
+die pin to the partition's outer edge. The bands and the channels between
+partitions are blocked while the global placer runs, which keeps the logic in
+the spine, and the blockages are lifted before legalization, which places the
+port and repair buffers next to their pins. The fence interface's registers
+are moved within 10 um of the west edge before legalization.
 
 The outline is derived from cell areas. The partition's outline is its cell
-area over 58%. The top's placeable area (the core less the partitions'
-outlines) is its cell and macro area over 52%. The die is the sum at about
-3:2. The partition's width is a quarter of the top's core less five channels,
-and its height follows from its area. The figures below give the estimate made
-before synthesis and the figures of the first synthesis. The top has not yet
-been synthesized whole, so its cell area, and with it the die and the spine,
-are still estimates.
+area over 58%, where the cell area counts what the scan flop swap adds after
+the floorplan (each DFFHQN becomes an SDFH 0.0729 um2 larger). The top's
+placeable area (the core less the partitions' outlines) is its cell and macro
+area over 52%, counted the same way; the cfg_clk divider stays a plain flop.
+The die is the sum at about 3:2. The partition's width is a quarter of the
+top's core less five channels of 2.16 um, which gives the height to the spine,
+and its height follows from its area. The table below gives the estimate made
+before synthesis and the figures of the floorplan run at commit 2f18fd1.
 
 ==========================  ==========================  ===============================
-Item                        Estimate before synthesis   First synthesis
+Item                        Estimate before synthesis   Floorplan run
 ==========================  ==========================  ===============================
-partition cells             20,000, about 2,700 um2     3,735 um2 synthesized, 21,043
-                                                        cells and 8,536 flops placed
-                                                        with 4,393 um2 after scan and
-                                                        repair
-partition outline           about 4,700 um2, 71 by      72.8 by 91.3 um (6,647 um2),
-                            66 um                       synthesized cells at 58% of
-                                                        the core, about 68% once placed
-bank                        not estimated alone         about 16,400 generic cells and
-                                                        4,184 flops each
-top cells                   about 4,300 um2             estimate kept
+partition cells             20,000, about 2,700 um2     21,795 synthesized, 3,906 um2,
+                                                        4,546 um2 with scan flops
+partition outline           about 4,700 um2, 71 by      94.18 by 85.32 um (8,035 um2),
+                            66 um                       58.0% at placement start
+top cells                   about 4,300 um2             11,336 um2 synthesized,
+                                                        12,552 um2 with scan flops
 macros                      6,927 um2 (4 x 1,556 and    same
                             8 x 87.8)
-top placeable area at 52%   about 21,600 um2            about 21,600 um2 (estimate)
-die                         about 297 by 198 um         about 336 by 224 um (estimate)
-spine height                about 66 um                 about 41 um (estimate)
-channel width               about 4.3 um                about 8.7 um (estimate)
+top placeable area at 52%   about 21,600 um2            37,459 um2, 51.8% at placement
+                                                        start
+core                        about 297 by 198 um         390.53 by 260.82 um
+die                         not derived                 394.85 by 265.14 um
+                                                        (104,690 um2, aspect 1.49)
+spine height                about 66 um                 83.7 um
+channel width               about 4.3 um                2.59 um
 ==========================  ==========================  ===============================
 
-The two banks alone synthesize to about 32,800 generic cells, above the
-requirements' estimate of 18,000 cells for the whole top, so the top's mapped
-area will exceed the 4,300 um2 used here. The top's flow keeps the channels at
-12 um at most and gives the extra width back to the height, so a larger top
-makes the spine taller. At the estimate the spine is about 41 um tall, which
-leaves a band of about 7 um beside the turned 64x256 macros, against about
-33 um before synthesis. The top's trial global route decides whether the
-east-west cut through each bank closes. The fallback is to place the two east
-columns of partitions in MY and R180, so that their inner pins sit at the
-centre-side end of their edge and no inner pin column crosses a bank.
+The top's trial global route after placement (five rip-up passes) leaves 791
+overflow over the whole die, against 378,372 on the first floorplan, whose
+partitions met the die edge and whose SRAMs flanked each bank's logic. The
+run record of the top floorplan gives the congestion map.
 
-The partitions are shaped from the first synthesis so that the spine keeps
-the routing band. The west edge of the spine carries ``core_clk``,
-``core_rst_n``, ``test_mode``, ``fence_``, ``cfg_`` and ``cfg_phase``. The
-east edge carries ``scan_clk``, ``scan_en``, ``scan_in`` and ``scan_out``.
-Each partition's outer edge carries its ``lnk_clk``, ``lnk_rst_n``, ``rx_``
-and ``tx_`` pins, and its inner edge the core-side pins. Partitions route on
-M1 to M6 and the top on M1 to M7, and M8 and M9 carry power.
+The west edge of the spine carries ``core_clk``, ``core_rst_n``,
+``test_mode``, ``fence_``, ``cfg_`` and ``cfg_phase``. The east edge carries
+``scan_clk``, ``scan_en``, ``scan_in`` and ``scan_out``. Each partition's
+outer edge carries its ``lnk_clk``, ``lnk_rst_n``, ``rx_`` and ``tx_`` pins,
+and its inner edge the core-side pins. Partitions route on M1 to M6 and the
+top on M1 to M7, and M8 and M9 carry power.
 
 9. Power grid
 =============

@@ -21,4 +21,6 @@ four drain buffers, keep  mce_top   placement   -3.7      -0.01       n/a      3
 rx path, first tree       mce_port  cts         n/a       n/a         -41.4    n/a          n/a    n/a         2026-12-25_cts_trial
 no port buffers (trial)   mce_top   global pl.  -368.0    -67.2       n/a      179,287      n/a    n/a         2026-12-25_top_congestion_trial
 aspect 1.3 (trial)        mce_top   global pl.  -373.5    -34.5       n/a      50,229       n/a    n/a         2026-12-25_top_congestion_trial
+scan area in outline      mce_port  placement   +54.6     0           n/a      not run      n/a    4,571       2026-12-25_partition_first_pass
+spine floorplan, bands    mce_top   placement   +8.8      0           n/a      791          n/a    12,897      2026-12-25_top_spine_floorplan
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

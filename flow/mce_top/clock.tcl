@@ -63,6 +63,22 @@ foreach entry $::mce_sram_clocks {
     utl::info FLW 952 "clock: $name on [$leaf getName]"
 }
 
+# ---------------- root flops ----------------
+
+# The divider, its reset register and the core reset synchronizer clock at the root, ahead of the tree, and
+# are not members of the core skew group. cfg_clk then starts early enough for its insertion target.
+set root_net [$block findNet $::env(MCE_ROOT_NET)]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[mce_matches_any [$inst getName] $::env(MCE_ROOT_FLOPS)]} {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $root_net
+        incr moved
+    }
+}
+utl::info FLW 953 "clock: $moved flops clocked at the root net $::env(MCE_ROOT_NET)"
+
 # ---------------- repair ----------------
 
 source flow/lib/clock.tcl

@@ -95,6 +95,11 @@ export MCE_ROUTE_ITERATIONS   = 5
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/mce_top/clock_tree.tcl
+
+# Root flops: the cfg_clk divider, its reset register and the core reset synchronizer, on the root multiplexer's
+# output ahead of the tree.
+export MCE_ROOT_NET           = core_root
+export MCE_ROOT_FLOPS         = u_clock_reset.divider_q* u_clock_reset.divider_rst* u_clock_reset.u_core_sync.*
 export POST_CTS_TCL           = flow/mce_top/clock.tcl
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
