@@ -16,7 +16,7 @@ CHECK_SDC    ?= constraints/mce_port_func.sdc
 TOP_RESULTS  := build/flow/mce_top/results
 
 .PHONY: all ci ci-function ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean \
-        scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top
+        scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top feed-points
 
 all: mce_top-place
 
@@ -102,6 +102,12 @@ scan-shift-top: mce_top-final
 
 scan-shift-fault: mce_port-final
 	tests/cases/scan_shift_fault.sh $(PORT_RESULTS)/6_final.v
+
+# The top's bump feed points on its M9 straps, 40 um apart for each rail, with the SRAMs' estimated power, as
+# sign-off's power table. The generated file is committed.
+feed-points: mce_top-final
+	MCE_ODB=$(TOP_RESULTS)/6_final.odb MCE_FEED_PITCH=40 MCE_POWER_TOML=signoff/mce_top.power.toml \
+	  MCE_MACRO_MW="fakeram7_64x256 6.0 fakeram7_64x28 1.5" openroad -exit -no_init scripts/feed_points.tcl
 
 # Hold-cell area and SLVT share of each routed level.
 cell-shares-port: mce_port-final

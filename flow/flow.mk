@@ -45,8 +45,14 @@ $(1)-place-report: $(1)-place
 	grep -q GRT-0096 $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
 	cat $(FLOW_BUILD)/$(1)/reports/3_place_congestion_columns.txt >> $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
 
+# Hold in the shift mode is repaired on the built tree in a session of its own, once per tree.
 $(1)-cts: $(1)-place
 	$$(call flow_orfs,$(1)) cts
+	$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/4_shift_hold.done
+
+$(FLOW_BUILD)/$(1)/results/4_shift_hold.done: $(FLOW_BUILD)/$(1)/results/4_1_cts.odb
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	touch $$@
 
 $(1)-route: $(1)-cts
 	$$(call flow_orfs,$(1)) route

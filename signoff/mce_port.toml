@@ -39,13 +39,41 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# ---------------- lockup latches ----------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain passes from link flops to core flops through one lockup latch on the link root, added by the scan stitch"
+
 # ---------------- crossings ----------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.core_flush", "u_clock_reset.lnk_rst",
+          "u_data_queue.u_read.read_gray", "u_data_queue.u_write.write_gray",
+          "u_header_queue.u_read.read_gray", "u_header_queue.u_write.write_gray",
+          "u_ingress.u_fifo.u_read.read_gray", "u_ingress.u_fifo.u_read.read_pointer[3]",
+          "u_ingress.u_fifo.u_write.full_gray", "u_ingress.u_fifo.u_write.pointer[3]",
+          "u_ingress.u_fifo.u_write.write_gray[2]"]
+reason = "Gray pointers of the ingress FIFO and both egress queues and the link reset handshake flags, each into a two-stage synchronizer; synthesis shares a pointer's top Gray bit with its binary bit"
 
 [[crossing]]
 scheme = "reset"
 from   = ["lnk_rst_n"]
 modes  = ["func"]
 reason = "the link reset pin is asynchronous and is released through the link domain's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the top's synchronized core reset enters the link domain through the link side's own request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.u_fifo.g_entry[*].entry", "u_data_queue.g_entry[*].entry", "u_header_queue.g_entry[*].entry"]
+reason = "FIFO and queue words are read only after the write pointer that announces them has passed the reading side's synchronizer"
 
 # ---------------- port budgets ----------------
 

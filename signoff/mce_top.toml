@@ -2,7 +2,7 @@
 # mce_top.toml  top level sign-off configuration
 # ==============================================================
 
-include = "signoff/mce_top.limits.toml"
+include = ["signoff/mce_top.limits.toml", "signoff/mce_top.power.toml"]
 design  = "design.json"
 patience = 8
 
@@ -44,6 +44,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# ---------------- lockup latches ----------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each top chain passes from cfg flops to core flops through one lockup latch on the cfg root, added by the scan stitch"
 
 # ---------------- crossings ----------------
 

@@ -4,6 +4,10 @@
 
 source flow/lib/setup.tcl
 
+# ---------------- test multiplexers ----------------
+
+mce_direct_test_clocks $::env(MCE_TEST_MUXES)
+
 # ---------------- scan order ----------------
 
 mce_scan_reorder scan_in $::env(MCE_SCAN_CHAINS)

@@ -289,7 +289,16 @@ proc mce_scan_stitch {args} {
             lappend order $tail
         }
 
-        set previous_net    [mce_port_net "[dict get $options -scan_in]\[$port_index\]"]
+        # The port drives a buffer, which sign-off wants at every switching port.
+        set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+        set in_net    [mce_new_net "scan_in_buffer_${chain}_y"]
+        [$in_buffer findITerm A] connect [mce_port_net "[dict get $options -scan_in]\[$port_index\]"]
+        [$in_buffer findITerm Y] connect $in_net
+        lassign [[lindex $order 0 1] getLocation] x y
+        $in_buffer setLocation $x $y
+        $in_buffer setPlacementStatus PLACED
+
+        set previous_net    $in_net
         set previous_domain ""
         set previous_inst   ""
         set lockups 0
@@ -347,6 +356,72 @@ proc mce_scan_stitch {args} {
         puts $file [join $report "\n"]
         close $file
     }
+}
+
+# ---------------- test clock paths ----------------
+
+# The tree builder takes a root multiplexer's test input for a sink and delays it to match the tree behind the
+# multiplexer, which in shift put the link flops 500 ps after the core flops. Each listed multiplexer output's
+# inputs that trace back through tree buffers to an input port are joined to that port directly, and the
+# buffers left without a load are removed.
+proc mce_direct_test_clocks {mux_nets} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach name $mux_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 908 "scan: no net $name"
+        }
+        set cone [list [[mce_net_driver $net] getInst]]
+        for {set index 0} {$index < [llength $cone]} {incr index} {
+            set inst [lindex $cone $index]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set input [$iterm getNet]
+                set driver [mce_net_driver $input]
+                if {$driver eq ""} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[regexp {^(clkbuf|delaybuf)} [$source getName]]} {
+                    set root [mce_clock_root $input]
+                    if {[mce_has_input_port $root]} {
+                        $iterm disconnect
+                        $iterm connect $root
+                        incr joined
+                    }
+                } elseif {[llength $cone] < 3 && ![[$source getMaster] isSequential]} {
+                    lappend cone $source
+                }
+            }
+        }
+    }
+
+    # Buffers left driving nothing
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![mce_is_buffer [$inst getMaster]]} {
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set out_net [$output getNet]
+            if {[llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $out_net
+                incr removed
+                set again 1
+            }
+        }
+    }
+    utl::info FLW 909 "scan: $joined test clock inputs joined to their ports, $removed tree buffers removed"
 }
 
 # ---------------- chain order after the tree ----------------

@@ -72,12 +72,23 @@ export MCE_ROUTE_ITERATIONS   = 50
 # A BUFx12 tree on M5 and above keeps the insertion near the link target of 350 ps.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Root multiplexers whose test inputs are joined to their ports after the tree.
+export MCE_TEST_MUXES         = lnk_root
 export POST_CTS_TCL           = flow/lib/clock.tcl
 
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
+# Slew and capacitance repair keeps a tenth in hand: the scan enable tree ended 1 ps over the 320 ps limit.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+
 # ---------------- reports ----------------
 
 export SKIP_REPORT_METRICS = 1
+
+# ---------------- routing ----------------
+
+export PRE_GLOBAL_ROUTE_TCL  = flow/lib/fastroute.tcl
+export MCE_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4-M6 0.15

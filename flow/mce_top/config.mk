@@ -100,11 +100,26 @@ export PRE_CTS_TCL            = flow/mce_top/clock_tree.tcl
 # output ahead of the tree.
 export MCE_ROOT_NET           = core_root
 export MCE_ROOT_FLOPS         = u_clock_reset.divider_q* u_clock_reset.divider_rst* u_clock_reset.u_core_sync.*
+# Root multiplexers whose test inputs are joined to their ports after the tree.
+export MCE_TEST_MUXES         = core_root cfg_root
 export POST_CTS_TCL           = flow/mce_top/clock.tcl
 export HOLD_SLACK_MARGIN      = 5
+
+# Setup repair after the tree works on the worst tenth of the endpoints: all 1,474 took over an hour at 88,000
+# cells, and global route repairs again.
+export TNS_END_PERCENT        = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Slew and capacitance repair keeps a tenth in hand: the scan enable tree ended 1 ps over the 320 ps limit.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
 # ---------------- reports ----------------
 
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY     = fakeram.*
+
+# ---------------- routing ----------------
+
+export PRE_GLOBAL_ROUTE_TCL  = flow/lib/fastroute.tcl
+export MCE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.35 M4-M7 0.15
