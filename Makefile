@@ -16,7 +16,8 @@ CHECK_SDC    ?= constraints/mce_port_func.sdc
 TOP_RESULTS  := build/flow/mce_top/results
 
 .PHONY: all ci ci-function ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean \
-        scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top feed-points
+        scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top feed-points \
+        clock-report-port clock-report-top clock-report-fault flat-timing flat-timing-fault
 
 all: mce_top-place
 
@@ -108,6 +109,32 @@ scan-shift-fault: mce_port-final
 feed-points: mce_top-final
 	MCE_ODB=$(TOP_RESULTS)/6_final.odb MCE_FEED_PITCH=40 MCE_POWER_TOML=signoff/mce_top.power.toml \
 	  MCE_MACRO_MW="fakeram7_64x256 6.0 fakeram7_64x28 1.5" openroad -exit -no_init scripts/feed_points.tcl
+
+# Clock latency from each entry port, spread and clock-pin slew at the slow corner, against the specification's
+# tree targets; the top's core_clk is read flat through the partitions' netlists. The planted case tightens the
+# link skew target to 1 ps and must fail.
+clock-report-port: mce_port-final
+	bash scripts/clock_report.sh mce_port
+
+clock-report-top: mce_top-final
+	bash scripts/clock_report.sh mce_top
+
+clock-report-fault: mce_port-final
+	mkdir -p build/timing_scripts/fault
+	! MCE_LINK_SKEW_PS=1 CLOCK_REPORT_DIR=build/timing_scripts/fault bash scripts/clock_report.sh mce_port \
+	  > build/timing_scripts/fault/clock.log 2>&1
+	grep -q "FAIL  skew" build/timing_scripts/fault/clock.log
+
+# Setup and hold across the hierarchy: both netlists, each partition's SPEF by path, both modes, slow and fast.
+# The planted case adds 1.5 ns of setup uncertainty and must fail.
+flat-timing: mce_top-final
+	bash scripts/flat_timing.sh
+
+flat-timing-fault: mce_top-final
+	mkdir -p build/timing_scripts/fault
+	! FLAT_MODES=func FLAT_CORNERS=slow FUNC_SDC=tests/cases/flat_tight_func.sdc \
+	  FLAT_TIMING_DIR=build/timing_scripts/fault/flat bash scripts/flat_timing.sh > build/timing_scripts/fault/flat.log 2>&1
+	grep -q "FAIL  setup" build/timing_scripts/fault/flat.log
 
 # Hold-cell area and SLVT share of each routed level.
 cell-shares-port: mce_port-final

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# ============================================================
+# flat_timing.sh  flat timing in every mode and corner
+# ============================================================
+
+set -uo pipefail
+
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+port_results=${PORT_RESULTS:-build/flow/mce_port/results}
+top_results=${TOP_RESULTS:-build/flow/mce_top/results}
+port_netlist=${PORT_NETLIST:-$port_results/6_final.v}
+port_spef=${PORT_SPEF:-$port_results/6_final.spef}
+top_netlist=${TOP_NETLIST:-$top_results/6_final.v}
+top_spef=${TOP_SPEF:-$top_results/6_final.spef}
+modes=${FLAT_MODES:-func shift}
+corners=${FLAT_CORNERS:-slow fast}
+parallel=${FLAT_JOBS:-4}
+out=${FLAT_TIMING_DIR:-build/timing_scripts/flat}
+mkdir -p "$out"
+
+declare -A sdc=(
+    [func]=${FUNC_SDC:-constraints/mce_top_func.sdc}
+    [shift]=${SHIFT_SDC:-constraints/mce_top_shift.sdc}
+)
+
+# ---------------- Liberty per corner ----------------
+
+# The SRAMs have one typical view, which serves both corners with the SDC's derate.
+sram_liberty="$flow_home/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $flow_home/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+
+declare -A liberty
+for corner in $corners; do
+    case $corner in
+        slow) list=WC_NLDM_LIB_FILES ;;
+        fast) list=BC_NLDM_LIB_FILES ;;
+        *)    echo "FAIL  unknown corner $corner"; exit 1 ;;
+    esac
+    cells=$(make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG=flow/mce_top/config.mk \
+                WORK_HOME="$out/orfs" print-$list | sed -n "s/^$list: //p")
+    if [[ -z $cells ]]; then
+        echo "FAIL  the platform's $corner Liberty list could not be read"
+        exit 1
+    fi
+    liberty[$corner]="$cells $sram_liberty"
+done
+
+# ---------------- sessions ----------------
+
+# One sta session for each mode and corner, since several corners in one session mix their clock latencies.
+export MCE_DESIGN=mce_top
+export MCE_NETLISTS="$top_netlist $port_netlist"
+export MCE_SPEF=$top_spef
+export MCE_BLOCK=mce_port
+export MCE_BLOCK_SPEF=$port_spef
+
+runs=()
+for mode in $modes; do
+    if [[ -z ${sdc[$mode]:-} ]]; then
+        echo "FAIL  unknown mode $mode"
+        exit 1
+    fi
+    for corner in $corners; do
+        while (( $(jobs -rp | wc -l) >= parallel )); do
+            wait -n
+        done
+        MCE_MODE=$mode MCE_CORNER=$corner MCE_SDC=${sdc[$mode]} MCE_LIBERTY=${liberty[$corner]} \
+            sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1 &
+        runs+=("${mode}_$corner")
+    done
+done
+wait
+
+# ---------------- summary ----------------
+
+failed=0
+for run in "${runs[@]}"; do
+    log=$out/$run.log
+    verdict=$(grep -E '^flat timing .*: (PASS|FAIL)' "$log" | tail -1)
+    if [[ -z $verdict ]]; then
+        verdict="flat timing ${run/_/ }: FAIL (no verdict in $log)"
+    fi
+    echo "$verdict"
+    grep -E '^  (pass|FAIL)  |^FAIL  ' "$log"
+    if [[ $verdict != *": PASS" ]]; then
+        failed=$((failed + 1))
+    fi
+done
+
+if (( failed )); then
+    echo "flat timing: FAIL ($failed of ${#runs[@]} runs)"
+    exit 1
+fi
+echo "flat timing: PASS (${#runs[@]} runs)"
