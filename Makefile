@@ -17,7 +17,7 @@ TOP_RESULTS  := build/flow/mce_top/results
 
 .PHONY: all ci ci-function ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top depths signoff clean \
         scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top feed-points \
-        clock-report-port clock-report-top clock-report-fault flat-timing flat-timing-fault
+        clock-report-port clock-report-top clock-report-fault flat-timing flat-timing-fault signoff-mce_port signoff-mce_top
 
 all: mce_top-place
 
@@ -145,9 +145,31 @@ cell-shares-top: mce_top-final
 
 # ---------------- sign-off ----------------
 
-signoff: mce_port-final mce_top-final
-	signoff run signoff/mce_port.toml -j $(NUM_CORES)
-	signoff run signoff/mce_top.toml -j $(NUM_CORES)
+# make signoff rebuilds both levels from the checkout to GDS and the hand-off views, runs the sign-off command
+# at each level and every own check, and prints each verdict; it takes hours and stays outside CI. A step that
+# fails does not stop the later ones, and the summary fails if any step failed.
+SIGNOFF_STEPS = signoff-mce_port scan-shift-port scan-shift-fault cell-shares-port clock-report-port \
+                clock-report-fault views feed-points signoff-mce_top check-floorplan-top scan-shift-top \
+                cell-shares-top clock-report-top flat-timing flat-timing-fault xcheck xcheck-fault
+
+signoff:
+	@mkdir -p build/signoff; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
+	    echo "signoff step $$step: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "signoff step $$step: FAIL (build/signoff/$$step.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "make signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-mce_port: views-mce_port
+	signoff run signoff/mce_port.toml -j $(NUM_CORES) --out build/signoff/mce_port
+
+signoff-mce_top: views-mce_top feed-points
+	signoff run signoff/mce_top.toml -j $(NUM_CORES) --out build/signoff/mce_top
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/checks

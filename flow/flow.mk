@@ -51,7 +51,7 @@ $(1)-cts: $(1)-place
 	$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/4_shift_hold.done
 
 $(FLOW_BUILD)/$(1)/results/4_shift_hold.done: $(FLOW_BUILD)/$(1)/results/4_1_cts.odb
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold NUM_CORES=2
 	touch $$@
 
 $(1)-route: $(1)-cts

@@ -19,7 +19,9 @@ set ::clock_tree_built 1
 read_sdc $::env(MCE_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper -setup
+if {$::env(MCE_CTS_SETUP_REPAIR)} {
+    repair_timing_helper -setup
+}
 
 # Hold repair may use the HB delay cells, which the platform's dont-use list bars from every other step. A
 # shift hop between two leaves of the tree needs about one of them, where a buffer gives too little delay.

@@ -6,7 +6,9 @@
 # root multiplexer, later than the core flops, and capture with scan_en low then times the paths between the
 # former domains as one clock. This session repairs hold in the shift mode on the built tree.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(LAYER_PARASITICS_FILE)
 source flow/lib/setup.tcl
 
 set ::clock_tree_built 1

@@ -72,6 +72,7 @@ export MCE_ROUTE_ITERATIONS   = 50
 # A BUFx12 tree on M5 and above keeps the insertion near the link target of 350 ps.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export MCE_CTS_SETUP_REPAIR   = 1
 # Root multiplexers whose test inputs are joined to their ports after the tree.
 export MCE_TEST_MUXES         = lnk_root
 export POST_CTS_TCL           = flow/lib/clock.tcl
