@@ -166,10 +166,10 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-mce_port: views-mce_port
-	signoff run signoff/mce_port.toml -j $(NUM_CORES) --out build/signoff/mce_port
+	signoff run signoff/mce_port.toml -j $(NUM_CORES) --record --out build/signoff/mce_port
 
 signoff-mce_top: views-mce_top feed-points
-	signoff run signoff/mce_top.toml -j $(NUM_CORES) --out build/signoff/mce_top
+	signoff run signoff/mce_top.toml -j $(NUM_CORES) --record --out build/signoff/mce_top
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/checks

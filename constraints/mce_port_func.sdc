@@ -114,7 +114,7 @@ foreach cell [get_cells *_sync.stage*] {
 }
 set_max_delay -ignore_clock_latency 400 -from [all_registers -clock lnk_clk] -to $synchronizer_inputs
 
-# See above.
+# Core to link pointers and flags: as above.
 set_max_delay -ignore_clock_latency 400 -from [all_registers -clock core_clk] -to $synchronizer_inputs
 
 # Asynchronous crossings have no hold relation.

@@ -19,5 +19,7 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 20  [get_ports scan_en]
 # enable trees to every arc.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 
-# Hold stays at the launch edge.
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# The flow times scan_en for setup only: the hold multiplier was lost when the flow read its constraints a
+# second time after the tree, which left a 9 ns hold requirement on every enable pin. Hold from scan_en is
+# judged by sign-off's shift mode, where it changes against scan_clk.
+set_false_path -hold -from [get_ports scan_en]

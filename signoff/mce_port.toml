@@ -66,6 +66,12 @@ reason = "the link reset pin is asynchronous and is released through the link do
 
 [[crossing]]
 scheme = "reset"
+from   = ["lnk_rst_n"]
+modes  = ["shift"]
+reason = "in shift the link reset pin still passes the link domain's own synchronizer, now clocked by scan_clk through the link root multiplexer"
+
+[[crossing]]
+scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "the top's synchronized core reset enters the link domain through the link side's own request synchronizer"
