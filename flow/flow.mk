@@ -24,6 +24,11 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_LEVELS = mce_port mce_top
 
+# Hold sessions after the tree. The partition's tree session repairs the functional mode at both corners; the
+# top's repairs nothing there, because its divided clock needs one corner a session.
+MCE_HOLD_SESSIONS_mce_port = shift:all
+MCE_HOLD_SESSIONS_mce_top  = flow:fast flow:slow
+
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs
 
@@ -45,13 +50,17 @@ $(1)-place-report: $(1)-place
 	grep -q GRT-0096 $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
 	cat $(FLOW_BUILD)/$(1)/reports/3_place_congestion_columns.txt >> $(FLOW_BUILD)/$(1)/reports/3_place_congestion.txt
 
-# Hold in the shift mode is repaired on the built tree in a session of its own, once per tree.
+# Hold is repaired on the built tree in sessions of their own, once per tree: MODE:CORNER pairs, each a
+# constraint file's mode and a corner's libraries ("all" loads every corner).
 $(1)-cts: $(1)-place
 	$$(call flow_orfs,$(1)) cts
-	$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/4_shift_hold.done
+	$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/4_hold.done
 
-$(FLOW_BUILD)/$(1)/results/4_shift_hold.done: $(FLOW_BUILD)/$(1)/results/4_1_cts.odb
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold NUM_CORES=2
+$(FLOW_BUILD)/$(1)/results/4_hold.done: $(FLOW_BUILD)/$(1)/results/4_1_cts.odb
+	for session in $$(MCE_HOLD_SESSIONS_$(1)); do \
+	  $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$$$${session%%:*}_$$$${session##*:} \
+	    MCE_HOLD_MODE=$$$${session%%:*} MCE_HOLD_CORNER=$$$${session##*:} NUM_CORES=2 || exit 1; \
+	done
 	touch $$@
 
 $(1)-route: $(1)-cts

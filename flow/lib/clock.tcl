@@ -25,9 +25,11 @@ if {$::env(MCE_CTS_SETUP_REPAIR)} {
 
 # Hold repair may use the HB delay cells, which the platform's dont-use list bars from every other step. A
 # shift hop between two leaves of the tree needs about one of them, where a buffer gives too little delay.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-set_dont_use $delay_cells
+if {$::env(MCE_CTS_HOLD_REPAIR)} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing_helper -hold
+    set_dont_use $delay_cells
+}
 detailed_placement
 check_placement

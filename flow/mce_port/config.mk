@@ -73,6 +73,7 @@ export MCE_ROUTE_ITERATIONS   = 50
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export MCE_CTS_SETUP_REPAIR   = 1
+export MCE_CTS_HOLD_REPAIR    = 1
 # Root multiplexers whose test inputs are joined to their ports after the tree.
 export MCE_TEST_MUXES         = lnk_root
 export POST_CTS_TCL           = flow/lib/clock.tcl

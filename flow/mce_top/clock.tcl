@@ -49,7 +49,11 @@ proc mce_nearest_sink {leaves x y} {
     return $best
 }
 
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds that leaf's buffer,
+# so that it clocks at leaf latency. Two SRAMs hung on one leaf net had 97 fF and a 377 ps slew at the pin.
 set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
 foreach entry $::mce_sram_clocks {
     lassign $entry name net_name
     set inst   [$block findInst $name]
@@ -57,26 +61,46 @@ foreach entry $::mce_sram_clocks {
     if {[llength $leaves] == 0} {
         utl::error FLW 951 "clock: no register tree below $net_name for $name"
     }
-    set box  [$inst getBBox]
-    set leaf [mce_nearest_sink $leaves [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    [$inst findITerm clk] connect $leaf
-    utl::info FLW 952 "clock: $name on [$leaf getName]"
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set leaf    [mce_nearest_sink $leaves $pin_x $pin_y]
+    set parent  [[[[mce_net_driver $leaf] getInst] findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_[incr index]"]
+    set net    [mce_new_net "[$buffer getName]_y"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 952 "clock: $name on [$buffer getName] from [$parent getName]"
 }
 
 # ---------------- root flops ----------------
 
 # The divider, its reset register and the core reset synchronizer clock at the root, ahead of the tree, and
 # are not members of the core skew group. cfg_clk then starts early enough for its insertion target.
-set root_net [$block findNet $::env(MCE_ROOT_NET)]
+# They hang on a buffer of their own: on the root multiplexer's output directly they slowed it from 92 to 285 ps
+# at the slow corner.
+set root_net    [$block findNet $::env(MCE_ROOT_NET)]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] root_flop_buffer]
+set root_flops  [mce_new_net root_flop_clock]
+[$root_buffer findITerm A] connect $root_net
+[$root_buffer findITerm Y] connect $root_flops
 set moved 0
 foreach inst [$block getInsts] {
     if {[mce_matches_any [$inst getName] $::env(MCE_ROOT_FLOPS)]} {
         set pin [$inst findITerm CLK]
         $pin disconnect
-        $pin connect $root_net
+        $pin connect $root_flops
+        lassign [$inst getLocation] x y
         incr moved
     }
 }
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
 utl::info FLW 953 "clock: $moved flops clocked at the root net $::env(MCE_ROOT_NET)"
 
 # ---------------- repair ----------------

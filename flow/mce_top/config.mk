@@ -94,10 +94,11 @@ export MCE_ROUTE_ITERATIONS   = 5
 # A BUFx12 tree on M5 and above; the trunk spans the 390 um spine.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# The top's tree puts its registers about 130 ps after the partitions' flops (17 delay buffers ahead of the
-# register tree), and setup repair on that tree ran over an hour at 88,000 cells without passing -101 ps. This
-# pass repairs hold only and leaves setup to the balance of the tree.
+# The top's tree puts its registers after the partitions' flops (17 delay buffers ahead of the register tree),
+# and setup repair on that tree ran over an hour at 88,000 cells without passing -101 ps, so the tree session
+# repairs nothing. Hold is repaired after it, one corner a session (flow.mk).
 export MCE_CTS_SETUP_REPAIR   = 0
+export MCE_CTS_HOLD_REPAIR    = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_CTS_TCL            = flow/mce_top/clock_tree.tcl
 
