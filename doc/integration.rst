@@ -133,11 +133,18 @@ onto which the top drops its M7 straps. The partition's internal ``core_clk``
 latency is part of its timing model, and the top's clock tree is balanced
 with it counted.
 
-The outlines follow from synthesized cell area at 58% utilization in the
-partition and 52% in the top. The partition's outline from its first
-synthesis is 72.8 by 91.3 um. The top has not yet been synthesized whole, so
-the die of about 336 by 224 um is an estimate, and a larger top gives a
-taller die.
+The outlines follow from the cell area with scan flops at 58% utilization
+in the partition and 52% in the top. The partition's outline is 94.18 by
+85.32 um and the die 394.85 by 265.14 um (Cobbler-MCE Specification,
+section 8). Each partition row stands 3.24 um inside the core, and the band
+between it and the die edge holds the link ports' buffers.
+
+``make views`` gathers the hand-off views under ``build/views``: for each
+level its GDS, LEF, netlist, SPEF and the SDC of both modes, and the
+partition's Liberty for the slow, typical and fast corners. Each Liberty view
+is written in a session of its own from the functional constraints without
+port drivers, because with several corners loaded the fast view takes the
+slow clock-to-output, and a driver cell would be counted into every arc.
 
 8. Scan
 =======

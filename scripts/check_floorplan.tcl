@@ -206,7 +206,7 @@ if {$level eq "mce_top"} {
             lappend outside $name
         }
         switch -glob [$master getName] {
-            fakeram7_64x256 { set allowed {R90 MXR90 R270 MYR90} }
+            fakeram7_64x256 { set allowed {R0 MY MX R180} }
             fakeram7_64x28  { set allowed {R0 MY MX R180} }
             default         { set allowed [expr {[regexp {u_port_([0-7])} $name -> index] && $index >= 4 ? {MX} : {R0}}] }
         }

@@ -51,6 +51,9 @@ export MCE_CORE_MARGIN   = 2.16
 export MCE_MAX_CHANNEL   = 12.0
 export MCE_FENCE_REACH   = 20.0
 
+# The channel between a bank's two data SRAMs carries both SRAMs' 1,040 signal pins out on M3, M5 and M7.
+export MCE_SRAM_CHANNEL  = 20.0
+
 # Eight rows beside each die edge, outside the partitions' 1.08 um row halo, hold the link ports' buffers.
 export MCE_EDGE_BAND     = 3.24
 

@@ -55,8 +55,8 @@ set record_srams [mce_instances_of fakeram7_64x28]
 lassign [mce_macro_size [lindex $data_srams 0]]   data_width   data_height
 lassign [mce_macro_size [lindex $record_srams 0]] record_width record_height
 
-# Turned R90, a 64x256 is data_height wide; the four 64x28 stand in one column beside the pair.
-set bank_macros [expr {2 * $data_height + $record_width + 4 * $gap}]
+# Upright, a 64x256 is data_width wide; the pair's channel and the column of four 64x28 stand beside it.
+set bank_macros [expr {2 * $data_width + $::env(MCE_SRAM_CHANNEL) + $record_width + 3 * $gap}]
 set free_length [expr {($spine_x1 - $spine_x0) - 2 * $bank_macros}]
 set total_area  [tcl::mathop::+ {*}[dict values $zone_area]]
 set zone_length [dict create]
@@ -80,9 +80,10 @@ set bank_1_end   $spine_x1
 
 # ---------------- bank SRAMs ----------------
 
-# Each bank's pair stands side by side at mid-height of the spine, so that the partitions' inner pins above and
-# below stay open. The outer SRAM's pins face north and the inner one's south (MXR90 and R90), which splits the
-# data wires between the bands above and below. The record column stands on the logic side, pins toward it.
+# Each bank's pair stands upright (R0 and MY) at mid-height of the spine, facing each other across a channel
+# that takes both SRAMs' pins, so that the partitions' inner pins above and below stay open. Turned (R90 and
+# MXR90), the first pin of every 64x256 had no access point (DRT-0073), 48 nm from the corner on an edge that
+# runs along M4. The record column stands on the logic side, pins toward it.
 proc mce_place_bank {bank x_start data_srams record_srams} {
     upvar data_height data_height data_width data_width record_width record_width record_height record_height \
           spine_y0 spine_y0 spine_y1 spine_y1 gap gap
@@ -92,25 +93,30 @@ proc mce_place_bank {bank x_start data_srams record_srams} {
         utl::error FLW 941 "macros: bank $bank has [llength $data] data and [llength $record] record SRAMs"
     }
     set middle   [expr {($spine_y0 + $spine_y1) / 2.0}]
-    set data_y   [mce_snap [expr {$middle - $data_width / 2.0}] 0.54]
+    set data_y   [mce_snap [expr {$middle - $data_height / 2.0}] 0.54]
     set column   [expr {4 * $record_height + 3 * $gap}]
     set record_y [mce_snap [expr {$middle - $column / 2.0}] 0.54]
+    set channel  $::env(MCE_SRAM_CHANNEL)
 
-    # Bank 0 runs outer SRAM, inner SRAM, records from west to east; bank 1 the mirror image.
-    set step [expr {$data_height + $gap}]
+    # Bank 0 runs outer SRAM (pins east), channel, inner SRAM (pins west), records from west to east; bank 1 the
+    # mirror image.
     if {$bank == 0} {
-        set outer_x     [mce_snap [expr {$x_start + $gap}] 0.432]
-        set inner_x     [mce_snap [expr {$outer_x + $step}] 0.432]
-        set column_x    [mce_snap [expr {$inner_x + $step}] 0.432]
-        set orientation MY
+        set outer_x           [mce_snap [expr {$x_start + $gap}] 0.432]
+        set inner_x           [mce_snap [expr {$outer_x + $data_width + $channel}] 0.432]
+        set column_x          [mce_snap [expr {$inner_x + $data_width + $gap}] 0.432]
+        set orientation       MY
+        set outer_orientation MY
+        set inner_orientation R0
     } else {
-        set column_x    [mce_snap [expr {$x_start + $gap}] 0.432]
-        set inner_x     [mce_snap [expr {$column_x + $record_width + $gap}] 0.432]
-        set outer_x     [mce_snap [expr {$inner_x + $step}] 0.432]
-        set orientation R0
+        set column_x          [mce_snap [expr {$x_start + $gap}] 0.432]
+        set inner_x           [mce_snap [expr {$column_x + $record_width + $gap}] 0.432]
+        set outer_x           [mce_snap [expr {$inner_x + $data_width + $channel}] 0.432]
+        set orientation       R0
+        set outer_orientation R0
+        set inner_orientation MY
     }
-    mce_place_macro [lindex $data 0] $outer_x $data_y MXR90
-    mce_place_macro [lindex $data 1] $inner_x $data_y R90
+    mce_place_macro [lindex $data 0] $outer_x $data_y $outer_orientation
+    mce_place_macro [lindex $data 1] $inner_x $data_y $inner_orientation
 
     set row 0
     foreach name $record {
