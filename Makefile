@@ -28,10 +28,10 @@ include tb/xcheck/xcheck.mk
 # The function checks run beside the flow; each step prints its own verdict and the summary line counts them.
 ci:
 	@mkdir -p build/ci; \
-	$(MAKE) --no-print-directory ci-function NUM_CORES=6 > build/ci/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-function NUM_CORES=$(NUM_CORES) > build/ci/function.log 2>&1 & function_job=$$!; \
 	passed=0; failed=0; \
 	for step in ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault; do \
-	  if $(MAKE) --no-print-directory $$step FLOW_CORES=8; then \
+	  if $(MAKE) --no-print-directory $$step FLOW_CORES=$(NUM_CORES); then \
 	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "ci step $$step: FAIL"; failed=$$((failed + 1)); \

@@ -73,6 +73,7 @@ reason = "in shift the link reset pin still passes the link domain's own synchro
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
+to     = ["u_clock_reset.u_core_request_sync.stage"]
 modes  = ["func"]
 reason = "the top's synchronized core reset enters the link domain through the link side's own request synchronizer"
 
