@@ -93,8 +93,10 @@ written are listed below.
    * - An east-west cut through a bank must carry about 1,680 wires, but over
        the macros only M6 runs east-west, with 1,100 to 1,280 tracks.
      - serious
-     - Drain buffers inside each bank, one beat a cycle to the bus, the
-       64x256 macros turned R90 so that the spine keeps a band.
+     - Drain buffers inside each bank, one beat a cycle to the bus, both
+       64x256 macros of a bank at the spine's outer end, port buffers in bands
+       at the die edges, narrow channels that give the height to the spine.
+       The macros stand upright, since turned they left a pin without access.
      - placement run of mce_top (global route overflow at the bank columns,
        congestion map)
    * - The egress credit loop leaves out the wait for a write's last beat.
@@ -328,37 +330,42 @@ limit or an open point.
        31 ps at FF, and the SRAM inputs miss the 55 ps hold estimate by about
        7 ps before OCV.
      - serious
-     - Closed by hold repair at FF, about 2,700 cells and 160 to 200 um2,
-       counted in the top's 10% share.
-     - not yet covered
+     - Closed by hold repair after the tree, one corner a session, counted in
+       the top's 10% share. Each SRAM clocks from a buffer of its own at leaf
+       latency; hung on a shared leaf net they clocked 170 ps late and asked
+       for 314 ps of hold.
+     - hold sessions of the top's tree (fast, then slow), cell_shares.tcl
    * - With one abstract in R0 and MX, every partition has its inner pins at
        the same offset, so one inner pin column also crosses a bank. The cut
        then needs about 1,090 nets, 386 of the bank's B1 and 193 of the
        drain, against about 1,177 usable tracks.
      - serious
-     - Open until the top's trial global route. The fallback is the east
-       columns in MY and R180, with their inner pins at the centre-side end.
+     - Both SRAM pairs moved to the spine's ends, so no inner pin column
+       crosses a bank; the trial route of the spine floorplan left 791
+       overflow. The east-column mirroring was not needed.
      - placement run of mce_top (global route overflow at the bank columns,
        congestion map)
    * - The cfg registers clock up to 275 ps before the core registers, so a
        cfg-to-core path needs about 195 ps of logic, and the group-mask
        multiplexer gives about 180 ps.
      - moderate
-     - Closed by hold repair at FF, about 600 cells and 40 um2, counted in the
-       top's share.
-     - not yet covered
+     - Closed by hold repair after the tree, one corner a session: with both
+       corners loaded the divided clock took the slow latency at the fast
+       corner, and the flow saw 557 ps of hold that no corner has.
+     - hold sessions of the top's tree (fast, then slow), cell_shares.tcl
    * - The kit's SRAM view gives about 2.7 mW at 1 GHz, while the IR analysis
        must take 6 mW per 64x256 and 1.5 mW per 64x28.
      - moderate
      - The sign-off configuration applies 6 mW and 1.5 mW as fixed macro
-       power.
-     - not yet covered
+       power (the top's generated power table).
+     - signoff run on mce_top (power and ir)
    * - Each turned 64x256 has 521 M4 pins at a 48 nm pitch, and the via
        spacing may let only every other pin take a via.
      - moderate
-     - Open until the trial placement. Pin access is part of the top's global-
-       route evidence, with staggered escapes as the fallback.
-     - placement run of mce_top (global route overflow at the bank columns)
+     - Found on the placed top: the first pin of every turned 64x256 had no
+       access point (DRT-0073). The macros now stand upright in facing pairs
+       with a 20 um pin channel.
+     - pin access in the top's global route stage
    * - Budget figures: the crossbar and B1 multiplexer need 570 ps, not 480
        ps, partitions 3 and 7 lie about 295 um from the west end, and the IR
        percentages name no reference voltage.

@@ -20,7 +20,7 @@ proc mce_leaf_nets {net} {
             set inst   [$iterm getInst]
             set master [$inst getMaster]
             set pin    [[$iterm getMTerm] getName]
-            if {[string match BUF* [$master getName]] && $pin eq "A"} {
+            if {[string match BUF* [$master getName]] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend pending [[$inst findITerm Y] getNet]
             } elseif {[$master isSequential] && ![mce_is_clock_gate $master] && $pin eq "CLK"} {
                 lappend leaves $current

@@ -11,8 +11,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} {
         continue
     }
+    # The net is kept by its root, ahead of any repair buffers, which the tree builder removes.
     set pin [$inst findITerm clk]
-    lappend ::mce_sram_clocks [list [$inst getName] [[$pin getNet] getName]]
+    lappend ::mce_sram_clocks [list [$inst getName] [[mce_clock_root [$pin getNet]] getName]]
     $pin disconnect
 }
 utl::info FLW 950 "clock: [llength $::mce_sram_clocks] SRAM clock pins held off the tree"
