@@ -24,4 +24,6 @@ aspect 1.3 (trial)        mce_top   global pl.  -373.5    -34.5       n/a      5
 scan area in outline      mce_port  placement   +54.6     0           n/a      not run      n/a    4,571       2026-12-25_partition_first_pass
 spine floorplan, bands    mce_top   placement   +8.8      0           n/a      791          n/a    12,897      2026-12-25_top_spine_floorplan
 first pass, routed        mce_port  sign-off    +20.6     0           -479.1   0            0      5,107       2026-12-25_partition_first_pass
+second pass, routed       mce_port  sign-off    -14.2     -0.01       -96.0    0            0      5,215       2026-12-25_partition_second_pass
+upright SRAMs, placed     mce_top   placement   +7.6      0           n/a      not run      n/a    n/a         2026-12-25_top_first_pass
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

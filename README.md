@@ -8,70 +8,85 @@ replicates each line to every port of its group. It is built on ASAP7 for a
 and placed eight times, and the top `mce_top` with the crossbar, the two banks
 and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
-![mce_top placed: global-route congestion over the spine](runs/pictures/mce_top_place_congestion.png)
+![mce_top placed on the spine floorplan](runs/pictures/mce_top_spine_floorplan_layout.png)
 
-**Not signed off.** The design is at the trial netlist: full RTL that passes
-its testbench, and both levels placed on the floorplan. Clock trees, routing,
-GDS and the full sign-off run are not done yet.
+**Not signed off.** This is the first full pass through the implementation. The partition has been routed and streamed twice and judged
+by the sign-off command (SIGNOFF FAIL: 23 checks pass, shift-mode hold,
+slew and one crossing entry fail, each listed in `signoff/pending`). The top
+is placed on its spine floorplan with its clock tree and hold repair done;
+its routing, GDS and sign-off run are open. RTL freeze is declared below.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far. Placement figures use estimated parasitics at the slow
-corner (SS, 5% OCV, 30 ps setup uncertainty) and are not sign-off figures.
+measured. Sign-off figures come from `signoff run` on the routed partition
+(second pass, flow of commit 6fa1159, database built in this session); flow
+figures use estimated parasitics at the slow corner (SS, 5% OCV, 30 ps setup
+uncertainty) and are not sign-off figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.0 GHz, partition | met at sign-off | +49.1 ps at placement | `runs/2026-12-25_placement.rst`, commit 6d1f908 |
-| Setup at 1.0 GHz, top | met at sign-off | -3.7 ps at placement | same |
-| Hold at every corner | met | not measured (no clock tree) | |
-| `rx_beat_rate_pct` | at least 100 | 100 | testbench workload run, commit 6d1f908 (RTL and bench unchanged since) |
+| Setup at 1.0 GHz, partition | met at sign-off | -14.2 ps SS on the top's reset port path, +88.0 ps TT, +141.7 ps FF; every register path met | `runs/2026-12-25_partition_second_pass.rst` |
+| Hold, partition, func | met at every corner | +3.0 ps FF, +17.0 ps SS | same |
+| Hold, partition, shift | met at every corner | -96.0 ps SS (67 endpoints, scan inputs into link flops), -32.1 ps FF | same; open, ECO stage |
+| Setup at 1.0 GHz, top | met at sign-off | +7.6 ps at placement | top route record; routing open |
+| `rx_beat_rate_pct` | at least 100 | 100 | sign-off bench check on the partition, this session |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
-| One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 |
+| One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
-| Partition cells | about 20,000 | 21,795 synthesized, 21,834 placed | `runs/2026-12-25_first_synthesis.rst` |
-| Top cells of its own | about 18,000 | about 76,000 synthesized, 92,381 placed | same; open item |
-| Partition utilization at start | 58% | 57.7% of synthesized cells, 67.4% at placement start with scan flops | floorplan check; open item |
-| Top utilization at start | 52% | 51.9% of synthesized cells, 55.4% at placement start | floorplan check; open item |
-| Die aspect | about 3:2 | 372.8 x 250.6 um (1.49) | placement record |
-| Channels between partitions | at most 12 um | 8.2 um | floorplan check |
-| Top global route | no overflow at the bank columns | 378,372 overflow (capped trial route), spine saturated | placement record; open |
-| SLVT share | at most 28% | 10.8% partition, 10.5% top | placement reports |
-| Clock skew and insertion | item 5 of the requirements | not measured (no tree) | |
-| Hold-buffer share | 8% partition, 10% top | not measured | |
-| Static IR drop | 1% partition, 2% top | not measured | |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | `runs/2026-12-25_mutants.rst` |
+| Partition cells | about 20,000 | 21,795 synthesized, 26,141 routed | partition sign-off run |
+| Top cells of its own | about 18,000 | about 76,000 synthesized, about 88,500 placed | open item `mce_top:size` |
+| Partition utilization at start | 58% | 58.0% (cells with scan flops) | floorplan check, commit 2f18fd1 |
+| Top utilization at start | 52% | 51.8% | same |
+| Die | about 3:2 | 394.85 x 265.14 um (1.49), 104,690 um2 | specification section 8 |
+| Channels between partitions | at most 12 um | 2.59 um | floorplan check |
+| Top global route | no overflow at the bank columns | 791 in the capped trial route (turned SRAMs); upright SRAMs: routing open | `runs/2026-12-25_top_spine_floorplan.rst` |
+| SLVT share | at most 28% | 11.0% partition (routed), 10.8% top (placed) | `scripts/cell_shares.tcl`, placement report |
+| core_clk, partition alone | within 595 ps and 100 ps | 228 to 273 ps, spread 44.5 ps | `make clock-report-port` |
+| lnk_clk | 350 ps, 80 ps | 225 to 280 ps, spread 54.2 ps | same |
+| core_clk flat across top and partitions, cfg_clk | 595 ps and 100 ps, 420 ps | not measured (top not routed) | open |
+| Hold-buffer share | 8% partition, 10% top | 4.39% partition (2,252 cells); top not measured | `scripts/cell_shares.tcl` |
+| Static IR drop | 1% partition, 2% top | 0.19% partition; top not measured | partition sign-off run |
+| Routing and DRC, partition | clean | 0 router violations, 0 DRC, LVS traced | partition sign-off run |
+| Scan shift, partition | every chain | 4 of 4 chains pass on the routed netlist | `make scan-shift-port` |
+| Four-state reset check | no unknown control output | pass (both forms) | `make xcheck` |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off coverage check |
+| Mutants | 85% of 30, 70% of 20 control | pass | partition sign-off run; `runs/2026-12-25_mutants.rst` for the top |
 | Protocol models | no error | no error (34.4M and 1.28M states) | `make model` |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, integration notes and the design review of the
-  specification (`doc/`), with the plan's earlier findings and the protocol
-  models' counterexamples in one table.
-- Two Murphi models, clean with every rule of the specification.
-- Full RTL of both levels; the twelve testbench runs pass
-  (`signoff run --only lock,design,bench` passes on both levels), mutants pass.
-- Both levels placed at the slow corner with the worst setup slack within
-  50 ps of zero; `signoff run --early` passes on both levels.
+- Specification, interface, integration notes, design review, the two
+  Murphi models, full RTL and its testbench, mutants and coverage.
+- Floorplan of both levels at the specification's start utilization, with
+  port buffer bands, the SRAMs at the spine's ends and 2.6 um channels; the
+  floorplan check passes on both placed levels.
+- Partition: clock trees in both domains within their targets, scan chains
+  reordered by leaf net, hold repaired in both modes, routed clean, streamed,
+  hand-off views (LEF, Liberty per corner, netlist, SPEF), scan shift
+  simulation passing.
 
-Open, each with its figure in `signoff/pending` or in the run records:
+Open, each with its figure in `signoff/pending` or the run records:
 
-- The top's trial global route overflows along the whole spine (378,372 at
-  five rip-up passes). The floorplan must change before routing.
+- Partition sign-off: shift-mode hold on the scan inputs (-96 ps), 35 pins
+  up to 14 ps over the slew limit, the reset port path 14 ps short, and the
+  core reset's crossing entry (fixed, not yet rerun). An ECO stage on the
+  routed database repairs the first two.
+- Top: routing, GDS, views, the sign-off run, flat timing, the flat clock
+  report and the top's scan shift and cell shares. The top's clock tree puts
+  its registers at about 640 to 730 ps (target 595 ps), behind 17 delay
+  buffers that balance them to the partitions, and the root multiplexer
+  alone takes 90 ps.
 - The top holds about four times the estimated cells of its own, over the
-  size check's bound of 1.5 x 36,000; the storage that causes it is
-  function.
-- Utilization at placement start is 67% in the partition and 55% at the top,
-  because the outlines are sized before the scan flop swap.
-- The SRAMs have no placement halo, and the cfg_clk divider flop is a scan
-  flop off every chain.
-- Not started: clock trees, routing, GDS, views, the full sign-off run,
-  coverage, the scan shift simulation, flat timing, IR drop and the clock
-  and hold reports.
+  size check's bound; the storage that causes it is function.
 
-RTL freeze has not been declared.
+## RTL freeze
+
+RTL freeze is declared at commit 95ef7b8, the RTL of every run in this pass.
+From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Using the repository
 
@@ -84,17 +99,24 @@ package `rumur` and a C compiler.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: calls `make ci` |
-| `make ci` | function checks and mutants on the top, bench on the partition, the partition through global placement, `signoff run --early` on both levels, the floorplan and scan check and its planted-fault run |
-| `make bench` | the twelve testbench runs in Verilator |
-| `make depths` | the sustained workload at `PORT_FIFO_DEPTH` 6 and 10 |
+| `make ci` | function checks, coverage and mutants on the top, bench and coverage on the partition, the four-state reset check, the partition through global placement and its placed-design gate, `signoff run --early` on both levels, the floorplan and scan check, and each check's planted-fault run |
+| `make bench`, `make depths`, `make xcheck` | the testbench runs, the workload at FIFO depths 6 and 10, the four-state reset check |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make mce_port-place`, `make mce_top-place` | the flow of each level through global placement and repair |
+| `make mce_port-final`, `make mce_top-final` | each level's flow to the routed, filled database and GDS |
+| `make views` | GDS, LEF, netlist, SPEF and SDC of both levels and the partition's Liberty per corner, in `build/views` |
+| `make signoff` | every level from the checkout to GDS and views, the sign-off command at each level, and every own check with its planted case; prints one verdict a step (hours, outside CI) |
+| `make scan-shift-port`, `make scan-shift-top` | shift through every chain of a routed netlist |
+| `make clock-report-port`, `make clock-report-top` | register clock latency, spread and slew against the tree targets |
+| `make flat-timing` | setup and hold across both levels, both modes, SS and FF |
+| `make cell-shares-port`, `make cell-shares-top` | hold-cell area and SLVT share |
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
-| `make signoff` | every level to GDS and the full sign-off (not complete yet) |
 
-A clean clone with an empty HOME passed `bash .ci/run` in 19 minutes at
-commit 6d1f908 (`ci: 6 passed, 0 failed`). Build products go to `build/`,
-which is never committed.
+A clean clone with an empty HOME ran `bash .ci/run` in 20.5 minutes at
+commit 4da8c28 with `NUM_CORES=4` beside other runs: five steps passed and
+`ci-floorplan-fault` failed, because its planted chain fault no longer cut
+anything once the stitch buffered the scan inputs. The planted case was
+mended in commit 1ee821c and that step passed alone in the same clone. Build
+products go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
