@@ -441,9 +441,10 @@ case.
 6. Status of the covering runs
 ==============================
 
-The covering runs were made on the RTL of commit 6d1f908, in a clean
-checkout through ``make ci`` and by hand for the rest. Their results are
-listed below; a finding stays open until its run has passed.
+The covering runs of the trial netlist were made on the RTL of commit
+6d1f908; the RTL has been frozen at commit 95ef7b8 since, and the runs of the
+first full pass use it. Their results are listed below; a finding stays open
+until its run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +454,8 @@ listed below; a finding stays open until its run has passed.
      - Result
      - Findings it closes, or why they stay open
    * - Twelve testbench runs (workload, holes, sequences, fence, credit,
-       groups, axi, reset_core, reset_link, reset_min, random seeds 1 and 2)
+       groups, axi, reset_core, reset_link, reset_min, random seeds 1 and 2),
+       in the partition's sign-off run of the second pass
      - pass
      - every finding whose covering column names a testbench run
    * - ``tests/run_depths.sh`` at depths 6 and 10
@@ -462,20 +464,32 @@ listed below; a finding stays open until its run has passed.
    * - ``make model``, both models with every rule on
      - no error
      - the model counterexamples of section 5
+   * - ``make xcheck``, four-state reset check of the top
+     - pass
+     - the cfg domain's reset (no unknown control output after reset)
    * - ``signoff run --early`` on both levels
      - pass (partial, as an early run is)
      - the reset pin bounds
-   * - First synthesis record
-     - run
-     - the cell count finding; the top is about four times its estimate,
-       which stays open as the size item
-   * - Placement of the top, trial global route
-     - fail (overflow 378,372 along the whole spine)
-     - the east-west cut at the bank columns and the pin access on the
-       turned SRAMs stay open
-   * - Floorplan check on both placed levels
-     - fail on utilization (67.4% partition, 55.4% top, at placement start)
-     - the top utilization finding stays open
-   * - Placement of both levels, ingress paths at the slow corner
-     - within 50 ps of zero at placement (+49.1 ps partition, -3.7 ps top)
-     - the ingress handshake loop, now two one-way paths through the skid
+   * - Floorplan check on both placed levels (spine floorplan)
+     - pass (58.0% partition, 51.8% top at placement start)
+     - the top utilization finding
+   * - Partition sign-off run, second pass
+     - fail (23 of 26 judged checks pass; shift hold, slew, one crossing
+       entry)
+     - the Gray pointer bound (now 400 ps in the constraints, met); the
+       shift-mode crossing between the trees is covered by hold repair in
+       its own session, with 67 endpoints left for the ECO stage
+   * - Top trial global route, spine floorplan with turned SRAMs
+     - 791 overflow after five passes (378,372 on the first floorplan)
+     - the inner pin columns no longer cross a bank
+   * - Top global route, upright SRAMs
+     - overflow left over bank 0's SRAM pair after five extra passes
+     - the east-west cut at bank 0 stays open; the turned SRAMs' pin access
+       finding is answered by the upright pairs
+   * - Top hold repair after the tree, one corner a session
+     - pass in the flow (+4.8 ps fast, +5.0 ps slow), 5.89% hold cells
+     - the SRAM input and cfg-to-core hold findings, pending the routed
+       top's sign-off run
+   * - Placement of the top, slow corner
+     - +7.6 ps (upright SRAMs)
+     - the ingress handshake loop at placement; the routed top is not judged
