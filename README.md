@@ -93,8 +93,8 @@ test, written in its commit.
 Tools the project needs, all installed on the build machine and not part of
 this repository: the `signoff` command (the project's sign-off, configured in
 `signoff/`), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-OpenROAD, Yosys with `read_slang`, Verilator 5, and for `make model` the Debian
-package `rumur` and a C compiler.
+OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog (`make xcheck`),
+and for `make model` the Debian package `rumur` and a C compiler.
 
 | Command | What it does |
 |---|---|
