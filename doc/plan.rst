@@ -965,7 +965,7 @@ stand at the spine's outer end, bank 0's east of the west zone and bank 1's
 against the east edge, because the fewest buses cross the spine there. They
 stand upright (33.25 um wide and 46.8 um tall) at mid-height of the spine, in
 MY and R0, with their pins facing each other across a 20 um channel that
-takes both macros' 1,040 signal pins out on M3, M5 and M7. The plan turned
+takes both macros' 1,040 signal pins out on M3, M5 and M7. The first floorplan turned
 them (R90 or MX R90) to keep a taller band beside them, but on the placed top
 the router found no access point for the first pin of every turned 64x256
 (``rd_out[0]``, 48 nm from a corner on an edge that runs along M4), so the
