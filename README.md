@@ -111,12 +111,9 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make cell-shares-port`, `make cell-shares-top` | hold-cell area and SLVT share |
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 
-A clean clone with an empty HOME ran `bash .ci/run` in 20.5 minutes at
-commit 4da8c28 with `NUM_CORES=4` beside other runs: five steps passed and
-`ci-floorplan-fault` failed, because its planted chain fault no longer cut
-anything once the stitch buffered the scan inputs. The planted case was
-mended in commit 1ee821c and that step passed alone in the same clone. Build
-products go to `build/`, which is never committed.
+A clean clone with an empty HOME passed `bash .ci/run` in 19.3 minutes at
+commit 274ecf1 with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
+failed`). Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
