@@ -76,6 +76,11 @@ all horizontal and over bank 0's SRAM pair and its pin channel (x 40 to
         comment: capacity:7 usage:8 overflow:1
         bbox = (55.2900, 146.4900) - (55.8600, 147.0600)
 
+Gcells over capacity after each five extra passes: 1,423, 1,024, 973,
+1,287 and 199 after 25 passes; the router then began a second round of 30
+(1,057 and 862 after its first ten), so the route had not converged when
+this record was written.
+
 Upright, each pair blocks 46.8 um of the 83.7 um spine to every layer but
 M6 and M7, and both SRAMs' 1,040 pin wires leave the channel eastward
 around the inner SRAM, beside the traffic that crosses the bank from the
