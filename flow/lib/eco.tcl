@@ -20,6 +20,11 @@ report_check_types -max_slew -violators
 # ---------------- repair ----------------
 
 remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
@@ -32,6 +37,25 @@ set_dont_use $delay_cells
 detailed_placement
 check_placement
 global_connect
+
+# Cells that the legalizer moved keep their old wires, and the router then finds their pins without access
+# (DRT-1231 on an untouched flop's D pin). Their nets' wires are removed and routed again.
+set rerouted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 970 "eco: wires of $rerouted nets on moved or new cells removed"
 global_route -end_incremental
 
 # ---------------- routing ----------------
