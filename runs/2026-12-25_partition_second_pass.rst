@@ -83,7 +83,22 @@ What failed and what follows:
 
 An ECO stage on the routed database (``flow/lib/eco.tcl``: slew repair and
 shift-mode hold repair with the extracted parasitics, then incremental
-routing) is running on a copy of this database; it found 628 endpoints
-under the 5 ps margin and added 78 delay cells.
+routing) ran three times on a copy of this database. Each found 628
+endpoints under the 5 ps margin and added 78 delay cells and one slew
+buffer, and each stopped in detailed routing on the same pin::
+
+    [ERROR DRT-1231] Pin u_ingress.u_fifo.g_entry\[4\].entry\[130\]$_DFF_P_/D does not have access point
+
+==========================================  ==================================
+Attempt                                     Stopped
+==========================================  ==================================
+wires kept on every net                     second pass, 337 markers left
+wires removed on 295 nets of moved cells    second pass, 328 markers left
+existing cells locked, wires removed on     third pass, 329 markers left
+79 nets of new cells
+==========================================  ==================================
+
+So the slew and shift hold misses above still stand; the ECO stage is not
+part of ``make signoff`` until it routes.
 
 .. image:: pictures/mce_port_routed_second_pass.png

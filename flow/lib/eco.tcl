@@ -22,6 +22,7 @@ report_check_types -max_slew -violators
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
+set locked {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
@@ -34,7 +35,18 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $delay_cells
 
+# Only new and resized cells move: the rest is locked while the legalizer runs.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 

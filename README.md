@@ -73,7 +73,8 @@ Open, each with its figure in `signoff/pending` or the run records:
 - Partition sign-off: shift-mode hold on the scan inputs (-96 ps), 35 pins
   up to 14 ps over the slew limit, the reset port path 14 ps short, and the
   core reset's crossing entry (fixed, not yet rerun). An ECO stage on the
-  routed database repairs the first two.
+  routed database repairs the first two, but its detailed routing stopped
+  three times on one flop's D pin (DRT-1231).
 - Top: routing, GDS, views, the sign-off run, flat timing, the flat clock
   report and the top's scan shift and cell shares. The top's clock tree puts
   its registers at about 640 to 730 ps (target 595 ps), behind 17 delay
