@@ -77,9 +77,10 @@ all horizontal and over bank 0's SRAM pair and its pin channel (x 40 to
         bbox = (55.2900, 146.4900) - (55.8600, 147.0600)
 
 Gcells over capacity after each five extra passes: 1,423, 1,024, 973,
-1,287 and 199 after 25 passes; the router then began a second round of 30
-(1,057 and 862 after its first ten), so the route had not converged when
-this record was written.
+1,287 and 199 after 25 passes. The router then began further rounds of 30,
+the later ones with the clock nets' non-default rules dropped to reduce
+congestion, and after 120 extra passes it had not converged (979, 797, 798,
+1,022 and 1,381 in the fourth round). The run was stopped there.
 
 Upright, each pair blocks 46.8 um of the 83.7 um spine to every layer but
 M6 and M7, and both SRAMs' 1,040 pin wires leave the channel eastward
