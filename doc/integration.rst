@@ -26,7 +26,7 @@ block and needs no source.
 ==============  =============================  =======  ===================  ==========================
 Clock           Source                         Period   Entry                Target inside the block
 ==============  =============================  =======  ===================  ==========================
-core_clk        switch core PLL                1.0 ns   mid-west pin         insertion 595 ps, skew
+core_clk        switch core PLL                1.0 ns   west pin             insertion 595 ps, skew
                                                                              100 ps
 cfg_clk         divider at the block's root    2.0 ns   none                 insertion 420 ps from
                                                                              ``core_clk``

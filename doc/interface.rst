@@ -28,7 +28,7 @@ mean clock arrival at the registers, with 20 ps as the minimum delay for hold.
 =========================  ====  ====  ==========  =========  ==========================================
 Port                       Dir   Bits  Clock       Budget     Meaning
 =========================  ====  ====  ==========  =========  ==========================================
-core_clk                   in    1                            core clock, 1.0 GHz, mid-west
+core_clk                   in    1                            core clock, 1.0 GHz, west edge
 core_rst_n                 in    1     async                  core reset, active low
 test_mode                  in    1     static                 0 in ``func``, 1 in ``shift``
 scan_clk                   in    1                            shift clock, 100 MHz

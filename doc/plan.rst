@@ -564,7 +564,7 @@ use.
 ==================  ===============================  =======  ================================
 Clock               Source                           Period   Notes
 ==================  ===============================  =======  ================================
-core_clk            port ``core_clk``, mid-west      1.0 ns   reference, top and partitions
+core_clk            port ``core_clk``, west edge     1.0 ns   reference, top and partitions
 cfg_clk             divider register at the root     2.0 ns   generated, synchronous
 lnk_clk_0..7        ports ``lnk_clk_0`` to ``_7``    1.0 ns   asynchronous, one per partition
 scan_clk            port ``scan_clk``                10 ns    ``shift`` only
@@ -961,8 +961,12 @@ M1 to M4 and M5 and M7 run north to south. Each east-west cut through a bank
 must carry the crossbar beats, the ingress buses of the outer partitions and
 the broadcast bus with margin. The drain buffers therefore sit inside each
 bank and send one beat a cycle to the bus, and both 64x256 macros of a bank
-stand at the spine's outer end, bank 0's east of the west zone and bank 1's
-against the east edge, because the fewest buses cross the spine there. They
+stand at the spine's outer end, bank 0's against the west edge and bank 1's
+against the east edge, because the fewest buses cross the spine there. The
+west zone's logic (clock root, reset synchronizers, AXI4-Lite slave and fence
+unit) lies east of bank 0's pair: with the pair east of the west zone, the
+west zone's traffic, the outer partitions' ingress buses and the pairs' pin
+wires met over bank 0, and the top's global route did not converge. They
 stand upright (33.25 um wide and 46.8 um tall) at mid-height of the spine, in
 MY and R0, with their pins facing each other across a 20 um channel that
 takes both macros' 1,040 signal pins out on M3, M5 and M7. The first floorplan turned
@@ -1018,7 +1022,9 @@ each bank's logic. The run record of the top floorplan gives the congestion
 map.
 
 The west edge of the spine carries ``core_clk``, ``core_rst_n``,
-``test_mode``, ``fence_``, ``cfg_`` and ``cfg_phase``. The east edge carries
+``test_mode``, ``fence_``, ``cfg_`` and ``cfg_phase``, in the strips above
+and below bank 0's outer SRAM: the AXI4-Lite pins and then the clock and
+resets below it, the fence interface above it. The east edge carries
 ``scan_clk``, ``scan_en``, ``scan_in`` and ``scan_out``. Each partition's
 outer edge carries its ``lnk_clk``, ``lnk_rst_n``, ``rx_`` and ``tx_`` pins,
 and its inner edge the core-side pins. Partitions route on M1 to M6 and the

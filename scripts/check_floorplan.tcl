@@ -156,7 +156,7 @@ proc expected_edge {level name} {
         return east
     }
 
-    # The clock root and its test multiplexer sit mid-west, so scan_clk enters there with core_clk.
+    # The clock root and its test multiplexer sit at the west edge, so scan_clk enters there with core_clk.
     return west
 }
 

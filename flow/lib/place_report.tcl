@@ -14,8 +14,8 @@ file mkdir $directory
 # The route is a trial on the placed database, for the congestion figures and map only, and nothing is written
 # back. Its rip-up passes are capped at MCE_ROUTE_ITERATIONS, because an uncapped route of the top was still
 # removing overflow after 38 minutes, so the overflow it leaves is an upper bound. Clock nets are left out,
-# since their trees are not built yet.
-source $::env(FASTROUTE_TCL)
+# since their trees are not built yet. The layer adjustments are the global route's own.
+source flow/lib/fastroute.tcl
 global_route -allow_congestion -verbose \
     -congestion_iterations  $::env(MCE_ROUTE_ITERATIONS) \
     -skip_large_fanout_nets 500 \

@@ -130,5 +130,7 @@ export GDS_ALLOW_EMPTY     = fakeram.*
 
 # ---------------- routing ----------------
 
+# M5 to M7 carry no standard cell pins and run over the SRAMs, so they keep less in reserve: with 0.15 there the
+# trial route after placement left 352 overflow, 255 gcells over bank 0's inner SRAM; with 0.05, 71 and 65.
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/fastroute.tcl
-export MCE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.35 M4-M7 0.15
+export MCE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.35 M4 0.15 M5-M7 0.05

@@ -24,32 +24,12 @@ foreach name $partitions {
     mce_place_macro $name $x $y $orientation
 }
 
-# ---------------- spine zones ----------------
+# ---------------- bank SRAMs ----------------
 
-# The spine holds, west to east, the roots, registers and fence unit, bank 0's SRAMs, bank 0, the crossbar and
-# drain, bank 1, and bank 1's SRAMs. The SRAMs stand at the spine's ends, where the fewest buses cross, because
-# over an SRAM only M6 runs east to west. The rest of the spine is shared by the zones' register areas: only
-# registers and clock gates keep their hierarchical names through synthesis.
-proc mce_zone_of {name} {
-    if {[regexp {^u_bank_([01])[./]} $name -> bank]} {
-        return bank_$bank
-    }
-    if {[regexp {^(u_clock_reset|u_regs|u_fence)[./]} $name]} {
-        return west
-    }
-    return centre
-}
-
-set zone_area [dict create west 0.0 bank_0 0.0 centre 0.0 bank_1 0.0]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
-        continue
-    }
-    dict set zone_area [mce_zone_of [$inst getName]] \
-        [expr {[dict get $zone_area [mce_zone_of [$inst getName]]] + [$master getArea] / double($dbu * $dbu)}]
-}
-
+# The spine holds, west to east, bank 0's SRAMs, the roots, registers and fence unit, bank 0, the crossbar and
+# drain, bank 1, and bank 1's SRAMs. Each bank's SRAMs stand against the core's end, since over an SRAM only M6
+# runs east to west: with bank 0's pair east of the west zone, the west zone's traffic, the outer partitions'
+# ingress buses and both SRAMs' pin wires crossed it together, and global routing did not converge there.
 set data_srams   [mce_instances_of fakeram7_64x256]
 set record_srams [mce_instances_of fakeram7_64x28]
 lassign [mce_macro_size [lindex $data_srams 0]]   data_width   data_height
@@ -57,28 +37,8 @@ lassign [mce_macro_size [lindex $record_srams 0]] record_width record_height
 
 # Upright, a 64x256 is data_width wide; the pair's channel and the column of four 64x28 stand beside it.
 set bank_macros [expr {2 * $data_width + $::env(MCE_SRAM_CHANNEL) + $record_width + 3 * $gap}]
-set free_length [expr {($spine_x1 - $spine_x0) - 2 * $bank_macros}]
-set total_area  [tcl::mathop::+ {*}[dict values $zone_area]]
-set zone_length [dict create]
-dict for {zone area} $zone_area {
-    dict set zone_length $zone [expr {$free_length * $area / $total_area}]
-}
-
-# The west zone keeps at least the fence registers' reach, so that no SRAM covers the fence and AXI4-Lite pins.
-set west_minimum $::env(MCE_FENCE_REACH)
-if {[dict get $zone_length west] < $west_minimum} {
-    set shortfall [expr {$west_minimum - [dict get $zone_length west]}]
-    set others    [expr {$free_length - [dict get $zone_length west]}]
-    foreach zone {bank_0 centre bank_1} {
-        dict set zone_length $zone [expr {[dict get $zone_length $zone] * (1.0 - $shortfall / $others)}]
-    }
-    dict set zone_length west $west_minimum
-}
-
-set bank_0_start [expr {$spine_x0 + [dict get $zone_length west]}]
+set bank_0_start $spine_x0
 set bank_1_end   $spine_x1
-
-# ---------------- bank SRAMs ----------------
 
 # Each bank's pair stands upright (R0 and MY) at mid-height of the spine, facing each other across a channel
 # that takes both SRAMs' pins, so that the partitions' inner pins above and below stay open. Turned (R90 and

@@ -30,10 +30,13 @@ for {set port 0} {$port < 8} {incr port} {
 
 # ---------------- west edge ----------------
 
-# The clock and reset enter mid-west at the clock root. The fence interface lies above them beside the fence
-# unit and the AXI4-Lite slave below, all within the spine.
-set spine_height [expr {$spine_y1 - $spine_y0}]
-set middle       [expr {($spine_y0 + $spine_y1) / 2.0}]
+# Bank 0's outer SRAM stands against the west edge at mid-height of the spine, so the west pins sit in the
+# strips above and below it: the AXI4-Lite slave's pins and then the clock and reset in the southern strip, the
+# fence interface in the northern one.
+set middle      [expr {($spine_y0 + $spine_y1) / 2.0}]
+set sram_height [expr {[[[ord::get_db] findMaster fakeram7_64x256] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strip_south [expr {$middle - $sram_height / 2.0 - 2.16}]
+set strip_north [expr {$middle + $sram_height / 2.0 + 2.16}]
 
 set cfg_pins   [mce_ports {cfg_awvalid cfg_awready cfg_awaddr* cfg_wvalid cfg_wready cfg_wdata* cfg_wstrb*
                            cfg_bvalid cfg_bready cfg_bresp* cfg_arvalid cfg_arready cfg_araddr* cfg_rvalid
@@ -41,9 +44,9 @@ set cfg_pins   [mce_ports {cfg_awvalid cfg_awready cfg_awaddr* cfg_wvalid cfg_wr
 set root_pins  [mce_ports {core_rst_n test_mode core_clk scan_clk}]
 set fence_pins [mce_ports {fence_req_valid fence_req_ready fence_req_source* fence_ack_valid fence_ack_source*}]
 
-mce_place_pin_row $cfg_pins   west [expr {$spine_y0 + 1.0}]  [expr {$middle - 1.5}] M4
-mce_place_pin_row $root_pins  west [expr {$middle - 1.5}]    [expr {$middle + 1.5}] M4
-mce_place_pin_row $fence_pins west [expr {$middle + 1.5}]    [expr {$spine_y1 - 1.0}] M4
+mce_place_pin_row $cfg_pins   west [expr {$spine_y0 + 1.0}]    [expr {$strip_south - 3.0}] M4
+mce_place_pin_row $root_pins  west [expr {$strip_south - 3.0}] $strip_south               M4
+mce_place_pin_row $fence_pins west $strip_north                [expr {$spine_y1 - 1.0}]   M4
 
 # ---------------- east edge ----------------
 

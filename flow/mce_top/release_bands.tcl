@@ -42,10 +42,26 @@ foreach bterm [$block getBTerms] {
     }
 }
 set fence_flops [lsort -unique $fence_flops]
+# Bank 0's outer SRAM stands against the west edge below the fence pins: a register that would land on it goes
+# to the strip above it.
+set west_macros {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] < $reach && [$inst getHalo] ne "NULL"} {
+        lappend west_macros [list $box [[$inst getHalo] yMax]]
+    }
+}
 foreach inst $fence_flops {
     lassign [$inst getLocation] x y
-    if {$x > $reach} {
-        $inst setLocation $reach $y
+    if {$x <= $reach} {
+        continue
     }
+    foreach macro $west_macros {
+        lassign $macro box halo
+        if {$y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+            set y [expr {[$box yMax] + $halo}]
+        }
+    }
+    $inst setLocation $reach $y
 }
 utl::info FLW 945 "macros: [llength $fence_flops] fence registers moved within [expr {$::env(MCE_FENCE_REACH) / 2.0}] um of the west edge"
