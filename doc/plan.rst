@@ -31,7 +31,7 @@ The main figures of the design are listed below.
 Figure                                Value
 ====================================  =========================================
 Levels                                ``mce_top`` and eight ``mce_port``
-Cells, synthesized                   21,795 per port, about 76,000 of the
+Cells, synthesized                    21,795 per port, about 76,000 of the
                                       top's own
 Cells, estimate before synthesis      about 18,000 top, about 20,000 per port
 SRAMs                                 12 (four 64x256, eight 64x28)

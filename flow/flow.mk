@@ -29,8 +29,12 @@ FLOW_LEVELS = mce_port mce_top
 MCE_HOLD_SESSIONS_mce_port = shift:all
 MCE_HOLD_SESSIONS_mce_top  = flow:fast flow:slow
 
+# ECO on the routed partition: slew and shift-mode hold with the extracted parasitics.
+MCE_ECO_mce_port = flow/lib/eco.tcl
+export MCE_ECO_REROUTE ?= all
+
 define flow_level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing
 
 # Sign-off and the early check read the synthesized netlist as 1_synth.v.
 $(1)-synth:
@@ -68,6 +72,19 @@ $(1)-route: $(1)-cts
 
 $(1)-final: $(1)-route
 	$$(call flow_orfs,$(1)) finish
+	$$(if $$(MCE_ECO_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco.done)
+
+# The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
+# stream-out are made again.
+$(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco
+	$$(call flow_orfs,$(1)) do-6_report do-gds
+	touch $$@
+
+# Slack of a saved stage, such as MCE_STAGE=5_1_grt, with global route parasitics
+$(1)-stage-timing:
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/stage_timing.tcl RUN_LOG_NAME_STEM=$$(MCE_STAGE)_timing \
+	    MCE_STAGE=$$(MCE_STAGE)
 
 # Any ORFS target, such as ORFS_TARGETS="do-floorplan do-place" to redo stages without their dependencies
 $(1)-orfs:

@@ -50,29 +50,77 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# Cells that the legalizer moved keep their old wires, and the router then finds their pins without access
-# (DRT-1231 on an untouched flop's D pin). Their nets' wires are removed and routed again.
-set rerouted 0
+# Cells that the legalizer moved keep their old wires, and a new cell beside an untouched one can leave that cell's
+# wired pin without an access point (DRT-1231 on an untouched flop's D pin). The wires of every net on a new or
+# moved cell and on the cells near it are removed and routed again.
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+        lappend changed [$inst getBBox]
     }
 }
-utl::info FLW 970 "eco: wires of $rerouted nets on moved or new cells removed"
+proc mce_unroute {net} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy [$net getWire]
+    return 1
+}
+
+# Nets on cells within reach (um) of a changed cell in x, and in the same or an adjacent row
+proc mce_unroute_near {changed reach} {
+    set block   [ord::get_db_block]
+    set reach   [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach near $changed {
+            if {[$box xMax] + $reach >= [$near xMin] && [$box xMin] - $reach <= [$near xMax] &&
+                [$box yMax] >= [$near yMin] && [$box yMin] <= [$near yMax]} {
+                foreach iterm [$inst getITerms] {
+                    incr removed [mce_unroute [$iterm getNet]]
+                }
+                break
+            }
+        }
+    }
+    return $removed
+}
+# With MCE_ECO_REROUTE = all, every signal net but the clock tree's is routed again on its global route guides:
+# on the partition, each narrower choice stopped on the same flop's D pin (DRT-1231) in the router's second pass.
+if {$::env(MCE_ECO_REROUTE) eq "all"} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            incr rerouted [mce_unroute $net]
+        }
+    }
+} else {
+    set rerouted [mce_unroute_near $changed 0.5]
+}
+utl::info FLW 970 "eco: wires of $rerouted nets removed ($::env(MCE_ECO_REROUTE)), [llength $changed] new or moved cells"
 global_route -end_incremental
 
 # ---------------- routing ----------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# A pin left without an access point stops the router (DRT-1231). The wires of the nets near the changed cells are
+# then removed over a wider reach and the route is run again, at most twice more.
+foreach reach {2.0 8.0 {}} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+        break
+    }
+    if {$reach eq ""} {
+        utl::error FLW 971 "eco: detailed routing stopped three times: $message"
+    }
+    global_route -start_incremental
+    set rerouted [mce_unroute_near $changed $reach]
+    global_route -end_incremental
+    utl::warn FLW 973 "eco: detailed routing stopped ($message); wires of $rerouted more nets within $reach um removed"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,22 @@
+# ============================================================
+# stage_timing.tcl  slack of a saved stage's database
+# ============================================================
+
+# Reads MCE_STAGE (such as 5_1_grt) with both corners loaded, the flow's constraints and the global route's
+# parasitics, and reports the worst slack each way, the worst endpoints of each group and the worst setup path.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(MCE_STAGE).odb $::env(MCE_STAGE).sdc
+source flow/lib/setup.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(MCE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+exit
