@@ -84,24 +84,60 @@ foreach entry $::mce_sram_clocks {
 # are not members of the core skew group. cfg_clk then starts early enough for its insertion target.
 # They hang on a buffer of their own: on the root multiplexer's output directly they slowed it from 92 to 285 ps
 # at the slow corner.
+#
+# The tree builder moves each root multiplexer to the middle of its tree, so the core multiplexer stands near
+# the spine's centre and the cfg_clk multiplexer near its registers, while the root flops stay by the west pins.
+# Left there, the root net carried 52 fF and the core multiplexer took 364 ps with an 830 ps slew. The root
+# buffer now stands beside the core multiplexer, and the root flops and the cells between the divider and the
+# cfg_clk multiplexer beside that multiplexer.
 set root_net    [$block findNet $::env(MCE_ROOT_NET)]
+set root_mux    [[mce_net_driver $root_net] getInst]
 set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] root_flop_buffer]
 set root_flops  [mce_new_net root_flop_clock]
 [$root_buffer findITerm A] connect $root_net
 [$root_buffer findITerm Y] connect $root_flops
+lassign [$root_mux getLocation] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+
+set divided_mux $root_mux
+foreach net_name $::env(MCE_TEST_MUXES) {
+    if {$net_name ne $::env(MCE_ROOT_NET)} {
+        set divided_mux [[mce_net_driver [$block findNet $net_name]] getInst]
+    }
+}
+lassign [$divided_mux getLocation] divided_x divided_y
+
 set moved 0
 foreach inst [$block getInsts] {
     if {[mce_matches_any [$inst getName] $::env(MCE_ROOT_FLOPS)]} {
         set pin [$inst findITerm CLK]
         $pin disconnect
         $pin connect $root_flops
-        lassign [$inst getLocation] x y
+        $inst setLocation $divided_x $divided_y
         incr moved
     }
 }
-$root_buffer setLocation $x $y
-$root_buffer setPlacementStatus PLACED
-utl::info FLW 953 "clock: $moved flops clocked at the root net $::env(MCE_ROOT_NET)"
+
+# Buffers and inverters between the divider and the cfg_clk multiplexer
+foreach iterm [$divided_mux getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set chain {}
+    set driver [mce_net_driver $net]
+    while {$driver ne "" && [mce_is_buffer [[$driver getInst] getMaster]]} {
+        lappend chain [$driver getInst]
+        set driver [mce_net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver ne "" && [mce_matches_any [[$driver getInst] getName] $::env(MCE_ROOT_FLOPS)]} {
+        foreach inst $chain {
+            $inst setLocation $divided_x $divided_y
+        }
+    }
+}
+utl::info FLW 953 "clock: $moved flops clocked at the root net $::env(MCE_ROOT_NET), beside [$divided_mux getName]"
 
 # ---------------- repair ----------------
 

@@ -96,6 +96,12 @@ export MCE_ROUTE_ITERATIONS   = 5
 
 # A BUFx12 tree on M5 and above; the trunk spans the 390 um spine.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+
+# The tree builder balances the register tree against the partitions' internal latency with delay buffers ahead
+# of the registers, but not the clock gates, which it puts on the partitions' tree: gated and free registers then
+# clocked about 300 ps apart, setup after the tree read -306.6 ps (TNS -87.8 ns) and hold asked for 10,053 delay
+# cells. Without insertion delay, setup after the tree read -240.4 ps (TNS -7.4 ns).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 # The top's tree puts its registers after the partitions' flops (17 delay buffers ahead of the register tree),
 # and setup repair on that tree ran over an hour at 88,000 cells without passing -101 ps, so the tree session
@@ -133,4 +139,5 @@ export GDS_ALLOW_EMPTY     = fakeram.*
 # M5 to M7 carry no standard cell pins and run over the SRAMs, so they keep less in reserve: with 0.15 there the
 # trial route after placement left 352 overflow, 255 gcells over bank 0's inner SRAM; with 0.05, 71 and 65.
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/lib/grt_repair.tcl
 export MCE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.35 M4 0.15 M5-M7 0.05
