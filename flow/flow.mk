@@ -81,10 +81,12 @@ $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$
 	$$(call flow_orfs,$(1)) do-6_report do-gds
 	touch $$@
 
-# Slack of a saved stage, such as MCE_STAGE=5_1_grt, with global route parasitics
+# Slack of a saved stage, such as MCE_STAGE=5_1_grt, with global route parasitics, or MCE_STAGE=4_1_cts with
+# MCE_STAGE_SDC=4_cts.sdc and MCE_PARASITICS=placement
 $(1)-stage-timing:
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/stage_timing.tcl RUN_LOG_NAME_STEM=$$(MCE_STAGE)_timing \
-	    MCE_STAGE=$$(MCE_STAGE)
+	    MCE_STAGE=$$(MCE_STAGE) MCE_STAGE_SDC=$$(or $$(MCE_STAGE_SDC),$$(MCE_STAGE).sdc) \
+	    MCE_PARASITICS=$$(or $$(MCE_PARASITICS),global_routing)
 
 # Any ORFS target, such as ORFS_TARGETS="do-floorplan do-place" to redo stages without their dependencies
 $(1)-orfs:

@@ -2,16 +2,17 @@
 # stage_timing.tcl  slack of a saved stage's database
 # ============================================================
 
-# Reads MCE_STAGE (such as 5_1_grt) with both corners loaded, the flow's constraints and the global route's
-# parasitics, and reports the worst slack each way, the worst endpoints of each group and the worst setup path.
+# Reads MCE_STAGE (such as 5_1_grt) with both corners loaded, the flow's constraints and MCE_PARASITICS
+# (global_routing or placement) estimates, and reports the worst slack each way, the worst endpoints of each
+# group and the worst setup path.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(MCE_STAGE).odb $::env(MCE_STAGE).sdc
+load_design $::env(MCE_STAGE).odb $::env(MCE_STAGE_SDC)
 source flow/lib/setup.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(MCE_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_parasitics -$::env(MCE_PARASITICS)
 
 report_worst_slack -max
 report_worst_slack -min
