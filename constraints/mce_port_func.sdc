@@ -72,21 +72,24 @@ set_output_delay {*}$core_clock -min 20  [get_ports {ingress_valid ingress_data*
 
 # ---------------- scan and test ----------------
 
-set_input_delay  {*}$core_clock -max 600 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 20  [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 600 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 20  [get_ports scan_out*]
 
 # The timing view keeps the scan paths, because the top's shift mode times the chains through the view.
-if {![info exists ::mce_timing_view]} {
+if {[info exists ::mce_timing_view]} {
+    set_input_delay {*}$core_clock -max 600 [get_ports scan_in*]
+    set_input_delay {*}$core_clock -min 20  [get_ports scan_in*]
+} else {
     # The last flop of each chain reaches scan_out only in shift mode, which times that path against scan_clk.
     set_false_path -to [get_ports scan_out*]
 
     # Each scan_in reaches only the SI pin of its chain's first flop, which no flop takes with scan_en at 0. The
     # sign-off equivalence check proves it: with scan_en and test_mode at 0 the netlist matches the RTL, whose
-    # scan_in ports read nothing. Shift mode times these paths against scan_clk; here the delay cells that
-    # shift hold needs would fail the crossing bound into the link flops.
-    set_false_path -from [get_ports scan_in*]
+    # scan_in ports read nothing. These paths are bounded like the reset pins, from the port at one core
+    # period, so that the crossing into the link flops stays constrained while shift mode's hold repair sets
+    # their delay; against the 600 ps budget of the top, that delay failed this mode by up to 330 ps.
+    set_input_delay {*}$core_clock 0 [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
 }
 
 # ---------------- resets ----------------
