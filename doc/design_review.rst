@@ -479,6 +479,12 @@ until its run has passed.
      - the Gray pointer bound (now 400 ps in the constraints, met); the
        shift-mode crossing between the trees is covered by hold repair in
        its own session, with 67 endpoints left for the ECO stage
+   * - Partition ECO on the routed database, sign-off run (second ECO)
+     - fail on slack only: the core reset path (setup -14.2 ps SS, shift
+       hold -63.3 ps SS) and eight shift-mode D pins; electrical, crossings
+       and constrained pass
+     - the shift-mode crossing between the trees on the scan inputs; the
+       reset path's two checks conflict as constrained and stay open
    * - Top trial global route, spine floorplan with turned SRAMs
      - 791 overflow after five passes (378,372 on the first floorplan)
      - the inner pin columns no longer cross a bank
@@ -486,6 +492,16 @@ until its run has passed.
      - overflow left over bank 0's SRAM pair after five extra passes
      - the east-west cut at bank 0 stays open; the turned SRAMs' pin access
        finding is answered by the upright pairs
+   * - Top global route, bank 0's pair against the west edge
+     - converged after 26 extra passes, no overflow; setup -1,959.6 ps on the
+       global route's parasitics (root multiplexer and detours)
+     - the east-west cut at the banks: routable, with detours over bank 0's
+       inner SRAM that cost timing; the routed top is not judged yet
+   * - Top tree without insertion delay, root cells beside the multiplexers
+     - setup -240.4 ps after the tree (TNS -7.4 ns), against -306.6 ps and
+       -87.8 ns with the register tree delayed to the partitions
+     - the cfg-to-core finding stays open: the cfg registers clock about
+       360 ps after the core registers
    * - Top hold repair after the tree, one corner a session
      - pass in the flow (+4.8 ps fast, +5.0 ps slow), 5.89% hold cells
      - the SRAM input and cfg-to-core hold findings, pending the routed

@@ -19,10 +19,14 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
     REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
     OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
-    NUM_CORES=$(FLOW_CORES) \
+    NUM_CORES=$(or $(FLOW_CORES_$(1)),$(FLOW_CORES)) \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_LEVELS = mce_port mce_top
+
+# The top's global route converged after 59 extra passes on 10 threads and missed by 20 overflow on 3, so the
+# top's steps keep one thread count.
+FLOW_CORES_mce_top ?= 10
 
 # Hold sessions after the tree. The partition's tree session repairs the functional mode at both corners; the
 # top's repairs nothing there, because its divided clock needs one corner a session.

@@ -26,4 +26,10 @@ spine floorplan, bands    mce_top   placement   +8.8      0           n/a      7
 first pass, routed        mce_port  sign-off    +20.6     0           -479.1   0            0      5,107       2026-12-25_partition_first_pass
 second pass, routed       mce_port  sign-off    -14.2     -0.01       -96.0    0            0      5,215       2026-12-25_partition_second_pass
 upright SRAMs, placed     mce_top   placement   +7.6      0           n/a      not run      n/a    n/a         2026-12-25_top_first_pass
+bank 0 west, placed       mce_top   placement   +0.4      0           n/a      71           n/a    12,887      2026-12-25_top_west_bank
+bank 0 west, global rt    mce_top   global rt.  -1,959.6  -819.0      -812.2   0            n/a    n/a         2026-12-25_top_west_bank
+root moved, tree delayed  mce_top   cts         -306.6    -87.8       n/a      n/a          n/a    n/a         2026-12-25_top_west_bank
+no insertion delay        mce_top   cts         -240.4    -7.4        n/a      n/a          n/a    n/a         2026-12-25_top_west_bank
+first ECO, routed         mce_port  sign-off    -329.9    -1.56       +4.7     0            0      5,223       2026-12-25_partition_eco
+second ECO, routed        mce_port  sign-off    -14.2     -0.01       -63.3    0            0      5,220       2026-12-25_partition_eco
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
