@@ -480,9 +480,9 @@ until its run has passed.
        shift-mode crossing between the trees is covered by hold repair in
        its own session, with 67 endpoints left for the ECO stage
    * - Partition ECO on the routed database, sign-off run (second ECO)
-     - fail on slack only: the core reset path (setup -14.2 ps SS, shift
-       hold -63.3 ps SS) and eight shift-mode D pins; electrical, crossings
-       and constrained pass
+     - SIGNOFF OPEN (25 checks pass); slack fails on the core reset path
+       (setup -14.2 ps SS, shift hold -63.3 ps SS) and eight shift-mode D
+       pins; electrical, crossings and constrained pass
      - the shift-mode crossing between the trees on the scan inputs; the
        reset path's two checks conflict as constrained and stay open
    * - Top trial global route, spine floorplan with turned SRAMs

@@ -108,6 +108,11 @@ slack              setup func SS -14.2 ps, one endpoint: ``core_rst_n`` to
 routing, DRC, LVS  pass; 0 router violations
 =================  =======================================================
 
+A full sign-off run with ``--record`` at commit 7fb308b (constraints of
+a14ed34, the electrical and crossings rows removed from the pending list)
+ends SIGNOFF OPEN: 25 checks pass and the slack check fails only on what its
+pending row lists.
+
 Own checks on the routed result: scan shift 4 of 4 chains pass; hold cells
 4.47% of the cell area (limit 8%), SLVT 10.99% (limit 28%); core_clk 272.9 ps
 at most with a 44.7 ps spread, lnk_clk 280.5 ps and 55.9 ps (targets 595 and

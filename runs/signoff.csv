@@ -13,5 +13,5 @@ mce_port,period_ns,1
 mce_port,power_mw,8.36656
 mce_port,setup_slack_ns,-0.01427
 mce_port,synth_cells,21795
-mce_port,timed_endpoints,44898
+mce_port,timed_endpoints,44902
 mce_port,wire_length_um,180387

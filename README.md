@@ -12,9 +12,9 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
 **Not signed off.** This is the first full pass through the implementation.
 The partition has been routed, repaired by an ECO stage on its routed
-database and streamed, and judged by the sign-off command: only its slack
-check fails (one reset path 14.2 ps short at SS, and shift-mode hold on nine
-D pins, listed in `signoff/pending`). The top's global
+database and streamed, and judged by the sign-off command: SIGNOFF OPEN, 25
+checks pass and only the slack check fails, on what `signoff/pending` lists
+(one reset path 14.2 ps short at SS, and shift-mode hold on nine D pins). The top's global
 route now converges with bank 0's SRAM pair against the west edge, and its
 clock root and tree have been repaired after the tree; its detailed routing,
 GDS and sign-off run are open. RTL freeze is declared below. Each figure
@@ -25,9 +25,9 @@ its flow.
 
 The table gives each target of the specification against what has been
 measured. Sign-off figures come from `signoff run` on the routed partition
-(second pass, flow of commit 6fa1159, database built in this session); flow
-figures use estimated parasitics at the slow corner (SS, 5% OCV, 30 ps setup
-uncertainty) and are not sign-off figures.
+after its ECO stage (flow of commit fe2e401, functional constraints of
+commit a14ed34); flow figures use estimated parasitics at the slow corner
+(SS, 5% OCV, 30 ps setup uncertainty) and are not sign-off figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -35,7 +35,7 @@ uncertainty) and are not sign-off figures.
 | Hold, partition, func | met at every corner | +4.6 ps FF, +17.7 ps SS | same |
 | Hold, partition, shift | met at every corner | -63.3 ps SS, -12.5 ps FF on nine D pins (the reset path worst); the scan inputs' 67 misses of the second pass are repaired | same; open |
 | Setup at 1.0 GHz, top | met at sign-off | +0.4 ps at placement; -1,959.6 ps at global routing on the first tree; -240.4 ps after the second tree (TNS -7.4 ns) | `runs/2026-12-25_top_west_bank.rst` (flow of commit c153631); routing open |
-| `rx_beat_rate_pct` | at least 100 | 100 | sign-off bench check on the partition, this session |
+| `rx_beat_rate_pct` | at least 100 | 100 | sign-off bench check on the partition (second ECO) |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
@@ -94,7 +94,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   tree reads -240.4 ps (TNS -7.4 ns), the worst paths from cfg registers,
   which clock about 360 ps after the core registers; cfg_clk's insertion of
   about 690 ps is over its 420 ps target. The second tree's global route
-  with slew repair was still running at the end of the session.
+  with slew repair had not ended when this README was written
+  (`runs/2026-12-25_top_west_bank.rst`).
 - The top holds about four times the estimated cells of its own, over the
   size check's bound; the storage that causes it is function.
 
