@@ -129,9 +129,9 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make cell-shares-port`, `make cell-shares-top` | hold-cell area and SLVT share |
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 
-A clean clone with an empty HOME passed `bash .ci/run` in 19.3 minutes at
-commit 274ecf1 with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
-failed`). Build products go to `build/`, which is never committed.
+A clean clone with an empty HOME passed `bash .ci/run` in about 25 minutes at
+commit 7fb308b with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
+failed`); later commits touch only the README and run records. Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
