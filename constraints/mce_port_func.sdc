@@ -62,7 +62,11 @@ set bus_inputs      [get_ports {bus_valid bus_data* bus_be* bus_beat* bus_addr* 
 set_input_delay  {*}$core_clock -max 500 [get_ports ingress_ready]
 set_input_delay  {*}$core_clock -max 550 $bus_inputs
 set_input_delay  {*}$core_clock -max 550 [get_ports fence_hold]
-set_input_delay  {*}$core_clock -max 650 [get_ports core_rst_n]
+# core_rst_n reaches the core registers and, as a crossing, the link request synchronizer, whose bound of one
+# core period ignores clock latency but still counts the input delay's reference arrival (about 260 ps at SS).
+# With 650 ps that left the partition 64 ps, less than shift mode's hold repair needs on the same pin; the budget
+# follows the specification's rule (the top's estimated 370 ps plus half the slack) with that arrival counted.
+set_input_delay  {*}$core_clock -max 500 [get_ports core_rst_n]
 set_input_delay  {*}$core_clock -min 20  [get_ports {ingress_ready bus_* fence_hold core_rst_n}]
 
 set_output_delay {*}$core_clock -max 500 $ingress_outputs

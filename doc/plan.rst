@@ -864,7 +864,7 @@ core_rst      release register                                        A + 3
 top readies   ``fence_req_ready`` and ``ingress_ready`` reset          A + 4
 partition     per-partition ``core_rst_n`` flop at the top            A + 4
 wire          flop to the partition's link synchronizer, within the   A + 5
-              650 ps input budget and the partition's own path
+              500 ps input budget and the partition's own path
 link stage 1  next link edge, one more for a late sample              A + 7
 link stage 2  one link edge, ``rx_ready`` low                         A + 8
 tx_valid      link edge that sets ``lnk_flush``                       A + 9
@@ -1295,12 +1295,21 @@ fence_hold      in    295 um      clock to output 90, wire 236,          180    
                                   driver 30
 fence_reply     out   295 um      wire 236, setup 30                     130          550
 link_reset      out   295 um      wire 236, setup 30                     130          550
-core_rst_n      in    310 um      clock to output 90, wire 248,          50           650
+core_rst_n      in    310 um      clock to output 90, wire 248,          370          500
                                   driver 30
 ``rx_ tx_``     both  none        top pins abut the partition pins       rest         350/350
 scan_in, out,   both  300 um      top budget 4.0 ns, wire 0.3 ns         rest         4.5 ns
 scan_en
 ==============  ====  ==========  =====================================  ===========  ======
+
+``core_rst_n`` also crosses to the link request synchronizer, bounded to one
+core period without clock latency. The input budget counts from the
+partition's mean clock arrival (about 260 ps at SS), and the bound still
+counts that arrival, so the partition's share is that arrival, its own path
+(about 80 ps) and setup. The first budget of 650 ps left the partition 64 ps,
+less than the delay that shift mode's hold repair puts on the same D pin
+(run record of the partition's ECO stages); 500 ps follows the rule above
+with the arrival counted.
 
 All figures are in picoseconds unless marked. Input budgets are input delays
 and output budgets are output delays, counted from the mean clock arrival at

@@ -27,6 +27,8 @@ FLOW_LEVELS = mce_port mce_top
 # The top's global route converged after 59 extra passes on 10 threads and missed by 20 overflow on 3, so the
 # top's steps keep one thread count.
 FLOW_CORES_mce_top ?= 10
+# The partition's ECO and its routing run beside the top's steps on the 15 cores.
+FLOW_CORES_mce_port ?= 4
 
 # Hold sessions after the tree. The partition's tree session repairs the functional mode at both corners; the
 # top's repairs nothing there, because its divided clock needs one corner a session.
@@ -36,6 +38,8 @@ MCE_HOLD_SESSIONS_mce_top  = flow:fast flow:slow
 # ECO on the routed partition: slew and shift-mode hold with the extracted parasitics.
 MCE_ECO_mce_port = flow/lib/eco.tcl
 export MCE_ECO_REROUTE ?= all
+# Functional setup slack (ps) that a D pin keeps after its shift hold repair
+export MCE_ECO_SETUP_RESERVE ?= 20
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing
@@ -80,7 +84,8 @@ $(1)-final: $(1)-route
 
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
-$(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1))
+$(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) flow/lib/eco_func_slack.tcl
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco
 	$$(call flow_orfs,$(1)) do-6_report do-gds
 	touch $$@

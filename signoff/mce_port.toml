@@ -137,7 +137,7 @@ output_ns = [0.02, 0.55]
 [[timing.port]]
 name      = "core_rst_n"
 modes     = ["func"]
-input_ns  = [0.02, 0.65]
+input_ns  = [0.02, 0.5]
 
 [[timing.port]]
 name      = "scan_*"

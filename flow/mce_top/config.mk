@@ -79,6 +79,8 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 
 # Repair buffers on nets that cross a partition land inside its outline, up to 40 um from the nearest row.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 200}
+# The global route step clears the placement variables, so its repair hook reads this copy.
+export MCE_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # The placement improver moved cells off the die beside the mid-spine SRAMs (DPL-0314 and DPL-0033, 3,091 cells
 # up to 115 um outside), so the top keeps the legalizer's result.
@@ -140,4 +142,8 @@ export GDS_ALLOW_EMPTY     = fakeram.*
 # trial route after placement left 352 overflow, 255 gcells over bank 0's inner SRAM; with 0.05, 71 and 65.
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/lib/grt_repair.tcl
-export MCE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.35 M4 0.15 M5-M7 0.05
+# The full route on the second tree ended its 30 rip-up passes with 17 overflow (10 threads), each one track over
+# on a horizontal layer (M2 7, M4 5, M6 5) in scattered gcells, with the vertical layers clear: the horizontal
+# layers keep less in reserve (M2 0.35, M4 0.10, M6 0), and the router gets 60 passes.
+export MCE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.35 M4 0.10 M5 0.05 M6 0 M7 0.05
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
