@@ -25,6 +25,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 
+# MCE_HOLD_SKIP_CLOCKS names clocks whose paths this session leaves to a later one, such as a divided clock in a
+# session with both corners loaded.
+if {[info exists ::env(MCE_HOLD_SKIP_CLOCKS)] && $::env(MCE_HOLD_SKIP_CLOCKS) ne ""} {
+    foreach clock $::env(MCE_HOLD_SKIP_CLOCKS) {
+        set_false_path -hold -from [get_clocks $clock]
+        set_false_path -hold -to   [get_clocks $clock]
+    }
+    report_worst_slack -min
+}
+
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
@@ -34,5 +44,7 @@ check_placement
 global_connect
 estimate_parasitics -placement
 report_worst_slack -min
+report_worst_slack -max
+report_tns
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

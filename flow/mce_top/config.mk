@@ -24,6 +24,8 @@ MCE_SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/l
 
 export ADDITIONAL_LEFS = $(MCE_SRAM_LEFS) $(MCE_PORT_VIEWS)/mce_port.lef
 export ADDITIONAL_LIBS = $(MCE_SRAM_LIBS) $(MCE_PORT_VIEWS)/mce_port_slow.lib
+# The stream-out merges the routed partition's layout into the top's.
+export ADDITIONAL_GDS  = build/flow/mce_port/results/6_final.gds
 
 # ---------------- libraries ----------------
 
