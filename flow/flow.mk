@@ -27,13 +27,18 @@ FLOW_LEVELS = mce_port mce_top
 # The top's global route converged after 59 extra passes on 10 threads and missed by 20 overflow on 3, so the
 # top's steps keep one thread count.
 FLOW_CORES_mce_top ?= 10
-# The partition's ECO and its routing run beside the top's steps on the 15 cores.
-FLOW_CORES_mce_port ?= 4
+# The partition's steps through routing ran on 7 threads; its ECO runs on 4 beside the top's routing.
+FLOW_CORES_mce_port ?= 7
+MCE_ECO_CORES       ?= 4
 
-# Hold sessions after the tree. The partition's tree session repairs the functional mode at both corners; the
-# top's repairs nothing there, because its divided clock needs one corner a session.
+# Hold sessions after the tree, each MODE:CORNER[:CLOCKS], CLOCKS (comma-separated) left to a later session. The
+# partition's tree session repairs the functional mode at both corners. At the top, a session at the fast corner
+# alone cannot see what a delay cell costs at SS (470 ps of delay cells on one crossbar path, TNS -46.5 ns at
+# global route), and with both corners loaded the divided clock takes the slow latency at the fast corner too: so
+# the first session loads both corners and leaves cfg_clk's paths out, and the second repairs them at the fast
+# corner alone.
 MCE_HOLD_SESSIONS_mce_port = shift:all
-MCE_HOLD_SESSIONS_mce_top  = flow:fast flow:slow
+MCE_HOLD_SESSIONS_mce_top  = flow:all:cfg_clk flow:fast
 
 # ECO on the routed partition: slew and shift-mode hold with the extracted parasitics.
 MCE_ECO_mce_port = flow/lib/eco.tcl
@@ -70,8 +75,10 @@ $(1)-cts: $(1)-place
 
 $(FLOW_BUILD)/$(1)/results/4_hold.done: $(FLOW_BUILD)/$(1)/results/4_1_cts.odb
 	for session in $$(MCE_HOLD_SESSIONS_$(1)); do \
-	  $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$$$${session%%:*}_$$$${session##*:} \
-	    MCE_HOLD_MODE=$$$${session%%:*} MCE_HOLD_CORNER=$$$${session##*:} NUM_CORES=2 || exit 1; \
+	  mode=$$$${session%%:*}; rest=$$$${session#*:}; corner=$$$${rest%%:*}; skip=; \
+	  case $$$$rest in *:*) skip=$$$${rest#*:};; esac; \
+	  $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$$$${mode}_$$$${corner} \
+	    MCE_HOLD_MODE=$$$$mode MCE_HOLD_CORNER=$$$$corner MCE_HOLD_SKIP_CLOCKS="$$$$skip" NUM_CORES=2 || exit 1; \
 	done
 	touch $$@
 
@@ -85,8 +92,9 @@ $(1)-final: $(1)-route
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
 $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) flow/lib/eco_func_slack.tcl
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack \
+	    NUM_CORES=$$(MCE_ECO_CORES)
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$$(MCE_ECO_CORES)
 	$$(call flow_orfs,$(1)) do-6_report do-gds
 	touch $$@
 

@@ -129,3 +129,64 @@ no delay meets both. The shift-mode D pins are not captured with scan_en at
 the reset port and a different functional budget is open.
 
 .. image:: pictures/mce_port_routed_eco.png
+
+Third ECO (2026-12-26)
+----------------------
+
+The second ECO's misses were the core reset path (functional setup -14.2 ps
+SS, shift hold -63.3 ps SS) and shift-mode hold on eight more D pins. Shift
+mode times the D pins because its scan enable is timed, not held: with
+scan_en low and test_mode high a capture clocks both former domains from
+scan_clk, so these are real capture-mode holds, not false paths. Changes
+(commit e87adee):
+
+* ``core_rst_n``'s functional input budget 650 -> 500 ps. The link request
+  synchronizer's bound of one core period ignores clock latency but counts
+  the input delay's reference arrival (261 ps at SS on the reported path:
+  261 + 650 + 78 against 1000 - 25), so the old budget left the partition
+  64 ps; 500 ps follows the specification's budget rule with that arrival
+  counted (specification, partition port budgets).
+* The ECO repairs shift hold on a D pin where functional setup keeps 20 ps
+  after the miss: a session of its own (``flow/lib/eco_func_slack.tcl``)
+  writes each D pin's functional setup slack, and the ECO reads it.
+
+Run: the second pass's routed database (its copy from before the first
+ECO), flow of commit e87adee, ECO on 4 threads beside the top's routing. The
+session saw 628 hold endpoints (worst -116.7 ps, against sign-off's -63.3),
+repaired all 31 D pins with a shift hold miss (none left out) and inserted 78
+delay cells; every signal net routed again: 16,189, 2,096, 1,535, 69, 5, 5
+and 0 violations (about 2 hours on 4 threads).
+
+Sign-off run with ``--record`` (commit e87adee): SIGNOFF OPEN. Every check
+passes but slack, which fails only on its pending row:
+
+=====================  ===========  ===========
+Mode and corner        Setup (ps)   Hold (ps)
+=====================  ===========  ===========
+func SS                -90.9        +18.3
+func TT                +95.0        +9.6
+func FF                +191.0       +4.7
+shift SS               +638.4       +18.3
+shift TT               +658.5       +9.6
+shift FF               +668.5       +4.7
+=====================  ===========  ===========
+
+Shift hold is met at every corner now. Functional setup at SS misses on 26
+endpoints (TNS -241.4 ps): the reset path (-90.9 ps) and the link input
+``tx_ready`` into ``u_egress.tx_addr`` and ``tx_data`` (-41.6 ps and less).
+The ECO session's functional slack at those D pins was +130.1 ps (reset),
++258.0 ps (``tx_addr[40]``) and +86.4 ps (``tx_data[93]``), so each pin
+passed the 20 ps test; the delay cells then took 220 to 300 ps of it. The
+hold repair sizes its delay cells for the ECO session's own hold figures,
+which read about twice sign-off's (worst -116.7 against -63.3 ps), and at SS
+a delay cell is about twice its FF delay. The next ECO has to see
+functional setup while it repairs shift hold: a merged constraint set (shift
+clocking with the functional budgets and a 1 ns scan_clk) for the repair, or
+one delay cell per D pin sized from sign-off's own shift hold figures.
+
+Own checks on the third ECO's routed result: scan shift 4 of 4 chains pass;
+hold cells 4.53% of the cell area (limit 8%), SLVT 10.98% (limit 28%);
+core_clk 272.2 ps at most with a 43.9 ps spread, lnk_clk 280.1 ps and 55.5 ps
+(targets 595 and 100, 350 and 80 ps).
+
+.. image:: pictures/mce_port_routed_eco3.png

@@ -32,4 +32,5 @@ root moved, tree delayed  mce_top   cts         -306.6    -87.8       n/a      n
 no insertion delay        mce_top   cts         -240.4    -7.4        n/a      n/a          n/a    n/a         2026-12-25_top_west_bank
 first ECO, routed         mce_port  sign-off    -329.9    -1.56       +4.7     0            0      5,223       2026-12-25_partition_eco
 second ECO, routed        mce_port  sign-off    -14.2     -0.01       -63.3    0            0      5,220       2026-12-25_partition_eco
+third ECO, routed         mce_port  sign-off    -90.9     -0.24       +4.7     0            0      5,223       2026-12-25_partition_eco
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

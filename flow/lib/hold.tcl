@@ -25,10 +25,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 
-# MCE_HOLD_SKIP_CLOCKS names clocks whose paths this session leaves to a later one, such as a divided clock in a
-# session with both corners loaded.
+# MCE_HOLD_SKIP_CLOCKS names clocks (comma-separated) whose paths this session leaves to a later one, such as a
+# divided clock in a session with both corners loaded.
 if {[info exists ::env(MCE_HOLD_SKIP_CLOCKS)] && $::env(MCE_HOLD_SKIP_CLOCKS) ne ""} {
-    foreach clock $::env(MCE_HOLD_SKIP_CLOCKS) {
+    foreach clock [split $::env(MCE_HOLD_SKIP_CLOCKS) ,] {
         set_false_path -hold -from [get_clocks $clock]
         set_false_path -hold -to   [get_clocks $clock]
     }
