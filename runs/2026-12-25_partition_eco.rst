@@ -190,3 +190,18 @@ core_clk 272.2 ps at most with a 43.9 ps spread, lnk_clk 280.1 ps and 55.5 ps
 (targets 595 and 100, 350 and 80 ps).
 
 .. image:: pictures/mce_port_routed_eco3.png
+
+Reading the reset path after the third ECO (``timing/func/SS/setup.rpt`` and
+the shift hold slacks of the sign-off run): the ECO put two HB4xp67 cells
+(107 ps each at SS) ahead of the port buffer, against a 63 ps miss. With the
+500 ps budget, functional setup allows at most 213.5 ps from the port to the
+synchronizer's D pin at SS, and shift hold at SS (+87.2 ps now, with 302 ps
+there) asks at least 215 ps: no delay meets both at SS, by about 1.5 ps. In
+shift, scan_clk reaches the link flops through the link root multiplexer,
+about 150 ps after the core flops' mean arrival to which the port's 20 ps
+minimum is referred. The same skew makes the core-to-link capture holds on
+``tx_addr`` and ``tx_data``, where the ECO's cells sit on the D pin and so
+also delay the ``tx_ready`` path. Open for the next pass: the budget
+(450 ps would leave the top 80 ps over its estimate) or the link root's
+test clock arrival, and delay cells on the queue side of the ``tx_`` data
+multiplexers rather than on their D pins.
