@@ -485,6 +485,15 @@ until its run has passed.
        pins; electrical, crossings and constrained pass
      - the shift-mode crossing between the trees on the scan inputs; the
        reset path's two checks conflict as constrained and stay open
+   * - Partition third ECO (shift hold repaired on D pins where functional
+       setup allows it, reset port budget 500 ps), sign-off run
+     - SIGNOFF OPEN (25 checks pass); shift hold met at every corner;
+       functional setup -90.9 ps SS on 26 endpoints
+     - the shift-mode crossing between the trees, now on the D pins too
+       (capture hold); the reset path and the ``tx_ready`` paths stay open:
+       at SS the reset path's setup and shift hold windows miss each other
+       by about 1.5 ps at the 500 ps budget, because the link flops clock
+       about 150 ps after the core flops in shift
    * - Top trial global route, spine floorplan with turned SRAMs
      - 791 overflow after five passes (378,372 on the first floorplan)
      - the inner pin columns no longer cross a bank
