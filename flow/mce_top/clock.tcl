@@ -139,6 +139,27 @@ foreach iterm [$divided_mux getITerms] {
 }
 utl::info FLW 953 "clock: $moved flops clocked at the root net $::env(MCE_ROOT_NET), beside [$divided_mux getName]"
 
+# The divider flop (x1) drove its 16 fF output net with a 160 ps slew and a 144 ps clock-to-output at SS, and each
+# AO21x1 root multiplexer took 65 to 80 ps: cfg_clk's registers clocked about 690 ps after the core_clk pin,
+# against a 420 ps target. The root cells take the strongest size of their function.
+foreach {pattern master} $::env(MCE_ROOT_SIZES) {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] || ($pattern eq "MUX" && ($inst eq $root_mux || $inst eq $divided_mux))} {
+            set old [[$inst getMaster] getName]
+            set new [string map [list x1_ x2_] $old]
+            if {$master ne "-"} {
+                set new $master
+            }
+            set new_master [[ord::get_db] findMaster $new]
+            if {$new_master eq "NULL"} {
+                utl::error FLW 954 "clock: no cell $new for [$inst getName]"
+            }
+            $inst swapMaster $new_master
+            utl::info FLW 955 "clock: [$inst getName] $old -> $new"
+        }
+    }
+}
+
 # ---------------- repair ----------------
 
 source flow/lib/clock.tcl

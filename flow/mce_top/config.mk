@@ -122,6 +122,8 @@ export MCE_ROOT_FLOPS         = u_clock_reset.divider_q* u_clock_reset.divider_r
 # Root multiplexers whose test inputs are joined to their ports after the tree.
 export MCE_TEST_MUXES         = core_root cfg_root
 export POST_CTS_TCL           = flow/mce_top/clock.tcl
+# Root cells resized after the tree: pattern and cell, MUX for both root multiplexers (AO21x1 to AO21x2)
+export MCE_ROOT_SIZES         = u_clock_reset.divider_q* DFFHQNx3_ASAP7_75t_L MUX -
 export HOLD_SLACK_MARGIN      = 5
 
 # Setup repair after the tree works on the worst tenth of the endpoints: all 1,474 took over an hour at 88,000
