@@ -59,3 +59,91 @@ the rest (143 endpoints, 165 cells). Setup on placement parasitics after both:
 -240.4 ps, TNS -8.2 ns, the same worst path as before hold repair (cfg to core).
 The routed top below still has the fast-corner session's cells; the next
 top run takes the two sessions.
+
+Detailed route, final stage and stream-out
+------------------------------------------
+
+Detailed route on 10 threads from the global route above (``do-5_2_route``):
+53,433 violations after the first pass, then 12,164, 10,850, 890, 263, 123,
+104, 102, 92, 82, 11, 11 and 1 from the thirteenth pass on; the router stopped
+at its pass limit with one violation left, a M2 spacing miss at pin
+``rdata[97]`` of ``u_bank_0.u_store.g_data[1].u_sram`` (at x = 56.6 um,
+y = 136.2 um, bank 0's inner SRAM's pin edge). No antenna violation after
+the router's repair. 4 hours 3 minutes, peak 28.9 GB; 1,203,412 um of wire.
+
+Fill, the final report (extraction) and the stream-out followed
+(``do-5_3_fillcell`` to ``do-finish``, then ``do-gds``); the stream-out now
+merges the routed partition's GDS (``ADDITIONAL_GDS``, commit 466ee29), which
+the first one lacked. Cells in the final report: 225,259 with 114,884 fill
+cells; 18,402 timing repair buffers, 2,258 clock buffers, 941 clock
+inverters, 381 clock gates, 16,695 sequential cells, 20 macros.
+
+.. image:: pictures/mce_top_routed_layout.png
+
+.. image:: pictures/mce_top_routed_congestion.png
+
+Own checks on the routed top
+----------------------------
+
+=====================================  =========================================================
+Check                                  Result
+=====================================  =========================================================
+scan shift (``make scan-shift-top``)   pass: 40 of 40 chains, the top's 8 and the partitions' 32
+                                       through the partition's netlist, in 176 s
+cell shares (``scripts/cell_shares``)  pass: hold cells 6.14% of the standard-cell area (limit
+                                       10%), SLVT 9.95% of the cells (limit 28%)
+clock report (``clock-report-top``)    fail, 3 misses: core_clk 255.8 to 811.7 ps from the
+                                       core_clk pin, flat through the partitions (spread 555.9
+                                       ps against 100, insertion against 595); cfg_clk 515.9 to
+                                       630.6 ps (against 420); each lnk_clk 282.3 ps at most and
+                                       55.5 ps spread (met). The earliest core registers are the
+                                       root flops, the latest the banks' gated drain buffers
+                                       (``u_bank_0.g_buffer[0]``); the partitions' registers
+                                       clock at 594.4 to 698.0 ps
+flat timing (``make flat-timing``)     fail: func SS setup -311.1 ps, hold -181.1 ps; func FF
+                                       setup -21.0 ps (``fence_req_valid`` into the fence
+                                       unit), hold -196.4 ps; shift SS hold -224.9 ps, FF
+                                       -155.6 ps (``cfg_rvalid`` to its port); shift setup met
+=====================================  =========================================================
+
+Worst paths of the flat run: setup from ``u_crossbar.g_port[6].u_skid.read_pointer``
+to ``u_crossbar.b1_data[183]`` (the four delay cells above); hold from the
+scan lockup latch ``scan_lockup_1_1`` (cfg_clk) to the SI pin of
+``u_bank_0.g_buffer[2].u_buffer.buffer_data[156]``, whose gated branch
+clocks latest.
+
+Sign-off run
+------------
+
+``signoff run signoff/mce_top.toml -j 6 --record`` on the routed top, with
+the partition's views of its third ECO. Checks ended when this section was
+written (the run's log):
+
+============  ==========================================================
+Check         Result
+============  ==========================================================
+placement     pass
+size          open (row ``mce_top:size``): 79,101 cells, at most 54,000
+grid          pass
+design        pass
+structure     fail: 6 constant outputs (``cfg_bresp[0]``, ``cfg_rdata``
+              bits 25, 28, 29, 31 and one more) and 22 unread inputs
+              (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``, ``cfg_wdata``
+              bits 16 and up, and more) not listed under ``[[allow]]``
+bench         pass
+crossings     fail: 40 crossings without an entry, from ``scan_in`` to the
+              partitions' ``scan_in`` and from the per-partition reset
+              flop ``u_clock_reset.port_rst_n`` to their ``core_rst_n``
+coverage      pass
+parasitics    pass
+electrical    fail: 298 slew misses at SS, worst 844 ps at the root
+              multiplexers' inputs (``_146613_/A1``, ``_146612_/A2``),
+              130 at TT; one capacitance miss at TT (23.19 fF on 23.04)
+macros        pass
+slack         fail: setup -311.1 ps SS on 912 endpoints, hold -181.1 ps
+              SS on 1,808; setup -67.4 ps TT (``fence_req_valid``)
+corners       pass
+equiv         pass
+lvs           pass
+power         pass
+============  ==========================================================

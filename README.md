@@ -12,48 +12,52 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
 **Not signed off.** This is the first full pass through the implementation.
 The partition has been routed, repaired by an ECO stage on its routed
-database and streamed, and judged by the sign-off command: SIGNOFF OPEN, 25
+database, streamed and judged by the sign-off command: SIGNOFF OPEN, 25
 checks pass and only the slack check fails, on what `signoff/pending` lists
-(one reset path 14.2 ps short at SS, and shift-mode hold on nine D pins). The top's global
-route now converges with bank 0's SRAM pair against the west edge, and its
-clock root and tree have been repaired after the tree; its detailed routing,
-GDS and sign-off run are open. RTL freeze is declared below. Each figure
-below names the run record it comes from, and each record the commit of
-its flow.
+(functional setup -90.9 ps at SS on 26 endpoints; shift-mode hold is met at
+every corner). The top has been routed (one router violation left at an SRAM pin),
+streamed with the partitions' layout and judged by the sign-off command
+once; its timing, clock tree and electrical checks fail by wide margins, as
+the run record lists. RTL freeze is declared below. Each figure below
+names the run record it comes from, and each record the commit of its flow.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured. Sign-off figures come from `signoff run` on the routed partition
-after its ECO stage (flow of commit fe2e401, functional constraints of
-commit a14ed34); flow figures use estimated parasitics at the slow corner
-(SS, 5% OCV, 30 ps setup uncertainty) and are not sign-off figures.
+measured. Partition sign-off figures come from `signoff run --record` on the
+routed partition after its third ECO (commit e87adee); top figures from the routed top's sign-off run and own checks (flow of
+commit e87adee, stream-out of commit 466ee29, `runs/2026-12-26_top_route.rst`). Flow
+figures use estimated parasitics at the slow corner (SS, 5% OCV, 30 ps setup
+uncertainty) and are not sign-off figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.0 GHz, partition | met at sign-off | -14.2 ps SS on the top's reset port path, +88.0 ps TT, +141.3 ps FF; every register path met | `runs/2026-12-25_partition_eco.rst` (second ECO, constraints of commit a14ed34) |
-| Hold, partition, func | met at every corner | +4.6 ps FF, +17.7 ps SS | same |
-| Hold, partition, shift | met at every corner | -63.3 ps SS, -12.5 ps FF on nine D pins (the reset path worst); the scan inputs' 67 misses of the second pass are repaired | same; open |
-| Setup at 1.0 GHz, top | met at sign-off | +0.4 ps at placement; -1,959.6 ps at global routing on the first tree; -240.4 ps after the second tree (TNS -7.4 ns) | `runs/2026-12-25_top_west_bank.rst` (flow of commit c153631); routing open |
+| Setup at 1.0 GHz, partition | met at sign-off | -90.9 ps SS on 26 endpoints (reset port into the link request synchronizer, link input `tx_ready` into `tx_addr` and `tx_data`), +95.0 ps TT, +191.0 ps FF | `runs/2026-12-25_partition_eco.rst` (third ECO, commit e87adee); open |
+| Hold, partition, func | met at every corner | +4.7 ps FF, +18.3 ps SS | same |
+| Hold, partition, shift | met at every corner | +4.7 ps FF, +18.3 ps SS, +9.6 ps TT | same |
+| Setup at 1.0 GHz, top | met at sign-off | -311.1 ps SS on 912 endpoints (TNS -66.3 ns), worst from the crossbar's skid read pointer into `b1_data` through four fast-corner delay cells; -274.5 ps at global routing | top sign-off run (`runs/2026-12-26_top_route.rst`); open |
+| Hold, top | met at every corner | -181.1 ps SS on 1,808 endpoints (func), worst from a cfg lockup latch into a bank drain buffer's SI pin | same; open |
 | `rx_beat_rate_pct` | at least 100 | 100 | sign-off bench check on the partition (second ECO) |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
-| Partition cells | about 20,000 | 21,795 synthesized, 26,141 routed | partition sign-off run |
+| Partition cells | about 20,000 | 21,795 synthesized, 26,220 placed cells in the sign-off report | partition sign-off run (third ECO) |
 | Top cells of its own | about 18,000 | about 76,000 synthesized, about 88,500 placed | open item `mce_top:size` |
 | Partition utilization at start | 58% | 58.0% (cells with scan flops) | floorplan check, commit 2f18fd1 |
 | Top utilization at start | 52% | 51.8% | same |
 | Die | about 3:2 | 394.85 x 265.14 um (1.49), 104,690 um2 | specification section 8 |
 | Channels between partitions | at most 12 um | 2.59 um | floorplan check |
-| Top global route | no overflow at the bank columns | 0 after 26 extra passes with bank 0's pair against the west edge; 71 in the capped trial route after placement | `runs/2026-12-25_top_west_bank.rst` (commit 2afc4c5) |
-| SLVT share | at most 28% | 10.99% partition (routed, second ECO), 10.8% top (placed) | `scripts/cell_shares.tcl`, placement report |
-| core_clk, partition alone | within 595 ps and 100 ps | 272.9 ps at most, spread 44.7 ps | `make clock-report-port` (second ECO) |
-| lnk_clk | 350 ps, 80 ps | 280.5 ps at most, spread 55.9 ps | same |
-| core_clk flat across top and partitions, cfg_clk | 595 ps and 100 ps, 420 ps | not measured on a routed top; after the tree, core registers at about 330 ps and cfg registers at about 690 ps | `runs/2026-12-25_top_west_bank.rst`; open |
-| Hold-buffer share | 8% partition, 10% top | 4.47% partition (second ECO); top not measured on a routed database | `scripts/cell_shares.tcl` |
+| Top global route | no overflow at the bank columns | 0 after 18 extra passes on the second tree (M2 0.35, M4 0.10, M6 0); 71 in the capped trial route after placement | `runs/2026-12-26_top_route.rst` (commit e87adee) |
+| SLVT share | at most 28% | 10.98% partition (routed, third ECO); 9.95% top (routed) | `scripts/cell_shares.tcl` |
+| core_clk, partition alone | within 595 ps and 100 ps | 272.2 ps at most, spread 43.9 ps | `make clock-report-port` (third ECO) |
+| lnk_clk | 350 ps, 80 ps | 280.1 ps at most, spread 55.5 ps | same |
+| core_clk flat across top and partitions, cfg_clk | 595 ps and 100 ps, 420 ps | core_clk 255.8 to 811.7 ps (spread 555.9 ps, the late end in the banks' gated drain buffers), cfg_clk 630.6 ps at most; each lnk_clk 282.3 ps and 55.5 ps at most (met) | `make clock-report-top` on the routed top; open |
+| Hold-buffer share | 8% partition, 10% top | 4.53% partition (third ECO); 6.14% top (routed) | `scripts/cell_shares.tcl` |
 | Static IR drop | 1% partition, 2% top | 0.19% partition; top not measured | partition sign-off run |
 | Routing and DRC, partition | clean | 0 router violations, 0 DRC, LVS traced | partition sign-off run |
-| Scan shift, partition | every chain | 4 of 4 chains pass on the routed netlist (second ECO) | `make scan-shift-port` |
+| Routing, top | clean | 1 router violation (M2 spacing at an SRAM pin of bank 0) | `runs/2026-12-26_top_route.rst`; open |
+| Scan shift, partition | every chain | 4 of 4 chains pass on the routed netlist (third ECO) | `make scan-shift-port` |
+| Scan shift, top | every chain | 40 of 40 chains pass on the routed netlists (top and partition) | `make scan-shift-top` |
 | Four-state reset check | no unknown control output | pass (both forms) | `make xcheck` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 control | pass | partition sign-off run; `runs/2026-12-25_mutants.rst` for the top |
@@ -70,32 +74,41 @@ Closed:
   floorplan check passes on both placed levels.
 - Partition: clock trees in both domains within their targets, scan chains
   reordered by leaf net, hold repaired in both modes, routed clean, streamed,
-  hand-off views (LEF, Liberty per corner, netlist, SPEF), scan shift
-  simulation passing. The ECO stage in `make mce_port-final` repairs slew
-  and shift-mode hold on the routed database and routes every signal net
-  again; electrical, crossings and constrained now pass.
-- Top floorplan with bank 0's SRAM pair against the west edge: the floorplan
-  check passes 14 of 14 on the placed top (51.8% at placement start), and
-  global routing reaches no overflow.
+  hand-off views (LEF, Liberty per corner each in a session of its own,
+  netlist, SPEF), scan shift simulation passing. The ECO stage in
+  `make mce_port-final` repairs slew and shift-mode hold on the routed
+  database and routes every signal net again; shift-mode hold is met at
+  every corner, and every sign-off check but slack passes.
+- Top: floorplan with bank 0's SRAM pair against the west edge (floorplan
+  check 14 of 14 on the placed top), global route with no overflow, detailed
+  route, fill, extraction and stream-out with the partitions' layout, the
+  top's views and the bump feed points (`signoff/mce_top.power.toml`); scan
+  shift passes on all 40 chains, hold cells 6.14% and SLVT 9.95% of the
+  routed top. The top's sign-off run with every check was started on the
+  routed database; the checks that had ended when this was written are in
+  the run record.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- Partition sign-off: the core reset path into the link request
-  synchronizer misses functional setup by 14.2 ps at SS and shift-mode hold
-  by up to 63.3 ps; the two checks on that path cannot both be met as
-  constrained (`runs/2026-12-25_partition_eco.rst`), and eight more D pins
-  miss shift-mode hold by up to 28.6 ps. The choice of a shift-mode
-  exception or another functional budget is open.
-- Top: detailed routing, GDS, views, the sign-off run, flat timing, the flat
-  clock report and the top's scan shift and cell shares. The global route
-  converges with bank 0's SRAM pair against the west edge; the first route's
-  setup read -1,959.6 ps, mostly from the root multiplexer's placement, now
-  repaired. With the tree built without insertion delay, setup after the
-  tree reads -240.4 ps (TNS -7.4 ns), the worst paths from cfg registers,
-  which clock about 360 ps after the core registers; cfg_clk's insertion of
-  about 690 ps is over its 420 ps target. The second tree's global route
-  with slew repair had not ended when this README was written
-  (`runs/2026-12-25_top_west_bank.rst`).
+- Partition slack: functional setup misses by 90.9 ps at SS on 26 endpoints
+  after the third ECO, which repaired shift-mode hold with delay cells sized
+  for its own hold figures (about twice sign-off's). At the 500 ps budget the
+  reset path's setup and shift-hold windows at SS miss each other by about
+  1.5 ps, since the link flops clock about 150 ps after the core flops in
+  shift (`runs/2026-12-25_partition_eco.rst`).
+- Top timing and clocks: setup -311.1 ps and hold -181.1 ps at SS. core_clk
+  reaches registers from 255.8 to 811.7 ps and cfg_clk's at 630.6 ps, against
+  595/100 ps and 420 ps; the banks' gated drain buffers clock latest. The
+  fast-corner hold session put up to 460 ps of delay cells on setup paths.
+  For the next tree, hold repair with both corners loaded (cfg_clk left to a
+  fast-corner session) and the root cells at their strongest size are
+  committed and tried after the tree (setup -209.0 ps, TNS -6.35 ns there);
+  the gated branches still need balancing (`runs/2026-12-26_top_route.rst`).
+- Top sign-off checks that fail besides slack and clocks: structure (AXI4-Lite
+  bits that the RTL reads or drives as constants, not listed), crossings
+  (scan inputs and the per-partition core reset into the partitions, not
+  listed), electrical (298 slew misses at SS, the root multiplexer inputs
+  worst), one router violation, and the rest the run record lists.
 - The top holds about four times the estimated cells of its own, over the
   size check's bound; the storage that causes it is function.
 
@@ -130,8 +143,8 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 
 A clean clone with an empty HOME passed `bash .ci/run` in about 25 minutes at
-commit 7fb308b with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
-failed`); later commits touch only the README and run records. Build products go to `build/`, which is never committed.
+commit 909f193 with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
+failed`). Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
