@@ -146,4 +146,13 @@ corners       pass
 equiv         pass
 lvs           pass
 power         pass
+ir            fail: static drop 6.23% on VDD and 6.12% on VSS (at most 2%),
+              worst at ``u_bank_0.u_store.g_record[2].u_sram`` (98.0,
+              136.0 um), fed at the 70 feed points per rail of
+              ``signoff/mce_top.power.toml``
+rtl           pass
+gatesim       pass (24 items)
 ============  ==========================================================
+
+drc and mutants were still running when this section was written (216 drc
+windows on 6 cores, 58 done after about 30 minutes).

@@ -53,7 +53,7 @@ uncertainty) and are not sign-off figures.
 | lnk_clk | 350 ps, 80 ps | 280.1 ps at most, spread 55.5 ps | same |
 | core_clk flat across top and partitions, cfg_clk | 595 ps and 100 ps, 420 ps | core_clk 255.8 to 811.7 ps (spread 555.9 ps, the late end in the banks' gated drain buffers), cfg_clk 630.6 ps at most; each lnk_clk 282.3 ps and 55.5 ps at most (met) | `make clock-report-top` on the routed top; open |
 | Hold-buffer share | 8% partition, 10% top | 4.53% partition (third ECO); 6.14% top (routed) | `scripts/cell_shares.tcl` |
-| Static IR drop | 1% partition, 2% top | 0.19% partition; top not measured | partition sign-off run |
+| Static IR drop | 1% partition, 2% top | 0.19% partition; 6.23% top at the 70 feed points per rail (worst at bank 0's record SRAM) | partition and top sign-off runs; top open |
 | Routing and DRC, partition | clean | 0 router violations, 0 DRC, LVS traced | partition sign-off run |
 | Routing, top | clean | 1 router violation (M2 spacing at an SRAM pin of bank 0) | `runs/2026-12-26_top_route.rst`; open |
 | Scan shift, partition | every chain | 4 of 4 chains pass on the routed netlist (third ECO) | `make scan-shift-port` |
