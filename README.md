@@ -108,7 +108,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   bits that the RTL reads or drives as constants, not listed), crossings
   (scan inputs and the per-partition core reset into the partitions, not
   listed), electrical (298 slew misses at SS, the root multiplexer inputs
-  worst), one router violation, and the rest the run record lists.
+  worst), ir (static drop 6.23% at the bump feed points against 2%, worst
+  at bank 0's record SRAM), one router violation, and the rest the run
+  record lists.
 - The top holds about four times the estimated cells of its own, over the
   size check's bound; the storage that causes it is function.
 
