@@ -156,3 +156,14 @@ gatesim       pass (24 items)
 
 drc and mutants were still running when this section was written (216 drc
 windows on 6 cores, 58 done after about 30 minutes).
+
+After the run, the top's configuration lists what the structure and
+crossings checks had found unlisted (``signoff/mce_top.toml``): the
+AXI4-Lite bits that the specification's register map leaves unread or at 0
+(22 inputs, 6 outputs), the core reset pin in shift mode, the link reset pins
+and the per-partition core reset into the partitions (scheme "other": each
+partition's own synchronizer, which the partition's sign-off run checks), and
+``scan_in`` into the partitions in functional mode (scheme "static", since
+scan_en is held at 0 there). ``signoff run --only structure,crossings`` then
+passes both (7 of 7 and 9 of 9 items). The full run above used the earlier
+configuration.
