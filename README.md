@@ -104,13 +104,12 @@ Open, each with its figure in `signoff/pending` or the run records:
   fast-corner session) and the root cells at their strongest size are
   committed and tried after the tree (setup -209.0 ps, TNS -6.35 ns there);
   the gated branches still need balancing (`runs/2026-12-26_top_route.rst`).
-- Top sign-off checks that fail besides slack and clocks: structure (AXI4-Lite
-  bits that the RTL reads or drives as constants, not listed), crossings
-  (scan inputs and the per-partition core reset into the partitions, not
-  listed), electrical (298 slew misses at SS, the root multiplexer inputs
-  worst), ir (static drop 6.23% at the bump feed points against 2%, worst
+- Top sign-off checks that fail besides slack and clocks: electrical (298
+  slew misses at SS, the root multiplexer inputs worst), ir (static drop 6.23% at the bump feed points against 2%, worst
   at bank 0's record SRAM), one router violation, and the rest the run
-  record lists.
+  record lists. Structure and crossings failed in the full run on entries
+  not yet listed; with the AXI4-Lite bits and the partitions' reset and scan
+  inputs listed, both pass (`signoff run --only structure,crossings`).
 - The top holds about four times the estimated cells of its own, over the
   size check's bound; the storage that causes it is function.
 
