@@ -106,6 +106,11 @@ flat timing (``make flat-timing``)     fail: func SS setup -311.1 ps, hold -181.
                                        -155.6 ps (``cfg_rvalid`` to its port); shift setup met
 =====================================  =========================================================
 
+The floorplan and scan check (``make check-floorplan-top``) on this top's
+floorplan and placement passes 14 of 14: 8 chains of 2,085 to 2,087 flops,
+16,686 scan flops all on a chain, 8 lockup latches, no chain ending on a
+synchronizer's first stage.
+
 Worst paths of the flat run: setup from ``u_crossbar.g_port[6].u_skid.read_pointer``
 to ``u_crossbar.b1_data[183]`` (the four delay cells above); hold from the
 scan lockup latch ``scan_lockup_1_1`` (cfg_clk) to the SI pin of
