@@ -120,9 +120,11 @@ clocks latest.
 Sign-off run
 ------------
 
-``signoff run signoff/mce_top.toml -j 6 --record`` on the routed top, with
-the partition's views of its third ECO. Checks ended when this section was
-written (the run's log):
+``signoff run signoff/mce_top.toml -j 8 --record`` on the routed top, with
+the partition's views of its third ECO, 60 minutes: SIGNOFF FAIL, 20 checks
+pass; failed: structure, crossings, routing, ir, slack, clocks, electrical;
+open: size (its pending row) and levels (the partition's run is OPEN). Its
+figures are in ``runs/signoff.csv``.
 
 ============  ==========================================================
 Check         Result
@@ -136,17 +138,26 @@ structure     fail: 6 constant outputs (``cfg_bresp[0]``, ``cfg_rdata``
               (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``, ``cfg_wdata``
               bits 16 and up, and more) not listed under ``[[allow]]``
 bench         pass
-crossings     fail: 40 crossings without an entry, from ``scan_in`` to the
-              partitions' ``scan_in`` and from the per-partition reset
-              flop ``u_clock_reset.port_rst_n`` to their ``core_rst_n``
+crossings     fail: 40 crossings without an entry in func (``scan_in`` to
+              the partitions' ``scan_in``, the per-partition reset flop
+              ``u_clock_reset.port_rst_n`` to their ``core_rst_n``), 9 in
+              shift (the reset pins), and the reset entry named the link
+              reset pins, which reach partition pins and no flop
 coverage      pass
 parasitics    pass
 electrical    fail: 298 slew misses at SS, worst 844 ps at the root
               multiplexers' inputs (``_146613_/A1``, ``_146612_/A2``),
-              130 at TT; one capacitance miss at TT (23.19 fF on 23.04)
+              130 at TT and 143 at FF (bank 0's drain buffer clock leaves,
+              up to 726 ps); one capacitance miss (23.94 fF on 23.04)
 macros        pass
-slack         fail: setup -311.1 ps SS on 912 endpoints, hold -181.1 ps
-              SS on 1,808; setup -67.4 ps TT (``fence_req_valid``)
+slack         fail: func setup -311.1 ps SS on 912 endpoints (TNS
+              -66.3 ns), -67.4 ps TT (``fence_req_valid``); func hold
+              -181.1 ps SS, -182.9 ps TT, -196.4 ps FF (cfg lockup latch to
+              a bank drain buffer SI pin; 3,490 endpoints at FF); shift
+              hold -180.0 ps SS (SRAM read data into a drain buffer);
+              output hold in shift -353.4 ps SS on 1,603 of 1,649 outputs
+              (the link ``tx`` outputs), in func -10.1 ps FF
+              (``fence_ack_source``)
 corners       pass
 equiv         pass
 lvs           pass
@@ -157,10 +168,19 @@ ir            fail: static drop 6.23% on VDD and 6.12% on VSS (at most 2%),
               ``signoff/mce_top.power.toml``
 rtl           pass
 gatesim       pass (24 items)
+exceptions    pass
+clocks        fail: core_clk port skew 133.1 ps SS and 103.4 ps TT against
+              50 ps (the fence port registers); clock slew 97.8 ps TT
+              against 60 ps at the root flops (11 pins)
+constrained   pass
+sdc           pass
+routing       fail: the router's one M2 spacing violation
+mutants       pass
+drc           pass on 216 of the die's 1,080 windows (the check's sample);
+              the SRAMs are black boxes with their LEF pins
+levels        open: the partition's run is SIGNOFF OPEN
+goals         pass
 ============  ==========================================================
-
-drc and mutants were still running when this section was written (216 drc
-windows on 6 cores, 58 done after about 30 minutes).
 
 After the run, the top's configuration lists what the structure and
 crossings checks had found unlisted (``signoff/mce_top.toml``): the

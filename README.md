@@ -17,8 +17,9 @@ checks pass and only the slack check fails, on what `signoff/pending` lists
 (functional setup -90.9 ps at SS on 26 endpoints; shift-mode hold is met at
 every corner). The top has been routed (one router violation left at an SRAM pin),
 streamed with the partitions' layout and judged by the sign-off command
-once; its timing, clock tree and electrical checks fail by wide margins, as
-the run record lists. RTL freeze is declared below. Each figure below
+with every check: SIGNOFF FAIL, 20 checks pass, and slack, clocks,
+electrical, IR drop, routing, structure and crossings fail (the last two now
+pass with their entries listed). RTL freeze is declared below. Each figure below
 names the run record it comes from, and each record the commit of its flow.
 
 ## Targets and results
@@ -36,7 +37,7 @@ uncertainty) and are not sign-off figures.
 | Hold, partition, func | met at every corner | +4.7 ps FF, +18.3 ps SS | same |
 | Hold, partition, shift | met at every corner | +4.7 ps FF, +18.3 ps SS, +9.6 ps TT | same |
 | Setup at 1.0 GHz, top | met at sign-off | -311.1 ps SS on 912 endpoints (TNS -66.3 ns), worst from the crossbar's skid read pointer into `b1_data` through four fast-corner delay cells; -274.5 ps at global routing | top sign-off run (`runs/2026-12-26_top_route.rst`); open |
-| Hold, top | met at every corner | -181.1 ps SS on 1,808 endpoints (func), worst from a cfg lockup latch into a bank drain buffer's SI pin | same; open |
+| Hold, top | met at every corner | func -181.1 ps SS, -196.4 ps FF (a cfg lockup latch into a bank drain buffer's SI pin); shift -180.0 ps SS; shift output hold -353.4 ps SS on the link outputs | same; open |
 | `rx_beat_rate_pct` | at least 100 | 100 | sign-off bench check on the partition (second ECO) |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
@@ -55,7 +56,7 @@ uncertainty) and are not sign-off figures.
 | Hold-buffer share | 8% partition, 10% top | 4.53% partition (third ECO); 6.14% top (routed) | `scripts/cell_shares.tcl` |
 | Static IR drop | 1% partition, 2% top | 0.19% partition; 6.23% top at the 70 feed points per rail (worst at bank 0's record SRAM) | partition and top sign-off runs; top open |
 | Routing and DRC, partition | clean | 0 router violations, 0 DRC, LVS traced | partition sign-off run |
-| Routing, top | clean | 1 router violation (M2 spacing at an SRAM pin of bank 0) | `runs/2026-12-26_top_route.rst`; open |
+| Routing and DRC, top | clean | 1 router violation (M2 spacing at an SRAM pin of bank 0); DRC passes on the sign-off sample of 216 windows; LVS traced | `runs/2026-12-26_top_route.rst`; open |
 | Scan shift, partition | every chain | 4 of 4 chains pass on the routed netlist (third ECO) | `make scan-shift-port` |
 | Scan shift, top | every chain | 40 of 40 chains pass on the routed netlists (top and partition) | `make scan-shift-top` |
 | Four-state reset check | no unknown control output | pass (both forms) | `make xcheck` |
@@ -84,9 +85,11 @@ Closed:
   route, fill, extraction and stream-out with the partitions' layout, the
   top's views and the bump feed points (`signoff/mce_top.power.toml`); scan
   shift passes on all 40 chains, hold cells 6.14% and SLVT 9.95% of the
-  routed top. The top's sign-off run with every check was started on the
-  routed database; the checks that had ended when this was written are in
-  the run record.
+  routed top. The top's sign-off run with every check (record in
+  `runs/signoff.csv`) passes placement, grid, design, bench, coverage,
+  parasitics, macros, corners, equivalence, LVS, power, RTL, gate
+  simulation, exceptions, constrained, SDC, mutants, DRC on its sample of
+  windows, and goals.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
