@@ -511,6 +511,15 @@ until its run has passed.
        -87.8 ns with the register tree delayed to the partitions
      - the cfg-to-core finding stays open: the cfg registers clock about
        360 ps after the core registers
+   * - Top routed on the second tree, sign-off run and own checks (run
+       record of 2026-12-26)
+     - SIGNOFF FAIL (20 checks pass); setup -311.1 ps, hold -181.1 ps SS;
+       IR drop 6.23%; clock report and flat timing fail; scan shift 40 of
+       40, hold cells 6.14%, SLVT 9.95%
+     - the east-west cut at the banks: routed with no global overflow and
+       one router violation; the cfg-to-core and SRAM input hold findings
+       stay open (gated bank branches clock up to 556 ps after the root
+       flops; the fast-corner hold session's delay cells cost setup)
    * - Top hold repair after the tree, one corner a session
      - pass in the flow (+4.8 ps fast, +5.0 ps slow), 5.89% hold cells
      - the SRAM input and cfg-to-core hold findings, pending the routed
