@@ -43,7 +43,7 @@ uncertainty) and are not sign-off figures.
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
 | Partition cells | about 20,000 | 21,795 synthesized, 26,220 placed cells in the sign-off report | partition sign-off run (third ECO) |
-| Top cells of its own | about 18,000 | about 76,000 synthesized, about 88,500 placed | open item `mce_top:size` |
+| Top cells of its own | about 18,000 | 85,750 synthesized, 79,101 by the size check (buffers and ties aside) | top sign-off run; open item `mce_top:size` |
 | Partition utilization at start | 58% | 58.0% (cells with scan flops) | floorplan check, commit 2f18fd1 |
 | Top utilization at start | 52% | 51.8% | same |
 | Die | about 3:2 | 394.85 x 265.14 um (1.49), 104,690 um2 | specification section 8 |
