@@ -147,8 +147,8 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 
 A clean clone with an empty HOME passed `bash .ci/run` in about 25 minutes at
-commit e820e5d with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
-failed`). Build products go to `build/`, which is never committed.
+commit 6373308 with `NUM_CORES=4`, beside other runs (`ci: 6 passed, 0
+failed`). The later commit changes the README only. Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
