@@ -111,22 +111,45 @@ utl::info FLW 957 "clock: [llength $gates] clock gates beside their registers, $
 
 # ---------------- sink groups ----------------
 
-set group_buffers [mce_group_sinks $root_net $grid $::env(MCE_GATE_BINS) $::env(MCE_CLOCK_GROUP_BUFFER)]
+set group_buffers [mce_group_sinks $root_net $grid $::env(MCE_GATE_BINS) $::env(MCE_CLOCK_GROUP_BUFFER) \
+                       core_group $::env(MCE_PORT_FLOPS)]
+
+# The cfg registers stand in two clusters about 90 um apart, by the west edge and east of the spine's middle.
+# Built from the cfg root alone, the tree builder's leaf nets joined both (one 127 um across, from a level-4
+# buffer between them to u_regs.g_age[0]'s clock gate): 124.7 ps of clock-pin slew at TT on the routed top, and
+# 952 ps at that gate with the clock on M5 and up. The cfg sinks are grouped by grid cell too, and the tree
+# builder builds below each group's buffer.
+set cfg_group_buffers {}
+foreach buffer $cfg_buffers {
+    lappend cfg_group_buffers {*}[mce_group_sinks [mce_buffer_output $buffer] $grid $::env(MCE_GATE_BINS) \
+                                      $::env(MCE_CLOCK_GROUP_BUFFER) cfg_group]
+}
+
+# test_mode reaches the root multiplexers' gates and the eight partitions from its west pin. The constraints hold
+# it at 0 in every mode, so the flow neither buffered the port nor repaired the net, and sign-off of the routed
+# top read a 630.7 ps slew at the root gates' inputs at SS. The port gets a buffer, and the net is repaired
+# here with the case analysis taken off for that repair only.
+lassign [mce_iterm_xy [lindex [[mce_port_net test_mode] getBTerms] 0]] test_x test_y
+insert_buffer -buffer_cell $::env(MCE_TEST_MODE_BUFFER) -net test_mode -location [list $test_x $test_y] \
+    -buffer_name test_mode_input -net_name test_mode_buffered
 
 # The moved gates and their copies lengthen the enable nets, which the placement's repair has not seen. The
 # tree step sets the dont-use list only after this hook.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 foreach inst $cells {
     $inst setPlacementStatus FIRM
 }
 
-# The tree builder builds the groups, the cfg tree and each clock gate's branch, and nothing above them; the
-# trunk is built after it. Named nets are its only roots, so the gated branches are named too.
+# The tree builder builds below the core and cfg groups and each clock gate's branch, and nothing above them:
+# the trunk is built after it, and the cfg root buffer drives the cfg groups' buffers. Named nets are its only
+# roots, so the gated branches are named too.
 # A clock gate with registers up to the first bin drives them itself.
-set clock_nets [lmap buffer [concat $group_buffers $cfg_buffers] {[mce_buffer_output $buffer] getName}]
+set clock_nets [lmap buffer [concat $group_buffers $cfg_group_buffers] {[mce_buffer_output $buffer] getName}]
 set branches 0
 foreach inst [$block getInsts] {
     if {![mce_is_clock_gate [$inst getMaster]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
@@ -140,4 +163,4 @@ foreach inst [$block getInsts] {
 }
 # Net names keep their escaped brackets, so the names are handed over as one plain string.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
-utl::info FLW 958 "clock: [llength $group_buffers] groups, $branches gated branches and the cfg root for the tree builder"
+utl::info FLW 958 "clock: [llength $group_buffers] core groups, [llength $cfg_group_buffers] cfg groups and $branches gated branches for the tree builder"

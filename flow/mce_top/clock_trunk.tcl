@@ -210,8 +210,12 @@ proc mce_split_gate {gate grid min_sinks {max_sinks 0} {master ""}} {
 # Every register and clock gate on the root net joins a group by grid cell and kind: register, or clock gate by
 # the first of gate_bins that its register count does not exceed, since a gate's branch is deeper the more
 # registers it drives. Each group hangs on a buffer of its own at its centre, which the trunk taps later.
-# Returns the group buffers.
-proc mce_group_sinks {root_net grid gate_bins master} {
+# Sinks whose instance matches one of port_flops form one group of each kind wherever they stand, so that the
+# registers on port paths share one tap and its delay chain: on taps of their own, a chain of cells near the root
+# against a tap of mostly wire in the north strip put cfg_phase within 17 ps of the port registers' mean at SS
+# and 97 ps before it at FF (sign-off of the routed top, run record of the gate copies). Group buffers are named
+# prefix_kind_column_row. Returns the group buffers.
+proc mce_group_sinks {root_net grid gate_bins master {prefix core_group} {port_flops {}}} {
     set groups [dict create]
     foreach sink [mce_net_sinks $root_net] {
         lassign $sink iterm x y
@@ -230,14 +234,18 @@ proc mce_group_sinks {root_net grid gate_bins master} {
                 }
             }
         }
-        dict lappend groups [list $kind {*}[mce_grid_cell $x $y $grid]] $iterm
+        if {[mce_matches_any [$inst getName] $port_flops]} {
+            dict lappend groups [list $kind port port] $iterm
+        } else {
+            dict lappend groups [list $kind {*}[mce_grid_cell $x $y $grid]] $iterm
+        }
     }
 
     set buffers {}
     dict for {key iterms} $groups {
         lassign $key kind column row
         lassign [mce_centroid $iterms] x y
-        set name   "core_group_${kind}_${column}_${row}"
+        set name   "${prefix}_${kind}_${column}_${row}"
         set buffer [mce_clock_buffer $master $name $root_net $x $y]
         set net    [mce_buffer_output $buffer]
         foreach iterm $iterms {

@@ -128,6 +128,8 @@ export MCE_ROOT_NET           = core_root
 export MCE_ROOT_FLOPS         = u_clock_reset.divider_q*
 export MCE_ROOT_BUFFER        = BUFx6f_ASAP7_75t_SL
 export MCE_CFG_ROOT_BUFFER    = BUFx12f_ASAP7_75t_SL
+# Input buffer of test_mode, which the flow's port buffering skips as a constant
+export MCE_TEST_MODE_BUFFER   = BUFx4_ASAP7_75t_R
 # Root multiplexers whose test inputs are joined to their ports after the tree
 export MCE_TEST_MUXES         = core_root cfg_root
 # Root cells resized: pattern and cell, MUX for both root multiplexers (AO21x1 to AO21x2)
@@ -146,6 +148,10 @@ export MCE_GATE_BINS          = 24 48 128
 export MCE_GATE_MIN_SINKS     = 32
 export MCE_GATE_MAX_SINKS     = 24
 export MCE_GATE_MASTER        = ICGx4_ASAP7_75t_L
+# Registers on the core_clk port paths (the fence unit's by the north strip, cfg_phase by the south one): one
+# group of each kind, on one tap, so that their clock paths scale alike over the corners.
+export MCE_PORT_FLOPS         = u_clock_reset.cfg_phase* u_fence.capture_valid* u_fence.fence_req_ready* \
+                                u_fence.fence_ack_* u_fence.u_capture_gate.*
 
 # Trunk inverters about MCE_TRUNK_STEP um apart. Each tap hangs on its trunk node through a delay chain of its own
 # and a tap buffer, or a tap inverter on an inverted node. The chain's slower buffers set the remainder below one
