@@ -24,3 +24,12 @@ detailed_placement {*}$::env(MCE_DETAIL_PLACEMENT_ARGS)
 mce_report_taps $taps $target $::env(REPORTS_DIR)/5_1_clock_taps.txt
 utl::info FLW 979 [format "clock: taps balanced on the global route on %.1f ps, table in %s" $target \
     $::env(REPORTS_DIR)/5_1_clock_taps.txt]
+
+# ---------------- cfg tree in shift ----------------
+
+# The cfg tree is delayed in shift until its registers land with the core registers (flow/mce_top/clock_shift.tcl),
+# on the balanced trunk. The caller reads the constraints again.
+source flow/mce_top/clock_shift.tcl
+mce_align_cfg_shift $::env(MCE_SCAN_CLOCK_PORT) $::env(MCE_TEST_MODE_PORT) $::env(MCE_CFG_ROOT_NET) cfg_clk \
+    $::env(MCE_ROOT_NET) $::env(MCE_CHAIN_SLOW_BUFFER) $::env(MCE_CFG_SHIFT_LIMIT)
+detailed_placement {*}$::env(MCE_DETAIL_PLACEMENT_ARGS)

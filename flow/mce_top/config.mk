@@ -130,6 +130,12 @@ export MCE_ROOT_BUFFER        = BUFx6f_ASAP7_75t_SL
 export MCE_CFG_ROOT_BUFFER    = BUFx12f_ASAP7_75t_SL
 # Input buffer of test_mode, which the flow's port buffering skips as a constant
 export MCE_TEST_MODE_BUFFER   = BUFx4_ASAP7_75t_R
+# In shift the cfg tree is delayed at its root multiplexer's test input until its registers land with the core
+# registers (flow/mce_top/clock_shift.tcl), by at most MCE_CFG_SHIFT_LIMIT chain buffers.
+export MCE_TEST_MODE_PORT     = test_mode
+export MCE_SCAN_CLOCK_PORT    = scan_clk
+export MCE_CFG_ROOT_NET       = cfg_root
+export MCE_CFG_SHIFT_LIMIT    = 24
 # Root multiplexers whose test inputs are joined to their ports after the tree
 export MCE_TEST_MUXES         = core_root cfg_root
 # Root cells resized: pattern and cell, MUX for both root multiplexers (AO21x1 to AO21x2)
