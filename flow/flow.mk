@@ -66,6 +66,10 @@ MCE_ECO_FUNC_SLACK_mce_port = 1
 MCE_ECO_mce_top = flow/mce_top/eco.tcl
 MCE_ECO_CORES_mce_top = 12
 export MCE_ECO_SETUP_ITERATIONS ?= 300
+# Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
+# MCE_ECO_SPLIT_LOADS behind buffers of this cell (flow/lib/eco_route.tcl)
+export MCE_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_R
+export MCE_ECO_SPLIT_LOADS ?= 12
 export MCE_ECO_REROUTE ?= all
 
 define flow_level

@@ -26,12 +26,15 @@ proc mce_eco_changed {before} {
     return $changed
 }
 
-# Legalizes only new and resized cells: every instance that kept its place is locked while the legalizer runs.
+# Legalizes only new and resized cells: every instance that kept its place and cell is locked while the
+# legalizer runs. (A resized cell keeps its place but may overlap its neighbour: locked too, it left 95 overlaps
+# on the top's first ECO run.)
 proc mce_eco_legalize {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation] &&
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
             [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -100,4 +103,81 @@ proc mce_eco_reroute {changed drc_report} {
         global_route -end_incremental
         utl::warn FLW 973 "eco: detailed routing stopped ($message); wires of $rerouted more nets within $reach um removed"
     }
+}
+
+# ---------------- slew ----------------
+
+# Pins over their slew limit, as report_check_types lists them with the session's parasitics
+proc mce_eco_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    lsort -unique $pins
+}
+
+# repair_design judges slew on its own wire estimates, and on the routed top's extracted wires it left nets over
+# the limit that it had not seen (the drain buffers' clock gate copies share scan enable nets of up to 42 loads
+# across 55 um, 367 ps at every corner against 320). Each net with a pin still over the limit has its loads split,
+# in order of x, into groups of at most max_loads, each behind a buffer of its own at the group's centre.
+# Returns the number of buffers added.
+proc mce_eco_split_slow_nets {master max_loads} {
+    set block [ord::get_db_block]
+    set nets  {}
+    foreach name [mce_eco_slew_pins] {
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set pin [get_pins -quiet $pattern]
+        if {[llength $pin]} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {[llength [get_ports -quiet $pattern]]} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            utl::error FLW 980 "eco: no pin $name from the slew report"
+        }
+        if {$net ne "NULL"} {
+            dict set nets $net 1
+        }
+    }
+    set added 0
+    foreach net [dict keys $nets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                set dbu [$block getDbUnitsPerMicron]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+        if {[llength $loads] <= $max_loads / 2} {
+            continue
+        }
+        set loads  [lsort -real -index 1 $loads]
+        set groups [expr {int(ceil([llength $loads] / double($max_loads)))}]
+        set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set pins [lmap load $group {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+            incr added
+            insert_buffer -buffer_cell $master -load_pins $pins \
+                -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+                -buffer_name eco_split_$added -net_name eco_split_${added}_y
+        }
+        utl::info FLW 981 "eco: [$net getName], [llength $loads] loads in $groups groups"
+    }
+    return $added
 }

@@ -28,6 +28,8 @@ set before [mce_eco_snapshot]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
+mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
+repair_design -slew_margin 10 -cap_margin 10
 if {$::env(MCE_ECO_SETUP_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -max_iterations $::env(MCE_ECO_SETUP_ITERATIONS) -verbose
