@@ -69,6 +69,9 @@ export PRE_FLOORPLAN_TCL   = flow/mce_top/floorplan.tcl
 export FOOTPRINT_TCL       = flow/mce_top/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/mce_top/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/mce_top/macros.tcl
+# Each row that an SRAM pin keep-out crosses gets a well tap at its inner edge, since the filler step leaves the
+# keep-out empty.
+export POST_TAPCELL_TCL    = flow/mce_top/keepout_taps.tcl
 export PDN_TCL             = flow/mce_top/pdn.tcl
 # The grid lifts the SRAMs' halos for pdngen, and this puts them back.
 export POST_PDN_TCL        = flow/mce_top/pdn_post.tcl

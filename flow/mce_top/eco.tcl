@@ -24,6 +24,8 @@ report_check_types -max_slew -max_capacitance -violators
 # ---------------- repair ----------------
 
 remove_fillers
+# A routed top from before the floorplan placed them gets the taps along the SRAM pin keep-outs here.
+source flow/mce_top/keepout_taps.tcl
 set before [mce_eco_snapshot]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
