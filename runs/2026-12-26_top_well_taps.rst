@@ -101,10 +101,10 @@ instances moved                        n/a         0
 lvs items that fail (of 7)             1           0
 =====================================  ==========  ==========
 
-The kit's DRC deck was run on clips of the three regions only (both
-channels and bank 0's record column), not on the whole top. The floorplan
-stage with the script has not been run, so the rebuilt top's lvs, drc and
-routing are not yet known.
+DRC was not run on the copy: the flow's KLayout deck on clips of both
+channels and bank 0's record column was stopped unfinished after 35
+minutes. The floorplan stage with the script has not been run, so the
+rebuilt top's lvs, drc and routing are not yet known.
 
 The stream-out writes the top's placement blockages to a layer without a
 name in the map, and KLayout picks its number. The sign-off GDS has them on
