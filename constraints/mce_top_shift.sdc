@@ -8,9 +8,9 @@ source /opt/signoff/sdc.tcl
 
 set scan_period 10000
 
-# The partitions' timing views clock their link registers from the lnk_clk pins. In this mode each partition's
-# link root selects its core_clk pin, which carries scan_clk, so scan_clk is defined on the link clock ports too
-# and reaches those pins as it reaches the link registers.
+# In this mode each partition's link root selects its core_clk pin, and the partition's view disables its lnk_clk
+# arcs while test_mode is 1. scan_clk is defined on the link clock ports too, so that the views' lnk_clk pins
+# stay clocked: unclocked, they would leave every link input without a clocked check. No path is timed from them.
 create_clock -name scan_clk -period $scan_period [get_ports {scan_clk lnk_clk_*}]
 
 set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]

@@ -414,6 +414,12 @@ The top uses the abstract as follows:
   port drivers, since with several corners loaded the fast view takes the
   slow clock to output, and a driver cell would be counted into every arc.
   The partition's internal clock latency is inside its arcs.
+- One view serves both modes. It is written with ``test_mode`` at 0, at 1
+  and free, and each arc that only one mode has carries that mode's
+  condition on ``test_mode``, which the top's case analysis resolves. In
+  ``shift`` the link ports are therefore timed from the ``core_clk`` pin
+  through the test path and the link tree, and the ``lnk_clk`` arcs are
+  disabled. An arc of both modes keeps the worse value of the two.
 - Beside each Liberty view, the same session writes the minimum, mean and
   maximum clock arrival of the partition's core and link registers, from
   which the top's tree sets each partition pin's latency target. The first
@@ -429,9 +435,10 @@ tables count only the load past the pin, so the wire inside the partition
 between each output's driver and its pin is not in the driver's load when
 the parent times it. ``make liberty-compare`` measures each of these at
 every corner against the partition's netlist and SPEF, and fails on any
-other difference over 10 ps. It does not cover the scan pins or the hold
-arcs. The view's clock-to-output is the latest arrival, which a timer also
-reads for hold, so hold on the partition's outputs is judged by flat timing.
+other difference over 10 ps. It does not cover the scan pins, the hold
+arcs or the arcs of ``shift``. The view's clock-to-output is the latest
+arrival, which a timer also reads for hold, so hold on the partition's
+outputs is judged by flat timing.
 
 10. Open items
 ==============

@@ -55,6 +55,7 @@ set outputs {}
 set pin ""
 set type ""
 set related ""
+set condition ""
 set table ""
 set axis {}
 foreach line [split $text "\n"] {
@@ -64,17 +65,23 @@ foreach line [split $text "\n"] {
     if {[regexp {^\s*timing\(\)} $line]} {
         set type combinational
         set related ""
+        set condition ""
         set axis {}
         continue
     }
     regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
     regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+    regexp {^\s*when\s*:\s*"([^"]+)"} $line -> condition
     if {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $line -> table]} {
         set axis {}
         continue
     }
     regexp {^\s*index_1\((.*)\);} $line -> axis
     if {![regexp {^\s*values\((.*)\);} $line -> values]} {
+        continue
+    }
+    # Arcs under test_mode are shift mode's, which the functional netlist figures leave out.
+    if {$condition eq "test_mode"} {
         continue
     }
     set values [numbers $values]

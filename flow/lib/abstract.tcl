@@ -59,12 +59,100 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model would count the source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+
+# {pin related_pin timing_type} of each timing group in a view
+proc mce_view_arcs {file} {
+    set arcs {}
+    set input [open $file]
+    while {[gets $input line] >= 0} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {related_pin : "([^"]+)"} $line -> related
+        if {[regexp {timing_type : (\w+)} $line -> type]} {
+            dict set arcs [list $pin $related $type] 1
+        }
+    }
+    close $input
+    return $arcs
+}
+
+# One view serves both modes. With test_mode at 1 the link root selects the core_clk pin through a test path, so
+# the link ports are timed from core_clk and lnk_clk clocks nothing. The model is written with test_mode at 0 and
+# at 1 to find each mode's arcs, then with test_mode free, which gives an arc of both modes the worse value of
+# the two. An arc that one mode lacks gets the other mode's condition, which the top's case analysis on test_mode
+# resolves. The checks on test_mode itself belong to neither mode and are left out, since the top holds it
+# constant in both.
+set library $::env(DESIGN_NAME)_$corner
+set view    $views/$library.lib
+foreach value {0 1} {
+    set_case_analysis $value [get_ports test_mode]
+    write_timing_model -library_name $library $views/${library}_test_mode_$value.lib
+    set arcs($value) [mce_view_arcs $views/${library}_test_mode_$value.lib]
+}
+unset_case_analysis [get_ports test_mode]
+write_timing_model -library_name $library $view.free
+
+set input  [open $view.free]
+set output [open $view w]
+set counts {shift 0 functional 0 neither 0}
+set group {}
+while {[gets $input line] >= 0} {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^(\s*)timing\(\) \{} $line -> indent]} {
+        set group [list $line]
+        continue
+    }
+    if {![llength $group]} {
+        puts $output $line
+        continue
+    }
+    lappend group $line
+    if {$line ne "$indent\}"} {
+        continue
+    }
+    set related ""
+    set type ""
+    regexp {related_pin : "([^"]+)"} [join $group] -> related
+    regexp {timing_type : (\w+)} [join $group] -> type
+    set arc [list $pin $related $type]
+    set functional [dict exists $arcs(0) $arc]
+    set shift      [dict exists $arcs(1) $arc]
+    set condition  ""
+    if {![string match *clock_tree_path $type] && !($functional && $shift)} {
+        if {!$functional && !$shift} {
+            dict incr counts neither
+            set group {}
+            continue
+        }
+        set mode [expr {$shift ? "shift" : "functional"}]
+        set condition [expr {$shift ? "test_mode" : "!test_mode"}]
+        dict incr counts $mode
+    }
+    foreach line $group {
+        puts $output $line
+        if {$condition ne "" && [regexp {timing_type :} $line]} {
+            puts $output "$indent  when : \"$condition\";"
+        }
+    }
+    set group {}
+}
+close $input
+close $output
+file delete $view.free $views/${library}_test_mode_0.lib $views/${library}_test_mode_1.lib
+puts "abstract: timing groups of shift mode only [dict get $counts shift], of functional mode only\
+      [dict get $counts functional], of neither (left out) [dict get $counts neither]"
+if {![dict get $counts shift]} {
+    file delete $view
+    utl::error FLW 971 "abstract: the view has no arc of its own for shift mode"
+}
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
 
 # ---------------- clock latency ----------------
+
+# Functional mode: the link roots select lnk_clk.
+set_case_analysis 0 [get_ports test_mode]
 
 # The top's tree gives each partition pin its arrival from these figures: the late arrival of the rising edge at
 # each edge-triggered register, from its clock's port. A link flop is reached by core_clk too, through the
