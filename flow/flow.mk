@@ -62,8 +62,12 @@ export MCE_GRT_SETUP_ITERATIONS ?= 1000
 # setup slack that a session of its own writes first.
 MCE_ECO_mce_port = flow/lib/eco.tcl
 MCE_ECO_FUNC_SLACK_mce_port = 1
-# ECO on the routed top: slew, setup and hold in the flow's constraints with both corners loaded.
+# ECO on the routed top: slew, setup and hold in the flow's constraints with both corners loaded. Its result is
+# then extracted, and a second session repairs hold in shift, keeping each endpoint's functional setup slack, with
+# the partition's ECO script, routing only the nets near the cells that it changed (the flow's constraints are
+# functional, and shift times the scan inputs into the partitions' first link flops and the D pins at 10 ns).
 MCE_ECO_mce_top = flow/mce_top/eco.tcl
+MCE_ECO_SHIFT_mce_top = flow/lib/eco.tcl
 MCE_ECO_CORES_mce_top = 12
 export MCE_ECO_SETUP_ITERATIONS ?= 300
 # Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
@@ -130,11 +134,17 @@ $(1)-final: $(1)-route
 
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
-$(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) flow/lib/eco_func_slack.tcl
+$(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) $$(MCE_ECO_SHIFT_$(1)) \
+        flow/lib/eco_func_slack.tcl
 	$$(if $$(MCE_ECO_FUNC_SLACK_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_func_slack NUM_CORES=$$(MCE_ECO_CORES))
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco \
 	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES))
+	$$(if $$(MCE_ECO_SHIFT_$(1)),$$(call flow_orfs,$(1)) do-6_report && \
+	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack \
+	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) && \
+	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift MCE_ECO_REROUTE=near \
+	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)))
 	$$(call flow_orfs,$(1)) do-6_report do-gds
 	touch $$@
 
