@@ -74,6 +74,11 @@ export MCE_ECO_SETUP_ITERATIONS ?= 300
 # MCE_ECO_SPLIT_LOADS behind buffers of this cell (flow/lib/eco_route.tcl)
 export MCE_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_R
 export MCE_ECO_SPLIT_LOADS ?= 12
+# Leaf drivers of register clock pins over MCE_ECO_CLOCK_SLEW ps at SS take the stronger cell (flow/mce_top/eco.tcl)
+export MCE_ECO_CLOCK_SLEW ?= 70
+export MCE_ECO_CLOCK_SIZES ?= ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                              BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MCE_ECO_REROUTE ?= all
 
 define flow_level

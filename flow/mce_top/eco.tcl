@@ -21,6 +21,44 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
+# ---------------- clock pin slew ----------------
+
+# Sign-off holds every register clock pin to 60 ps at TT; this session loads SS and FF. On the global route of the
+# tree with the clock on M5 and up, 104 pins were over 60 ps at TT, all leaves of the gate copies (up to 24
+# registers each) in the drain buffers, crossbar skids and hold entries, and every pin over 55 ps at TT was over
+# 74.4 ps at SS (clock report of that global route, slow and typical). Each leaf driver of a register clock pin
+# over limit ps here takes the stronger cell that sizes names, as a list of cell and replacement.
+proc mce_eco_clock_pin_slew {limit sizes} {
+    set block   [ord::get_db_block]
+    set drivers [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict incr drivers [[$driver getInst] getName]
+            }
+        }
+    }
+    set swapped 0
+    dict for {name count} $drivers {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $sizes $master]} {
+            utl::warn FLW 986 "eco: no stronger cell for $name ($master), $count clock pins over $limit ps"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        incr swapped
+    }
+    utl::info FLW 987 "eco: $swapped of [dict size $drivers] leaf drivers of clock pins over $limit ps made stronger"
+}
+
 # ---------------- repair ----------------
 
 remove_fillers
@@ -32,6 +70,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
 repair_design -slew_margin 10 -cap_margin 10
+mce_eco_clock_pin_slew $::env(MCE_ECO_CLOCK_SLEW) $::env(MCE_ECO_CLOCK_SIZES)
 if {$::env(MCE_ECO_SETUP_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -max_iterations $::env(MCE_ECO_SETUP_ITERATIONS) -verbose
