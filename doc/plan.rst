@@ -638,6 +638,16 @@ link root           mce_port  ``lnk_clk``            port ``core_clk``     test_
 In ``shift`` the core root drives the core tree and every partition's
 ``core_clk`` pin with ``scan_clk``, so all registers shift on ``scan_clk``.
 
+The cfg root's test input takes ``scan_clk`` without the divider ahead of
+it, so in ``shift`` the cfg registers would clock well before the other
+registers (445 ps before the mean of all registers at SS on the routed top
+of the gate-copy pass), and every cfg-to-core path and every cfg output would
+need hold delay in ``shift`` alone. The layout therefore puts a chain of
+buffers on the cfg multiplexer's test input, sized on the global route until
+the cfg registers' mean arrival in ``shift`` equals the core registers'. The
+core multiplexer keeps the undelayed test clock, and ``func`` does not use
+that input.
+
 5.3 Divider and cfg_phase
 -------------------------
 

@@ -50,4 +50,6 @@ gate copies, tree stage   mce_top   cts         -270.8    -68.6       -73.4    n
 gate copies, global rt.   mce_top   global rt.  -332.2    -163.8      -132.3   0            n/a    n/a         2026-12-26_top_gate_copies
 taps balanced, setup st.  mce_top   global rt.  -68.0     -13.3       -132.1   0            n/a    n/a         2026-12-26_top_gate_copies
 clock on M5 up (trial)    mce_top   global rt.  n/a       n/a         n/a      0            n/a    n/a         2026-12-26_top_gate_copies
+M5 clock, tree stage      mce_top   cts         n/a       n/a         +1.4     n/a          n/a    n/a         2026-12-26_top_m5_clock
+M5 clock, setup stage     mce_top   global rt.  -64.8     -10.0       -83.4    0            n/a    n/a         2026-12-26_top_m5_clock
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
