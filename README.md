@@ -20,8 +20,10 @@ the global route, a setup stage on the global route), routed with no router
 violation, and judged by sign-off before any ECO stage (SIGNOFF FAIL): IR
 drop (1.71%), routing, DRC, equivalence and the function checks pass; setup
 (-146.6 ps), hold, slew, clock-pin slew, LVS (n-well taps) and the shift
-budgets tried on the link outputs do not. Each figure below names the run
-record it comes from, and each record the commit of its flow.
+budgets tried on the link outputs do not. The causes of those misses have
+been found and a next pass of the top is being routed with their fixes; it
+has not been judged yet. Each figure below names the run record it comes
+from, and each record the commit of its flow. Figures as of commit 82e4d33.
 
 ## Targets and results
 
@@ -106,29 +108,43 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- Top setup: -146.6 ps at sign-off on the routed top (drain read beat into
-  `bus_data`, crossbar skid read pointer into `b1_data`, the banks' fence
-  mask into the clock gate enables); the 5% derates on a 650 ps tree cost
-  about 30 ps net on every path.
-- Top hold and slew: cfg-to-core hold and shift hold, output hold on the cfg
-  outputs in shift, slew at the root gates and at the gate copies' scan
-  enable pins. The top's ECO stage (`flow/mce_top/eco.tcl`) is written and
-  has not been run.
-- Top clock insertion: 699.9 ps against 595 ps routed. The trunk's first rail
-  net wound through the congested spine on M4 and M5; a trial global route
-  with the clock on M5 and up brought the trunk within 15 to 30 ps of its
-  estimate (balanced target 581.3 ps), and the top's configuration now routes
-  the clock there, but in that trial one cfg branch (`u_regs.g_age[0]`)
-  reached 735.2 ps, to be found first.
-- Top LVS: 174 n-wells without a tap; cause not yet found.
-- Top clocks (sign-off): clock-pin slew 124.7 ps at TT against 60 on the cfg
-  tree's leaves; port skew at `cfg_phase` 68 to 97 ps at TT and FF against
-  50.
-- Top shift output hold on the link outputs: the partition's one view starts
-  the link registers' clock at `lnk_clk`; a source latency, a clock of their
-  own in shift and budgets counted from the link clock ports were each
-  refused by sign-off. A shift view of the partition or the plan's separate
-  test clock pin remain.
+- The top's next pass (`runs/2026-12-26_top_m5_clock.rst`) is routed from
+  the gate-copy placement with the changes that this sign-off run's misses
+  called for (below). It has reached the setup stage on the global route
+  (-64.8 ps, TNS -10.0 ns, no overflow); its detailed route, ECO stage and
+  sign-off have not been run, so the figures in the table above are still
+  those of the gate-copy top.
+- Top setup: -146.6 ps at sign-off on the gate-copy top (drain read beat
+  into `bus_data`, crossbar skid read pointer into `b1_data`, the banks'
+  fence mask into the clock gate enables). The top's ECO stage
+  (`flow/mce_top/eco.tcl`) took it to -49.7 ps and hold to +5.0 ps (1,420
+  cells) in a trial on that top, whose reroute was stopped for memory; it
+  has not yet produced a routed database.
+- Top hold and slew in shift: the cfg tree now lands with the core registers
+  in shift (14 buffers on the cfg root's test input, 6.7 ps from the core
+  mean on the global route), which removes the cause of the cfg-to-core and
+  cfg output misses; a second ECO session repairs shift hold on the
+  extracted top (the scan inputs into the partitions: -29.5 ps at FF in a
+  trial). Not yet judged by sign-off.
+- Top shift output hold on the link outputs: the partition's view now holds
+  both modes, each arc of one mode under its `test_mode` condition; on the
+  gate-copy top the link outputs read +112.2 ps SS and +12.2 ps FF in our own
+  static timing (-255.2 ps with the old view). Not yet judged by sign-off.
+- Top clock insertion: 605.8 ps against 595 on the global route with the
+  clock on M5 and up (699.9 ps routed on M4 in the gate-copy pass); spread
+  56.1 ps. The cfg branch that reached 735.2 ps in the trial was the tree
+  builder's cfg leaf nets joining two clusters 90 um apart; the cfg sinks are
+  now grouped (cfg_clk 393.9 ps on the global route).
+- Top clocks: cfg clock-pin slew at most 56.4 ps at TT on the global route
+  (124.7 ps at sign-off before); 104 core clock pins over 60 ps at TT on the
+  global route, leaves of gate copies, for the ECO stage's driver sizing;
+  the port registers share one tap (564.7 to 582.0 ps at SS).
+- Top electrical: the root gates' 630.7 ps came from `test_mode`, never
+  buffered as a constant; it is buffered and repaired at the tree stage now.
+- Top LVS: the 174 n-wells without a tap were cut off by the SRAM pin
+  keep-outs (`runs/2026-12-26_top_well_taps.rst`); taps at the keep-outs'
+  inner edges passed sign-off's lvs on a copy of the gate-copy top; the ECO
+  stage places them on this pass.
 - The release run of `make signoff` from a clean checkout (issue 11) has not
   been made.
 
