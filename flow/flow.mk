@@ -63,11 +63,11 @@ export MCE_GRT_SETUP_ITERATIONS ?= 1000
 MCE_ECO_mce_port = flow/lib/eco.tcl
 MCE_ECO_FUNC_SLACK_mce_port = 1
 # ECO on the routed top: slew, setup and hold in the flow's constraints with both corners loaded. Its result is
-# then extracted, and a second session repairs hold in shift, keeping each endpoint's functional setup slack, with
-# the partition's ECO script, routing only the nets near the cells that it changed (the flow's constraints are
-# functional, and shift times the scan inputs into the partitions' first link flops and the D pins at 10 ns).
+# then extracted, and a second session repairs hold in shift, keeping each endpoint's functional setup slack, and
+# routes only the nets near the cells that it changed (the flow's constraints are functional, and shift times the
+# scan inputs into the partitions' first link flops and the D pins at 10 ns).
 MCE_ECO_mce_top = flow/mce_top/eco.tcl
-MCE_ECO_SHIFT_mce_top = flow/lib/eco.tcl
+MCE_ECO_SHIFT_mce_top = flow/mce_top/eco_shift.tcl
 MCE_ECO_CORES_mce_top = 12
 export MCE_ECO_SETUP_ITERATIONS ?= 300
 # Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
@@ -148,7 +148,7 @@ $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$
 	$$(if $$(MCE_ECO_SHIFT_$(1)),$$(call flow_orfs,$(1)) do-6_report && \
 	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack \
 	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) && \
-	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift MCE_ECO_REROUTE=near \
+	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift \
 	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)))
 	$$(call flow_orfs,$(1)) do-6_report do-gds
 	touch $$@

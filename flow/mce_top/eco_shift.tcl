@@ -1,0 +1,51 @@
+# ============================================================
+# eco_shift.tcl  top: shift hold repair on the extracted ECO result
+# ============================================================
+
+# The first ECO session (flow/mce_top/eco.tcl) repairs in the flow's constraints, which are functional. Shift
+# also times the scan inputs into the partitions' first link flops through the test path and, since the scan
+# flop keeps its D check, every D pin at 10 ns. This session reads the first session's result after its final
+# report's extraction, the shift constraints with both corners loaded, and each endpoint's functional setup
+# slack at SS (flow/lib/eco_func_slack.tcl), which the hold repair keeps, and routes the nets near the changed
+# cells again. The partition's ECO script holds the same steps, but it locks resized cells while it legalizes
+# (95 overlaps and a stop, DPL-0033, when a trial ran it on the top), so the top takes them from
+# flow/lib/eco_route.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+source flow/lib/setup.tcl
+source flow/lib/eco_route.tcl
+
+mce_read_constraints constraints/$::env(DESIGN_NAME)_shift.sdc $::env(RESULTS_DIR)/6_final.spef
+report_worst_slack -min
+report_worst_slack -max
+
+# ---------------- repair ----------------
+
+remove_fillers
+set before [mce_eco_snapshot]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+mce_keep_setup $::env(RESULTS_DIR)/eco_func_slack.txt 1.0
+mce_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(MCE_HOLD_SETUP_MARGIN)
+report_worst_slack -min
+report_worst_slack -max
+report_check_types -violators -max_count 50
+
+mce_eco_legalize $before
+global_connect
+
+# ---------------- routing ----------------
+
+mce_eco_reroute [mce_eco_changed $before] $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_worst_slack -max
+
+# The final stage's report, extraction and stream-out start from 6_1_fill.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
