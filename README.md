@@ -124,8 +124,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   in shift (14 buffers on the cfg root's test input, 6.7 ps from the core
   mean on the global route), which removes the cause of the cfg-to-core and
   cfg output misses; a second ECO session repairs shift hold on the
-  extracted top (the scan inputs into the partitions: -29.5 ps at FF in a
-  trial). Not yet judged by sign-off.
+  extracted top (the scan inputs into the partitions read -29.5 ps at FF in
+  our own static timing with the new view). Not yet judged by sign-off.
 - Top shift output hold on the link outputs: the partition's view now holds
   both modes, each arc of one mode under its `test_mode` condition; on the
   gate-copy top the link outputs read +112.2 ps SS and +12.2 ps FF in our own
