@@ -194,8 +194,15 @@ no fix.
        at the tree's mean latency.
      - sign-off clocks and slack checks on the routed top. First pass:
        ``fence_`` registers spread 133.1 ps at SS (run record "Top routed on
-       the second tree"). Not yet run: the top's sign-off run after its tree
-       rebuild.
+       the second tree"). Gate-copy top at sign-off: 17.4 ps at SS, but
+       ``cfg_phase`` 68.0 ps (TT) and 97.2 ps (FF) before the port
+       registers' mean, its tap a chain of cells where the fence registers'
+       was mostly wire (run record "Top with gate copies at their registers
+       and the trunk balanced on the global route"). The next pass puts all
+       port registers on one tap: 564.7 to 582.0 ps at SS on its global route
+       (run record "Top with the clock on M5 and up, cfg groups, one port
+       tap and the cfg tree aligned in shift"); its sign-off has not been
+       run.
 
 4. Specification
 ================
