@@ -90,7 +90,10 @@ proc mce_eco_reroute {changed drc_report} {
     }
     set rerouted [mce_eco_unroute_near $changed 0.5]
     utl::info FLW 970 "eco: wires of $rerouted nets removed, [llength $changed] new, moved or resized cells"
-    global_route -end_incremental
+    # The incremental route of an ECO's nets can end with a few overflowing tiles, which stopped a trial of the
+    # top's shift session (GRT-0116) where the same session on the functional constraints had routed; the
+    # detailed route resolves them or leaves violations that the sign-off routing check counts.
+    global_route -end_incremental -allow_congestion -congestion_report_file $drc_report.congestion
     foreach reach {2.0 8.0 {}} {
         if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
             return
@@ -100,7 +103,7 @@ proc mce_eco_reroute {changed drc_report} {
         }
         global_route -start_incremental
         set rerouted [mce_eco_unroute_near $changed $reach]
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         utl::warn FLW 973 "eco: detailed routing stopped ($message); wires of $rerouted more nets within $reach um removed"
     }
 }

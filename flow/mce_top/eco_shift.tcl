@@ -27,6 +27,11 @@ remove_fillers
 set before [mce_eco_snapshot]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# As in the partition's ECO script, slew is repaired ahead of the hold repair. A trial without this step kept the
+# functional setup at 37 groups of endpoints and stopped after 15 cells at -159.2 ps (u_drain.pending); the trial
+# with it, on the same database, kept 110 groups and reached -0.8 ps with 2,595 cells. Why the step changes the
+# hold repair this much has not been found.
+repair_design -slew_margin 10 -cap_margin 10
 mce_keep_setup $::env(RESULTS_DIR)/eco_func_slack.txt 1.0
 mce_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(MCE_HOLD_SETUP_MARGIN)
 report_worst_slack -min
