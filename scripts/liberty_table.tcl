@@ -176,7 +176,8 @@ foreach kind {in_reg reg_out in_out} {
         set have_model [dict exists $model_wired $kind $name]
         set have_netlist [dict exists $netlist model $kind $name]
         if {!$have_model || !$have_netlist} {
-            lappend misses "$kind $name only in the [expr {$have_model ? "model" : "netlist"}]"
+            # Ranked ahead of every figure off by a delay, so that the report lists it.
+            lappend misses [list 1e9 "$kind $name only in the [expr {$have_model ? "model" : "netlist"}]"]
             continue
         }
         set error [expr {[dict get $netlist model $kind $name] - [dict get $model_wired $kind $name]}]
