@@ -145,4 +145,38 @@ endpoints fail at FF (worst -29.5 ps), which the ECO stage's shift session is
 to repair. ``scripts/liberty_table.tcl`` leaves the shift-only arcs out of its
 comparison; ``liberty_compare.sh`` passes at SS and FF (2.4 and 2.5 ps).
 
+ECO trials on the gate-copy top
+-------------------------------
+
+The top's ECO stage had not run before. It was tried on a copy of the routed
+gate-copy top (4 threads, both corners, its extracted SPEF), beside this
+pass's setup stage and detailed route:
+
+- Functional session (``flow/mce_top/eco.tcl``): setup -146.6 ps at the
+  start, as sign-off read it; slew repair (147 violations), then setup repair
+  (1,539 cells resized, 12 buffers, 17 clones) to -49.7 ps, TNS -3.4 ns, then
+  hold repair (1,420 cells) to +5.0 ps. Legalization then stopped on 95
+  overlaps: resized cells kept their place and were locked. With only cells
+  of the same place and cell locked, the rerun legalized 1,912 cells cleanly
+  (at most 25 um moved) and removed the wires of 26,363 nets near its 3,339
+  changed cells for routing again. That route was stopped before it
+  allocated its memory, to keep room for this pass's detailed route, so the
+  session's routed result and sign-off are not known.
+- Slew: repair_design, which judges slew on its own wire estimates, left the
+  drain buffers' gate copies' scan enable net (42 loads over 55 um) at 367 ps
+  on the extracted wires; the session now splits the loads of each net still
+  over the limit (4 groups on that net) and repairs again.
+- Shift session: functional setup slack at SS written for 23,835 endpoints
+  (``flow/lib/eco_func_slack.tcl``), then the shift constraints with both
+  corners. The partition's ECO script kept that slack at 23,827 endpoints and
+  repaired shift hold from -287.7 ps (865 endpoints, cfg to core on that
+  older tree) to -0.8 ps with 2,595 cells, keeping setup at -146.6 ps, and
+  stopped at legalization (it locks resized cells). The top's own shift
+  session (``flow/mce_top/eco_shift.tcl``), without slew repair ahead of it,
+  stopped after 15 cells at -159.2 ps (``u_drain.pending``), and its
+  incremental route of 8,894 nets ended on congestion (GRT-0116). It now
+  repairs slew first as the partition's script does (why that changes the
+  hold repair this much was not found) and ends the incremental route with
+  ``-allow_congestion``.
+
 Not run on this pass yet: the detailed route, the ECO stage and sign-off.
