@@ -154,12 +154,13 @@ pass's setup stage and detailed route:
 
 - Functional session (``flow/mce_top/eco.tcl``): setup -146.6 ps at the
   start, as sign-off read it; slew repair (147 violations), then setup repair
-  (1,539 cells resized, 12 buffers, 17 clones) to -49.7 ps, TNS -3.4 ns, then
+  (1,539 cells resized, 12 buffers, 17 clones) to -49.7 ps, TNS -3.5 ns, then
   hold repair (1,420 cells) to +5.0 ps. Legalization then stopped on 95
   overlaps: resized cells kept their place and were locked. With only cells
-  of the same place and cell locked, the rerun legalized 1,912 cells cleanly
-  (at most 25 um moved) and removed the wires of 26,363 nets near its 3,339
-  changed cells for routing again. That route was stopped before it
+  of the same place and cell locked, the rerun legalized its 3,339 new, moved
+  or resized cells cleanly
+  (at most 25 um moved) and removed the wires of the 26,363 nets near them
+  for routing again. That route was stopped before it
   allocated its memory, to keep room for this pass's detailed route, so the
   session's routed result and sign-off are not known.
 - Slew: repair_design, which judges slew on its own wire estimates, left the
