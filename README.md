@@ -23,7 +23,10 @@ drop (1.71%), routing, DRC, equivalence and the function checks pass; setup
 budgets tried on the link outputs do not. The causes of those misses have
 been found and a next pass of the top is being routed with their fixes; it
 has not been judged yet. Each figure below names the run record it comes
-from, and each record the commit of its flow. Figures as of commit 82e4d33.
+from, and each record the commit of its flow: the top's measured figures
+come from the gate-copy top (flow of commits 4162128 and fe42e86), the
+partition's from its rebuild; this README was last brought up to date at
+the commit that carries it.
 
 ## Targets and results
 
