@@ -180,4 +180,60 @@ pass's setup stage and detailed route:
   hold repair this much was not found) and ends the incremental route with
   ``-allow_congestion``.
 
-Not run on this pass yet: the detailed route, the ECO stage and sign-off.
+Detailed route
+--------------
+
+Detailed route from the setup stage's database on 12 threads: 2 h 40 min,
+0 violations after its 26th pass, 0 antenna violations, peak 30.9 GB (the
+gate-copy pass: 2 h 59 min). Final stage (fill, report, extraction,
+stream-out with the partitions merged) 6 minutes.
+
+.. image:: pictures/mce_top_m5_clock_layout.png
+   :width: 480
+
+Timing of the routed database before the ECO stage, as the ECO session
+first reads it (the flow's constraints, SS and FF loaded, the extracted
+SPEF): setup -138.6 ps, TNS -45.1 ns, hold -77.3 ps (the gate-copy top read
+-146.6 and -144.5 ps the same way). The 300 worst setup paths at SS fall into
+the classes of the last pass (``scripts/path_classes.py``):
+
+==========  ========  ===============================================================
+Slack (ps)  Paths     Class
+==========  ========  ===============================================================
+-138.6      8         bank 0 fence mask into the open line's byte clock gates
+-130.9      29        drain ``rd_buf`` into ``bus_data``
+-127.0      175       crossbar skid read pointer into ``b1_data``
+-121.3      14        drain ``dbuf_rd_beat`` into ``bus_data``
+-107.5      16        crossbar skid read pointer into ``b1_be``
+-103.8      2         partition 3's fence reply into ``fence_ack_source``
+-87.1       1         ``fence_req_valid`` into ``capture_valid``
+==========  ========  ===============================================================
+
+Clock report on the routed database (``scripts/clock_report.sh`` on its
+netlist and SPEF, SS and TT):
+
+=========================  ==============================  ==========
+Figure                     Routed, before the ECO stage    Target
+=========================  ==============================  ==========
+core_clk registers, SS     547.3 to 633.8 ps, mean 585.2   595 ps
+core_clk spread, SS        86.5 ps                         100 ps
+cfg_clk registers, SS      238.4 to 395.7 ps               420 ps
+port registers, SS / TT    565.1-580.7 / 414.0-425.3 ps    within 50
+core clock-pin slew, TT    at most 79.3 ps, 145 over 60    60 ps
+cfg clock-pin slew, TT     at most 54.0 ps, 0 over 60      60 ps
+shift, u_regs registers    495.0 to 652.3 ps, mean 625.7   (mean 631.6)
+=========================  ==============================  ==========
+
+Against the global route, the registers east of the spine's middle
+(partitions 3 and 7, bank 1) clock 25 to 31 ps later and those by the root
+11 ps earlier: the detailed route's trunk wires to the east are slower than
+the global route's estimates on which the taps were balanced. The spread
+grew from 56.1 to 86.5 ps and the insertion from 605.8 to 633.8 ps, and that
+skew is part of the setup that the detailed route lost (-64.8 to -138.6 ps).
+A balance after the detailed route (chain buffers swapped between their two
+flavours, which share a footprint and need no new wires) or trunk wires of
+double width are the candidates; neither has been tried.
+
+The ECO stage (both sessions) and ``signoff run --record`` were started on
+this database by a script in the build folder and had not finished at this
+record's commit.

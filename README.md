@@ -8,7 +8,7 @@ replicates each line to every port of its group. It is built on ASAP7 for a
 and placed eight times, and the top `mce_top` with the crossbar, the two banks
 and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
-![mce_top routed, this pass](runs/pictures/mce_top_gate_copies_layout.png)
+![mce_top routed, this pass, before its ECO stage](runs/pictures/mce_top_m5_clock_layout.png)
 
 **Not signed off as a whole: the partition passes sign-off, the top does not.** This is the second pass through the implementation.
 The partition has been rebuilt from the frozen RTL with its core and link
@@ -113,10 +113,15 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 - The top's next pass (`runs/2026-12-26_top_m5_clock.rst`) is routed from
   the gate-copy placement with the changes that this sign-off run's misses
-  called for (below). It has reached the setup stage on the global route
-  (-64.8 ps, TNS -10.0 ns, no overflow); its detailed route, ECO stage and
-  sign-off have not been run, so the figures in the table above are still
-  those of the gate-copy top.
+  called for (below): setup stage -64.8 ps (TNS -10.0 ns, no overflow),
+  detailed route with 0 violations in 2 h 40 min (picture above). Before its
+  ECO stage the routed top reads setup -138.6 ps and hold -77.3 ps in the
+  flow's constraints; the detailed route's trunk wires to the east came out
+  slower than the global route's estimates on which the taps were balanced,
+  so the core_clk spread grew from 56.1 to 86.5 ps and the insertion to
+  633.8 ps. Its ECO stage and sign-off were started and had not finished at
+  this commit, so the figures in the table above are still those of the
+  gate-copy top.
 - Top setup: -146.6 ps at sign-off on the gate-copy top (drain read beat
   into `bus_data`, crossbar skid read pointer into `b1_data`, the banks'
   fence mask into the clock gate enables). The top's ECO stage
@@ -133,15 +138,15 @@ Open, each with its figure in `signoff/pending` or the run records:
   both modes, each arc of one mode under its `test_mode` condition; on the
   gate-copy top the link outputs read +112.2 ps SS and +12.2 ps FF in our own
   static timing (-255.2 ps with the old view). Not yet judged by sign-off.
-- Top clock insertion: 605.8 ps against 595 on the global route with the
-  clock on M5 and up (699.9 ps routed on M4 in the gate-copy pass); spread
-  56.1 ps. The cfg branch that reached 735.2 ps in the trial was the tree
+- Top clock insertion: 633.8 ps against 595 routed with the clock on M5 and
+  up (605.8 ps on the global route; 699.9 ps routed on M4 in the gate-copy
+  pass); spread 86.5 ps routed. The cfg branch that reached 735.2 ps in the trial was the tree
   builder's cfg leaf nets joining two clusters 90 um apart; the cfg sinks are
   now grouped (cfg_clk 393.9 ps on the global route).
-- Top clocks: cfg clock-pin slew at most 56.4 ps at TT on the global route
-  (124.7 ps at sign-off before); 104 core clock pins over 60 ps at TT on the
-  global route, leaves of gate copies, for the ECO stage's driver sizing;
-  the port registers share one tap (564.7 to 582.0 ps at SS).
+- Top clocks: cfg clock-pin slew at most 54.0 ps at TT routed (124.7 ps at
+  sign-off before); 145 core clock pins over 60 ps at TT routed, leaves of
+  gate copies, for the ECO stage's driver sizing; the port registers share
+  one tap (565.1 to 580.7 ps at SS routed).
 - Top electrical: the root gates' 630.7 ps came from `test_mode`, never
   buffered as a constant; it is buffered and repaired at the tree stage now.
 - Top LVS: the 174 n-wells without a tap were cut off by the SRAM pin
