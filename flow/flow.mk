@@ -68,6 +68,9 @@ MCE_ECO_FUNC_SLACK_mce_port = 1
 # scan inputs into the partitions' first link flops and the D pins at 10 ns).
 MCE_ECO_mce_top = flow/mce_top/eco.tcl
 MCE_ECO_SHIFT_mce_top = flow/mce_top/eco_shift.tcl
+# The final stage is made again from the routed database first, so that a new ECO run starts from the route and
+# not from an earlier ECO's result.
+MCE_ECO_REFINISH_mce_top = 1
 MCE_ECO_CORES_mce_top = 12
 export MCE_ECO_SETUP_ITERATIONS ?= 300
 # Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
@@ -141,6 +144,7 @@ $(1)-final: $(1)-route
 # stream-out are made again.
 $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) $$(MCE_ECO_SHIFT_$(1)) \
         flow/lib/eco_func_slack.tcl
+	$$(if $$(MCE_ECO_REFINISH_$(1)),$$(call flow_orfs,$(1)) do-finish)
 	$$(if $$(MCE_ECO_FUNC_SLACK_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_func_slack NUM_CORES=$$(MCE_ECO_CORES))
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco \

@@ -59,6 +59,18 @@ proc mce_eco_clock_pin_slew {limit sizes} {
     utl::info FLW 987 "eco: $swapped of [dict size $drivers] leaf drivers of clock pins over $limit ps made stronger"
 }
 
+# ---------------- tap balance ----------------
+
+# The taps were balanced on the global route; the detailed route's trunk wires to the east came out slower than
+# their estimates. The chains are balanced again by flavour alone, which changes no wire
+# (flow/mce_top/clock_trunk.tcl). On the routed top of the M5 pass: 33 chain changes in three passes, setup
+# -138.6 to -121.8 ps, TNS -45.1 to -39.9 ns, before any other repair (run record of that pass).
+source flow/mce_top/clock_trunk.tcl
+mce_balance_flavours [mce_collect_taps [[ord::get_db_block] findNet $::env(MCE_ROOT_NET)] \
+                          $::env(MCE_PORT_CLOCK_TABLE)] 3
+report_worst_slack -max
+report_tns
+
 # ---------------- repair ----------------
 
 remove_fillers
