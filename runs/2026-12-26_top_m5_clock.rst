@@ -230,9 +230,15 @@ Against the global route, the registers east of the spine's middle
 the global route's estimates on which the taps were balanced. The spread
 grew from 56.1 to 86.5 ps and the insertion from 605.8 to 633.8 ps, and that
 skew is part of the setup that the detailed route lost (-64.8 to -138.6 ps).
-A balance after the detailed route (chain buffers swapped between their two
-flavours, which share a footprint and need no new wires) or trunk wires of
-double width are the candidates; neither has been tried.
+A balance on the routed database by chain buffer flavour alone (RVT and
+LVT BUFx2 share a footprint, so no wire changes; ``mce_balance_flavours``)
+was tried on a copy of this database in the ECO's constraints: 33 chain
+changes in three passes (step 6.6 to 7.0 ps a buffer, target 632.3 ps with
+derates), worst tap 49.7 to 36.3 ps off its target, setup -138.6 to -121.8
+ps and TNS -45.1 to -39.9 ns before any other repair. The ECO stage's first
+session now starts with it; the ECO run started on this database below
+predates it. Trunk wires of double width, which would make the trunk less
+sensitive to the route, have not been tried.
 
 The ECO stage (both sessions) and ``signoff run --record`` were started on
 this database by a script in the build folder and had not finished at this
