@@ -119,8 +119,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   flow's constraints; the detailed route's trunk wires to the east came out
   slower than the global route's estimates on which the taps were balanced,
   so the core_clk spread grew from 56.1 to 86.5 ps and the insertion to
-  633.8 ps. Its ECO stage and sign-off were started and had not finished at
-  this commit, so the figures in the table above are still those of the
+  633.8 ps. The ECO stage's first session now balances the taps again by
+  chain buffer flavour, which changes no wire (a trial on this routed top:
+  setup -138.6 to -121.8 ps before any other repair). The ECO stage and
+  sign-off were started on this database and had not finished at this
+  commit, so the figures in the table above are still those of the
   gate-copy top.
 - Top setup: -146.6 ps at sign-off on the gate-copy top (drain read beat
   into `bus_data`, crossbar skid read pointer into `b1_data`, the banks'
