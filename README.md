@@ -193,10 +193,10 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make cell-shares-port`, `make cell-shares-top` | hold-cell area and SLVT share |
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 
-A clean clone with an empty HOME passed `bash .ci/run` in about 24 minutes at
-commit bc1efa0 with `NUM_CORES=3`, beside the top's detailed route (`ci: 8
-passed, 0 failed`, the source date check and the path class test included).
-Later commits change records, documents and the top's clock routing layers, and return the top's shift constraints to those of the earlier rehearsal at 6809c11.
+A clean clone with an empty HOME passed `bash .ci/run` (`ci: 8 passed, 0
+failed`) at commit b44f298 with `NUM_CORES=2`, in about 39 minutes beside the
+top's ECO stage; the commits after it change only this README, and
+documents.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
