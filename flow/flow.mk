@@ -62,12 +62,15 @@ export MCE_GRT_SETUP_ITERATIONS ?= 1000
 # setup slack that a session of its own writes first.
 MCE_ECO_mce_port = flow/lib/eco.tcl
 MCE_ECO_FUNC_SLACK_mce_port = 1
-# ECO on the routed top: slew, setup and hold in the flow's constraints with both corners loaded. Its result is
-# then extracted, and a second session repairs hold in shift, keeping each endpoint's functional setup slack, and
-# routes only the nets near the cells that it changed (the flow's constraints are functional, and shift times the
-# scan inputs into the partitions' first link flops and the D pins at 10 ns).
+# ECO on the routed top: slew, setup and hold in the flow's constraints with both corners loaded; then a second
+# session repairs hold in shift, keeping each endpoint's functional setup slack (the flow's constraints are
+# functional, and shift times the scan inputs into the partitions' first link flops and the D pins at 10 ns).
+# Joined (MCE_ECO_JOIN), the first session hands its unrouted result, its changed cells and its setup slack to the
+# second, which routes once for both; otherwise each session routes its own result and the second reads the
+# first's extraction. A full signal reroute of the top costs about its first detailed route (2 h 40 min).
 MCE_ECO_mce_top = flow/mce_top/eco.tcl
 MCE_ECO_SHIFT_mce_top = flow/mce_top/eco_shift.tcl
+MCE_ECO_JOIN_mce_top = 1
 # The final stage is made again from the routed database first, so that a new ECO run starts from the route and
 # not from an earlier ECO's result.
 MCE_ECO_REFINISH_mce_top = 1
@@ -153,8 +156,10 @@ $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$
 	$$(if $$(MCE_ECO_FUNC_SLACK_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_func_slack NUM_CORES=$$(MCE_ECO_CORES))
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES))
-	$$(if $$(MCE_ECO_SHIFT_$(1)),$$(call flow_orfs,$(1)) do-6_report && \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=$$(or $$(MCE_ECO_JOIN_$(1)),0)
+	$$(if $$(MCE_ECO_JOIN_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1)
+	$$(if $$(and $$(MCE_ECO_SHIFT_$(1)),$$(if $$(MCE_ECO_JOIN_$(1)),,1)),$$(call flow_orfs,$(1)) do-6_report && \
 	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack \
 	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) && \
 	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift \

@@ -26,6 +26,54 @@ proc mce_eco_changed {before} {
     return $changed
 }
 
+# Names of the instances that are new, moved or resized since the snapshot
+proc mce_eco_changed_names {before} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# A joined ECO (MCE_ECO_JOIN) routes once for both of its sessions: the first session hands the names of the
+# cells that it changed to the second in a file, one a line, and the second adds their bounding boxes to its own.
+proc mce_eco_write_names {names file} {
+    set out [open $file w]
+    puts $out "# instances that the first ECO session added, moved or resized, written by flow/lib/eco_route.tcl"
+    foreach name [lsort -unique $names] {
+        puts $out $name
+    }
+    close $out
+    utl::info FLW 966 "eco: [llength [lsort -unique $names]] changed cells handed on in [file tail $file]"
+}
+
+proc mce_eco_read_boxes {file} {
+    if {![file readable $file]} {
+        utl::error FLW 967 "eco: cannot read [file tail $file], the first session's changed cells"
+    }
+    set block [ord::get_db_block]
+    set boxes {}
+    set missing 0
+    set input [open $file]
+    while {[gets $input name] >= 0} {
+        if {[string match "#*" $name] || $name eq ""} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr missing
+            continue
+        }
+        lappend boxes [$inst getBBox]
+    }
+    close $input
+    utl::info FLW 968 "eco: [llength $boxes] cells changed by the first session read back ($missing since removed)"
+    return $boxes
+}
+
 # Legalizes only new and resized cells: every instance that kept its place and cell is locked while the
 # legalizer runs. (A resized cell keeps its place but may overlap its neighbour: locked too, it left 95 overlaps
 # on the top's first ECO run.)

@@ -6,8 +6,8 @@
 # shift paths get hold repair too), both corners loaded and the extracted parasitics: slew and capacitance first,
 # then setup within MCE_ECO_SETUP_ITERATIONS moves, then hold with MCE_HOLD_SETUP_MARGIN ps of setup kept. With
 # both corners loaded the divided cfg_clk takes the slow latency at the fast corner too, so its paths can get
-# more hold repair than sign-off, one corner a session, needs; the setup margin bounds what that costs. Only the
-# nets of new, moved or resized cells and their neighbours are routed again.
+# more hold repair than sign-off, one corner a session, needs; the setup margin bounds what that costs. The
+# routing of the result is in mce_eco_reroute (flow/lib/eco_route.tcl), here or, joined, in the shift session.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -108,21 +108,38 @@ global_connect
 # ---------------- routing ----------------
 
 # The cells beside removed chain buffers count as changed, so that their nets are routed again.
-set changed [mce_eco_changed $before]
+set touched {}
 foreach name [lsort -unique $::mce_chain_touched] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL"} {
-        lappend changed [$inst getBBox]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        lappend touched $name
     }
 }
-mce_eco_reroute $changed $::env(REPORTS_DIR)/eco_route_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# Joined (MCE_ECO_JOIN = 1): each full signal reroute of the top costs about as long as its first detailed route
+# (2 h 40 min on the M5 pass), so this session ends its incremental global route, which routes the nets of the
+# cells that it changed and stores their guides, and hands its result to the shift session, which routes once
+# for both. That session reads the routed top's SPEF, so the nets changed here are timed on their old wires or,
+# where new, without wire; the functional setup slack that it keeps is written here, in the flow's constraints
+# with both corners loaded, in place of a session of its own on the extracted result.
+if {[info exists ::env(MCE_ECO_JOIN)] && $::env(MCE_ECO_JOIN)} {
+    mce_eco_write_names [concat [mce_eco_changed_names $before] $touched] $::env(RESULTS_DIR)/6_0_eco_changed.txt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_route_drc.rpt.congestion
+    mce_write_setup_slack $::env(RESULTS_DIR)/eco_func_slack.txt
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_func.odb
+} else {
+    set changed [mce_eco_changed $before]
+    foreach name $touched {
+        lappend changed [[[ord::get_db_block] findInst $name] getBBox]
+    }
+    mce_eco_reroute $changed $::env(REPORTS_DIR)/eco_route_drc.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
 
-# The final stage's report, extraction and stream-out start from 6_1_fill.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # The final stage's report, extraction and stream-out start from 6_1_fill.
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

@@ -12,7 +12,10 @@
 # flow/lib/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# Joined (MCE_ECO_JOIN = 1, flow/mce_top/eco.tcl): the first session's result before routing, the routed top's
+# SPEF, and the cells that the first session changed, whose nets are routed again here with this session's.
+set joined [expr {[info exists ::env(MCE_ECO_JOIN)] && $::env(MCE_ECO_JOIN)}]
+read_db $::env(RESULTS_DIR)/[expr {$joined ? "6_0_eco_func.odb" : "6_final.odb"}]
 source $::env(LAYER_PARASITICS_FILE)
 source flow/lib/setup.tcl
 source flow/lib/eco_route.tcl
@@ -46,7 +49,11 @@ global_connect
 
 # ---------------- routing ----------------
 
-mce_eco_reroute [mce_eco_changed $before] $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+set changed [mce_eco_changed $before]
+if {$joined} {
+    set changed [concat $changed [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_changed.txt]]
+}
+mce_eco_reroute $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
