@@ -55,4 +55,6 @@ M5 clock, setup stage     mce_top   global rt.  -64.8     -10.0       -83.4    0
 M5 clock, routed          mce_top   route       -138.6    -45.1       -77.3    n/a          0      n/a         2026-12-26_top_m5_clock
 M5 ECO, taps balanced     mce_top   eco         -114.0    -36.5       n/a      n/a          n/a    n/a         2026-12-27_top_eco
 M5 ECO, first session     mce_top   eco         -25.9     -0.96       +2.1     n/a          n/a    n/a         2026-12-27_top_eco
+M5 ECO joined, shift      mce_top   eco         n/a       n/a         -8.8     n/a          n/a    n/a         2026-12-27_top_eco_joined
+release run, partition    mce_port  sign-off    +22.6     0           +8.3     0            0      5,290       2026-12-27_release_run
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

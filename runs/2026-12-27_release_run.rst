@@ -1,0 +1,74 @@
+.. ============================================================
+.. 2026-12-27_release_run.rst  the release run of make signoff, in progress
+.. ============================================================
+
+Release run of make signoff
+===========================
+
+``make signoff`` in a clean clone of the repository with an empty build
+folder (a link to a folder of its own under ``/var/cache``), ``NUM_CORES``
+at its default of 8, the flow's pinned thread counts (partition ECO 4, top
+ECO 12). This record grows with the run; it names each commit that the
+clone's checkout was moved to while the run went on, and the stage that was
+running then.
+
+Checkout and stops
+------------------
+
+=====================  ==========  ===============================================================
+Time (UTC)             Commit      Event
+=====================  ==========  ===============================================================
+2026-12-27 02:10       d260cae     started, build folder empty
+03:09 to 03:29         0365501,    moved during the partition's route: the top's ECO files,
+                       20cb114,    flow.mk's ECO variables and the top's tree stage (trunk rule);
+                       b00d365     no partition stage reads them
+04:26                  b00d365     stopped in the partition's ECO stage (memory, beside another
+                                   build's top ECO detailed route)
+07:15                  b00d365     restarted
+07:18, 09:11           71d505c,    moved during the partition's ECO stage (the top's ECO routing
+                       07fae34     library, records, docs)
+09:31                  07fae34     restarted after the session's stop, which ended the partition's
+                                   ECO stage in its reroute; the stage began again from the routed
+                                   partition
+12:26                  7c808fc     moved during the partition's ECO stage (the top's ECO joined;
+                                   no partition stage reads the files it changes)
+=====================  ==========  ===============================================================
+
+Partition steps (commit 07fae34 for the flow; 7c808fc from 12:26)
+-----------------------------------------------------------------
+
+The partition's ECO stage's reroute ran 16,377, 1,941, 1,572, 52, 2, 2 and
+0 violations over its passes, as in the rebuild record. Step verdicts of
+``make signoff`` (``build/signoff/<step>.log``):
+
+=========================  =======  ==============================================================
+Step                       Verdict  Figures
+=========================  =======  ==============================================================
+signoff-mce_port           pass     SIGNOFF PASS mce_port, 27 checks; setup +22.6 / +152.6 /
+                                    +207.9 ps SS / TT / FF; hold func +28.2 / +17.4 / +8.3 ps,
+                                    shift +15.1 / +14.9 / +8.3 ps; die 8,035.1 um2; cells 21,795
+                                    synthesized; cell area 5,290.3 um2
+scan-shift-port            pass     4 chains of 2,195 flops
+scan-shift-fault           pass     planted case fails as it must
+cell-shares-port           pass     hold cells 6.23% of the cell area (limit 8%); SLVT 10.01%
+cell-shares-fault          pass     planted case
+clock-report-port          pass     6 runs (func and shift, SS, TT, FF)
+clock-report-fault,        pass     planted cases
+clock-slew-fault
+liberty-compare            pass     3 corners within 10 ps or explained; at FF in-to-register
+                                    143.2 against 157.5 ps and register-to-out 306.0 against
+                                    332.6 ps, the differences split into derate and drivers
+liberty-compare-fault      pass     the fast model read at SS fails
+=========================  =======  ==============================================================
+
+Every partition figure equals the rebuild record's: the partition repeats
+exactly from the committed files at its pinned thread counts.
+
+Top steps
+---------
+
+The top's flow started at 13:36: synthesis (three minutes), floorplan and
+placement, and the tree stage by 14:53, whose tap balance ended on a target
+of 552.6 ps with the worst tap 6.4 ps off (``4_1_cts.log``; the trunk rule
+is in this stage). At this record's commit its hold sessions were running.
+Its figures follow in this record when the run reaches them.

@@ -1,0 +1,115 @@
+.. ============================================================
+.. 2026-12-27_top_eco_joined.rst  top: joined ECO stage on the M5 pass's routed top
+.. ============================================================
+
+Top ECO stage, joined, on the M5 pass's routed top
+==================================================
+
+This record follows the run record "Top ECO stage of the M5 pass", whose
+ECO reroutes were stopped before they ended. It holds the change that makes
+the top's ECO stage route once for both of its sessions (flow commit
+7c808fc) and its run on the same routed top (the M5 pass's ``5_route``,
+made final again), in the main build folder, 12 threads, beside the release
+run's partition ECO stage on 4 threads.
+
+Why one route
+-------------
+
+The top's ECO stage has two sessions: the first repairs slew, setup and hold
+in the flow's constraints with both corners loaded, the second repairs hold
+in shift and keeps each endpoint's functional setup slack. Each session
+routed its own result again, and since the narrow reroute of the earlier
+record did not converge, every signal net is routed again (about the first
+detailed route's 2 h 40 min each, plus an extraction between the sessions
+for the second session's parasitics and setup slack).
+
+Joined (``MCE_ECO_JOIN_mce_top = 1`` in ``flow/flow.mk``), the first session
+legalizes its cells, ends its incremental global route (which routes the
+nets of the cells that it changed and stores their guides in the database),
+writes its setup slack per endpoint and the names of the cells it changed,
+and stops before the detailed route. The second session reads that result
+and the routed top's SPEF, repairs, legalizes, and routes every signal net
+once, with the clock nets on the cells that either session changed.
+
+What this costs: the second session times the nets that the first changed on
+their old wires (SPEF) or, where they are new, on wire-load estimates
+(EST-0027), and the setup slack that it keeps is the first session's, in the
+flow's constraints with both corners loaded and on the same parasitics,
+rather than a functional-only reading of the extracted result. Sign-off,
+which reads the extracted result one corner a session, judges both.
+
+A probe on the partition's routed database before the change (OpenROAD,
+``global_route -start_incremental`` after ``read_db``) showed why the first
+session has to end its own incremental route: the global router holds no
+route of an unchanged database (0 routed nets), marks only nets whose pins
+moved to another place (cells moved and moved back, and swapped masters,
+gave 0 nets to reroute), and writes the guides of the nets that it reroutes
+into the database (a moved buffer's net: 6 guides changed). A second session
+could not have found the first session's nets itself.
+
+The run
+-------
+
+First session (``flow/mce_top/eco.tcl``): the same figures as the earlier
+record's, repeated exactly at 12 threads: taps balanced on the extracted
+parasitics, repair_design, 13 buffers to split loads, setup repair to
+-25.9 ps (TNS -0.96 ns), hold repair and the hold step to +2.1 ps. It handed
+on 2,912 changed cells and the setup slack of 23,851 endpoints.
+
+Second session (``flow/mce_top/eco_shift.tcl``), shift constraints, both
+corners: hold -24.55 ps at its start (a bank buffer's scan enable pin);
+repair_design took 93 slew and 5 capacitance misses (98 nets); the setup
+slack was kept at 23,835 endpoints in 149 groups; repair_timing -hold added
+114 cells and stopped at -8.76 ps (RSZ-0064) at
+``u_fence.fence_req_ready``'s D pin; the hold step kept 3 delay cells and
+found none for the last pin within the 20 ps setup margin. Worst hold left:
+-8.76 ps in shift, on the session's parasitics.
+
+Reroute: the wires of 98,242 signal nets were removed (the first session's
+incremental route had already rerouted the nets of its 2,912 cells), for
+3,029 changed cells. Detailed route, violations after each pass against the
+M5 pass's first route of the same top:
+
+======  ===============  ============
+Pass    First route      This reroute
+======  ===============  ============
+0       48,178           51,637
+1       11,457           7,833
+2       9,429            5,235
+3       762              945
+4       191              591
+5       85               396
+10      10               201
+15      4                53
+20      0 (pass 26)      35
+21-26                    16
+27-31                    13
+32-41                    12
+======  ===============  ============
+
+The reroute came down to 945 violations in four passes, and then more
+slowly than the first route, which reached 0 at its 26th pass. From the 32nd
+pass it stayed at 12 (M2 to M4: spacing, shorts, end of line; two cut
+spacing on V4 and V5), with the router's later passes taking up to 15
+minutes each at 12 threads beside the release run. At this record's commit
+it was still running (its limit is 64 passes), so its end, the database it
+writes, and the violations left for a scripted fix are not known; no
+sign-off run was made on it. Its process was given a lower priority at
+15:00 so that the release run's tree stage keeps the cores.
+
+Judgement
+---------
+
+- Joined, the ECO stage's two sessions took 30 minutes (functional, to its
+  hand-off, 09:37 to 10:07) and under 30 minutes (shift, to the start of its
+  reroute, before 10:35) on this top, and one full reroute follows, where
+  there were two extractions and two full reroutes before.
+- The full signal reroute after an ECO converges to a few violations where
+  the narrow reroute of the earlier record stalled at 5,521, but it does not
+  reach 0 as the first route did; a last scripted step (the nets at the
+  router's remaining markers unrouted and routed again) is the next change
+  to make, once this run's markers are known.
+- The shift session's last miss (-8.8 ps at ``u_fence.fence_req_ready``) is
+  a fence register on a port path; the hold step kept no delay cell there
+  within the 20 ps setup margin, so the functional setup slack kept at that
+  D pin is under 20 ps plus the cell's delay.
