@@ -458,8 +458,10 @@ Item                                     Latest figure
 ``mce_top:slack``                        sign-off of the gate-copy top: setup -146.6 ps SS,
                                          hold -76.8 ps SS (cfg to core), shift hold -198.9 ps
                                          SS; the M5 pass's ECO session reached setup -25.9 ps
-                                         and hold +2.1 ps in the flow's constraints before a
-                                         reroute that did not converge
+                                         and hold +2.1 ps in the flow's constraints; joined
+                                         with the shift session (shift hold -8.8 ps), its
+                                         full reroute reached 12 router violations, not yet
+                                         judged
 ``mce_top:clocks``                       gate-copy top: clock-pin slew 124.7 ps TT at the cfg
                                          tree's leaves, port skew of ``core_clk`` 97.2 ps FF
                                          at ``cfg_phase``; both causes fixed in the M5 pass,
@@ -475,5 +477,6 @@ Item                                     Latest figure
 
 The figures come from the run records "Top with gate copies at their
 registers and the trunk balanced on the global route", "Top with the clock
-on M5 and up, cfg groups, one port tap and the cfg tree aligned in shift"
-and "Top ECO stage of the M5 pass".
+on M5 and up, cfg groups, one port tap and the cfg tree aligned in shift",
+"Top ECO stage of the M5 pass" and "Top ECO stage, joined, on the M5 pass's
+routed top".
