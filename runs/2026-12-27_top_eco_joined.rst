@@ -79,17 +79,19 @@ Pass    First route      This reroute
 3       762              945
 4       191              591
 5       85               396
-10      10               201
-15      4                53
-20      0 (pass 26)      35
-21-26                    16
+10      39               201
+15      10               53
+20      4                35
+21-26   3, then 0 at 26  16
 27-31                    13
 32-41                    12
 ======  ===============  ============
 
+Passes are counted from 0, as the router counts them.
+
 The reroute came down to 945 violations in four passes, and then more
-slowly than the first route, which reached 0 at its 26th pass. From the 32nd
-pass it stayed at 12 (M2 to M4: spacing, shorts, end of line; two cut
+slowly than the first route, which reached 0 at its 26th pass. From pass 32
+it stayed at 12 (M2 to M4: spacing, shorts, end of line; two cut
 spacing on V4 and V5), with the router's later passes taking up to 15
 minutes each at 12 threads beside the release run. At this record's commit
 it was still running (its limit is 64 passes), so its end, the database it
