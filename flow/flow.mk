@@ -91,6 +91,11 @@ export MCE_ECO_CLOCK_SIZES ?= ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx2_ASAP7_
                               BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
                               BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MCE_ECO_REROUTE ?= all
+# Markers that the ECO's detailed route leaves: the nets that they name and those of the cells within the reach
+# (um) are routed again, at most this many rounds (flow/lib/eco_route.tcl). Off until a trial on a routed top
+# has shown what the rounds do; the report is read either way.
+export MCE_ECO_MARKER_ROUNDS ?= 0
+export MCE_ECO_MARKER_REACH ?= 1.0
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing \

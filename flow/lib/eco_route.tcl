@@ -159,6 +159,7 @@ proc mce_eco_reroute {changed drc_report} {
     global_route -end_incremental -allow_congestion -congestion_report_file $drc_report.congestion
     foreach reach {2.0 8.0 {}} {
         if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+            mce_eco_reroute_markers $drc_report $::env(MCE_ECO_MARKER_ROUNDS) $::env(MCE_ECO_MARKER_REACH)
             return
         }
         if {$reach eq ""} {
@@ -169,6 +170,87 @@ proc mce_eco_reroute {changed drc_report} {
         global_route -end_incremental -allow_congestion
         utl::warn FLW 973 "eco: detailed routing stopped ($message); wires of $rerouted more nets within $reach um removed"
     }
+}
+
+# ---------------- the router's last markers ----------------
+
+# Markers of a detailed route's DRC report: the nets that each names (srcs: net:NAME) and its box in um
+proc mce_eco_markers {report} {
+    if {![file readable $report]} {
+        utl::error FLW 912 "eco: cannot read the router's report [file tail $report]"
+    }
+    set nets {}
+    set boxes {}
+    set count 0
+    set input [open $report]
+    while {[gets $input line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[string match net:* $source]} {
+                    lappend nets [string range $source 4 end]
+                }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        } elseif {[string trim $line] ne ""} {
+            utl::error FLW 913 "eco: unparsed line in [file tail $report]: $line"
+        }
+    }
+    close $input
+    if {[llength $boxes] != $count} {
+        utl::error FLW 914 "eco: [file tail $report] has $count markers and [llength $boxes] boxes"
+    }
+    return [list $count [lsort -unique $nets] $boxes]
+}
+
+# The full reroute of the M5 pass's top after its joined ECO came down to 12 markers by pass 32 and stayed there
+# (run record 2026-12-27_top_eco_joined), where the first route had reached 0. Each round removes the wires of
+# every signal net that a marker names and of every net on a cell within reach um of a marker, and routes them
+# again, at most rounds times or until the report lists no marker. Returns the markers left.
+proc mce_eco_reroute_markers {report rounds reach} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [mce_eco_markers $report] count names boxes
+    for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
+        global_route -start_incremental
+        set removed 0
+        # The report escapes brackets in names that the database may hold either way.
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL"} {
+                utl::warn FLW 915 "eco: no net $name, which a marker names"
+            } elseif {[$net getSigType] eq "SIGNAL"} {
+                incr removed [mce_eco_unroute $net]
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            foreach marker $boxes {
+                lassign [lmap v $marker {expr {round($v * $dbu)}}] x1 y1 x2 y2
+                set r [expr {round($reach * $dbu)}]
+                if {[$box xMax] + $r >= $x1 && [$box xMin] - $r <= $x2 && [$box yMax] + $r >= $y1 && [$box yMin] - $r <= $y2} {
+                    foreach iterm [$inst getITerms] {
+                        incr removed [mce_eco_unroute [$iterm getNet]]
+                    }
+                    break
+                }
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        detailed_route -output_drc $report -verbose 1
+        set before $count
+        lassign [mce_eco_markers $report] count names boxes
+        utl::info FLW 916 "eco: marker round $round, $before markers, wires of $removed nets removed, $count markers left"
+    }
+    return $count
 }
 
 # ---------------- slew ----------------
