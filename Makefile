@@ -21,7 +21,7 @@ TOP_RESULTS  := build/flow/mce_top/results
         scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top cell-shares-fault feed-points \
         clock-report-port clock-report-top clock-report-fault clock-slew-fault clock-hold-report flat-timing \
         flat-timing-fault signoff-mce_port signoff-mce_top handoff liberty-compare liberty-compare-fault \
-        source-dates-test path-classes-test
+        source-dates-test path-classes-test eco-markers-test
 
 all: mce_top-place
 
@@ -34,7 +34,7 @@ ci:
 	@mkdir -p build/ci; \
 	$(MAKE) --no-print-directory ci-function NUM_CORES=$(NUM_CORES) > build/ci/function.log 2>&1 & function_job=$$!; \
 	passed=0; failed=0; \
-	for step in source-dates-test path-classes-test ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault; do \
+	for step in source-dates-test path-classes-test eco-markers-test ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault; do \
 	  if $(MAKE) --no-print-directory $$step FLOW_CORES=$(NUM_CORES); then \
 	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
 	  else \
@@ -126,6 +126,11 @@ source-dates-test:
 # report, and times that read as neither ps nor ns.
 PATH_CLASSES_DIR := build/checks/path_classes
 PATH_CLASSES     := python3 scripts/path_classes.py
+
+# The ECO's reading of the router's markers (flow/lib/eco_route.tcl) on a routed top's report and three planted
+# reports that must stop it
+eco-markers-test:
+	openroad -no_init -no_splash -exit tests/eco_markers.tcl
 
 path-classes-test:
 	rm -rf $(PATH_CLASSES_DIR)

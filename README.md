@@ -140,10 +140,11 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: calls `make ci` |
-| `make ci` | function checks, coverage and mutants on the top, bench and coverage on the partition, the four-state reset check, the partition through global placement and its placed-design gate, `signoff run --early` on both levels, the floorplan and scan check, each check's planted-fault run, the source date check and the path class test |
+| `make ci` | function checks, coverage and mutants on the top, bench and coverage on the partition, the four-state reset check, the partition through global placement and its placed-design gate, `signoff run --early` on both levels, the floorplan and scan check, each check's planted-fault run, the source date check, the path class test and the ECO marker reading test |
 | `make bench`, `make depths`, `make xcheck` | the testbench runs, the workload at FIFO depths 6 and 10, the four-state reset check |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make source-dates-test` | checks that a top-level make sets each unchanged source of a fresh clone back to its recorded date, so that only an edited one redoes the stages that read it (Cobbler-MCE Integration Notes, section 1.1) |
+| `make eco-markers-test` | the ECO's reading of the router's markers (`flow/lib/eco_route.tcl`) on a routed top's report, and three planted reports that must stop it |
 | `make path-classes-test` | `scripts/path_classes.py`, which groups the worst timing paths of a sign-off folder or stage log into classes (Cobbler-MCE Integration Notes, section 1.2), on a hand-made report and its planted faults |
 | `make mce_port-final`, `make mce_top-final` | each level's flow to the routed, filled database and GDS; the partition's includes the ECO stage on the routed database |
 | `make mce_top-stage-timing MCE_STAGE=5_1_grt` | slack of a saved stage with estimated parasitics (`MCE_STAGE_SDC`, `MCE_PARASITICS` for the tree step's database) |
@@ -159,7 +160,8 @@ and for `make model` the Debian package `rumur` and a C compiler.
 
 A clean clone with an empty HOME passed `bash .ci/run` (`ci: 8 passed, 0
 failed`) at commit 71d505c with `NUM_CORES=2`, in about 33 minutes; the
-stop's CI run at 07fae34 passed in 1,102 s.
+stop's CI run at 07fae34 passed in 1,102 s. The marker reading test was
+added to CI after them (nine steps).
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
