@@ -795,9 +795,12 @@ proc mce_trunk_rule {root_net} {
     if {[set rule [$block findNonDefaultRule MCE_TRUNK_2S]] eq "NULL"} {
         set widths {}
         set spacings {}
+        # The flow gives the tree stage no MIN_ROUTING_LAYER (ORFS passes it to floorplan, place and routing only):
+        # the level's config names the layers in MCE_TRUNK_LAYERS.
+        lassign $::env(MCE_TRUNK_LAYERS) low high
         foreach layer [$tech getLayers] {
-            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] ||
-                [$layer getRoutingLevel] > [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [[$tech findLayer $low] getRoutingLevel] ||
+                [$layer getRoutingLevel] > [[$tech findLayer $high] getRoutingLevel]} {
                 continue
             }
             lappend widths   [$layer getName] [mce_um [$layer getWidth]]

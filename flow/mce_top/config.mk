@@ -86,6 +86,8 @@ export MAX_ROUTING_LAYER     = M7
 # tree stage estimated 35, which put every partition pin 50 to 90 ps late. A trial global route with the clock on
 # M5 and up converged with no overflow and brought the trunk's nodes within 15 to 30 ps of their estimates.
 export MIN_CLK_ROUTING_LAYER = M5
+# Layers of the trunk's wire rule (flow/mce_top/clock_trunk.tcl), read in the tree stage
+export MCE_TRUNK_LAYERS      = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # ---------------- placement ----------------
 
