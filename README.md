@@ -116,10 +116,13 @@ Open, each with its figure in `signoff/pending` or the run records:
 The release run of `make signoff` runs in a clean clone with an empty build
 folder. It was started at commit d260cae; its checkout was moved forward
 during the partition's stages to commits that change only the top's tree
-and ECO scripts, records and docs (last 7c808fc), and it was stopped and
-resumed at stage boundaries at each session's end. At this commit its
-partition steps have passed (sign-off, scan shift, cell shares and clock
-report, each with its planted case) and it is in the top's flow. The release
+and ECO scripts, records and docs (7c808fc), and it was stopped and resumed
+at stage boundaries at each session's end. Its partition steps have passed
+(sign-off, scan shift, cell shares, clock report and Liberty comparison,
+each with its planted case). Its top's tree stage stopped on a flow error
+(the trunk rule read a variable that ORFS does not give that step), fixed at
+743880d; the run was resumed from the tree stage with the remaining steps
+and is there at this commit (`runs/2026-12-27_release_run.rst`). The release
 is not yet tagged: it takes the commit at which this run ends, and the
 README's table is then brought to its figures.
 
