@@ -91,11 +91,17 @@ export MCE_ECO_CLOCK_SIZES ?= ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx2_ASAP7_
                               BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
                               BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MCE_ECO_REROUTE ?= all
+# Passes of the ECO's full reroute. The joined ECO's reroute of the M5 pass's top came down to 12 violations by
+# pass 32 and stayed there to pass 44, each late pass taking up to 18 minutes; the first route of that top had
+# reached 0 at pass 26 (run record 2026-12-27_top_eco_joined). The markers left go to the marker rounds below.
+export MCE_ECO_ROUTE_PASSES ?= 40
 # Markers that the ECO's detailed route leaves: the nets that they name and those of the cells within the reach
-# (um) are routed again, at most this many rounds (flow/lib/eco_route.tcl). Off until a trial on a routed top
-# has shown what the rounds do; the report is read either way.
+# (um) are routed again, at most this many rounds (flow/lib/eco_route.tcl). Off: its first trial, on the M5 pass's
+# routed top, stopped on DRT-1231 at a pin far from the markers (die-wide nets within the reach lost their wires;
+# run record 2026-12-27_top_eco_joined). The report is read either way.
 export MCE_ECO_MARKER_ROUNDS ?= 0
 export MCE_ECO_MARKER_REACH ?= 1.0
+export MCE_ECO_MARKER_PASSES ?= 20
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing \

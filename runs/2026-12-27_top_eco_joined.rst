@@ -84,7 +84,7 @@ Pass    First route      This reroute
 20      4                35
 21-26   3, then 0 at 26  16
 27-31                    13
-32-41                    12
+32-44                    12
 ======  ===============  ============
 
 Passes are counted from 0, as the router counts them.
@@ -92,12 +92,31 @@ Passes are counted from 0, as the router counts them.
 The reroute came down to 945 violations in four passes, and then more
 slowly than the first route, which reached 0 at its 26th pass. From pass 32
 it stayed at 12 (M2 to M4: spacing, shorts, end of line; two cut
-spacing on V4 and V5), with the router's later passes taking up to 15
-minutes each at 12 threads beside the release run. At this record's commit
-it was still running (its limit is 64 passes), so its end, the database it
-writes, and the violations left for a scripted fix are not known; no
-sign-off run was made on it. Its process was given a lower priority at
-15:00 so that the release run's tree stage keeps the cores.
+spacing on V4 and V5), with the router's later passes taking up to 18
+minutes each. Its process was given a lower priority at 15:00 so that the
+release run keeps the cores, and it was stopped at 15:58 in pass 45, still
+at 12 (not converging; the 19 passes left to its limit of 64 would have
+run past the session's end). No database was written and no sign-off run
+was made on it; its markers are not known beyond the router's table.
+
+Marker round, first trial
+-------------------------
+
+A probe ran one round of ``mce_eco_reroute_markers`` on the M5 pass's routed
+top before any ECO (clean), with the three markers that its own first route
+had at pass 25 (``tests/cases/eco_markers/markers.rpt``: shorts on M6 at
+the pins of bank 0's inner data SRAM), reach 1 um, 6 threads. The detailed
+route stopped in its first pass with DRT-1231 (a pin without an access
+point) at a scan enable pin in bank 1, far from the markers: the nets of
+the cells beside a marker include scan enable, test mode and reset nets that
+span the die, and with their wires gone, a pin elsewhere lost its access.
+The marker rounds stay off (``MCE_ECO_MARKER_ROUNDS = 0``); before they are
+turned on they need the reroute's DRT-1231 handling and a limit on the nets
+that the reach adds (by pin count).
+
+The ECO's full reroute is now capped at 40 passes (``MCE_ECO_ROUTE_PASSES``),
+which this run reached at 12 violations; passes 32 to 44 changed nothing and
+each of the late ones took up to 18 minutes.
 
 Judgement
 ---------
@@ -108,9 +127,11 @@ Judgement
   there were two extractions and two full reroutes before.
 - The full signal reroute after an ECO converges to a few violations where
   the narrow reroute of the earlier record stalled at 5,521, but it does not
-  reach 0 as the first route did; a last scripted step (the nets at the
-  router's remaining markers unrouted and routed again) is the next change
-  to make, once this run's markers are known.
+  reach 0 as the first route did. A last scripted step (the nets at the
+  router's remaining markers, and those of the cells beside them, unrouted
+  and routed again: ``mce_eco_reroute_markers``, commit 9c63491, off by
+  default) follows from it; a cap on the ECO route's passes would stop the
+  plateau's cost.
 - The shift session's last miss (-8.8 ps at ``u_fence.fence_req_ready``) is
   a fence register on a port path; the hold step kept no delay cell there
   within the 20 ps setup margin, so the functional setup slack kept at that

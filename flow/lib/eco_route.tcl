@@ -158,7 +158,7 @@ proc mce_eco_reroute {changed drc_report} {
     # detailed route resolves them or leaves violations that the sign-off routing check counts.
     global_route -end_incremental -allow_congestion -congestion_report_file $drc_report.congestion
     foreach reach {2.0 8.0 {}} {
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(MCE_ECO_ROUTE_PASSES)} message]} {
             mce_eco_reroute_markers $drc_report $::env(MCE_ECO_MARKER_ROUNDS) $::env(MCE_ECO_MARKER_REACH)
             return
         }
@@ -245,7 +245,7 @@ proc mce_eco_reroute_markers {report rounds reach} {
             }
         }
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $report -verbose 1
+        detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(MCE_ECO_MARKER_PASSES)
         set before $count
         lassign [mce_eco_markers $report] count names boxes
         utl::info FLW 916 "eco: marker round $round, $before markers, wires of $removed nets removed, $count markers left"
