@@ -32,6 +32,14 @@ Time (UTC)             Commit      Event
                                    partition
 12:26                  7c808fc     moved during the partition's ECO stage (the top's ECO joined;
                                    no partition stage reads the files it changes)
+14:53                  7c808fc     the top's tree stage stopped (below); every later top step
+                                   failed on the missing tree and ``make signoff`` ended with 12
+                                   passed, 11 failed
+15:26                  743880d     moved (the trunk rule's layers from the top's config) and
+                                   resumed with the steps from ``views`` on (``SIGNOFF_STEPS``);
+                                   the partition steps' verdicts stand from the first part
+16:16                  7019c8e     moved during the top's global route stages (the ECO's pass
+                                   cap and marker reading; no stage before the ECO reads them)
 =====================  ==========  ===============================================================
 
 Partition steps (commit 07fae34 for the flow; 7c808fc from 12:26)
@@ -68,7 +76,22 @@ Top steps
 ---------
 
 The top's flow started at 13:36: synthesis (three minutes), floorplan and
-placement, and the tree stage by 14:53, whose tap balance ended on a target
-of 552.6 ps with the worst tap 6.4 ps off (``4_1_cts.log``; the trunk rule
-is in this stage). At this record's commit its hold sessions were running.
+placement by 13:53. Its tree stage balanced the taps on a target of 552.6 ps
+(worst tap 6.4 ps off) and then stopped at 14:53 in the trunk wire rule:
+``can't read "::env(MIN_ROUTING_LAYER)"``. ORFS passes MIN_ROUTING_LAYER to
+the floorplan, placement and routing steps only, and the rule had been tried
+before in a session of the run step, which has it. The rule's layers now come
+from ``MCE_TRUNK_LAYERS`` in the top's config (commit 743880d), and a session
+with MIN_ROUTING_LAYER unset on the M5 pass's tree database put the 65 trunk,
+feed, tap and root nets on the rule. The run's ended line read ``rc=0``: the
+monitoring command took the status of ``date``, not of make, whose own
+summary line reads 12 passed, 11 failed; the line now takes make's status.
+
+Resumed at 15:26 at the tree stage (the placement kept): the same tap
+balance (552.6 ps), then the trunk rule on 67 trunk, feed, tap and root nets
+(``4_1_cts.log``), the hold sessions by 15:42, and a global route with no
+overflow (``5_1_grt.log``, usage 36.34%). In the global route's clock step
+the cfg tree took 13 buffers on its test input (cfg registers 1.0 ps from
+the core mean in shift). At 16:16 the checkout was moved to 7019c8e during
+the global route stages, and the setup stage on the global route was next.
 Its figures follow in this record when the run reaches them.
