@@ -723,5 +723,5 @@ until its run has passed.
        stage, joined, on the M5 pass's routed top")
      - both sessions in one hour; shift hold -24.6 to -8.8 ps before the
        reroute; one full signal reroute from 51,637 to 12 router violations
-       by pass 32, not ended at the record's commit
+       by pass 32, stopped at pass 45 as not converging
      - none closed: the routed result has not been judged by sign-off

@@ -460,8 +460,8 @@ Item                                     Latest figure
                                          SS; the M5 pass's ECO session reached setup -25.9 ps
                                          and hold +2.1 ps in the flow's constraints; joined
                                          with the shift session (shift hold -8.8 ps), its
-                                         full reroute reached 12 router violations, not yet
-                                         judged
+                                         full reroute stayed at 12 router violations and was
+                                         stopped; not judged
 ``mce_top:clocks``                       gate-copy top: clock-pin slew 124.7 ps TT at the cfg
                                          tree's leaves, port skew of ``core_clk`` 97.2 ps FF
                                          at ``cfg_phase``; both causes fixed in the M5 pass,

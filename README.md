@@ -26,7 +26,8 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   sessions share one full signal reroute, reached setup -25.9 ps and hold
   +2.1 ps (functional) and -8.8 ps (shift) before that reroute; the reroute
   came down from 51,637 router violations after its first pass to 12 from
-  pass 32 on, and had not ended at this commit
+  pass 32 on, and was stopped at pass 45 as not converging (the reroute is
+  now capped at 40 passes)
   (`runs/2026-12-27_top_eco_joined.rst`). No ECO'd top has yet been judged
   by sign-off.
 - The clock insertion of the flat `core_clk` tree misses 595 ps at the top
