@@ -96,12 +96,14 @@ export MCE_ECO_REROUTE ?= all
 # reached 0 at pass 26 (run record 2026-12-27_top_eco_joined). The markers left go to the marker rounds below.
 export MCE_ECO_ROUTE_PASSES ?= 40
 # Markers that the ECO's detailed route leaves: the nets that they name and those of the cells within the reach
-# (um) are routed again, at most this many rounds (flow/lib/eco_route.tcl). Off: its first trial, on the M5 pass's
-# routed top, stopped on DRT-1231 at a pin far from the markers (die-wide nets within the reach lost their wires;
-# run record 2026-12-27_top_eco_joined). The report is read either way.
+# (um) and of at most MCE_ECO_MARKER_MAX_PINS pins are routed again, at most this many rounds
+# (flow/lib/eco_route.tcl). Off: both trials on the M5 pass's routed top stopped on DRT-1231 at a scan enable pin
+# far from the markers, whose net they had not touched (run record 2026-12-27_top_eco_joined). The report is read
+# either way.
 export MCE_ECO_MARKER_ROUNDS ?= 0
 export MCE_ECO_MARKER_REACH ?= 1.0
 export MCE_ECO_MARKER_PASSES ?= 20
+export MCE_ECO_MARKER_MAX_PINS ?= 20
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing \

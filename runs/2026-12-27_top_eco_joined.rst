@@ -107,12 +107,20 @@ top before any ECO (clean), with the three markers that its own first route
 had at pass 25 (``tests/cases/eco_markers/markers.rpt``: shorts on M6 at
 the pins of bank 0's inner data SRAM), reach 1 um, 6 threads. The detailed
 route stopped in its first pass with DRT-1231 (a pin without an access
-point) at a scan enable pin in bank 1, far from the markers: the nets of
-the cells beside a marker include scan enable, test mode and reset nets that
-span the die, and with their wires gone, a pin elsewhere lost its access.
-The marker rounds stay off (``MCE_ECO_MARKER_ROUNDS = 0``); before they are
-turned on they need the reroute's DRT-1231 handling and a limit on the nets
-that the reach adds (by pin count).
+point) at a scan enable pin in bank 1, far from the markers. The nets of the
+cells beside a marker include scan enable, test mode and reset nets that
+span the die, which was taken as the cause; the second probe below rules it
+out.
+A second probe kept every net of more than 20 pins routed
+(``MCE_ECO_MARKER_MAX_PINS``) and, on DRT-1231, routed again the nets
+within four and then sixteen times the reach: it stopped on DRT-1231 at
+the same scan enable pin in bank 1 (``u_bank_1.g_buffer[3].u_buffer.
+buffer_data[416]``), whose net it had not touched, and was stopped in its
+retry. So the pin's lost access does not come from the nets that the round
+removes; the help's remedy (the wires of the nets on the named pin removed
+too) needs the pin's name, which the router gives only in its log, not in
+the error that the script catches. The marker rounds stay off
+(``MCE_ECO_MARKER_ROUNDS = 0``).
 
 The ECO's full reroute is now capped at 40 passes (``MCE_ECO_ROUTE_PASSES``),
 which this run reached at 12 violations; passes 32 to 44 changed nothing and

@@ -205,13 +205,41 @@ proc mce_eco_markers {report} {
     return [list $count [lsort -unique $nets] $boxes]
 }
 
+# Removes the wires of the nets on every cell within reach um of a marker's box, but those of more than
+# MCE_ECO_MARKER_MAX_PINS pins. Returns the number of nets.
+proc mce_eco_unroute_markers_near {boxes reach} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set r     [expr {round($reach * $dbu)}]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach marker $boxes {
+            lassign [lmap v $marker {expr {round($v * $dbu)}}] x1 y1 x2 y2
+            if {[$box xMax] + $r >= $x1 && [$box xMin] - $r <= $x2 && [$box yMax] + $r >= $y1 && [$box yMin] - $r <= $y2} {
+                # Die-wide nets (scan enable, test mode, reset) keep their wires, so that a round stays local.
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [llength [$net getITerms]] <= $::env(MCE_ECO_MARKER_MAX_PINS)} {
+                        incr removed [mce_eco_unroute $net]
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $removed
+}
+
 # The full reroute of the M5 pass's top after its joined ECO came down to 12 markers by pass 32 and stayed there
 # (run record 2026-12-27_top_eco_joined), where the first route had reached 0. Each round removes the wires of
-# every signal net that a marker names and of every net on a cell within reach um of a marker, and routes them
+# every signal net that a marker names and of the small nets on cells within reach um of a marker, and routes them
 # again, at most rounds times or until the report lists no marker. Returns the markers left.
 proc mce_eco_reroute_markers {report rounds reach} {
     set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
     lassign [mce_eco_markers $report] count names boxes
     for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
         global_route -start_incremental
@@ -228,24 +256,22 @@ proc mce_eco_reroute_markers {report rounds reach} {
                 incr removed [mce_eco_unroute $net]
             }
         }
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set box [$inst getBBox]
-            foreach marker $boxes {
-                lassign [lmap v $marker {expr {round($v * $dbu)}}] x1 y1 x2 y2
-                set r [expr {round($reach * $dbu)}]
-                if {[$box xMax] + $r >= $x1 && [$box xMin] - $r <= $x2 && [$box yMax] + $r >= $y1 && [$box yMin] - $r <= $y2} {
-                    foreach iterm [$inst getITerms] {
-                        incr removed [mce_eco_unroute [$iterm getNet]]
-                    }
-                    break
-                }
-            }
-        }
+        incr removed [mce_eco_unroute_markers_near $boxes $reach]
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(MCE_ECO_MARKER_PASSES)
+        # A pin without an access point (DRT-1231; the error gives no pin): the nets within four and then
+        # sixteen times the reach are routed again too.
+        set wider $reach
+        for {set retry 0} {[catch {detailed_route -output_drc $report -verbose 1 \
+                                       -droute_end_iter $::env(MCE_ECO_MARKER_PASSES)} message]} {incr retry} {
+            if {$retry >= 2} {
+                utl::error FLW 917 "eco: marker round $round: detailed routing stopped three times: $message"
+            }
+            set wider [expr {4 * $wider}]
+            global_route -start_incremental
+            incr removed [mce_eco_unroute_markers_near $boxes $wider]
+            global_route -end_incremental -allow_congestion
+            utl::warn FLW 919 "eco: marker round $round: detailed routing stopped ($message); nets within $wider um routed again"
+        }
         set before $count
         lassign [mce_eco_markers $report] count names boxes
         utl::info FLW 916 "eco: marker round $round, $before markers, wires of $removed nets removed, $count markers left"
