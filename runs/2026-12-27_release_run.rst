@@ -40,6 +40,8 @@ Time (UTC)             Commit      Event
                                    the partition steps' verdicts stand from the first part
 16:16                  7019c8e     moved during the top's global route stages (the ECO's pass
                                    cap and marker reading; no stage before the ECO reads them)
+16:32                  7b6c4f9     moved during the top's setup stage on the global route (the
+                                   ECO's marker rounds, off; records)
 =====================  ==========  ===============================================================
 
 Partition steps (commit 07fae34 for the flow; 7c808fc from 12:26)
@@ -92,6 +94,7 @@ balance (552.6 ps), then the trunk rule on 67 trunk, feed, tap and root nets
 (``4_1_cts.log``), the hold sessions by 15:42, and a global route with no
 overflow (``5_1_grt.log``, usage 36.34%). In the global route's clock step
 the cfg tree took 13 buffers on its test input (cfg registers 1.0 ps from
-the core mean in shift). At 16:16 the checkout was moved to 7019c8e during
-the global route stages, and the setup stage on the global route was next.
+the core mean in shift). At 16:16 and 16:32 the checkout was moved to 7019c8e and 7b6c4f9 (ECO files
+and records only); the setup stage on the global route was running at
+16:32.
 Its figures follow in this record when the run reaches them.
