@@ -95,6 +95,12 @@ balance (552.6 ps), then the trunk rule on 67 trunk, feed, tap and root nets
 overflow (``5_1_grt.log``, usage 36.34%). In the global route's clock step
 the cfg tree took 13 buffers on its test input (cfg registers 1.0 ps from
 the core mean in shift). At 16:16 and 16:32 the checkout was moved to 7019c8e and 7b6c4f9 (ECO files
-and records only); the setup stage on the global route was running at
-16:32.
+and records only). The global route's clock step balanced the taps on
+551.2 ps (worst 7.3 ps off). The setup stage on the global route took setup
+from -342.8 ps (TNS -139.3 ns) to -138.8 ps (TNS -15.0 ns), hold -91.7 ps
+(``5_1_grt_setup.log``, our own static timing on global route estimates);
+the M5 pass had reached -64.8 ps and -10.0 ns at the same stage. Why this
+pass ends its setup stage 74 ps worse has not been read yet (its paths are
+in the stage's log and database). The detailed route started at about
+16:50 and will be ended by the session's stop; the run resumes there.
 Its figures follow in this record when the run reaches them.
