@@ -71,6 +71,9 @@ MCE_ECO_FUNC_SLACK_mce_port = 1
 MCE_ECO_mce_top = flow/mce_top/eco.tcl
 MCE_ECO_SHIFT_mce_top = flow/mce_top/eco_shift.tcl
 MCE_ECO_JOIN_mce_top = 1
+# Joined, the detailed route (about four hours on the top) is a session and make target of its own after the two
+# repair sessions, each of which has its own done mark, so that a stop during the route restarts from the route.
+MCE_ECO_DETAIL_mce_top = flow/mce_top/eco_detail.tcl
 # The final stage is made again from the routed database first, so that a new ECO run starts from the route and
 # not from an earlier ECO's result.
 MCE_ECO_REFINISH_mce_top = 1
@@ -164,20 +167,37 @@ $(1)-final: $(1)-route
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
 $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) $$(MCE_ECO_SHIFT_$(1)) \
-        flow/lib/eco_func_slack.tcl
-	$$(if $$(MCE_ECO_REFINISH_$(1)),$$(call flow_orfs,$(1)) do-finish)
+        $$(MCE_ECO_DETAIL_$(1)) flow/lib/eco_func_slack.tcl
+	$$(if $$(MCE_ECO_JOIN_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_0_eco_detail.done,\
+	$$(if $$(MCE_ECO_REFINISH_$(1)),$$(call flow_orfs,$(1)) do-finish && )\
 	$$(if $$(MCE_ECO_FUNC_SLACK_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_func_slack NUM_CORES=$$(MCE_ECO_CORES))
+	    RUN_LOG_NAME_STEM=6_0_eco_func_slack NUM_CORES=$$(MCE_ECO_CORES) && )\
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=$$(or $$(MCE_ECO_JOIN_$(1)),0)
-	$$(if $$(MCE_ECO_JOIN_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1)
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=0)
 	$$(if $$(and $$(MCE_ECO_SHIFT_$(1)),$$(if $$(MCE_ECO_JOIN_$(1)),,1)),$$(call flow_orfs,$(1)) do-6_report && \
 	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/eco_func_slack.tcl RUN_LOG_NAME_STEM=6_0_eco_func_slack \
 	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) && \
 	    $$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift \
 	        NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)))
 	$$(call flow_orfs,$(1)) do-6_report do-gds
+	touch $$@
+
+# The joined ECO's three sessions, each with its done mark: the functional repair (after the final stage is made
+# again from the routed database), the shift repair with the global part of the reroute, and the detailed route.
+$(FLOW_BUILD)/$(1)/results/6_0_eco_func.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1))
+	$$(if $$(MCE_ECO_REFINISH_$(1)),$$(call flow_orfs,$(1)) do-finish)
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_0_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_0_eco_func.done $$(MCE_ECO_SHIFT_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_0_eco_shift \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_0_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_0_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_DETAIL_$(1)) RUN_LOG_NAME_STEM=6_0_eco_detail \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1
 	touch $$@
 
 # Slack of a saved stage, such as MCE_STAGE=5_1_grt, with global route parasitics, or MCE_STAGE=4_1_cts with

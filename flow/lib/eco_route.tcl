@@ -52,7 +52,7 @@ proc mce_eco_write_names {names file} {
 
 proc mce_eco_read_boxes {file} {
     if {![file readable $file]} {
-        utl::error FLW 967 "eco: cannot read [file tail $file], the first session's changed cells"
+        utl::error FLW 967 "eco: cannot read [file tail $file], an earlier session's changed cells"
     }
     set block [ord::get_db_block]
     set boxes {}
@@ -70,7 +70,7 @@ proc mce_eco_read_boxes {file} {
         lappend boxes [$inst getBBox]
     }
     close $input
-    utl::info FLW 968 "eco: [llength $boxes] cells changed by the first session read back ($missing since removed)"
+    utl::info FLW 968 "eco: [llength $boxes] cells changed by an earlier session read back from [file tail $file] ($missing since removed)"
     return $boxes
 }
 
@@ -129,12 +129,20 @@ proc mce_eco_unroute_near {changed reach} {
 
 # Routes the changed cells' nets again, inside an incremental global route opened by the caller. If the router
 # stops on a pin without an access point, the wires within a wider reach are removed and it runs again, at most
-# twice more.
+# twice more. In one session: the global part, then the detailed part.
 proc mce_eco_reroute {changed drc_report} {
+    if {[mce_eco_reroute_global $changed $drc_report]} {
+        mce_eco_reroute_detail $changed $drc_report
+    }
+}
+
+# The global part: removes the wires to be routed again and ends the caller's incremental global route, which
+# stores the guides of the nets that it routes in the database. Returns 0 if no cell changed (wires kept).
+proc mce_eco_reroute_global {changed drc_report} {
     if {[llength $changed] == 0} {
         global_route -end_incremental
         utl::info FLW 974 "eco: no cell new, moved or resized; wires kept"
-        return
+        return 0
     }
     # With MCE_ECO_REROUTE = all, every signal net is routed again, and of the clock nets only those on a changed
     # cell or its abutting neighbours (new or removed chain buffers, stronger leaf drivers). On the routed top of
@@ -157,6 +165,14 @@ proc mce_eco_reroute {changed drc_report} {
     # top's shift session (GRT-0116) where the same session on the functional constraints had routed; the
     # detailed route resolves them or leaves violations that the sign-off routing check counts.
     global_route -end_incremental -allow_congestion -congestion_report_file $drc_report.congestion
+    return 1
+}
+
+# The detailed part, in the same session or in one that read the global part's database (whose guides the
+# detailed router reads from the database, as in the flow's own detailed route stage). After a read_db the
+# global router holds no route: a retry's incremental global route reroutes only nets whose pins moved, and the
+# nets whose wires the retry removes keep the guides in the database.
+proc mce_eco_reroute_detail {changed drc_report} {
     foreach reach {2.0 8.0 {}} {
         if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(MCE_ECO_ROUTE_PASSES)} message]} {
             mce_eco_reroute_markers $drc_report $::env(MCE_ECO_MARKER_ROUNDS) $::env(MCE_ECO_MARKER_REACH)

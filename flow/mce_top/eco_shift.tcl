@@ -50,17 +50,27 @@ global_connect
 # ---------------- routing ----------------
 
 set changed [mce_eco_changed $before]
-if {$joined} {
-    set changed [concat $changed [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_changed.txt]]
+if {!$joined} {
+    mce_eco_reroute $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    report_worst_slack -max
+    # The final stage's report, extraction and stream-out start from 6_1_fill.
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    return
 }
-mce_eco_reroute $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
+# Joined: the detailed route of the top's full signal reroute takes about four hours, longer than what is left of
+# a session after the two repair sessions, so it runs in a session of its own (flow/mce_top/eco_detail.tcl) that
+# reads this session's database: wires removed, guides stored by the incremental global route, and the changed
+# cells of both sessions by name. A stop during the detailed route then restarts from here, not from the repair.
+mce_eco_write_names [mce_eco_changed_names $before] $::env(RESULTS_DIR)/6_0_eco_shift_changed.txt
+set changed [concat $changed [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_changed.txt]]
+mce_eco_reroute_global $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
 estimate_parasitics -global_routing
 report_worst_slack -min
 report_worst_slack -max
-
-# The final stage's report, extraction and stream-out start from 6_1_fill.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_shift.odb

@@ -1,0 +1,25 @@
+# ============================================================
+# eco_detail.tcl  top: the joined ECO's detailed route, in a session of its own
+# ============================================================
+
+# Reads the shift session's database (flow/mce_top/eco_shift.tcl): every signal net's wires removed and its guide
+# stored by that session's global route, and the cells that either ECO session changed, by name, for the reach
+# of a retry after a stop on a pin without an access point (mce_eco_reroute_detail, flow/lib/eco_route.tcl).
+# Routes, places the fillers and writes 6_1_fill, from which the final report, extraction and stream-out start.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_eco_shift.odb
+source flow/lib/eco_route.tcl
+
+set changed [concat [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_changed.txt] \
+                 [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_shift_changed.txt]]
+# With no changed cell the shift session kept every wire (mce_eco_reroute_global), and nothing is routed.
+if {[llength $changed] == 0} {
+    utl::info FLW 975 "eco: no changed cell read back; wires kept"
+} else {
+    mce_eco_reroute_detail $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
