@@ -97,7 +97,10 @@ export MCE_ECO_REROUTE ?= all
 # Passes of the ECO's full reroute. The joined ECO's reroute of the M5 pass's top came down to 12 violations by
 # pass 32 and stayed there to pass 44, each late pass taking up to 18 minutes; the first route of that top had
 # reached 0 at pass 26 (run record 2026-12-27_top_eco_joined). The markers left go to the marker rounds below.
-export MCE_ECO_ROUTE_PASSES ?= 40
+# That reroute stood at 13 violations from pass 27 to 31 and at 12 from 32: passes 30 to 39 took about 20
+# minutes for one violation, and the route's first 30 passes about 3 h 55 min, so the cap is 30, which lets the
+# release run's reroute end inside the session that starts it.
+export MCE_ECO_ROUTE_PASSES ?= 30
 # Markers that the ECO's detailed route leaves: the nets that they name and those of the cells within the reach
 # (um) and of at most MCE_ECO_MARKER_MAX_PINS pins are routed again, at most this many rounds
 # (flow/lib/eco_route.tcl). Off: both trials on the M5 pass's routed top stopped on DRT-1231 at a scan enable pin
