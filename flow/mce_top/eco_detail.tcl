@@ -19,6 +19,11 @@ if {[llength $changed] == 0} {
 } else {
     mce_eco_reroute_detail $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
 }
+# The flow's own detailed route stage checks antennas after its route; this route is checked the same way. A
+# violation is reported here and judged by sign-off; no repair is tried (the repair's second detailed route on a
+# routed top is the incremental route that stops on DRT-1231).
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]
+utl::info FLW 976 "eco: $antennas antenna violations after the reroute (eco_antenna.log)"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
