@@ -42,6 +42,13 @@ Time (UTC)             Commit      Event
                                    cap and marker reading; no stage before the ECO reads them)
 16:32                  7b6c4f9     moved during the top's setup stage on the global route (the
                                    ECO's marker rounds, off; records)
+before 17:06           7b6c4f9     stopped by the session's end in the top's detailed route
+17:06                  f273b7e     resumed from the detailed route (records only since 7b6c4f9),
+                                   the same ``SIGNOFF_STEPS``
+17:43, 17:52           1d71bd5,    moved during the top's detailed route: the joined ECO's
+                       7ea4eb6,    detailed route as a session and make target of its own, the
+                       41b7bb0     ECO reroute's cap at 30 passes, an antenna check after it (read
+                                   by the ECO stage only, whose make starts after the route)
 =====================  ==========  ===============================================================
 
 Partition steps (commit 07fae34 for the flow; 7c808fc from 12:26)
@@ -102,5 +109,37 @@ from -342.8 ps (TNS -139.3 ns) to -138.8 ps (TNS -15.0 ns), hold -91.7 ps
 the M5 pass had reached -64.8 ps and -10.0 ns at the same stage. Why this
 pass ends its setup stage 74 ps worse has not been read yet (its paths are
 in the stage's log and database). The detailed route started at about
-16:50 and will be ended by the session's stop; the run resumes there.
+16:50 and was ended by the session's stop.
+
+Setup stage read on its database (``make mce_top-stage-timing
+MCE_STAGE=5_1_grt`` on a copy of the run's ``5_1_grt.odb``, global route
+estimates, commit 41b7bb0's scripts): the worst path runs from bank 0's
+``u_control.fence_mask[3]`` through about 1,010 ps of logic to
+``u_open_line.g_byte[16].byte_q[2]``, whose clock comes through the gate of
+byte 16 (tap ``core_group_gate24_0_0``). The launch clock reaches 581.9 ps
+(late) and the capture clock 488.4 ps (early). Without derates the two clock
+pins read 554.2 and 547.8 ps, 6.4 ps apart, as the tap table has them (550.4
+and 549.9 ps at the taps' landing); with the derates removed the worst setup
+slack is -44.1 ps instead of -138.8 ps. So the tree holds the two registers
+together, and about 45 ps of the path's miss is the 5% derates on the 470 ps
+of clock path below the trunk's common part (the pessimism credit is 15.8
+ps) and about 50 ps the derates on the data path. The repair spent most of
+its 786 iterations on byte 16's gate enable (``u_gate.u_icg/ENA``, stuck at
+-246.1 ps), where the M5 pass's repair had worked on the crossbar's
+``b1_data``; why the two repairs took these courses has not been read.
+
+Top steps, from 17:06
+---------------------
+
+Detailed route (``5_2_route.log``): 1 h 24 min at 12 threads with nothing
+beside it (the M5 pass's took 2 h 40 min beside other runs), peak 31.6 GB.
+Violations by pass: 47,891, 10,260, 8,534, 565, 167, 18, 10, 10, 3 and 3,
+then 2 from pass 15 to the router's last pass (63, counted from 0); the M5
+pass's route had reached 0 at pass 26. The two markers are M2 spacing, one
+at bank 0's data SRAM ``u_store.g_data[1]`` pin ``rdata[101]`` at (56.58,
+130.79) um, the other at ``u_port_0``'s pin on ``net29249`` at (5.71,
+228.87) um. No antenna violation. The flow's final stage then wrote the
+routed top's ``6_final`` (18:31), and the ECO stage began with the same stage
+made again (18:35), before its functional session.
+
 Its figures follow in this record when the run reaches them.

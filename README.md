@@ -30,6 +30,8 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   now capped at 40 passes)
   (`runs/2026-12-27_top_eco_joined.rst`). No ECO'd top has yet been judged
   by sign-off.
+- The release run's top is routed (2 router violations left after the
+  router's last pass) and in its ECO stage (`runs/2026-12-27_release_run.rst`).
 - The clock insertion of the flat `core_clk` tree misses 595 ps at the top
   (633.8 ps routed on the M5 pass; the tap balance's floor is 618.7 ps).
 
@@ -122,8 +124,11 @@ at stage boundaries at each session's end. Its partition steps have passed
 (sign-off, scan shift, cell shares, clock report and Liberty comparison,
 each with its planted case). Its top's tree stage stopped on a flow error
 (the trunk rule read a variable that ORFS does not give that step), fixed at
-743880d; the run was resumed from the tree stage with the remaining steps
-and is there at this commit (`runs/2026-12-27_release_run.rst`). The release
+743880d; the run was resumed from the tree stage with the remaining steps,
+stopped by the session's end in the top's detailed route and resumed there;
+at this commit it is in the top's ECO stage, whose detailed route is now a
+session and make target of its own so that a stop restarts from the route
+(`runs/2026-12-27_release_run.rst`). The release
 is not yet tagged: it takes the commit at which this run ends, and the
 README's table is then brought to its figures.
 
@@ -162,10 +167,9 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make cell-shares-port`, `make cell-shares-top` | hold-cell area and SLVT share |
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 
-A clean clone with an empty HOME passed `bash .ci/run` (`ci: 8 passed, 0
-failed`) at commit 71d505c with `NUM_CORES=2`, in about 33 minutes; the
-stop's CI run at 07fae34 passed in 1,102 s. The marker reading test was
-added to CI after them (nine steps).
+A clean clone with an empty HOME passed `bash .ci/run` (`ci: 9 passed, 0
+failed`) at commit 41b7bb0 with `NUM_CORES=2`, in about 31 minutes, beside
+the release run's top detailed route; the last stop's CI run passed in 777 s.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
