@@ -22,9 +22,12 @@ register map are in the Cobbler-MCE Interface, and the figures quoted here
 are derived in the Cobbler-MCE Specification.
 
 The block is not signed off yet. The release run (``make signoff`` from a
-clean checkout) has not been made, so every measured figure below comes from
-the first full pass and names its run record. The columns headed "first
-pass" hold such figures, and each is to be replaced by the release run's.
+clean checkout, run record "Release run of make signoff") is under way: its
+partition steps have passed with the figures of the partition's rebuild, and
+its top is routed and in its ECO stage. Until the run's top steps end, every
+measured top figure below comes from an earlier pass and names its run
+record. The columns headed "first pass" hold such figures, and each is to be
+replaced by the release run's.
 
 1.1 Rebuilding in a kept build folder
 -------------------------------------

@@ -142,4 +142,32 @@ at bank 0's data SRAM ``u_store.g_data[1]`` pin ``rdata[101]`` at (56.58,
 routed top's ``6_final`` (18:31), and the ECO stage began with the same stage
 made again (18:35), before its functional session.
 
-Its figures follow in this record when the run reaches them.
+ECO stage, joined (commit 41b7bb0 for its scripts), our own static timing
+in the flow's constraints with both corners loaded:
+
+- Functional session (``6_0_eco.log``, 18:41 to 18:58): the routed top read
+  setup -151.8 ps (TNS -43.0 ns) and hold -80.6 ps on its extracted SPEF (the
+  M5 pass: -138.6 ps and -77.3 ps). The tap balance on the extracted
+  parasitics found 37 taps and balanced them on 543.8 ps (worst tap 11.6 ps
+  off, 33 chains resized in its first pass); on the M5 pass the same step
+  needed 614.2 to 630.0 ps, with a floor of 618.7 ps. The trunk's double
+  spacing at the tree stage thus keeps the routed trunk near its global route
+  estimate (551.2 ps there). Setup after the balance -146.4 ps. The leaf
+  driver step made 54 of 54 drivers stronger; the setup repair (1,701 cells
+  resized, 1,494 of them to a faster threshold voltage, 30 cloned, 3 buffers)
+  ended at -71.8 ps (TNS -7.16 ns, 319 endpoints; worst
+  ``u_crossbar.b1_data[158]``, after most of its iterations on
+  ``u_drain.bus_data[71]`` at -91.0 ps), and 515 hold buffers took hold to
+  -0.8 ps. It handed 2,472 changed cells and 23,852 endpoints' setup slack on.
+  The M5 pass's session had reached -25.9 ps from a 32 ps better start after
+  its tap balance.
+- Shift session (``6_0_eco_shift.log``, to 19:06): shift hold -23.4 ps, 149
+  slew misses repaired, functional setup kept at 23,836 endpoints in 141
+  groups, 86 hold buffers: hold -1.8 ps (RSZ-0064 on the rest, within its
+  margin), functional setup held at -71.7 ps. It removed the wires of 98,949
+  nets (every signal net) around 2,558 changed cells, ended the incremental
+  global route and wrote ``6_0_eco_shift.odb``. On that global route's
+  estimates shift hold read -98.8 ps; the extracted figure comes after the
+  route.
+- Detailed route session (``6_0_eco_detail.log``, from 19:06, capped at 30
+  passes): pass 0 left 50,234 violations (the M5 trial 51,637).

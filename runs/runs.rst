@@ -57,4 +57,8 @@ M5 ECO, taps balanced     mce_top   eco         -114.0    -36.5       n/a      n
 M5 ECO, first session     mce_top   eco         -25.9     -0.96       +2.1     n/a          n/a    n/a         2026-12-27_top_eco
 M5 ECO joined, shift      mce_top   eco         n/a       n/a         -8.8     n/a          n/a    n/a         2026-12-27_top_eco_joined
 release run, partition    mce_port  sign-off    +22.6     0           +8.3     0            0      5,290       2026-12-27_release_run
+release run, setup st.    mce_top   global rt.  -138.8    -15.0       -91.7    0            n/a    n/a         2026-12-27_release_run
+release run, routed       mce_top   route       -151.8    -43.0       -80.6    n/a          2      n/a         2026-12-27_release_run
+release ECO, first sess.  mce_top   eco         -71.8     -7.16       -0.8     n/a          n/a    n/a         2026-12-27_release_run
+release ECO, shift sess.  mce_top   eco         n/a       n/a         -1.8     n/a          n/a    n/a         2026-12-27_release_run
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
