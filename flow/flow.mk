@@ -163,8 +163,17 @@ $(FLOW_BUILD)/$(1)/results/5_1_setup.done: $(FLOW_BUILD)/$(1)/results/5_1_grt.od
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_GRT_SETUP_$(1)) RUN_LOG_NAME_STEM=5_1_grt_setup
 	touch $$@
 
+# The flow's final stage is called only when its GDS is missing or older than the routed or filled database. Its
+# stream-out depends on a phony target and so runs at every call, and each new GDS carries new timestamps: in the
+# release run the partition's GDS was streamed again by every later step, so the top's sign-off named a GDS that
+# no partition sign-off had judged (its levels check failed).
 $(1)-final: $(1)-route
-	$$(call flow_orfs,$(1)) finish
+	if [ -f $(FLOW_BUILD)/$(1)/results/6_final.gds ] && [ -z "$$$$(find $(FLOW_BUILD)/$(1)/results -maxdepth 1 \
+	     \( -name 5_route.odb -o -name 6_1_fill.odb \) -newer $(FLOW_BUILD)/$(1)/results/6_final.gds)" ]; then \
+	  echo "$(1): final stage up to date (6_final.gds)"; \
+	else \
+	  $$(call flow_orfs,$(1)) finish; \
+	fi
 	$$(if $$(MCE_ECO_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco.done)
 
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
