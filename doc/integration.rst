@@ -449,37 +449,33 @@ outputs is judged by flat timing.
 ==============
 
 The misses below stand in ``signoff/pending``, each with its latest figure
-and cause; they are to be replaced by the release run's. The findings behind
-them are followed in the Cobbler-MCE Design Review, sections 6 and 7. The
-partition is signed off (run record "Partition rebuilt with its trees
-aligned in shift"), and the top's IR drop, routing, DRC, size and floorplan
-misses of the first pass are closed.
+and cause; the top's figures are the release run's sign-off where it judged
+them. The findings behind them are followed in the Cobbler-MCE Design
+Review, sections 6 and 7. The partition is signed off (run record
+"Partition rebuilt with its trees aligned in shift", repeated by the release
+run), and the top's IR drop, DRC, LVS, size and floorplan misses of the first
+pass are closed.
 
 =======================================  =====================================================
 Item                                     Latest figure
 =======================================  =====================================================
-``mce_top:slack``                        sign-off of the gate-copy top: setup -146.6 ps SS,
-                                         hold -76.8 ps SS (cfg to core), shift hold -198.9 ps
-                                         SS; the M5 pass's ECO session reached setup -25.9 ps
-                                         and hold +2.1 ps in the flow's constraints; joined
-                                         with the shift session (shift hold -8.8 ps), its
-                                         full reroute stayed at 12 router violations and was
-                                         stopped; not judged
-``mce_top:clocks``                       gate-copy top: clock-pin slew 124.7 ps TT at the cfg
-                                         tree's leaves, port skew of ``core_clk`` 97.2 ps FF
-                                         at ``cfg_phase``; both causes fixed in the M5 pass,
-                                         not yet judged
-``mce_top:electrical``                   gate-copy top: 174 slew misses at SS, worst 630.7 ps
-                                         from ``test_mode``, now buffered; not yet judged
-``mce_top:lvs``                          gate-copy top: 174 n-wells without a tap, cut off by
-                                         the SRAM pin keep-outs; taps added, not yet judged
-``clock_report.mce_top``                 M5 pass routed: ``core_clk`` 547.3 to 633.8 ps, the
-                                         ECO's balance floor 618.7 ps against 595 ps
-``flat_timing``                          as ``mce_top:slack``, read flat with both netlists
+``mce_top:slack``                        release run's sign-off: setup -189.9 ps SS on 1,190
+                                         endpoints (a bank's fence mask into gated byte
+                                         registers), output setup -11.0 ps on
+                                         ``fence_ack_valid``, hold -5.4 ps FF on 10 and 11
+                                         endpoints; shift output hold met
+``mce_top:clocks``                       ``cfg_clk`` port skew 122.8 ps against 100 ps;
+                                         clock-pin slew 77.6 ps TT on 35 pins against 60 ps;
+                                         ``core_clk`` port skew 11.3 ps passes
+``mce_top:electrical``                   43 slew pins over 320 ps at SS, worst 494.2 ps
+``mce_top:routing``                      one M2 spacing marker at ``u_port_0``'s side margin
+``clock_report.mce_top``                 M5 pass routed: ``core_clk`` 547.3 to 633.8 ps; the
+                                         release run's ECO balanced the taps on 543.8 ps, its
+                                         clock report not yet read
+``flat_timing``                          as ``mce_top:slack``, read flat with both netlists;
+                                         the release run's not yet read
 =======================================  =====================================================
 
-The figures come from the run records "Top with gate copies at their
-registers and the trunk balanced on the global route", "Top with the clock
-on M5 and up, cfg groups, one port tap and the cfg tree aligned in shift",
-"Top ECO stage of the M5 pass" and "Top ECO stage, joined, on the M5 pass's
-routed top".
+The figures come from the run records "Release run of make signoff" and
+"Top with the clock on M5 and up, cfg groups, one port tap and the cfg tree
+aligned in shift".

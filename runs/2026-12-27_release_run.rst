@@ -1,5 +1,5 @@
 .. ============================================================
-.. 2026-12-27_release_run.rst  the release run of make signoff, in progress
+.. 2026-12-27_release_run.rst  the release run of make signoff
 .. ============================================================
 
 Release run of make signoff
@@ -48,7 +48,14 @@ before 17:06           7b6c4f9     stopped by the session's end in the top's det
 17:43, 17:52           1d71bd5,    moved during the top's detailed route: the joined ECO's
                        7ea4eb6,    detailed route as a session and make target of its own, the
                        41b7bb0     ECO reroute's cap at 30 passes, an antenna check after it (read
-                                   by the ECO stage only, whose make starts after the route)
+                                   by the ECO stage only, whose make starts after the route). The
+                                   cap did not reach the run: the make started at 17:06 had
+                                   exported the old value (40) to its children, and
+                                   ``flow/flow.mk`` sets it with ``?=``, which keeps an inherited
+                                   value; the run's log entry had said 30
+22:06                  04336e2     moved after the top's sign-off, during its own checks: a
+                                   level's final stage is no longer called when its GDS is up to
+                                   date (records and docs besides)
 =====================  ==========  ===============================================================
 
 Partition steps (commit 07fae34 for the flow; 7c808fc from 12:26)
@@ -169,5 +176,69 @@ in the flow's constraints with both corners loaded:
   global route and wrote ``6_0_eco_shift.odb``. On that global route's
   estimates shift hold read -98.8 ps; the extracted figure comes after the
   route.
-- Detailed route session (``6_0_eco_detail.log``, from 19:06, capped at 30
-  passes): pass 0 left 50,234 violations (the M5 trial 51,637).
+- Detailed route session (``6_0_eco_detail.log``, 19:06 to 20:59, 12
+  threads, 40 passes as the old cap; peak 30.5 GB): 50,234, 6,625, 4,562,
+  549, 196, 67, 48, 31, 31, 3, then 2 and from pass 16 one violation to the
+  last pass; passes from 10 on took seconds. The M5 trial's reroute of the
+  same kind had stood at 12 from pass 32, beside other runs. The one marker
+  left is M2 spacing at ``u_port_0``'s west margin, net ``net29249``, box x
+  5.711 to 5.724 um, y 233.964 to 233.982 um: the partition-margin class of
+  the first route's markers (run record "Top router markers at abstract
+  edges, and pin access probes"). No antenna violation (``eco_antenna.log``).
+  Fillers placed (120,004), ``6_1_fill.odb`` written.
+- The final stage made the ECO'd top's report, SPEF and GDS by 21:04; the
+  ``views`` and ``feed-points`` steps passed (70 feed points on each rail),
+  and the top's sign-off step started at about 21:10.
+
+Top sign-off
+------------
+
+``signoff run signoff/mce_top.toml -j 8 --record`` (step ``signoff-mce_top``,
+21:10 to 22:05, on the ECO'd routed top):
+
+``SIGNOFF FAIL mce_top (not signed off): 23 passed; failed: routing, lvs,
+levels; open: slack, clocks, electrical``
+
+=============  ======  ============================================================
+Check          Status  Figures
+=============  ======  ============================================================
+slack          open    setup func SS -189.9 ps on 1,190 of 38,905 endpoints (TNS
+                       -50.55 ns), ``u_bank_0.u_control.fence_mask[3]`` to
+                       ``u_open_line.g_byte[18].byte_q[2]``; output setup -11.0 ps
+                       (``fence_ack_valid``); hold FF -5.4 ps on 10 endpoints in
+                       func and 11 in shift (``u_bank_0.u_hold.entry_0[7]`` to
+                       ``u_open_line.line_group[1]``); every other mode, corner and
+                       check met (32 of 36 items), the shift output hold included
+electrical     open    slew over 320 ps on 43 pins at SS, 16 at TT, 14 at FF, worst
+                       494.2 ps at ``place18531/A``
+clocks         open    ``cfg_clk`` port skew 122.8 ps (at most 100) on 9 of 73 port
+                       registers, ``u_regs.ar_full`` at 231.4 ps against a mean of
+                       354.1 ps; clock-pin slew at TT 77.6 ps (at most 60) on 35 of
+                       16,695 pins, worst ``u_bank_0.u_hold.entry_0[94]``;
+                       ``core_clk`` port skew 11.3 ps (at most 50) passes
+routing        fail    one M2 spacing marker at ``u_port_0``'s west margin
+                       (``net29249``, 5.718, 233.973 um), the partition-margin class
+lvs            fail    every traced item passes; the check fails only on its pending
+                       row ``mce_top:lvs``, under which nothing fails any more
+levels         fail    no partition sign-off judged the partition GDS that the top
+                       names: every make step after the partition's sign-off had
+                       streamed that GDS again (new timestamps, new hash); fixed in
+                       the flow at 04336e2, not yet run again
+ir             pass    1.69% VDD (11.8 mV) and 1.74% VSS (12.2 mV), at most 2%
+drc            pass    0 violations (258 rules, 216 of 1,080 windows)
+power          pass    96.64 mW on the workload at TT (the SRAMs' and partitions'
+                       power is what their views state, an estimate)
+=============  ======  ============================================================
+
+Every other check passed: lock, size, placement, grid, structure, design,
+crossings, bench, coverage, parasitics, corners, macros, rtl, equiv,
+gatesim, constrained, exceptions, sdc, mutants, goals. The run wrote 16
+figures to ``runs/signoff.csv`` (``--record``). The paths in the sign-off
+folder show the setup miss's cause: the launch clock reaches
+``fence_mask[3]`` at 549.3 ps (late) and the capture clock reaches
+``g_byte[18].byte_q[2]`` through the tap ``core_group_gate24_0_0`` at 450.3 ps
+(early), so about 99 ps of skew sits on a 1,057 ps data path; that tap's
+chain is 12 of 14 low-threshold buffers, and its registers land some 70 ps
+before the target of the ECO's tap balance even after the 5% derate is
+taken out. Why the balance's figure did not hold after the reroute has not
+been read. The hold misses are 5.4 ps at FF.

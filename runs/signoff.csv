@@ -18,16 +18,16 @@ mce_port,wire_length_um,182100
 mce_top,bench_bank_beat_rate_pct,200
 mce_top,bench_rx_beat_rate_pct,100
 mce_top,bench_stride_beat_rate_pct,100
-mce_top,cell_area_um2,14130.7
+mce_top,cell_area_um2,14332.2
 mce_top,core_area_um2,101858
 mce_top,die_area_um2,104690
 mce_top,excepted_endpoints,236
 mce_top,exceptions,16
-mce_top,hold_slack_ns,-0.291327
+mce_top,hold_slack_ns,-0.005412
 mce_top,max_delays_ns,1.3
 mce_top,period_ns,1
-mce_top,power_mw,163.582
-mce_top,setup_slack_ns,-0.146601
+mce_top,power_mw,96.6389
+mce_top,setup_slack_ns,-0.18991
 mce_top,synth_cells,85750
-mce_top,timed_endpoints,98763
-mce_top,wire_length_um,1.1588e+06
+mce_top,timed_endpoints,98766
+mce_top,wire_length_um,1.19637e+06

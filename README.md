@@ -8,7 +8,7 @@ replicates each line to every port of its group. It is built on ASAP7 for a
 and placed eight times, and the top `mce_top` with the crossbar, the two banks
 and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
-![mce_top routed, the M5 pass, before its ECO stage](runs/pictures/mce_top_m5_clock_layout.png)
+![mce_top routed and through its ECO stage, the release run](runs/pictures/mce_top_release_routed_layout.png)
 
 **Not signed off: the partition passes sign-off, the top does not.**
 
@@ -17,43 +17,36 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   its ECO stage (`runs/2026-12-26_partition_rebuild.rst`). The release run
   of `make signoff` below repeated it from an empty build folder with the
   same figures.
-- **Top `mce_top`: not signed off.** The last top judged by sign-off is the
-  gate-copy top before any ECO stage (SIGNOFF FAIL: setup -146.6 ps, hold,
-  slew, clock-pin slew, LVS; `runs/2026-12-26_top_gate_copies.rst`). The
-  next pass (the M5 pass, `runs/2026-12-26_top_m5_clock.rst`) is routed with
-  0 router violations and reads setup -138.6 ps and hold -77.3 ps before its
-  ECO stage in our own static timing. Its ECO stage, now joined so that both
-  sessions share one full signal reroute, reached setup -25.9 ps and hold
-  +2.1 ps (functional) and -8.8 ps (shift) before that reroute; the reroute
-  came down from 51,637 router violations after its first pass to 12 from
-  pass 32 on, and was stopped at pass 45 as not converging (the reroute is
-  now capped at 40 passes)
-  (`runs/2026-12-27_top_eco_joined.rst`). No ECO'd top has yet been judged
-  by sign-off.
-- The release run's top is routed (2 router violations left after the
-  router's last pass) and in its ECO stage (`runs/2026-12-27_release_run.rst`).
-- The clock insertion of the flat `core_clk` tree misses 595 ps at the top
-  (633.8 ps routed on the M5 pass; the tap balance's floor is 618.7 ps).
-
+- **Top `mce_top`: SIGNOFF FAIL** in the release run, on its routed and
+  ECO'd database (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS
+  on 1,190 endpoints (a bank's fence mask into gated byte registers whose
+  tap lands early), output setup -11.0 ps, hold -5.4 ps at FF on 10 and 11
+  endpoints, 43 slew pins over 320 ps, `cfg_clk` port skew 122.8 ps and
+  clock-pin slew 77.6 ps at TT on 35 pins, one router marker at a
+  partition's margin. IR drop (1.74%), DRC, power, equivalence, gate-level
+  simulation and SDC pass; LVS passes but for a stale pending row (now
+  removed), and the levels check failed because the flow had streamed the
+  partition's GDS again after its sign-off (fixed at 04336e2, not yet run
+  again).
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
 
 ## Targets and results
 
-Partition figures come from the release run's partition sign-off
-(`signoff run --record`, the same figures as the rebuild record). Top
-figures marked "routed" come from the sign-off run on the gate-copy top
-before any ECO stage (`runs/2026-12-26_top_gate_copies.rst`); "M5 pass"
-figures from our own static timing on that pass's routed top in the flow's
-constraints; "tree stage" or "global route" figures are flow estimates.
+Partition figures come from the release run's partition sign-off and top
+figures marked "release" from its top sign-off (`signoff run --record`,
+`runs/2026-12-27_release_run.rst`). Top figures marked "routed" come from the
+sign-off run on the gate-copy top before any ECO stage
+(`runs/2026-12-26_top_gate_copies.rst`); "M5 pass" figures from our own
+static timing on that pass's routed top in the flow's constraints.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup at 1.0 GHz, partition | met at sign-off | +22.6 ps SS, +152.6 ps TT, +207.9 ps FF | release run, partition sign-off |
 | Hold, partition, func | met at every corner | +28.2 ps SS, +17.4 ps TT, +8.3 ps FF | same |
 | Hold, partition, shift | met at every corner | +15.1 ps SS, +14.9 ps TT, +8.3 ps FF | same |
-| Setup at 1.0 GHz, top | met at sign-off | routed -146.6 ps SS on 1,429 endpoints; M5 pass -138.6 ps routed, -25.9 ps after its ECO repair before the reroute | gate copies record; ECO records; open |
-| Hold, top | met at every corner | routed func -77.8 ps, shift -198.9 ps, shift output hold -291.3 ps; M5 pass -77.3 ps routed, +2.1 ps (func) and -8.8 ps (shift) after its ECO repair before the reroute | same; open |
+| Setup at 1.0 GHz, top | met at sign-off | release -189.9 ps SS on 1,190 of 38,905 endpoints, output setup -11.0 ps | release run, top sign-off; open |
+| Hold, top | met at every corner | release -5.4 ps FF on 10 endpoints (func) and 11 (shift); every other mode and corner met, shift output hold included | same; open |
 | `rx_beat_rate_pct` | at least 100 | 100 | release run, partition sign-off (bench) |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
@@ -61,19 +54,20 @@ constraints; "tree stage" or "global route" figures are flow estimates.
 | Partition cells | about 20,000 | 21,795 synthesized | release run, partition sign-off (size) |
 | Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the rebuilt views |
 | Top cells of its own | planned 80,000, bound 160,000 | 85,750 synthesized | `signoff run --only size` (passes) |
-| Utilization at start | 58% partition, 52% top | 58.0%, 51.8% | floorplan check |
+| Utilization at start | 58% partition, 52% top | 58.0%, 51.8% | floorplan check (release run: 16 of 16 on the top) |
 | Die | about 3:2; 8,040 and 104,700 um2 goals | partition 8,035.1 um2; top 394.85 x 265.14 um (1.49), 104,690 um2 | release run, partition sign-off; specification section 8 |
 | Channels between partitions | at most 12 um | 2.59 um | floorplan check |
-| SLVT share | at most 28% | 10.01% partition; 10.60% routed top | `scripts/cell_shares.tcl` |
+| SLVT share | at most 28% | 10.01% partition; release top 12.32% of its standard cells | `make cell-shares-port`, `make cell-shares-top`, release run |
 | core_clk, partition alone | within 595 ps and 100 ps | 293.4 to 335.6 ps, spread 42.1 ps | `scripts/clock_report.sh mce_port` |
 | lnk_clk | 350 ps, 80 ps | 265.9 ps at most, spread 45.7 ps | same |
 | Partition trees in shift | land together | every register 259.9 to 335.6 ps | same, shift at SS |
 | core_clk flat across top and partitions | 595 ps and 100 ps | M5 pass routed 547.3 to 633.8 ps, spread 86.5 ps; the ECO's tap balance 614.2 to 630.0 ps at the taps (floor 618.7 ps) | `scripts/clock_report.sh`; ECO record; open |
 | cfg_clk | 420 ps | M5 pass routed 395.7 ps | same |
-| Hold-buffer share | 8% partition, 10% top | 6.23% partition; 5.38% routed gate-copy top | `scripts/cell_shares.tcl` |
-| Static IR drop | 1% partition, 2% top | partition 0.20%; routed top 1.71% VDD, 1.76% VSS | partition sign-off; gate copies record |
-| Routing and DRC | clean | partition clean; gate-copy top clean, its LVS fails on 174 n-wells without a tap (taps added in the ECO stage since) | partition sign-off; gate copies record |
-| Scan shift | every chain | 4 of 4 partition chains (release run); 40 of 40 on the first routed top | `make scan-shift-port`, `make scan-shift-top` |
+| Hold-buffer share | 8% partition, 10% top | 6.23% partition; release top 5.46% | same |
+| Static IR drop | 1% partition, 2% top | partition 0.20%; release top 1.69% VDD, 1.74% VSS | partition sign-off; release run, top sign-off |
+| Routing, DRC and LVS | clean | partition clean; release top: DRC 0, LVS items all pass, one M2 spacing router marker at a partition margin | same; open (`runs/2026-12-27_route_markers.rst`) |
+| Power | reported | release top 96.64 mW on the workload at TT (SRAM and partition power from their views, an estimate) | release run, top sign-off |
+| Scan shift | every chain | 4 of 4 partition chains; 40 of 40 top chains | `make scan-shift-port`, `make scan-shift-top`, release run |
 | Four-state reset check | no unknown control output | pass (both forms) | `make xcheck` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 control | pass | sign-off mutants check |
@@ -92,45 +86,49 @@ Closed:
 - Partition: core and link trees landing together in shift, hold repaired
   as sign-off reads it, SIGNOFF PASS after its ECO stage, repeated by the
   release run.
-- Top, up to its route: designed core tree, power grid around the banks
-  (IR 1.71% and 1.76%), global route with no overflow, a setup stage on the
-  global route, 0 router violations.
+- Top, through its ECO stage in the release run: designed core tree with
+  its taps balanced at 543.8 ps on the extracted parasitics (the trunk's
+  double spacing), power grid around the banks (IR 1.69% and 1.74%), DRC
+  clean, LVS items passing, scan shift through 40 chains, hold cells 5.46%,
+  SLVT 12.32%, floorplan check 16 of 16; the joined ECO's reroute ended at
+  one marker.
 - Hand-off: `make views` and `make handoff`, the partition's Liberty checked
   against its own timing, the clock and hold report (`doc/clock_hold.rst`,
   generated; first-pass figures until the release run's top).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- Top setup and hold: no ECO'd top judged yet. The ECO stage balances the
-  taps again on the extracted parasitics (the routed trunk carries 30 to 50%
-  more capacitance than its global route estimate), repairs slew, setup and
-  hold with both corners loaded, and puts delay cells at the first pin after
-  a startpoint where `repair_timing -hold` stops; joined, both sessions
-  share one full signal reroute (`runs/2026-12-27_top_eco_joined.rst`).
-- Top clock insertion above 595 ps (the trunk's delay to the north-east
-  partition); the trunk nets now get twice the spacing at the tree stage,
-  not yet routed.
-- Top slew, clock-pin slew, port skew and LVS: fixes in the tree stage and
-  the ECO stage, not yet judged by sign-off.
-- Flat timing across both levels (`make flat-timing`) on an ECO'd top.
+- Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
+  at the release run's sign-off. The worst class is a bank's fence mask into
+  the open line's gated byte registers, whose tap lands about 70 ps before
+  the ECO tap balance's target after the reroute; the drain's `bus_data` and
+  the crossbar's `b1_data` classes follow.
+- Top slew (43 pins over 320 ps at SS), clock-pin slew at TT (35 pins over
+  60 ps) and the `cfg_clk` port skew (122.8 ps).
+- One router marker at a partition's side margin; the fix (routing
+  obstructions at the abstracts' open edges) is on the branch
+  `edge-obstructions`, floorplan tried, not yet routed.
+- The top's levels check, failed on a GDS streamed again after the
+  partition's sign-off; fixed in the flow, not yet run again.
+- The release run's own top checks after `cell-shares-top` (clock report,
+  flat timing, clock and hold report, four-state check) were still running.
 
 ## Release 1.0
 
 The release run of `make signoff` runs in a clean clone with an empty build
-folder. It was started at commit d260cae; its checkout was moved forward
-during the partition's stages to commits that change only the top's tree
-and ECO scripts, records and docs (7c808fc), and it was stopped and resumed
-at stage boundaries at each session's end. Its partition steps have passed
-(sign-off, scan shift, cell shares, clock report and Liberty comparison,
-each with its planted case). Its top's tree stage stopped on a flow error
-(the trunk rule read a variable that ORFS does not give that step), fixed at
-743880d; the run was resumed from the tree stage with the remaining steps,
-stopped by the session's end in the top's detailed route and resumed there;
-at this commit it is in the top's ECO stage, whose detailed route is now a
-session and make target of its own so that a stop restarts from the route
-(`runs/2026-12-27_release_run.rst`). The release
-is not yet tagged: it takes the commit at which this run ends, and the
-README's table is then brought to its figures.
+folder (`runs/2026-12-27_release_run.rst`). It was started at commit
+d260cae; its checkout was moved forward at stage boundaries to commits that
+change only stages not yet run, records and docs, and it was stopped and
+resumed at stage boundaries at each session's end. Every partition step
+passed. The top's flow ran through its tree stage (resumed after a flow
+error fixed at 743880d), global route, detailed route and joined ECO stage
+(commit 41b7bb0 for its scripts), and its sign-off gave SIGNOFF FAIL with
+the figures above; the views, feed points, floorplan check, scan shift and
+cell shares steps passed. At this commit the checkout stands at 04336e2 and
+the run is in its remaining own top checks. The release is not yet tagged:
+it goes ahead from these routed databases with the misses listed, at the
+commit at which the run ends, once the levels check has been run again on
+an unchanged partition GDS.
 
 ## RTL freeze
 
