@@ -725,3 +725,14 @@ until its run has passed.
        reroute; one full signal reroute from 51,637 to 12 router violations
        by pass 32, stopped at pass 45 as not converging
      - none closed: the routed result has not been judged by sign-off
+   * - Release run of ``make signoff``, the top through its joined ECO
+       stage and sign-off (run record "Release run of make signoff")
+     - SIGNOFF FAIL (23 checks pass): setup -189.9 ps SS, output setup
+       -11.0 ps, hold -5.4 ps FF; slew, ``cfg_clk`` port skew and clock-pin
+       slew open; one router marker at a partition margin; IR 1.69% and
+       1.74%; DRC clean, LVS items pass; scan shift 40 of 40, hold cells
+       5.46%, SLVT 12.32%, floorplan check 16 of 16
+     - the cfg-to-core and SRAM input hold findings (hold met but 5.4 ps at
+       FF, the shift output hold met), the root cell and grid findings
+       (passing at sign-off); the tree finding stays open on the setup
+       class of gated byte registers whose tap lands early
