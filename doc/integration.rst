@@ -469,9 +469,6 @@ Item                                     Latest figure
                                          ``core_clk`` port skew 11.3 ps passes
 ``mce_top:electrical``                   43 slew pins over 320 ps at SS, worst 494.2 ps
 ``mce_top:routing``                      one M2 spacing marker at ``u_port_0``'s side margin
-``clock_report.mce_top``                 M5 pass routed: ``core_clk`` 547.3 to 633.8 ps; the
-                                         release run's ECO balanced the taps on 543.8 ps, its
-                                         clock report not yet read
 ``flat_timing``                          as ``mce_top:slack``, read flat with both netlists;
                                          the release run's not yet read
 =======================================  =====================================================

@@ -242,3 +242,29 @@ chain is 12 of 14 low-threshold buffers, and its registers land some 70 ps
 before the target of the ECO's tap balance even after the 5% derate is
 taken out. Why the balance's figure did not hold after the reroute has not
 been read. The hold misses are 5.4 ps at FF.
+
+Own top checks
+--------------
+
+=========================  =======  ==============================================================
+Step                       Verdict  Figures
+=========================  =======  ==============================================================
+views, feed-points         pass     70 feed points on each rail
+check-floorplan-top        pass     16 of 16 items; root cells within 20 um of ``core_clk`` and
+                                    fixed (3.5, 5.5 and 6.8 um)
+check-floorplan-top-fault  pass     planted case
+scan-shift-top             pass     40 chains of 2,195 flops, 192 s
+cell-shares-top            pass     hold cells 5.46% of the standard-cell area (limit 10%); SLVT
+                                    12.32% of the standard cells, 8.76% of their area (limit 28%)
+clock-report-top           pass     6 runs; func SS: ``core_clk`` at most 566.1 ps (595), spread
+                                    66.1 ps (100); ``cfg_clk`` 404.3 ps (420); each ``lnk_clk``
+                                    at most 268.7 ps (350), spread 45.7 ps (80); every tree pin's
+                                    slew within its limit, worst ``core_clk`` 150.6 ps
+=========================  =======  ==============================================================
+
+The flat clock report, the third attempt at the top's insertion (designed
+trunk, clock on M5 and up, and the trunk's double spacing), passes: the
+pending row ``clock_report.mce_top`` is removed. The remaining steps (flat
+timing and its planted case, the clock and hold report, the four-state
+check and its planted case) were running when this record was last
+brought up to date.

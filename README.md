@@ -61,8 +61,9 @@ static timing on that pass's routed top in the flow's constraints.
 | core_clk, partition alone | within 595 ps and 100 ps | 293.4 to 335.6 ps, spread 42.1 ps | `scripts/clock_report.sh mce_port` |
 | lnk_clk | 350 ps, 80 ps | 265.9 ps at most, spread 45.7 ps | same |
 | Partition trees in shift | land together | every register 259.9 to 335.6 ps | same, shift at SS |
-| core_clk flat across top and partitions | 595 ps and 100 ps | M5 pass routed 547.3 to 633.8 ps, spread 86.5 ps; the ECO's tap balance 614.2 to 630.0 ps at the taps (floor 618.7 ps) | `scripts/clock_report.sh`; ECO record; open |
-| cfg_clk | 420 ps | M5 pass routed 395.7 ps | same |
+| core_clk flat across top and partitions | 595 ps and 100 ps | release at most 566.1 ps, spread 66.1 ps (func, SS); each of the 6 mode and corner runs passes | `make clock-report-top`, release run |
+| cfg_clk | 420 ps | release 404.3 ps | same |
+| lnk_clk at the top | 350 ps, 80 ps | release 268.7 ps at most, spread 45.7 ps | same |
 | Hold-buffer share | 8% partition, 10% top | 6.23% partition; release top 5.46% | same |
 | Static IR drop | 1% partition, 2% top | partition 0.20%; release top 1.69% VDD, 1.74% VSS | partition sign-off; release run, top sign-off |
 | Routing, DRC and LVS | clean | partition clean; release top: DRC 0, LVS items all pass, one M2 spacing router marker at a partition margin | same; open (`runs/2026-12-27_route_markers.rst`) |
@@ -91,7 +92,8 @@ Closed:
   double spacing), power grid around the banks (IR 1.69% and 1.74%), DRC
   clean, LVS items passing, scan shift through 40 chains, hold cells 5.46%,
   SLVT 12.32%, floorplan check 16 of 16; the joined ECO's reroute ended at
-  one marker.
+  one marker. The flat clock report passes at every mode and corner
+  (`core_clk` at most 566.1 ps, spread 66.1 ps at SS; `cfg_clk` 404.3 ps).
 - Hand-off: `make views` and `make handoff`, the partition's Liberty checked
   against its own timing, the clock and hold report (`doc/clock_hold.rst`,
   generated; first-pass figures until the release run's top).
@@ -110,8 +112,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   `edge-obstructions`, floorplan tried, not yet routed.
 - The top's levels check, failed on a GDS streamed again after the
   partition's sign-off; fixed in the flow, not yet run again.
-- The release run's own top checks after `cell-shares-top` (clock report,
-  flat timing, clock and hold report, four-state check) were still running.
+- The release run's own top checks after `clock-report-top` (flat timing,
+  clock and hold report, four-state check) were still running.
 
 ## Release 1.0
 
@@ -124,7 +126,7 @@ passed. The top's flow ran through its tree stage (resumed after a flow
 error fixed at 743880d), global route, detailed route and joined ECO stage
 (commit 41b7bb0 for its scripts), and its sign-off gave SIGNOFF FAIL with
 the figures above; the views, feed points, floorplan check, scan shift and
-cell shares steps passed. At this commit the checkout stands at 04336e2 and
+cell shares and clock report steps passed. At this commit the checkout stands at 04336e2 and
 the run is in its remaining own top checks. The release is not yet tagged:
 it goes ahead from these routed databases with the misses listed, at the
 commit at which the run ends, once the levels check has been run again on
