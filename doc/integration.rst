@@ -469,8 +469,10 @@ Item                                     Latest figure
                                          ``core_clk`` port skew 11.3 ps passes
 ``mce_top:electrical``                   43 slew pins over 320 ps at SS, worst 494.2 ps
 ``mce_top:routing``                      one M2 spacing marker at ``u_port_0``'s side margin
-``flat_timing``                          as ``mce_top:slack``, read flat with both netlists;
-                                         the release run's not yet read
+``flat_timing``                          release run: func SS setup -499.9 ps on the drain's
+                                         bus registers into two partitions' formatter
+                                         registers (not shown through the Liberty views),
+                                         hold -5.4 ps FF, -10.3 ps in shift at SS
 =======================================  =====================================================
 
 The figures come from the run records "Release run of make signoff" and

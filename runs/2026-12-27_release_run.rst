@@ -262,9 +262,20 @@ clock-report-top           pass     6 runs; func SS: ``core_clk`` at most 566.1 
                                     slew within its limit, worst ``core_clk`` 150.6 ps
 =========================  =======  ==============================================================
 
+flat-timing (fail): 6 of 6 runs fail. Func SS setup -499.9 ps (TNS -139.7
+ns): the drain's ``bus_group`` registers into ``u_port_0``'s and
+``u_port_4``'s formatter ``in_line`` registers (four endpoints, -386.5 to
+-499.9 ps; launch 560.8 ps at the drain's gated copy ``u_bus_gate``, capture
+466.2 ps inside the partition, 1,376 ps of data path), then the gated byte
+registers at -189.9 ps as at sign-off. Func TT -246.3 ps and FF -52.7 ps;
+hold met at SS (+8.6 ps) and TT, -5.4 ps at FF in both modes, -10.3 ps in
+shift at SS and -3.2 ps at TT; every shift setup met. The sign-off, which
+times the partitions by their Liberty views, does not show the bus paths;
+why they read about 310 ps worse flat has not been read.
+
 The flat clock report, the third attempt at the top's insertion (designed
 trunk, clock on M5 and up, and the trunk's double spacing), passes: the
 pending row ``clock_report.mce_top`` is removed. The remaining steps (flat
-timing and its planted case, the clock and hold report, the four-state
-check and its planted case) were running when this record was last
-brought up to date.
+timing's planted case, the clock and hold report, the four-state check and
+its planted case) were running when this record was last brought up to
+date.

@@ -63,5 +63,6 @@ release ECO, first sess.  mce_top   eco         -71.8     -7.16       -0.8     n
 release ECO, shift sess.  mce_top   eco         n/a       n/a         -1.8     n/a          n/a    n/a         2026-12-27_release_run
 release ECO, routed       mce_top   route       n/a       n/a         n/a      n/a          1      n/a         2026-12-27_release_run
 release run, top          mce_top   sign-off    -189.9    -50.55      -5.4     n/a          1      14,332      2026-12-27_release_run
+release run, flat         both      report      -499.9    -139.7      -10.3    n/a          n/a    n/a         2026-12-27_release_run
 pin access probes         mce_top   probe       n/a       n/a         n/a      n/a          2      n/a         2026-12-27_route_markers
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

@@ -112,8 +112,12 @@ Open, each with its figure in `signoff/pending` or the run records:
   `edge-obstructions`, floorplan tried, not yet routed.
 - The top's levels check, failed on a GDS streamed again after the
   partition's sign-off; fixed in the flow, not yet run again.
-- The release run's own top checks after `clock-report-top` (flat timing,
-  clock and hold report, four-state check) were still running.
+- Flat timing across both levels (release run): func SS setup -499.9 ps on
+  the drain's bus registers into two partitions' formatter registers, which
+  the sign-off through the partitions' Liberty views does not show (cause not
+  read), hold -5.4 ps at FF and -10.3 ps in shift at SS.
+- The release run's last steps (clock and hold report, four-state check)
+  were still running at this commit.
 
 ## Release 1.0
 
@@ -126,7 +130,7 @@ passed. The top's flow ran through its tree stage (resumed after a flow
 error fixed at 743880d), global route, detailed route and joined ECO stage
 (commit 41b7bb0 for its scripts), and its sign-off gave SIGNOFF FAIL with
 the figures above; the views, feed points, floorplan check, scan shift and
-cell shares and clock report steps passed. At this commit the checkout stands at 04336e2 and
+cell shares and clock report steps passed, and flat timing failed. At this commit the checkout stands at 04336e2 and
 the run is in its remaining own top checks. The release is not yet tagged:
 it goes ahead from these routed databases with the misses listed, at the
 commit at which the run ends, once the levels check has been run again on
