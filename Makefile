@@ -196,9 +196,9 @@ clock-slew-fault: mce_port-final
 # The clock and hold report, doc/clock_hold.rst, generated from the clock reports, timing and hold-cell census
 # of both routed levels. A measurement older than its databases is taken again. CLOCK_HOLD_RUN names the run in
 # the document and CLOCK_HOLD_RECORD its record.
-CLOCK_HOLD_RUN    ?= first pass, with the partition after its third ECO (runs/2026-12-25_partition_eco.rst) and \
-                     the top routed on its second tree (runs/2026-12-26_top_route.rst)
-CLOCK_HOLD_RECORD ?= runs/2026-12-26_clock_hold_report.rst
+CLOCK_HOLD_RUN    ?= release run of make signoff, with the partition rebuilt with its trees aligned in shift and the top \
+                     through its joined ECO stage (runs/2026-12-27_release_run.rst)
+CLOCK_HOLD_RECORD ?= runs/2026-12-27_release_run.rst
 
 clock-hold-report: mce_top-final
 	CLOCK_HOLD_RUN="$(CLOCK_HOLD_RUN)" CLOCK_HOLD_RECORD="$(CLOCK_HOLD_RECORD)" bash scripts/clock_hold_report.sh
