@@ -275,7 +275,12 @@ why they read about 310 ps worse flat has not been read.
 
 The flat clock report, the third attempt at the top's insertion (designed
 trunk, clock on M5 and up, and the trunk's double spacing), passes: the
-pending row ``clock_report.mce_top`` is removed. The remaining steps (flat
-timing's planted case, the clock and hold report, the four-state check and
-its planted case) were running when this record was last brought up to
-date.
+pending row ``clock_report.mce_top`` is removed. The last steps passed:
+flat timing's planted case, the clock and hold report (written, 4 misses
+listed; it took the Makefile's old default name for its run, first pass, and
+is to be generated again under the release run's name before it is
+committed), the four-state check (control outputs known for 300 core cycles
+after reset; ID read answered) and its planted case. The run ended at 22:35
+with ``make signoff: 11 passed, 2 failed`` for the steps from ``views`` on
+(``signoff-mce_top`` and ``flat-timing`` failed); with the first part's 12
+partition steps, every step but those two passed.

@@ -116,8 +116,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   the drain's bus registers into two partitions' formatter registers, which
   the sign-off through the partitions' Liberty views does not show (cause not
   read), hold -5.4 ps at FF and -10.3 ps in shift at SS.
-- The release run's last steps (clock and hold report, four-state check)
-  were still running at this commit.
+- The clock and hold report is to be generated again under the release
+  run's name (its step took an old default name); `doc/clock_hold.rst`
+  holds the first pass's figures until then.
 
 ## Release 1.0
 
@@ -130,8 +131,9 @@ passed. The top's flow ran through its tree stage (resumed after a flow
 error fixed at 743880d), global route, detailed route and joined ECO stage
 (commit 41b7bb0 for its scripts), and its sign-off gave SIGNOFF FAIL with
 the figures above; the views, feed points, floorplan check, scan shift and
-cell shares and clock report steps passed, and flat timing failed. At this commit the checkout stands at 04336e2 and
-the run is in its remaining own top checks. The release is not yet tagged:
+cell shares, clock report, clock and hold report and four-state steps
+passed, and flat timing failed; the run ended at 22:35 with every step but
+the top's sign-off and flat timing passed. Its checkout stood at 04336e2 at the end. The release is not yet tagged:
 it goes ahead from these routed databases with the misses listed, at the
 commit at which the run ends, once the levels check has been run again on
 an unchanged partition GDS.
