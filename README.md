@@ -132,11 +132,12 @@ error fixed at 743880d), global route, detailed route and joined ECO stage
 (commit 41b7bb0 for its scripts), and its sign-off gave SIGNOFF FAIL with
 the figures above; the views, feed points, floorplan check, scan shift and
 cell shares, clock report, clock and hold report and four-state steps
-passed, and flat timing failed; the run ended at 22:35 with every step but
-the top's sign-off and flat timing passed. Its checkout stood at 04336e2 at the end. The release is not yet tagged:
-it goes ahead from these routed databases with the misses listed, at the
-commit at which the run ends, once the levels check has been run again on
-an unchanged partition GDS.
+passed, and flat timing failed; the run ended on 27 December at 22:35 with
+every step passed but the top's sign-off and flat timing. Its checkout
+stood at 04336e2 at the end. The release is not yet tagged: it goes ahead
+from these routed databases with the misses listed, once the levels check
+has been run again on the unchanged partition GDS and the clock and hold
+report generated under the run's name.
 
 ## RTL freeze
 
