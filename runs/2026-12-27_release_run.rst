@@ -284,3 +284,9 @@ after reset; ID read answered) and its planted case. The run ended at 22:35
 with ``make signoff: 11 passed, 2 failed`` for the steps from ``views`` on
 (``signoff-mce_top`` and ``flat-timing`` failed); with the first part's 12
 partition steps, every step but those two passed.
+
+After the run's end the checkout was moved to 47d82be (docs, pending rows,
+the clock and hold report's default run name) and ``make clock-hold-report``
+was run again in the clone: it took the measurements of the run's own step
+and wrote ``doc/clock_hold.rst`` under the release run's name (4 misses
+listed). That edition is the one committed with this record.

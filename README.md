@@ -96,7 +96,7 @@ Closed:
   (`core_clk` at most 566.1 ps, spread 66.1 ps at SS; `cfg_clk` 404.3 ps).
 - Hand-off: `make views` and `make handoff`, the partition's Liberty checked
   against its own timing, the clock and hold report (`doc/clock_hold.rst`,
-  generated; first-pass figures until the release run's top).
+  generated from the release run's databases).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
@@ -116,9 +116,6 @@ Open, each with its figure in `signoff/pending` or the run records:
   the drain's bus registers into two partitions' formatter registers, which
   the sign-off through the partitions' Liberty views does not show (cause not
   read), hold -5.4 ps at FF and -10.3 ps in shift at SS.
-- The clock and hold report is to be generated again under the release
-  run's name (its step took an old default name); `doc/clock_hold.rst`
-  holds the first pass's figures until then.
 
 ## Release 1.0
 
@@ -136,8 +133,7 @@ passed, and flat timing failed; the run ended on 27 December at 22:35 with
 every step passed but the top's sign-off and flat timing. Its checkout
 stood at 04336e2 at the end. The release is not yet tagged: it goes ahead
 from these routed databases with the misses listed, once the levels check
-has been run again on the unchanged partition GDS and the clock and hold
-report generated under the run's name.
+has been run again on the unchanged partition GDS.
 
 ## RTL freeze
 
