@@ -454,7 +454,9 @@ them. The findings behind them are followed in the Cobbler-MCE Design
 Review, sections 6 and 7. The partition is signed off (run record
 "Partition rebuilt with its trees aligned in shift", repeated by the release
 run), and the top's IR drop, DRC, LVS, size and floorplan misses of the first
-pass are closed.
+pass are closed. On the release run's databases the top's LVS (7 of 7) and
+levels checks pass, run again after the run's end (run record "Release run
+of make signoff", section "Levels and LVS run again after the run's end").
 
 =======================================  =====================================================
 Item                                     Latest figure

@@ -290,3 +290,31 @@ the clock and hold report's default run name) and ``make clock-hold-report``
 was run again in the clone: it took the measurements of the run's own step
 and wrote ``doc/clock_hold.rst`` under the release run's name (4 misses
 listed). That edition is the one committed with this record.
+
+Levels and LVS run again after the run's end
+--------------------------------------------
+
+In the same clone at 47d82be, with the final stage's guard of 04336e2 (the
+partition's GDS is streamed only when it is missing or older than its
+routed database), two sign-off runs followed on the run's databases:
+
+=======================================  ==========  ============================================
+Run (log under ``build/signoff``)        Ended       Verdict
+=======================================  ==========  ============================================
+``make signoff-mce_port``                23:14       ``SIGNOFF PASS mce_port: 27 passed``; the
+(``signoff-mce_port-2.log``)                         same figures as the run's own step (setup
+                                                     +22.6 ps, hold +8.3 ps, die 8,035.1 um2,
+                                                     cell area 5,290.3 um2); its ``--record``
+                                                     left ``runs/signoff.csv`` unchanged
+``signoff run signoff/mce_top.toml``     23:19       ``PASS lvs``: 7 of 7 items (317 s);
+``--only levels,lvs -j 8``                           ``PASS levels``: 1 of 1 (the top names the
+(``levels_top.log``, out                             partition GDS that the partition's
+``build/signoff/levels_top``)                        sign-off judged)
+=======================================  ==========  ============================================
+
+With the stale row ``mce_top:lvs`` removed and the partition's GDS no longer
+streamed again, the top's remaining sign-off misses on the release run's
+databases are routing (one marker), slack, clocks and electrical, with the
+figures of the top sign-off above. A ``--only`` run judges only the checks
+that it names; the top's other checks keep the verdicts of the run's own
+``signoff-mce_top`` step.

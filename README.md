@@ -24,10 +24,10 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   endpoints, 43 slew pins over 320 ps, `cfg_clk` port skew 122.8 ps and
   clock-pin slew 77.6 ps at TT on 35 pins, one router marker at a
   partition's margin. IR drop (1.74%), DRC, power, equivalence, gate-level
-  simulation and SDC pass; LVS passes but for a stale pending row (now
-  removed), and the levels check failed because the flow had streamed the
-  partition's GDS again after its sign-off (fixed at 04336e2, not yet run
-  again).
+  simulation, SDC, LVS (7 of 7) and the levels check pass; the last two
+  were run again after the run's end on its databases, once the stale
+  pending row was removed and the flow no longer streamed the partition's
+  GDS again after its sign-off (04336e2).
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
 
@@ -110,8 +110,6 @@ Open, each with its figure in `signoff/pending` or the run records:
 - One router marker at a partition's side margin; the fix (routing
   obstructions at the abstracts' open edges) is on the branch
   `edge-obstructions`, floorplan tried, not yet routed.
-- The top's levels check, failed on a GDS streamed again after the
-  partition's sign-off; fixed in the flow, not yet run again.
 - Flat timing across both levels (release run): func SS setup -499.9 ps on
   the drain's bus registers into two partitions' formatter registers, which
   the sign-off through the partitions' Liberty views does not show (cause not
@@ -131,9 +129,15 @@ the figures above; the views, feed points, floorplan check, scan shift and
 cell shares, clock report, clock and hold report and four-state steps
 passed, and flat timing failed; the run ended on 27 December at 22:35 with
 every step passed but the top's sign-off and flat timing. Its checkout
-stood at 04336e2 at the end. The release is not yet tagged: it goes ahead
-from these routed databases with the misses listed, once the levels check
-has been run again on the unchanged partition GDS.
+stood at 04336e2 at the end. After the end, at 47d82be, the partition's
+sign-off was run again (SIGNOFF PASS, the same figures) and the top's
+levels and LVS checks with it (both pass).
+
+Release 1.0 is the tag `v1.0`, on the commit that carries this paragraph.
+It is not signed off at the top: it goes ahead from the release run's
+routed databases (the partition signed off, the top through its ECO stage)
+with the misses listed above, in `signoff/pending` and in
+`doc/integration.rst`.
 
 ## RTL freeze
 
