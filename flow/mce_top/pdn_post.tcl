@@ -7,3 +7,4 @@ foreach entry $::mce_pdn_halos {
     odb::dbBox_create [[ord::get_db_block] findInst $name] $left $bottom $right $top
 }
 utl::info FLW 990 "pdn: [llength $::mce_pdn_halos] SRAM halos restored"
+source flow/mce_top/edge_obstructions.tcl
