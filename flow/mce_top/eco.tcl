@@ -83,6 +83,9 @@ set ::mce_chain_min 1
 set ::mce_chain_touched {}
 lassign [mce_balance_taps [mce_collect_taps [[ord::get_db_block] findNet $::env(MCE_ROOT_NET)] \
                                $::env(MCE_PORT_CLOCK_TABLE)] 4] target taps
+# The release run's sign-off found the registers of one gated tap about 70 ps before this balance's target after
+# the reroute; the table after the balance, and again after the repairs that can touch the trees, shows where.
+mce_report_taps $taps $target $::env(REPORTS_DIR)/6_0_clock_taps.txt
 report_worst_slack -max
 report_tns
 set_dont_use $::env(DONT_USE_CELLS)
@@ -101,6 +104,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -violators -max_count 50
+mce_report_taps $taps $target $::env(REPORTS_DIR)/6_0_clock_taps_repaired.txt
 
 mce_eco_legalize $before
 global_connect
