@@ -110,6 +110,20 @@ export MCE_ECO_MARKER_ROUNDS ?= 0
 export MCE_ECO_MARKER_REACH ?= 1.0
 export MCE_ECO_MARKER_PASSES ?= 20
 export MCE_ECO_MARKER_MAX_PINS ?= 20
+# Second ECO round on the top (flow/mce_top/eco_round2.tcl), on the first round's routed and extracted result:
+# its functional session, then the first round's shift session and detailed route under the stem 6_2_eco. It
+# routes again only the nets near the cells that it changes (MCE_ECO_REROUTE = near), so that every other wire
+# stays as the repair timed it.
+MCE_ECO2_mce_top = flow/mce_top/eco_round2.tcl
+export MCE_ECO2_SETUP_ITERATIONS ?= 600
+# Setup margin (ps) for the nets that the round changes, timed without wires until they are routed
+export MCE_ECO2_SETUP_MARGIN ?= 10
+# Register clock pins over this slew (ps, SS) behind a clock gate of the strongest cell get a gate copy
+export MCE_ECO2_GATE_SLEW ?= 66
+# cfg_clk port registers more than MCE_ECO2_PORT_EARLY ps before the clock's mean arrival at SS are brought to
+# about MCE_ECO2_PORT_LAND ps before it (sign-off's port skew limit on cfg_clk: 100 ps)
+export MCE_ECO2_PORT_EARLY ?= 60
+export MCE_ECO2_PORT_LAND ?= 30
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing \
@@ -175,6 +189,7 @@ $(1)-final: $(1)-route
 	  $$(call flow_orfs,$(1)) finish; \
 	fi
 	$$(if $$(MCE_ECO_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco.done)
+	$$(if $$(MCE_ECO2_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco2.done)
 
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
@@ -210,6 +225,29 @@ $(FLOW_BUILD)/$(1)/results/6_0_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_0_ec
 $(FLOW_BUILD)/$(1)/results/6_0_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_0_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_DETAIL_$(1)) RUN_LOG_NAME_STEM=6_0_eco_detail \
 	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1
+	touch $$@
+
+# The second round's three sessions, each with its done mark, on the first round's final database and SPEF
+# (6_final after 6_eco.done); its detailed route writes 6_1_fill again, and the final report, extraction and
+# stream-out are made from it.
+$(FLOW_BUILD)/$(1)/results/6_2_eco_func.done: $(FLOW_BUILD)/$(1)/results/6_eco.done $$(MCE_ECO2_$(1)) \
+        flow/mce_top/edge_obstructions.tcl
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO2_$(1)) RUN_LOG_NAME_STEM=6_2_eco \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_STEM=6_2_eco MCE_ECO_REROUTE=near
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_2_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_2_eco_func.done $$(MCE_ECO_SHIFT_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_2_eco_shift \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_2_eco MCE_ECO_REROUTE=near
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_2_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_2_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_DETAIL_$(1)) RUN_LOG_NAME_STEM=6_2_eco_detail \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_2_eco MCE_ECO_REROUTE=near
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_eco2.done: $(FLOW_BUILD)/$(1)/results/6_2_eco_detail.done
+	$$(call flow_orfs,$(1)) do-6_report do-gds
 	touch $$@
 
 # Slack of a saved stage, such as MCE_STAGE=5_1_grt, with global route parasitics, or MCE_STAGE=4_1_cts with

@@ -5,6 +5,19 @@
 # The top's ECO stage uses these procedures; the partition's ECO script (flow/lib/eco.tcl) holds the same steps
 # inline, as it was signed off, and takes them from here when the partition is next rebuilt.
 
+# ---------------- file names of a round ----------------
+
+# The joined ECO's sessions hand on their databases and lists under a stem: 6_0_eco for the first round, and
+# MCE_ECO_STEM (6_2_eco) for the second round on the first round's routed and extracted result
+# (flow/mce_top/eco_round2.tcl). The first round's router report keeps its earlier name.
+set ::mce_eco_stem [expr {[info exists ::env(MCE_ECO_STEM)] && $::env(MCE_ECO_STEM) ne "" ? $::env(MCE_ECO_STEM) : "6_0_eco"}]
+proc mce_eco_result {suffix} {
+    return $::env(RESULTS_DIR)/${::mce_eco_stem}_$suffix
+}
+proc mce_eco_route_report {} {
+    return $::env(REPORTS_DIR)/[expr {$::mce_eco_stem eq "6_0_eco" ? "eco_shift_route_drc.rpt" : "${::mce_eco_stem}_route_drc.rpt"}]
+}
+
 # Placement and cell of every instance, to find what an ECO changed
 proc mce_eco_snapshot {} {
     set before [dict create]

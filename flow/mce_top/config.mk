@@ -58,6 +58,8 @@ export MCE_SRAM_CHANNEL  = 20.0
 
 # Cells keep this far from each SRAM's pin edge (halo included).
 export MCE_SRAM_PIN_KEEPOUT = 2.16
+# Width (um) of the M2 and M3 routing obstruction beside each SRAM pin edge (flow/mce_top/edge_obstructions.tcl)
+export MCE_SRAM_PIN_STRIP = 0.144
 
 # Eight rows beside each die edge, outside the partitions' 1.08 um row halo, hold the link ports' buffers.
 export MCE_EDGE_BAND     = 3.24

@@ -8,16 +8,16 @@
 # Routes, places the fillers and writes 6_1_fill, from which the final report, extraction and stream-out start.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco_shift.odb
 source flow/lib/eco_route.tcl
+read_db [mce_eco_result shift.odb]
 
-set changed [concat [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_changed.txt] \
-                 [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_shift_changed.txt]]
+set changed [concat [mce_eco_read_boxes [mce_eco_result changed.txt]] \
+                 [mce_eco_read_boxes [mce_eco_result shift_changed.txt]]]
 # With no changed cell the shift session kept every wire (mce_eco_reroute_global), and nothing is routed.
 if {[llength $changed] == 0} {
     utl::info FLW 975 "eco: no changed cell read back; wires kept"
 } else {
-    mce_eco_reroute_detail $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+    mce_eco_reroute_detail $changed [mce_eco_route_report]
 }
 # The flow's own detailed route stage checks antennas after its route; this route is checked the same way. A
 # violation is reported here and judged by sign-off; no repair is tried (the repair's second detailed route on a

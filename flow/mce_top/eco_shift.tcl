@@ -15,10 +15,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Joined (MCE_ECO_JOIN = 1, flow/mce_top/eco.tcl): the first session's result before routing, the routed top's
 # SPEF, and the cells that the first session changed, whose nets are routed again here with this session's.
 set joined [expr {[info exists ::env(MCE_ECO_JOIN)] && $::env(MCE_ECO_JOIN)}]
-read_db $::env(RESULTS_DIR)/[expr {$joined ? "6_0_eco_func.odb" : "6_final.odb"}]
+source flow/lib/eco_route.tcl
+read_db [expr {$joined ? [mce_eco_result func.odb] : "$::env(RESULTS_DIR)/6_final.odb"}]
 source $::env(LAYER_PARASITICS_FILE)
 source flow/lib/setup.tcl
-source flow/lib/eco_route.tcl
 
 mce_read_constraints constraints/$::env(DESIGN_NAME)_shift.sdc $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -min
@@ -51,7 +51,7 @@ global_connect
 
 set changed [mce_eco_changed $before]
 if {!$joined} {
-    mce_eco_reroute $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+    mce_eco_reroute $changed [mce_eco_route_report]
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
@@ -67,10 +67,10 @@ if {!$joined} {
 # a session after the two repair sessions, so it runs in a session of its own (flow/mce_top/eco_detail.tcl) that
 # reads this session's database: wires removed, guides stored by the incremental global route, and the changed
 # cells of both sessions by name. A stop during the detailed route then restarts from here, not from the repair.
-mce_eco_write_names [mce_eco_changed_names $before] $::env(RESULTS_DIR)/6_0_eco_shift_changed.txt
-set changed [concat $changed [mce_eco_read_boxes $::env(RESULTS_DIR)/6_0_eco_changed.txt]]
-mce_eco_reroute_global $changed $::env(REPORTS_DIR)/eco_shift_route_drc.rpt
+mce_eco_write_names [mce_eco_changed_names $before] [mce_eco_result shift_changed.txt]
+set changed [concat $changed [mce_eco_read_boxes [mce_eco_result changed.txt]]]
+mce_eco_reroute_global $changed [mce_eco_route_report]
 estimate_parasitics -global_routing
 report_worst_slack -min
 report_worst_slack -max
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_shift.odb
+orfs_write_db [mce_eco_result shift.odb]
