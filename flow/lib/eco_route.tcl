@@ -89,8 +89,10 @@ proc mce_eco_read_boxes {file} {
 
 # Legalizes only new and resized cells: every instance that kept its place and cell is locked while the
 # legalizer runs. (A resized cell keeps its place but may overlap its neighbour: locked too, it left 95 overlaps
-# on the top's first ECO run.)
-proc mce_eco_legalize {before} {
+# on the top's first ECO run.) A max displacement {sites rows} widens the legalizer's search: the second round's
+# first run stopped on one repair buffer that the legalizer's default search (500 sites, 100 rows) could not
+# place (DPL-0036).
+proc mce_eco_legalize {before {max_displacement {}}} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -101,7 +103,11 @@ proc mce_eco_legalize {before} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    if {[llength $max_displacement]} {
+        detailed_placement -max_displacement $max_displacement
+    } else {
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

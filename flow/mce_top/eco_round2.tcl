@@ -208,12 +208,15 @@ repair_timing -setup -setup_margin $::env(MCE_ECO2_SETUP_MARGIN) -hold_margin $:
 mce_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(MCE_HOLD_SETUP_MARGIN)
 mce_hold_at_start $::env(HOLD_SLACK_MARGIN) $::env(MCE_HOLD_SETUP_MARGIN) $::env(MCE_ECO_HOLD_ROUNDS) \
     $::env(MCE_ECO_HOLD_CELLS)
+# The setup and hold repairs left 18 driver pins over the slew limit on the extracted wires in the first run of
+# this round (320.0 to 331.4 ps; repair_design judges on its own estimates): their nets are split again.
+mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -violators -max_count 50
 
-mce_eco_legalize $before
+mce_eco_legalize $before {2000 400}
 global_connect
 
 # ---------------- hand-off to the shift session ----------------
