@@ -40,6 +40,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' timing views give their input pins no transition limit, so neither the flow's repair nor the
+# slew check saw the top's long nets into them: on the release run's top the drain's bus nets reached the
+# partitions with transitions up to 1.62 ns at SS (577 of 3,208 partition inputs over 320 ps), and the delay
+# cell behind such a pin then took 626 ps where the view's setup arc counts a sharp edge (run record "Flat timing
+# against the partition's Liberty view, func SS"). Every pin is held to the standard cells' own limit.
+set_max_transition 320 [current_design]
+
 # ---------------- derates ----------------
 
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -114,7 +114,9 @@ export MCE_ECO_MARKER_MAX_PINS ?= 20
 # its functional session, then the first round's shift session and detailed route under the stem 6_2_eco. It
 # routes again only the nets near the cells that it changes (MCE_ECO_REROUTE = near), so that every other wire
 # stays as the repair timed it.
-MCE_ECO2_mce_top = flow/mce_top/eco_round2.tcl
+MCE_ECO_ROUND_mce_top = flow/mce_top/eco_round.tcl
+# The third round (the drivers of nets still over the slew limit made stronger) follows the second.
+MCE_ECO_ROUNDS_mce_top = 2 3
 export MCE_ECO2_SETUP_ITERATIONS ?= 600
 # Setup margin (ps) for the nets that the round changes, timed without wires until they are routed
 export MCE_ECO2_SETUP_MARGIN ?= 10
@@ -189,7 +191,7 @@ $(1)-final: $(1)-route
 	  $$(call flow_orfs,$(1)) finish; \
 	fi
 	$$(if $$(MCE_ECO_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco.done)
-	$$(if $$(MCE_ECO2_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco2.done)
+	$$(foreach round,$$(MCE_ECO_ROUNDS_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco$$(round).done && ) true
 
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
@@ -227,29 +229,6 @@ $(FLOW_BUILD)/$(1)/results/6_0_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_0_e
 	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1
 	touch $$@
 
-# The second round's three sessions, each with its done mark, on the first round's final database and SPEF
-# (6_final after 6_eco.done); its detailed route writes 6_1_fill again, and the final report, extraction and
-# stream-out are made from it.
-$(FLOW_BUILD)/$(1)/results/6_2_eco_func.done: $(FLOW_BUILD)/$(1)/results/6_eco.done $$(MCE_ECO2_$(1)) \
-        flow/mce_top/edge_obstructions.tcl
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO2_$(1)) RUN_LOG_NAME_STEM=6_2_eco \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_STEM=6_2_eco MCE_ECO_REROUTE=near
-	touch $$@
-
-$(FLOW_BUILD)/$(1)/results/6_2_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_2_eco_func.done $$(MCE_ECO_SHIFT_$(1))
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_2_eco_shift \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_2_eco MCE_ECO_REROUTE=near
-	touch $$@
-
-$(FLOW_BUILD)/$(1)/results/6_2_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_2_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_DETAIL_$(1)) RUN_LOG_NAME_STEM=6_2_eco_detail \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_2_eco MCE_ECO_REROUTE=near
-	touch $$@
-
-$(FLOW_BUILD)/$(1)/results/6_eco2.done: $(FLOW_BUILD)/$(1)/results/6_2_eco_detail.done
-	$$(call flow_orfs,$(1)) do-6_report do-gds
-	touch $$@
-
 # Slack of a saved stage, such as MCE_STAGE=5_1_grt, with global route parasitics, or MCE_STAGE=4_1_cts with
 # MCE_STAGE_SDC=4_cts.sdc and MCE_PARASITICS=placement
 $(1)-stage-timing:
@@ -270,7 +249,36 @@ $(1)-orfs:
 	$$(call flow_orfs,$(1)) $$(ORFS_TARGETS)
 endef
 
+# A later ECO round's three sessions, each with its done mark, on the previous round's final database and SPEF
+# (6_final after the previous round's done mark): $(2) is the round, $(3) the previous round's done mark, $(4)
+# its router report, $(5) whether drivers of nets over the slew limit are made stronger. Its detailed route
+# writes 6_1_fill again, and the final report, extraction and stream-out are made from it.
+define flow_eco_round
+$(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done: $(FLOW_BUILD)/$(1)/results/$(3) $$(MCE_ECO_ROUND_$(1)) \
+        flow/mce_top/edge_obstructions.tcl
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near \
+	    MCE_ECO_MARKER_REPORT=$(4) MCE_ECO_UPSIZE=$(5)
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_$(2)_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done $$(MCE_ECO_SHIFT_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco_shift \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_$(2)_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_DETAIL_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco_detail \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_eco$(2).done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_detail.done
+	$$(call flow_orfs,$(1)) do-6_report do-gds
+	touch $$@
+endef
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(eval $(call flow_eco_round,mce_top,2,6_eco.done,eco_shift_route_drc.rpt,0))
+$(eval $(call flow_eco_round,mce_top,3,6_eco2.done,6_2_eco_route_drc.rpt,1))
 
 # ---------------- partition abstract ----------------
 

@@ -1,5 +1,5 @@
 # ============================================================
-# eco_round2.tcl  top: second ECO round on the first round's routed and extracted result
+# eco_round.tcl  top: a later ECO round on the previous round's routed and extracted result
 # ============================================================
 
 # The first round (flow/mce_top/eco.tcl, eco_shift.tcl, eco_detail.tcl) repaired the routed top on its old wires
@@ -16,7 +16,9 @@
 # at SS), and the router marker that the first round left at a partition's side margin.
 #
 # This session is the functional one of the round; the shift session (flow/mce_top/eco_shift.tcl) and the
-# detailed route (flow/mce_top/eco_detail.tcl) follow under the stem MCE_ECO_STEM, as in the first round.
+# detailed route (flow/mce_top/eco_detail.tcl) follow under the stem MCE_ECO_STEM, as in the first round. The
+# same script serves each later round (6_2_eco, 6_3_eco): MCE_ECO_MARKER_REPORT names the previous round's router
+# report, and MCE_ECO_UPSIZE (third round on) makes the drivers of nets still over the slew limit stronger.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib/eco_route.tcl
@@ -162,6 +164,95 @@ proc mce_eco2_port_registers {clock inputs outputs early land buffer stage} {
     return $added
 }
 
+# ---------------- drivers of nets over the slew limit ----------------
+
+# After the second round's repairs 18 driver pins stayed over the slew limit on the extracted wires (320.0 to
+# 331.4 ps, and one input at 363.6 ps), each on a net of a few loads, so that mce_eco_split_slow_nets, which
+# splits loads, left them. The driver of each net with a pin over the limit takes the next stronger cell of its
+# own function and threshold voltage that is not on the dont-use list and has the same pins. Returns the
+# drivers made stronger.
+proc mce_eco_drive_strength {name} {
+    if {![regexp {^(.+?)x(\d+)(p\d+)?([A-Za-z]*)_ASAP7_75t_([A-Z]+)$} $name -> function whole fraction kind vt]} {
+        return ""
+    }
+    set fraction [expr {$fraction eq "" ? 0 : "0.[string range $fraction 1 end]"}]
+    return [list $function $vt [expr {$whole + $fraction}] $kind]
+}
+
+proc mce_eco_upsize_slow_drivers {} {
+    set block [ord::get_db_block]
+    set dont_use $::env(DONT_USE_CELLS)
+    set drivers [dict create]
+    foreach name [mce_eco_slew_pins] {
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set pin [get_pins -quiet $pattern]
+        if {![llength $pin]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set skip 0
+            foreach pattern $dont_use {
+                if {[string match $pattern [$master getName]]} {
+                    set skip 1
+                }
+            }
+            if {!$skip} {
+                lappend masters $master
+            }
+        }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        set own [mce_eco_drive_strength [$master getName]]
+        if {$own eq ""} {
+            utl::warn FLW 944 "eco: no drive strength read from [$master getName] ($name)"
+            continue
+        }
+        lassign $own function vt drive
+        set best ""
+        set best_drive 0
+        foreach candidate $masters {
+            set other [mce_eco_drive_strength [$candidate getName]]
+            if {$other eq "" || [lindex $other 0] ne $function || [lindex $other 1] ne $vt ||
+                [lindex $other 2] <= $drive || ($best ne "" && [lindex $other 2] >= $best_drive)} {
+                continue
+            }
+            set same 1
+            foreach iterm [$inst getITerms] {
+                if {[$candidate findMTerm [[$iterm getMTerm] getName]] eq "NULL"} {
+                    set same 0
+                }
+            }
+            if {$same} {
+                set best $candidate
+                set best_drive [lindex $other 2]
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 945 "eco: no stronger cell for $name ([$master getName])"
+            continue
+        }
+        $inst swapMaster $best
+        incr swapped
+    }
+    utl::info FLW 946 "eco: $swapped of [dict size $drivers] drivers of nets over the slew limit made stronger"
+    return $swapped
+}
+
 # ---------------- repair ----------------
 
 remove_fillers
@@ -172,7 +263,7 @@ global_route -start_incremental
 # shift session's reroute takes those nets (and those of their neighbours) beside the edges that the
 # obstructions below close. A partition or SRAM on such a net does not count: its box would take every net
 # along its edge.
-lassign [mce_eco_markers $::env(REPORTS_DIR)/eco_shift_route_drc.rpt] marker_count marker_nets marker_boxes
+lassign [mce_eco_markers $::env(REPORTS_DIR)/$::env(MCE_ECO_MARKER_REPORT)] marker_count marker_nets marker_boxes
 set marker_cells {}
 foreach name $marker_nets {
     set net [[ord::get_db_block] findNet $name]
@@ -199,6 +290,9 @@ mce_eco2_port_registers cfg_clk \
     $::env(MCE_ECO2_PORT_EARLY) $::env(MCE_ECO2_PORT_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0
 repair_design -slew_margin 10 -cap_margin 10
 mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
+if {$::env(MCE_ECO_UPSIZE)} {
+    mce_eco_upsize_slow_drivers
+}
 repair_design -slew_margin 10 -cap_margin 10
 report_worst_slack -max
 report_tns
@@ -211,6 +305,9 @@ mce_hold_at_start $::env(HOLD_SLACK_MARGIN) $::env(MCE_HOLD_SETUP_MARGIN) $::env
 # The setup and hold repairs left 18 driver pins over the slew limit on the extracted wires in the first run of
 # this round (320.0 to 331.4 ps; repair_design judges on its own estimates): their nets are split again.
 mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
+if {$::env(MCE_ECO_UPSIZE)} {
+    mce_eco_upsize_slow_drivers
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
