@@ -65,4 +65,5 @@ release ECO, routed       mce_top   route       n/a       n/a         n/a      n
 release run, top          mce_top   sign-off    -189.9    -50.55      -5.4     n/a          1      14,332      2026-12-27_release_run
 release run, flat         both      report      -499.9    -139.7      -10.3    n/a          n/a    n/a         2026-12-27_release_run
 pin access probes         mce_top   probe       n/a       n/a         n/a      n/a          2      n/a         2026-12-27_route_markers
+flat against the view     both      probe       -499.9    -139.7      n/a      n/a          n/a    n/a         2026-12-28_flat_timing_read
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
