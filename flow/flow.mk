@@ -251,7 +251,8 @@ endef
 
 # A later ECO round's three sessions, each with its done mark, on the previous round's final database and SPEF
 # (6_final after the previous round's done mark): $(2) is the round, $(3) the previous round's done mark, $(4)
-# its router report, $(5) whether drivers of nets over the slew limit are made stronger. Its detailed route
+# its router report, $(5) whether drivers of nets over the slew limit are made stronger, $(6) the reach (um)
+# around changed cells whose nets are routed again. Its detailed route
 # writes 6_1_fill again, and the final report, extraction and stream-out are made from it.
 define flow_eco_round
 $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done: $(FLOW_BUILD)/$(1)/results/$(3) $$(MCE_ECO_ROUND_$(1)) \
@@ -263,7 +264,8 @@ $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done: $(FLOW_BUILD)/$(1)/results/$(3)
 
 $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done $$(MCE_ECO_SHIFT_$(1))
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco_shift \
-	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near \
+	    MCE_ECO_REROUTE_REACH=$(6)
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
@@ -277,8 +279,8 @@ $(FLOW_BUILD)/$(1)/results/6_eco$(2).done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-$(eval $(call flow_eco_round,mce_top,2,6_eco.done,eco_shift_route_drc.rpt,0))
-$(eval $(call flow_eco_round,mce_top,3,6_eco2.done,6_2_eco_route_drc.rpt,1))
+$(eval $(call flow_eco_round,mce_top,2,6_eco.done,eco_shift_route_drc.rpt,0,0.5))
+$(eval $(call flow_eco_round,mce_top,3,6_eco2.done,6_2_eco_route_drc.rpt,1,2.0))
 
 # ---------------- partition abstract ----------------
 

@@ -177,7 +177,12 @@ proc mce_eco_reroute_global {changed drc_report} {
         }
         incr rerouted [mce_eco_unroute_near $changed 0.0]
     } else {
-        set rerouted [mce_eco_unroute_near $changed 0.5]
+        # MCE_ECO_REROUTE_REACH (um, default 0.5): the second round's first detailed route at 0.5 um stopped on a
+        # pin without an access point (DRT-1231) in its third pass, and its retry at 2.0 um routed again from the
+        # first pass (run record of the later ECO rounds), so a later round starts at the retry's reach.
+        set reach [expr {[info exists ::env(MCE_ECO_REROUTE_REACH)] && $::env(MCE_ECO_REROUTE_REACH) ne "" ? \
+                             $::env(MCE_ECO_REROUTE_REACH) : 0.5}]
+        set rerouted [mce_eco_unroute_near $changed $reach]
     }
     utl::info FLW 970 "eco: wires of $rerouted nets removed ($::env(MCE_ECO_REROUTE)), [llength $changed] new, moved or resized cells"
     # The incremental route of an ECO's nets can end with a few overflowing tiles, which stopped a trial of the
