@@ -585,6 +585,24 @@ with the first pass's figure beside them.
        check of the top"); passes on the rebuilt top's tree stage, the cells
        3.5 to 6.6 um from the pin and fixed. Not yet run: sign-off's
        electrical and clocks checks on the routed rebuilt top.
+   * - The plan budgets the top's wires into each partition at about
+       150 um, and the partition's timing view, which the top's repair and
+       sign-off read, gives its input pins no transition limit and one setup
+       figure for a sharp edge. On the release run's top the drain's bus
+       nets reached the partitions with up to 1.62 ns at SS (577 of 3,208
+       partition inputs over 320 ps), and the delay cell behind such a pin
+       took 626 ps: flat timing -499.9 ps on a path that sign-off passes at
+       +33.1 ps.
+     - serious
+     - The top's SDC holds every pin to the cells' 320 ps limit, so that the
+       ECO rounds buffer the long nets into the partitions and sign-off's
+       slew check counts them. Even at 320 ps part of the delay cell's delay
+       stays outside the view's arc: flat timing stays the check for these
+       crossings.
+     - Run record "Flat timing against the partition's Liberty view, func
+       SS" (the cause, read on the release run's databases). Not yet run:
+       the third ECO round under the new limit, its sign-off and flat
+       timing.
 
 7. Status of the covering runs
 ==============================

@@ -445,6 +445,29 @@ arcs or the arcs of ``shift``. The view's clock-to-output is the latest
 arrival, which a timer also reads for hold, so hold on the partition's
 outputs is judged by flat timing.
 
+The view's input pins carry no transition limit, and each setup arc is one
+figure written for a sharp input edge. The edge at a partition pin is
+therefore the top's to keep: at most 320 ps at every corner, the standard
+cells' own limit, which the top's SDC sets on every pin
+(``set_max_transition 320 [current_design]``) so that the top's repair and
+sign-off's slew check both see it. Without that limit the release run's top
+brought the drain's bus nets to the partitions with up to 1.62 ns at SS
+(577 of 3,208 partition inputs over 320 ps; one net of 710 um and 154.6 fF
+from one driver to four partitions), and the delay cell behind such a pin
+took 626 ps where the view counts about 115 ps: flat timing read -499.9 ps
+on a path that the view passes at +33.1 ps (run record "Flat timing against
+the partition's Liberty view, func SS"). Even at 320 ps about 105 ps of that
+cell's delay stays outside the arc, so flat timing remains the check for the
+crossings into the partitions.
+
+The link budgets of section 4 count from the mean clock arrival at the
+partition's link registers. The top has no link register of its own, so its
+sign-off counts the same budgets from the clock edge at the port: for
+``tx1_ready`` the two readings are +155.3 ps (sign-off) and -141.2 ps (flat),
+269.4 ps of the difference being that reference (same run record). Which
+reference the chip uses for the link ports is open; until it is settled,
+the flat reading is the stricter.
+
 10. Open items
 ==============
 
