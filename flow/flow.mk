@@ -110,6 +110,25 @@ export MCE_ECO_MARKER_ROUNDS ?= 0
 export MCE_ECO_MARKER_REACH ?= 1.0
 export MCE_ECO_MARKER_PASSES ?= 20
 export MCE_ECO_MARKER_MAX_PINS ?= 20
+# Second ECO round on the top (flow/mce_top/eco_round2.tcl), on the first round's routed and extracted result:
+# its functional session, then the first round's shift session and detailed route under the stem 6_2_eco. It
+# routes again only the nets near the cells that it changes (MCE_ECO_REROUTE = near), so that every other wire
+# stays as the repair timed it.
+MCE_ECO_ROUND_mce_top = flow/mce_top/eco_round.tcl
+# Rounds to run after the first, such as 2 3 (the third makes the drivers of nets still over the slew limit
+# stronger). Off: the second round's reroute, on the release run's top, stopped at 4,533 router violations after
+# 30 passes, and its extracted result read -253.3 ps setup at SS against the first round's -189.9 (run record
+# 2026-12-28_top_eco_rounds).
+MCE_ECO_ROUNDS_mce_top ?=
+export MCE_ECO2_SETUP_ITERATIONS ?= 600
+# Setup margin (ps) for the nets that the round changes, timed without wires until they are routed
+export MCE_ECO2_SETUP_MARGIN ?= 10
+# Register clock pins over this slew (ps, SS) behind a clock gate of the strongest cell get a gate copy
+export MCE_ECO2_GATE_SLEW ?= 66
+# cfg_clk port registers more than MCE_ECO2_PORT_EARLY ps before the clock's mean arrival at SS are brought to
+# about MCE_ECO2_PORT_LAND ps before it (sign-off's port skew limit on cfg_clk: 100 ps)
+export MCE_ECO2_PORT_EARLY ?= 60
+export MCE_ECO2_PORT_LAND ?= 30
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final $(1)-orfs $(1)-stage-timing \
@@ -175,6 +194,7 @@ $(1)-final: $(1)-route
 	  $$(call flow_orfs,$(1)) finish; \
 	fi
 	$$(if $$(MCE_ECO_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco.done)
+	$$(foreach round,$$(MCE_ECO_ROUNDS_$(1)),$$(MAKE) -f flow/flow.mk $(FLOW_BUILD)/$(1)/results/6_eco$$(round).done && ) true
 
 # The ECO stage repairs the routed database and writes 6_1_fill, from which the final report, extraction and
 # stream-out are made again.
@@ -232,7 +252,38 @@ $(1)-orfs:
 	$$(call flow_orfs,$(1)) $$(ORFS_TARGETS)
 endef
 
+# A later ECO round's three sessions, each with its done mark, on the previous round's final database and SPEF
+# (6_final after the previous round's done mark): $(2) is the round, $(3) the previous round's done mark, $(4)
+# its router report, $(5) whether drivers of nets over the slew limit are made stronger, $(6) the reach (um)
+# around changed cells whose nets are routed again. Its detailed route
+# writes 6_1_fill again, and the final report, extraction and stream-out are made from it.
+define flow_eco_round
+$(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done: $(FLOW_BUILD)/$(1)/results/$(3) $$(MCE_ECO_ROUND_$(1)) \
+        flow/mce_top/edge_obstructions.tcl
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near \
+	    MCE_ECO_MARKER_REPORT=$(4) MCE_ECO_UPSIZE=$(5)
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_$(2)_eco_shift.done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_func.done $$(MCE_ECO_SHIFT_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_SHIFT_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco_shift \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near \
+	    MCE_ECO_REROUTE_REACH=$(6)
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_$(2)_eco_detail.done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_shift.done $$(MCE_ECO_DETAIL_$(1))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_DETAIL_$(1)) RUN_LOG_NAME_STEM=6_$(2)_eco_detail \
+	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1 MCE_ECO_STEM=6_$(2)_eco MCE_ECO_REROUTE=near
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/results/6_eco$(2).done: $(FLOW_BUILD)/$(1)/results/6_$(2)_eco_detail.done
+	$$(call flow_orfs,$(1)) do-6_report do-gds
+	touch $$@
+endef
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(eval $(call flow_eco_round,mce_top,2,6_eco.done,eco_shift_route_drc.rpt,0,0.5))
+$(eval $(call flow_eco_round,mce_top,3,6_eco2.done,6_2_eco_route_drc.rpt,1,2.0))
 
 # ---------------- partition abstract ----------------
 

@@ -5,6 +5,19 @@
 # The top's ECO stage uses these procedures; the partition's ECO script (flow/lib/eco.tcl) holds the same steps
 # inline, as it was signed off, and takes them from here when the partition is next rebuilt.
 
+# ---------------- file names of a round ----------------
+
+# The joined ECO's sessions hand on their databases and lists under a stem: 6_0_eco for the first round, and
+# MCE_ECO_STEM (6_2_eco) for the second round on the first round's routed and extracted result
+# (flow/mce_top/eco_round2.tcl). The first round's router report keeps its earlier name.
+set ::mce_eco_stem [expr {[info exists ::env(MCE_ECO_STEM)] && $::env(MCE_ECO_STEM) ne "" ? $::env(MCE_ECO_STEM) : "6_0_eco"}]
+proc mce_eco_result {suffix} {
+    return $::env(RESULTS_DIR)/${::mce_eco_stem}_$suffix
+}
+proc mce_eco_route_report {} {
+    return $::env(REPORTS_DIR)/[expr {$::mce_eco_stem eq "6_0_eco" ? "eco_shift_route_drc.rpt" : "${::mce_eco_stem}_route_drc.rpt"}]
+}
+
 # Placement and cell of every instance, to find what an ECO changed
 proc mce_eco_snapshot {} {
     set before [dict create]
@@ -76,8 +89,10 @@ proc mce_eco_read_boxes {file} {
 
 # Legalizes only new and resized cells: every instance that kept its place and cell is locked while the
 # legalizer runs. (A resized cell keeps its place but may overlap its neighbour: locked too, it left 95 overlaps
-# on the top's first ECO run.)
-proc mce_eco_legalize {before} {
+# on the top's first ECO run.) A max displacement {sites rows} widens the legalizer's search: the second round's
+# first run stopped on one repair buffer that the legalizer's default search (500 sites, 100 rows) could not
+# place (DPL-0036).
+proc mce_eco_legalize {before {max_displacement {}}} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -88,7 +103,11 @@ proc mce_eco_legalize {before} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    if {[llength $max_displacement]} {
+        detailed_placement -max_displacement $max_displacement
+    } else {
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -158,7 +177,12 @@ proc mce_eco_reroute_global {changed drc_report} {
         }
         incr rerouted [mce_eco_unroute_near $changed 0.0]
     } else {
-        set rerouted [mce_eco_unroute_near $changed 0.5]
+        # MCE_ECO_REROUTE_REACH (um, default 0.5): the second round's first detailed route at 0.5 um stopped on a
+        # pin without an access point (DRT-1231) in its third pass, and its retry at 2.0 um routed again from the
+        # first pass (run record of the later ECO rounds), so a later round starts at the retry's reach.
+        set reach [expr {[info exists ::env(MCE_ECO_REROUTE_REACH)] && $::env(MCE_ECO_REROUTE_REACH) ne "" ? \
+                             $::env(MCE_ECO_REROUTE_REACH) : 0.5}]
+        set rerouted [mce_eco_unroute_near $changed $reach]
     }
     utl::info FLW 970 "eco: wires of $rerouted nets removed ($::env(MCE_ECO_REROUTE)), [llength $changed] new, moved or resized cells"
     # The incremental route of an ECO's nets can end with a few overflowing tiles, which stopped a trial of the
