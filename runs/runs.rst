@@ -66,4 +66,6 @@ release run, top          mce_top   sign-off    -189.9    -50.55      -5.4     n
 release run, flat         both      report      -499.9    -139.7      -10.3    n/a          n/a    n/a         2026-12-27_release_run
 pin access probes         mce_top   probe       n/a       n/a         n/a      n/a          2      n/a         2026-12-27_route_markers
 flat against the view     both      probe       -499.9    -139.7      n/a      n/a          n/a    n/a         2026-12-28_flat_timing_read
+ECO round 2, func sess.   mce_top   eco         -95.8     -1.92       -2.3     n/a          n/a    n/a         2026-12-28_top_eco_rounds
+ECO round 2, routed       mce_top   route       -253.3    -92.38      -13.7    n/a          4,533  n/a         2026-12-28_top_eco_rounds
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

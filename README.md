@@ -19,8 +19,8 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   same figures.
 - **Top `mce_top`: SIGNOFF FAIL** in the release run, on its routed and
   ECO'd database (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS
-  on 1,190 endpoints (a bank's fence mask into gated byte registers whose
-  tap lands early), output setup -11.0 ps, hold -5.4 ps at FF on 10 and 11
+  on 1,190 endpoints (the banks' fence masks into gated byte registers;
+  long data paths, and capture clocks early by the derates), output setup -11.0 ps, hold -5.4 ps at FF on 10 and 11
   endpoints, 43 slew pins over 320 ps, `cfg_clk` port skew 122.8 ps and
   clock-pin slew 77.6 ps at TT on 35 pins, one router marker at a
   partition's margin. IR drop (1.74%), DRC, power, equivalence, gate-level
@@ -28,6 +28,17 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   were run again after the run's end on its databases, once the stale
   pending row was removed and the flow no longer streamed the partition's
   GDS again after its sign-off (04336e2).
+- **Flat timing across both levels fails on real paths that the top's
+  sign-off cannot see**: the drain's bus nets reached the partitions with
+  edges up to 1.62 ns, which the partition's timing view neither limits nor
+  times (`runs/2026-12-28_flat_timing_read.rst`). The top's SDC now holds
+  every pin to 320 ps; the release run's top was built before that limit,
+  and under it its sign-off would also fail slew on 577 partition inputs.
+- A second ECO round on the release run's routed top did not converge in its
+  reroute and is not kept (`runs/2026-12-28_top_eco_rounds.rst`); a rebuild
+  of the top under the new limit was started on 28 December at 03:30 from
+  commit 73ab970 and had not ended at this commit.
+
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
 
@@ -101,19 +112,27 @@ Closed:
 Open, each with its figure in `signoff/pending` or the run records:
 
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
-  at the release run's sign-off. The worst class is a bank's fence mask into
-  the open line's gated byte registers, whose tap lands about 70 ps before
-  the ECO tap balance's target after the reroute; the drain's `bus_data` and
-  the crossbar's `b1_data` classes follow.
+  at the release run's sign-off. The worst class is the banks' fence masks
+  into the open lines' gated byte registers, with a data path of about
+  1,057 ps; every tap's registers land within 544.9 to 559.1 ps, and the
+  capture clock is early by the 5% derates on the 470 ps of clock path that
+  two taps do not share. The crossbar's `b1_data` and the drain's
+  `bus_data` classes follow. A second ECO round on the routed top repaired
+  to -95.8 ps before its reroute, which did not converge in the spine
+  (4,533 router violations, -253.3 ps after it): the repairs belong before
+  the route.
 - Top slew (43 pins over 320 ps at SS), clock-pin slew at TT (35 pins over
   60 ps) and the `cfg_clk` port skew (122.8 ps).
 - One router marker at a partition's side margin; the fix (routing
-  obstructions at the abstracts' open edges) is on the branch
-  `edge-obstructions`, floorplan tried, not yet routed.
+  obstructions at the abstracts' open edges, made after the power grid) is
+  in the floorplan, not yet routed in a full pass.
 - Flat timing across both levels (release run): func SS setup -499.9 ps on
-  the drain's bus registers into two partitions' formatter registers, which
-  the sign-off through the partitions' Liberty views does not show (cause not
-  read), hold -5.4 ps at FF and -10.3 ps in shift at SS.
+  the drain's bus registers into two partitions' formatter registers (the
+  1.62 ns edges above; now limited by the top's SDC, not yet built under
+  it), hold -5.4 ps at FF and -10.3 ps in shift at SS. The link ports' rx
+  and tx classes read worse flat than at sign-off because the two count the
+  link budgets from different references; which one the chip uses is open
+  (`doc/integration.rst`, section 9).
 
 ## Release 1.0
 
@@ -133,7 +152,7 @@ stood at 04336e2 at the end. After the end, at 47d82be, the partition's
 sign-off was run again (SIGNOFF PASS, the same figures) and the top's
 levels and LVS checks with it (both pass).
 
-Release 1.0 is the tag `v1.0`, on the commit that carries this paragraph.
+Release 1.0 is the tag `v1.0`, on commit 9ef1ddc.
 It is not signed off at the top: it goes ahead from the release run's
 routed databases (the partition signed off, the top through its ECO stage)
 with the misses listed above, in `signoff/pending` and in
@@ -173,6 +192,7 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make clock-hold-report` | the clock and hold report, `doc/clock_hold.rst`, generated from both routed levels |
 | `make cell-shares-port`, `make cell-shares-top` | hold-cell area and SLVT share |
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
+| `make -f flow/flow.mk mce_top-final MCE_ECO_ROUNDS_mce_top="2"` | later ECO rounds on the top's ECO'd routed database (off by default: the second round's reroute did not converge) |
 
 A clean clone with an empty HOME passed `bash .ci/run` (`ci: 9 passed, 0
 failed`) at commit 41b7bb0 with `NUM_CORES=2`, in about 31 minutes, beside
