@@ -396,6 +396,29 @@ proc mce_eco_split_slow_nets {master max_loads} {
     return $added
 }
 
+# ---------------- leaf drivers of slow register clock pins ----------------
+
+# The drivers of register clock pins (SRAMs and partitions aside) whose slew in this session is over limit ps,
+# each with the number of such pins: a dict of instance name and count.
+proc mce_eco_slow_clock_drivers {limit} {
+    set drivers [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict incr drivers [[$driver getInst] getName]
+            }
+        }
+    }
+    return $drivers
+}
+
 # ---------------- hold left by the repair ----------------
 
 # Undoes one inserted buffer: its loads go back to its input net.

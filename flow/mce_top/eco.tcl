@@ -30,21 +30,7 @@ report_check_types -max_slew -max_capacitance -violators
 # over limit ps here takes the stronger cell that sizes names, as a list of cell and replacement.
 proc mce_eco_clock_pin_slew {limit sizes} {
     set block   [ord::get_db_block]
-    set drivers [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        if {[get_property $pin slew_max] <= $limit} {
-            continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal]} {
-                dict incr drivers [[$driver getInst] getName]
-            }
-        }
-    }
+    set drivers [mce_eco_slow_clock_drivers $limit]
     set swapped 0
     dict for {name count} $drivers {
         set inst   [$block findInst $name]

@@ -45,26 +45,11 @@ report_check_types -max_slew -max_capacitance -violators
 proc mce_eco2_split_gates {limit sizes} {
     set block  [ord::get_db_block]
     set dbu    [expr {double([$block getDbUnitsPerMicron])}]
-    set gates  [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        if {[get_property $pin slew_max] <= $limit} {
-            continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal] && [mce_is_clock_gate [[$driver getInst] getMaster]]} {
-                dict set gates [[$driver getInst] getName] 1
-            }
-        }
-    }
     set made 0
-    foreach name [dict keys $gates] {
+    foreach name [dict keys [mce_eco_slow_clock_drivers $limit]] {
         set gate   [$block findInst $name]
         set master [$gate getMaster]
-        if {[dict exists $sizes [$master getName]]} {
+        if {![mce_is_clock_gate $master] || [dict exists $sizes [$master getName]]} {
             continue
         }
         set output [[$gate findITerm GCLK] getNet]
