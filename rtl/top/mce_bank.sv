@@ -162,7 +162,7 @@ module mce_bank #(
     .evict        (line_evict),
     .fill_return  (fill_return),
     .tick         (tick),
-    .fence_mask   (fence_mask),
+    .fence_evict  (fence_evict),
     .rd_data      (rd_data),
     .rd_tag       (rd_tag),
     .rd_be        (rd_be),

@@ -25,7 +25,7 @@ module mce_bank_open_line (
   input  logic              evict,
   input  logic              fill_return,
   input  logic              tick,
-  input  logic [7:0]        fence_mask,
+  input  logic [7:0]        fence_evict,
 
   input  logic [511:0]      rd_data,
   input  logic [33:0]       rd_tag,
@@ -209,7 +209,18 @@ module mce_bank_open_line (
     end
   end
 
-  // age or fence eviction request
-  assign evict_want = line_valid & (line_expired | (|(line_srcmask & fence_mask)));
+  // Age or fence eviction request: line_valid & (line_expired | |(line_srcmask & fence_mask)),
+  // where fence_mask is the bank control's register of fence_evict. It is kept in a flop of its own,
+  // loaded with the same expression of those flops' next values, so that it holds that value in every
+  // cycle after reset and the switch logic behind it starts from a flop: the compare had been the head
+  // of the top's worst setup class (the fence mask into the open line's gated byte registers, run
+  // record "Later ECO rounds on the release run's top").
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_want <= 1'b0;
+    end else begin
+      evict_want <= valid_next & (expired_next | (|(srcmask_next & fence_evict)));
+    end
+  end
 
 endmodule

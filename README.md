@@ -164,6 +164,13 @@ RTL freeze is declared at commit 95ef7b8, the RTL of every run in this pass.
 From here an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
+Changes since the freeze: the open line's eviction request is kept in a flop
+loaded with its expression of the flops' next values (the cycle behaviour is
+unchanged, proved by `make formal-evict`), since the fence mask compare was
+the head of the top's worst setup class in three passes
+(`runs/2026-12-28_top_eco_rounds.rst`). The release run and every top run
+before 28 December were made on the frozen RTL.
+
 ## Using the repository
 
 Tools the project needs, all installed on the build machine and not part of
