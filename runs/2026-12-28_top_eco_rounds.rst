@@ -188,7 +188,19 @@ What this leaves for the next pass
   SS"), so the flow's repairs before routing buffer the long nets into the
   partitions. Under that limit the release run's top fails the slew check on
   the partitions' inputs as well.
-- A rebuild of the top from synthesis with the new limit and the edge
-  obstructions made after the power grid was started at 03:30 (a worktree of
-  commit 73ab970 with its own build folder, the partition copied from the
-  release run); it had not ended at this record's landing.
+- The head of the worst class is the open line's eviction request, an
+  AND-OR of the fence mask and the line's source mask (flops) that the
+  switch logic behind it waits for: in the worst path the fence mask's flop
+  (QN 125.7 ps into five loads), its clone buffer (114.2 ps into 15 loads)
+  and the three gates read as the compare (OA222, AND3, AO21) take 410.7 ps
+  from its clock pin. The request is now a flop
+  of its own, loaded with the same expression of those flops' next values
+  (commit 893cb46; the cycle behaviour is unchanged, proved by k-induction
+  in ``make formal-evict``, whose planted case fails; the bench passes all
+  12 runs).
+- A rebuild of the top from synthesis with the new limit, the edge
+  obstructions made after the power grid and that flop was started at 03:41
+  (a worktree of commit 893cb46 with its own build folder, the partition
+  copied from the release run; a first start at 03:30 from 73ab970, before
+  the flop, was stopped in its placement); it had not ended at this
+  record's landing.

@@ -35,9 +35,10 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   every pin to 320 ps; the release run's top was built before that limit,
   and under it its sign-off would also fail slew on 577 partition inputs.
 - A second ECO round on the release run's routed top did not converge in its
-  reroute and is not kept (`runs/2026-12-28_top_eco_rounds.rst`); a rebuild
-  of the top under the new limit was started on 28 December at 03:30 from
-  commit 73ab970 and had not ended at this commit.
+  reroute and is not kept (`runs/2026-12-28_top_eco_rounds.rst`). A rebuild
+  of the top from synthesis under the new limit, with the edge obstructions
+  and the eviction request flop (see RTL freeze), was started on 28 December
+  at 03:41 from commit 893cb46 and had not ended at this commit.
 
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
