@@ -1,0 +1,42 @@
+.. ============================================================
+.. 2026-12-28_top_rebuild_limit.rst  top: rebuild under the 320 ps pin limit, with the eviction request flop
+.. ============================================================
+
+Top rebuild under the 320 ps pin limit
+======================================
+
+The top is built again from synthesis with three changes since the release
+run: the top's SDC holds every pin to 320 ps, the partitions' inputs among
+them (run record "Flat timing against the partition's Liberty view, func
+SS"); the routing obstructions at the SRAMs' pin edges and the partitions'
+side margins are made at the floorplan, after the power grid; and the open
+line's eviction request is a flop (commit 893cb46, run record "Later ECO
+rounds on the release run's top"). It runs in a worktree of commit 893cb46
+with a build folder of its own, which took a copy of the release run's
+partition folder and its source date manifest (the partition's stages are up
+to date there and were not run again), with ``make -f flow/flow.mk
+mce_top-final`` on the flow's 10 threads, from 03:41 on 28 December. A first
+start at 03:30 from commit 73ab970, before the flop, was stopped in its
+detailed placement.
+
+Stages
+------
+
+=====================  ==========  ===================================================================
+Stage                  Ended       Figures
+=====================  ==========  ===================================================================
+synthesis              03:43       84,434 cells, 60,162.6 um2 (release run: 85,770, 60,324.9 um2)
+floorplan              03:44       72 routing obstructions made after the power grid (FLW-0949)
+placement              03:53       global placement 432 s; repair of 950 slew violations (5,131
+                                   buffers) and 170 more after timing-driven placement; worst setup
+                                   +5.7 ps at SS on placement estimates with ideal clocks
+                                   (``fence_req_valid`` into ``u_fence.capture_valid``, then the
+                                   crossbar's skids into ``b1_data``; release run: +0.5 ps, the
+                                   skids and the drain's read beat)
+=====================  ==========  ===================================================================
+
+At placement, with the flow's placement estimates, the partitions' inputs
+over 320 ps are only ``core_clk`` (its tree is not built yet) and
+``test_mode`` (a constant, buffered at the tree stage) of each of the eight
+partitions: no data input is over the limit (probe in the flow's session on
+``3_place.odb``, not committed).
