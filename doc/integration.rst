@@ -496,10 +496,13 @@ Item                                     Latest figure
 ``mce_top:routing``                      one M2 spacing marker at ``u_port_0``'s side margin
 ``flat_timing``                          release run: func SS setup -499.9 ps on the drain's
                                          bus registers into two partitions' formatter
-                                         registers (not shown through the Liberty views),
-                                         hold -5.4 ps FF, -10.3 ps in shift at SS
+                                         registers: 1.62 ns edges at the partitions' pins,
+                                         which the Liberty views neither limit nor time
+                                         (section 9); hold -5.4 ps FF, -10.3 ps in shift
+                                         at SS
 =======================================  =====================================================
 
-The figures come from the run records "Release run of make signoff" and
-"Top with the clock on M5 and up, cfg groups, one port tap and the cfg tree
-aligned in shift".
+The figures come from the run records "Release run of make signoff", "Top
+with the clock on M5 and up, cfg groups, one port tap and the cfg tree
+aligned in shift" and "Flat timing against the partition's Liberty view,
+func SS".

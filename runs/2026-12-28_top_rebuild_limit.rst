@@ -33,6 +33,12 @@ placement              03:53       global placement 432 s; repair of 950 slew vi
                                    (``fence_req_valid`` into ``u_fence.capture_valid``, then the
                                    crossbar's skids into ``b1_data``; release run: +0.5 ps, the
                                    skids and the drain's read beat)
+tree and hold          04:08       taps balanced on 553.2 ps, worst tap 8.8 ps off after three passes
+                                   (release run: 552.6 ps, 6.4 ps); after the hold sessions setup
+                                   -283.3 ps, TNS -95.6 ns, hold +4.2 ps on placement estimates
+                                   (release run: -282.3 ps, -61.5 ns, +4.9 ps)
+global route           04:30       no overflow, usage 36.94%, 1,413,291 um (release run: 36.34%,
+                                   1,401,954 um); 21.6 minutes
 =====================  ==========  ===================================================================
 
 At placement, with the flow's placement estimates, the partitions' inputs
