@@ -46,3 +46,35 @@ over 320 ps are only ``core_clk`` (its tree is not built yet) and
 ``test_mode`` (a constant, buffered at the tree stage) of each of the eight
 partitions: no data input is over the limit (probe in the flow's session on
 ``3_place.odb``, not committed).
+
+Setup stage on the global route
+-------------------------------
+
+The global route's clock step (``5_1_grt_clock``) balanced the taps and put
+eight buffers ahead of the cfg tree's test input (cfg registers 9.8 ps from
+the core mean in shift). Before the setup stage's repair the top read setup
+-335.3 ps, TNS -180.2 ns on 2,509 endpoints, hold -107.0 ps (the release run:
+-342.8 ps, -139.3 ns on 2,017 endpoints). Read by class on ``5_1_grt.odb``
+with global route estimates (our own static timing, probe not committed):
+
+=====================================================================  ==========  ==========
+Class (startpoints, endpoints)                                         Endpoints   Worst (ps)
+=====================================================================  ==========  ==========
+``u_bank_1.u_control.fence_mask`` into ``u_bank_1.g_buffer``           140         -335.3
+``u_bank_0.u_control.fence_mask`` into ``u_bank_0.g_buffer``           146         -266.3
+``u_bank_0.u_control.fence_mask`` into ``u_bank_0.u_hold.u_gate_0``    22          -247.5
+``u_drain.dbuf_rd_beat`` into ``u_drain.bus_data``                     64          -243.4
+fence masks into the write-back gates (both banks)                     80          -220.2
+``u_bank_0`` fence mask into the open line's byte registers            563         -202.6
+``u_bank_1`` fence mask into the open line's byte registers            563         -164.7
+crossbar skids into ``b1_data``                                        495         -122.1
+=====================================================================  ==========  ==========
+
+The fence masks still head the worst classes with the eviction request in a
+flop: besides the open line's request, the bank's rows compare every row's
+source mask with the fence mask for the eviction pick
+(``rtl/top/mce_bank_rows.sv``), and that compare feeds the same switch
+logic; the paths themselves have not been read yet. The setup stage's repair
+was running at this record's landing: at iteration 735 it stood at
+-169.2 ps, TNS -43.9 ns (the release run's repair stood at -246.1 ps at
+iteration 786 and ended at -138.8 ps).
