@@ -19,9 +19,9 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   same figures.
 - **Top `mce_top`: SIGNOFF FAIL** in the release run, on its routed and
   ECO'd database (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS
-  on 1,190 endpoints (the banks' fence masks into gated byte registers;
-  long data paths, and capture clocks early by the derates), output setup -11.0 ps, hold -5.4 ps at FF on 10 and 11
-  endpoints, 43 slew pins over 320 ps, `cfg_clk` port skew 122.8 ps and
+  on 1,190 endpoints (the banks' fence masks into gated byte registers:
+  long data paths, and capture clocks early by the derates), output setup
+  -11.0 ps, hold -5.4 ps at FF on 10 and 11 endpoints, 43 slew pins over 320 ps, `cfg_clk` port skew 122.8 ps and
   clock-pin slew 77.6 ps at TT on 35 pins, one router marker at a
   partition's margin. IR drop (1.74%), DRC, power, equivalence, gate-level
   simulation, SDC, LVS (7 of 7) and the levels check pass; the last two
@@ -38,7 +38,9 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   reroute and is not kept (`runs/2026-12-28_top_eco_rounds.rst`). A rebuild
   of the top from synthesis under the new limit, with the edge obstructions
   and the eviction request flop (see RTL freeze), was started on 28 December
-  at 03:41 from commit 893cb46 and had not ended at this commit.
+  at 03:41 from commit 893cb46 and had not ended at this commit: before
+  its global route's setup repair it read -335.3 ps, with the fence masks
+  still heading the classes (`runs/2026-12-28_top_rebuild_limit.rst`).
 
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
