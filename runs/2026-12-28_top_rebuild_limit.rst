@@ -74,7 +74,11 @@ The fence masks still head the worst classes with the eviction request in a
 flop: besides the open line's request, the bank's rows compare every row's
 source mask with the fence mask for the eviction pick
 (``rtl/top/mce_bank_rows.sv``), and that compare feeds the same switch
-logic; the paths themselves have not been read yet. The setup stage's repair
-was running at this record's landing: at iteration 735 it stood at
--169.2 ps, TNS -43.9 ns (the release run's repair stood at -246.1 ps at
-iteration 786 and ended at -138.8 ps).
+logic; the paths themselves have not been read yet.
+
+The setup stage's repair ended at about 05:20 with setup -75.5 ps, TNS
+-22.1 ns on 726 endpoints (the worst at bank 0's byte 29), hold -107.0 ps
+before the route (``5_1_grt_setup.log``; 1,135 gates resized, 102 buffers
+inserted, 11 removed, 6 cloned). The release run's stage had ended at
+-138.8 ps, TNS -15.0 ns, hold -91.7 ps. The detailed route started at
+about 05:21 and was running at this record's landing.

@@ -38,9 +38,10 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
   reroute and is not kept (`runs/2026-12-28_top_eco_rounds.rst`). A rebuild
   of the top from synthesis under the new limit, with the edge obstructions
   and the eviction request flop (see RTL freeze), was started on 28 December
-  at 03:41 from commit 893cb46 and had not ended at this commit: before
-  its global route's setup repair it read -335.3 ps, with the fence masks
-  still heading the classes (`runs/2026-12-28_top_rebuild_limit.rst`).
+  at 03:41 from commit 893cb46 and had not ended at this commit: its
+  global route's setup stage ended at -75.5 ps (release run: -138.8 ps),
+  with the fence masks still heading the classes, and its detailed route
+  was running (`runs/2026-12-28_top_rebuild_limit.rst`).
 
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
