@@ -35,6 +35,8 @@ Cells, synthesized                    21,795 per port, 85,750 of the top's
                                       own
 Cells, planned                        20,000 per port, 80,000 of the top's
                                       own (set by the first synthesis)
+Cells, bound at sign-off              1.5 times the planned size: 30,000
+                                      per port, 120,000 of the top's own
 Cells, estimate before synthesis      about 18,000 top, about 20,000 per port
 SRAMs                                 12 (four 64x256, eight 64x28)
 Core clock                            ``core_clk``, 1.0 GHz

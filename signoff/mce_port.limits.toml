@@ -4,7 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 40000
+# The planned size is the requirements' 20,000 cells. Sign-off's size check bounds the synthesized
+# count at 1.5 times this setting.
+cells = 20000
 
 [limits]
 ir_drop_pct = 1.0

@@ -5,8 +5,9 @@
 kind  = "block"
 kit   = "asap7"
 
-# The planned size is 80,000 cells of the top's own, set by the first synthesis; the bound is twice that.
-cells = 160000
+# The planned size is 80,000 cells of the top's own, set by the first synthesis. Sign-off's size check
+# bounds the synthesized count at 1.5 times this setting.
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0

@@ -75,9 +75,9 @@ static timing on that pass's routed top in the flow's constraints.
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
-| Partition cells | about 20,000 | 21,795 synthesized | release run, partition sign-off (size) |
+| Partition cells | planned 20,000, bound 30,000 | 21,795 synthesized | release run, partition sign-off (size) |
 | Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the rebuilt views |
-| Top cells of its own | planned 80,000, bound 160,000 | 85,750 synthesized | `signoff run --only size` (passes) |
+| Top cells of its own | planned 80,000, bound 120,000 | 85,750 synthesized | `signoff run --only size` (passes) |
 | Utilization at start | 58% partition, 52% top | 58.0%, 51.8% | floorplan check (release run: 16 of 16 on the top) |
 | Die | about 3:2; 8,040 and 104,700 um2 goals | partition 8,035.1 um2; top 394.85 x 265.14 um (1.49), 104,690 um2 | release run, partition sign-off; specification section 8 |
 | Channels between partitions | at most 12 um | 2.59 um | floorplan check |
