@@ -21,7 +21,7 @@ TOP_RESULTS  := build/flow/mce_top/results
         scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top cell-shares-fault feed-points \
         clock-report-port clock-report-top clock-report-fault clock-slew-fault clock-hold-report flat-timing \
         flat-timing-fault signoff-mce_port signoff-mce_top handoff liberty-compare liberty-compare-fault \
-        source-dates-test path-classes-test eco-markers-test
+        source-dates-test path-classes-test eco-markers-test sram-checks sram-checks-fault
 
 all: mce_top-place
 
@@ -34,7 +34,7 @@ ci:
 	@mkdir -p build/ci; \
 	$(MAKE) --no-print-directory ci-function NUM_CORES=$(NUM_CORES) > build/ci/function.log 2>&1 & function_job=$$!; \
 	passed=0; failed=0; \
-	for step in source-dates-test path-classes-test eco-markers-test formal-evict formal-pick ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault; do \
+	for step in source-dates-test path-classes-test eco-markers-test sram-checks sram-checks-fault formal-evict formal-pick ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault; do \
 	  if $(MAKE) --no-print-directory $$step FLOW_CORES=$(NUM_CORES); then \
 	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
 	  else \
@@ -49,6 +49,16 @@ ci:
 	tail -25 build/ci/function.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The SRAM input checks at 55 ps under both top SDCs, and a planted SDC that derates the SRAMs' delays alone.
+sram-checks:
+	bash scripts/sram_checks.sh
+
+sram-checks-fault:
+	! SRAM_CHECK_SDCS=tests/cases/sram_cell_delay_only.sdc SRAM_CHECK_DIR=build/timing_scripts/sram_checks_fault \
+	  bash scripts/sram_checks.sh > build/sram_checks_fault.log 2>&1
+	grep -q "FAIL  tests/cases/sram_cell_delay_only.sdc: fakeram7_64x256 we_in library hold time 50.00 ps" \
+	  build/sram_checks_fault.log
 
 # Proof that the open line's eviction request flop equals the expression it replaced (tests/formal): the proof
 # must pass and its planted case (the fence mask inverted in the reference) must fail.
@@ -293,7 +303,8 @@ cell-shares-fault: mce_port-final
 SIGNOFF_STEPS = signoff-mce_port scan-shift-port scan-shift-fault cell-shares-port cell-shares-fault clock-report-port \
                 clock-report-fault clock-slew-fault liberty-compare liberty-compare-fault views feed-points \
                 signoff-mce_top check-floorplan-top check-floorplan-top-fault scan-shift-top cell-shares-top \
-                clock-report-top flat-timing flat-timing-fault clock-hold-report xcheck xcheck-fault vt-check-fault
+                clock-report-top flat-timing flat-timing-fault clock-hold-report xcheck xcheck-fault vt-check-fault \
+                sram-checks sram-checks-fault
 
 signoff:
 	@mkdir -p build/signoff; \

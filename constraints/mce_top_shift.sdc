@@ -39,9 +39,12 @@ set_max_transition 320 [current_design]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAMs have a typical view only.
+# The SRAMs have a typical view only, so their delays and their input setup and hold checks take 10%. A
+# -cell_delay derate leaves the library's checks at 50 ps.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
 
 # ---------------- scan interface ----------------
 
