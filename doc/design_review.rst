@@ -244,8 +244,9 @@ limit or an open point.
        cannot be accepted while the read holds the write readies low, and the
        slave hangs. The stated response timings also contradict each other.
      - serious
-     - The read is served first and returns the value before the write, and
-       the write completes after the read response, with both timings stated.
+     - The read and write channels are served apart. The read returns the
+       value from before the write, which takes effect one ``cfg_clk`` edge
+       later than it would alone, with the timings stated.
      - test=axi (simultaneous read and write)
    * - A line's pass serves port 1 only, and a link reset of port 3 then
        clears the last pending bit. The buffer is freed while beats 2 and 3

@@ -270,7 +270,8 @@ a clean sample and nine for the link reset handshake (Cobbler-MCE
 Specification, section 6.6). A core reset drops all lines and outstanding
 fences, and the registers return to their reset values, so the group masks
 must be written again. A link reset drops the traffic held for port i and the
-beats of port i that have not yet left its ingress FIFO, and leaves the other
+beats of port i that have not left its partition (its ingress FIFO and head
+register), and leaves the other
 ports running. No order between the resets is required, and the testbench
 applies them alone and together at their minimum lengths (test=reset_min).
 
@@ -282,8 +283,8 @@ synchronizer's first stage samples the pin high.
 Edge         Event
 ===========  ===============================================================
 R0 + 11      ``fence_req_ready`` rises
-R0 + 14      each link side leaves its flush over the next link edges, and
-to R0 + 16   ``rxI_ready`` can rise
+R0 + 13      each link side leaves its flush, and ``rxI_ready`` rises on a
+to R0 + 16   ``lnk_clk_I`` edge after core edge R0 + 13 and by R0 + 16
 R0 + 15      the first ``cfg_phase`` pulse ends and the slave's readies rise,
              so the first ``cfg_`` transfer completes a ``cfg_clk`` edge later
 ===========  ===============================================================

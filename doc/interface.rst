@@ -37,7 +37,9 @@ scan_in                    in    40    scan_clk    4.0 ns     [7:0] top chains, 
                                                               partition I
 scan_out                   out   40    scan_clk    4.0 ns     chain outputs, in the order of
                                                               ``scan_in``
-lnk_clk_I                  in    1                            link clock of port I, 1.0 GHz
+lnk_clk_I                  in    1                            link clock of port I, 1.0 GHz. The
+                                                              rules hold for periods of 0.8 to 1.25
+                                                              ns, and the rates are given at 1.0 ns
 lnk_rst_n_I                in    1     async                  link reset of port I, active low
 rxI_valid                  in    1     lnk_clk_I   350 ps     beat valid
 rxI_ready                  out   1     lnk_clk_I   350 ps     beat accepted on this edge if valid
@@ -84,7 +86,8 @@ cfg_phase                  out   1     core_clk    0.5 ns     high in a core cyc
 
 ``cfg_clk`` is ``core_clk`` divided by two inside the block and is not a port.
 The ``cfg_`` ports change and are sampled only on its rising edges, which
-``cfg_phase`` marks (section 4.3). All outputs except ``rxI_ready`` are
+``cfg_phase`` marks (section 4.3). During a core reset the slave's outputs can
+change on ``cfg_clk`` edges that ``cfg_phase`` does not mark. All outputs except ``rxI_ready`` are
 driven from flops. ``rxI_ready`` is decoded from the block's state only,
 never from ``rxI_valid``.
 Before scan insertion ``scan_out`` is tied to 0.
@@ -197,7 +200,10 @@ answered before it. A fence from a source holding nothing is answered on it,
 so ``fence_ack_valid`` rises on edge C + 3 and is high in the fourth cycle
 when the cycle that begins on edge C is counted as the first. A fence from a
 source in link reset is answered once the block holds nothing of that source
-beyond its partition, whose beats the link reset drops.
+beyond its partition, whose beats the link reset drops, on its earliest answer
+edge if the block holds nothing of that source beyond its partition then. A
+source holds nothing once each of its beats has been dropped, discarded, or
+loaded in its writes into the ``tx_`` output stage of each destination.
 
 4. Registers
 ============
@@ -232,41 +238,29 @@ from the core domain on the ``cfg_clk`` edge that answers the read.
 4.2 AXI4-Lite behaviour
 -----------------------
 
-The slave serves one transaction at a time. Its behaviour is given below.
+The slave serves one read and one write at a time, and neither waits for the
+other. Its behaviour is given below.
 
 * In the idle state ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are
   high.
 * The write address and the write data may arrive in either order or
-  together. Each channel's ready falls after its transfer and stays low until
-  the write response has been taken.
+  together. Each write channel's ready falls after its transfer and rises on
+  the edge on which ``cfg_bready`` takes the write response.
 * The write takes effect on the ``cfg_clk`` edge after the later of the two
-  transfers, and ``cfg_bvalid`` is high from that edge until the edge on
-  which ``cfg_bready`` is high.
+  transfers, or one edge later when a read address transfer comes on the edge
+  of that later transfer. ``cfg_bvalid`` is high from that edge until the
+  edge on which ``cfg_bready`` is high.
 * A byte lane whose ``cfg_wstrb`` bit is 0 is not written. A write with all
-  strobes 0 changes nothing and answers OKAY.
+  strobes 0 to a mapped offset changes nothing and answers OKAY.
 * On a read address transfer, ``cfg_rdata`` and ``cfg_rresp`` are presented
   with ``cfg_rvalid`` from the next ``cfg_clk`` edge until the edge on which
-  ``cfg_rready`` is high.
-* While a write is in progress (from its first transfer to its response),
-  ``cfg_arready`` is low. While a read is in progress, ``cfg_awready`` and
-  ``cfg_wready`` are low.
+  ``cfg_rready`` is high. ``cfg_arready`` falls after the read address
+  transfer and rises on the edge on which ``cfg_rready`` takes the read data.
+* A read returns the value after every write whose later transfer came before
+  its read address transfer, and from before every other write.
 * A read of an offset not in the map returns 0 with SLVERR. A write to such an
-  offset changes nothing and answers SLVERR. A write to ID or STATUS changes
-  nothing and answers OKAY.
-
-The readies are flops, so a read address and one or both write channels can
-be accepted on one edge when they arrive together at an idle slave. The read
-is then served first and returns the value from before the write. Counting
-from that edge (edge 0) and calling r the edge on which ``cfg_rready`` takes
-the read response, the timing is as follows.
-
-* ``cfg_rvalid`` is high from edge 1 until edge r.
-* When both write channels were accepted on edge 0, the write takes effect on
-  edge r + 1, and ``cfg_bvalid`` is high from edge r + 1.
-* When only one write channel was accepted on edge 0, the other channel's
-  ready rises on edge r. That channel can transfer on edge r + 1 at the
-  earliest, and the write then follows the rules above for its later
-  transfer.
+  offset changes nothing and answers SLVERR, whatever its strobes. A write to
+  ID or STATUS changes nothing and answers OKAY.
 
 4.3 cfg_phase
 -------------
@@ -311,8 +305,9 @@ The block guarantees the following for each destination d.
   have been loaded for ``txd_``.
 
 A destination that holds ``txd_ready`` low keeps its lines waiting. Lines for
-other destinations keep leaving until the block's drain buffers are full, and
-then the ingress of all ports stalls.
+other destinations keep leaving until the four drain buffers of a bank hold
+lines that wait for it. That bank then opens no new line, and the ingress of
+each port stalls at its next beat for that bank.
 
 6. Reset behaviour at the ports
 ===============================
@@ -333,19 +328,22 @@ core_rst_n low         ``fence_req_ready`` and ``fence_ack_valid`` low. Each
                        reset handshake. ``cfg_phase`` low, so no ``cfg_``
                        transfer can take place. Outstanding fences are never
                        answered.
-core_rst_n released    ``fence_req_ready`` rises on the eleventh core edge
-                       after the reset synchronizer's first stage samples
-                       the pin high. The first ``cfg_phase`` pulse ends on
-                       the fifteenth such edge, and the slave's readies rise
-                       on it, so the first ``cfg_`` transfer completes one
-                       ``cfg_clk`` edge later. Each ``rxI_ready`` rises when its link handshake
-                       completes, and lines are sent to port I from the first
-                       line that starts after that.
+core_rst_n released    Core edges are counted from R0, the edge on which the
+                       reset synchronizer's first stage samples the pin high.
+                       ``fence_req_ready`` rises on edge R0 + 11. The first
+                       ``cfg_phase`` pulse ends on edge R0 + 15, and the
+                       slave's readies rise on it, so the first ``cfg_``
+                       transfer completes one ``cfg_clk`` edge later. Each
+                       ``rxI_ready`` rises on a ``lnk_clk_I`` edge after
+                       core edge R0 + 13 and by R0 + 16, when its link
+                       handshake completes, and lines are sent to port I
+                       from the first line that starts after that.
 lnk_rst_n_I low        ``rxI_ready`` and ``txI_valid`` fall within four
                        ``lnk_clk_I`` edges. A write in progress on ``txI_``
                        ends without ``txI_eop``. Beats of port I that have not
-                       left its ingress FIFO are dropped, and so is each
-                       line and write queued for port I.
+                       left its partition (its ingress FIFO and head
+                       register) are dropped, and so is each line and write
+                       queued for port I.
 lnk_rst_n_I released   ``rxI_ready`` can rise three to four ``lnk_clk_I``
                        edges after the pin rises. The first beat on ``txI_``
                        after the reset carries ``txI_sop``. Lines that start
@@ -400,9 +398,9 @@ The same offset in two groups             Two lines, merged and sent apart, each
 A line whose pattern needs the fallback   The line leaves as one write per non-empty
 split                                     quadword (section 3.2).
 A beat with all enables 0                 Accepted, no effect.
-A register read and write accepted on     The read is served first and returns the
-one edge                                  value from before the write, which completes
-                                          after the read response (section 4.2).
+A register read and write accepted on     The read returns the value from before the
+one edge                                  write, which takes effect one ``cfg_clk``
+                                          edge later than it would alone (section 4.2).
 Write address and write data in either    The write takes effect after both arrive.
 order
 ========================================  ==============================================

@@ -820,8 +820,8 @@ R0 + 12      the partitions' core sides leave their core reset and stay in
              ``core_flush``
 R0 + 13      c6, fourth cfg reset edge, ``cfg_rst`` falls
 R0 + 14      ``cfg_phase`` rises
-R0 + 14      the link requests fall and ``lnk_flush`` clears, so ``rx_ready``
-to R0 + 16   can rise (link edges)
+R0 + 13      the link requests fall and ``lnk_flush`` clears, so ``rx_ready``
+to R0 + 16   rises on a link edge after core edge R0 + 13 and by R0 + 16
 R0 + 15      c7, the cfg domain runs. The first ``cfg_phase`` pulse ends,
              and the slave's readies rise.
 R0 + 16      ``core_flush`` falls after the crossing of ``lnk_flush``, and
@@ -849,8 +849,9 @@ core        Clears both banks (valid bits, open line, WB, H), each skid
             the engine are lost.
 cfg         The cfg domain has no reset pin. ``cfg_rst`` follows the core
             reset only, so a reset of the cfg domain alone cannot occur.
-link i      Drops the beats in partition i's FIFO, and each line and write
-            held in its formatter and queues. A write that is in progress on
+link i      Drops the beats of port i that have not left its partition (its
+            ingress FIFO and head register), and each line and write held in
+            its formatter and queues. A write that is in progress on
             ``tx_`` is cut. Beats of source i already in the top (skid
             buffer, crossbar and banks) are merged and delivered. Lines are
             not sent to port i from the start of the reset to the first line
