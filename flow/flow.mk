@@ -29,9 +29,11 @@ FLOW_LEVELS = mce_port mce_top
 # The top's global route converged after 59 extra passes on 10 threads and missed by 20 overflow on 3, so the
 # top's steps keep one thread count.
 FLOW_CORES_mce_top ?= 10
-# The partition's steps through routing ran on 7 threads; its ECO runs on 4 beside the top's routing.
+# The partition's steps through routing run on 7 threads. Its ECO reroutes every signal net, its longest step on 4
+# threads beside the top's routing, and runs on 8 since no top is routed beside it.
 FLOW_CORES_mce_port ?= 7
 MCE_ECO_CORES       ?= 4
+MCE_ECO_CORES_mce_port ?= 8
 # The top's detailed route took four hours on 10 threads in the first pass, nearly all of it in the router's
 # first passes, and runs with nothing else of size beside it: 12 threads, leaving three for sessions beside it.
 MCE_ROUTE_CORES_mce_top ?= 12
