@@ -19,6 +19,7 @@ module mce_bank #(
   output logic                       bank_hold,
 
   input  logic [15:0]                age_period,
+  input  logic                       age_restart,
   input  logic [7:0]                 fence_evict,
   output logic [7:0]                 bank_busy_src,
 
@@ -242,6 +243,7 @@ module mce_bank #(
     .rst          (rst),
     .scan_en      (scan_en),
     .age_period   (age_period),
+    .age_restart  (age_restart),
     .fence_mask   (fence_mask),
     .fence_evict  (fence_evict),
     .tick         (tick),

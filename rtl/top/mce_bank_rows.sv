@@ -8,6 +8,7 @@ module mce_bank_rows (
   input  logic        scan_en,
 
   input  logic [15:0] age_period,
+  input  logic        age_restart,
   input  logic [7:0]  fence_mask,
   input  logic [7:0]  fence_evict,
   output logic        tick,
@@ -50,9 +51,27 @@ module mce_bank_rows (
   logic [63:0]      candidate_first;
   logic [5:0]       first_candidate;
   logic [63:0]      pick_select;
+  logic             restart_seen;
+  logic             restart;
   logic [15:0]      tick_count;
   logic [1:0]       set_age_ticked;
   logic             set_expired_ticked;
+
+  // age period restart
+  // age_restart is decoded from cfg_clk flops, so it is high in both core
+  // cycles of its cfg_clk cycle. Only the second is taken, and restart is
+  // high for one core cycle from the edge that loads the new period. keep
+  // holds a copy in each bank, as for the tick counter.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_seen <= 1'b0;
+      restart      <= 1'b0;
+    end else begin
+      restart_seen <= age_restart & ~restart_seen;
+      restart      <= age_restart & restart_seen;
+    end
+  end
 
   // age tick
   // keep holds one tick counter in each bank, as for the fence request.
@@ -61,7 +80,7 @@ module mce_bank_rows (
     if (rst) begin
       tick_count <= 16'd0;
       tick       <= 1'b0;
-    end else if (age_period == 16'd0) begin
+    end else if (restart || age_period == 16'd0) begin
       tick_count <= 16'd0;
       tick       <= 1'b0;
     end else if (tick_count >= age_period - 16'd1) begin

@@ -36,7 +36,8 @@ module mce_regs (
   input  logic [7:0]      status_buffers,
 
   output logic [63:0][7:0] group_mask,
-  output logic [15:0]      age_period
+  output logic [15:0]      age_period,
+  output logic             age_restart
 );
 
   localparam logic [31:0] BLOCK_ID       = 32'h4D43_4501;
@@ -206,6 +207,11 @@ module mce_regs (
 
     assign age_period[8*lane +: 8] = age_q;
   end
+
+  // age restart
+  // Left unregistered, so that the banks see it on the edge that loads the
+  // period. It is high for the whole cfg_clk cycle before that edge.
+  assign age_restart = write_now & write_age & (write_strobe[0] | write_strobe[1]);
 
   // read channel
   assign ar_accept    = cfg_arvalid & cfg_arready;

@@ -273,6 +273,7 @@ module mce_top
   // registers
   logic [63:0][7:0]       group_mask;
   logic [15:0]            age_period;
+  logic                   age_restart;
 
   // clock and reset roots
   mce_clock_reset u_clock_reset (
@@ -712,6 +713,7 @@ module mce_top
     .b1_group      (b1_group[0]),
     .bank_hold     (bank_hold[0]),
     .age_period    (age_period),
+    .age_restart   (age_restart),
     .fence_evict   (fence_evict),
     .bank_busy_src (bank_busy_src[0]),
     .dbuf_new      (dbuf_new[0]),
@@ -744,6 +746,7 @@ module mce_top
     .b1_group      (b1_group[1]),
     .bank_hold     (bank_hold[1]),
     .age_period    (age_period),
+    .age_restart   (age_restart),
     .fence_evict   (fence_evict),
     .bank_busy_src (bank_busy_src[1]),
     .dbuf_new      (dbuf_new[1]),
@@ -843,7 +846,8 @@ module mce_top
     .status_fence      (fence_hold),
     .status_buffers    (buffer_occupied),
     .group_mask        (group_mask),
-    .age_period        (age_period)
+    .age_period        (age_period),
+    .age_restart       (age_restart)
   );
 
 endmodule

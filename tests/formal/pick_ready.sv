@@ -14,6 +14,7 @@ module pick_ready_harness (
   input  logic        rst,
   input  logic        scan_en,
   input  logic [15:0] age_period,
+  input  logic        age_restart,
   input  logic [7:0]  fence_evict,
   input  logic        set_row,
   input  logic [5:0]  set_index,
@@ -33,7 +34,7 @@ module pick_ready_harness (
 
   mce_bank_rows dut (
     .clk (clk), .rst (rst), .scan_en (scan_en),
-    .age_period (age_period), .fence_mask (fence_mask), .fence_evict (fence_evict), .tick (),
+    .age_period (age_period), .age_restart (age_restart), .fence_mask (fence_mask), .fence_evict (fence_evict), .tick (),
     .set_row (set_row), .set_index (set_index), .set_srcmask (set_srcmask), .set_age (set_age),
     .set_expired (set_expired),
     .clear_fill (clear_fill), .fill_index (fill_index), .fill_age (), .fill_expired (),
