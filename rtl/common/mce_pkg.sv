@@ -49,10 +49,12 @@ package mce_pkg;
   localparam int HEADER_WIDTH        = DWORD_ADDR_WIDTH + LENGTH_WIDTH + 2 * DWORD_BE_WIDTH + GROUP_WIDTH;
 
   // egress queues and formatter line buffers, one line credit per buffer
-  localparam int HEADER_QUEUE_DEPTH  = 8;
+  // Eleven headers carry lines of two writes at the bus rate over the 18-cycle
+  // credit loop.
+  localparam int HEADER_QUEUE_DEPTH  = 11;
   localparam int DATA_QUEUE_DEPTH    = 24;
   localparam int LINE_CREDITS        = 4;
-  localparam int CREDIT_HEADER_WIDTH = 4;
+  localparam int CREDIT_HEADER_WIDTH = 5;
   localparam int CREDIT_DATA_WIDTH   = 6;
   localparam int CREDIT_LINE_WIDTH   = 3;
 

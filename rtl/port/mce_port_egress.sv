@@ -35,14 +35,14 @@ module mce_port_egress
   logic write_start;
 
   assign load      = ~tx_valid | tx_ready;
-  assign available = ~header_empty & ~data_empty;
+  assign available = ~data_empty & (~header_empty | ~write_start);
   assign take      = load & available;
   assign data_eop  = data_entry[DATA_WIDTH];
 
-  // A header leaves its queue with the last beat of its write, so every beat of the
-  // write carries the same header fields.
+  // A header leaves its queue with the first beat of its write, and the tx register
+  // holds its fields for the later beats.
   assign data_pop   = take;
-  assign header_pop = take & data_eop;
+  assign header_pop = take & write_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,6 +65,8 @@ module mce_port_egress
       tx_data <= data_entry[DATA_WIDTH-1:0];
       tx_eop  <= data_eop & available;
       tx_sop  <= write_start & available;
+    end
+    if (load & write_start) begin
       {tx_group, tx_last_be, tx_first_be, tx_length, tx_addr} <= header_entry;
     end
   end

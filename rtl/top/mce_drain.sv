@@ -25,7 +25,7 @@ module mce_drain
   input  logic [1:0][127:0]                    dbuf_rd_data,
   input  logic [1:0][15:0]                     dbuf_rd_be,
 
-  input  logic [7:0][3:0]                      credit_header,
+  input  logic [7:0][4:0]                      credit_header,
   input  logic [7:0][5:0]                      credit_data,
   input  logic [7:0][CREDIT_LINE_WIDTH-1:0]    credit_line,
   input  logic [7:0]                           link_reset,

@@ -221,11 +221,11 @@ module mce_top
   logic [7:0]             ingress_ready;
 
   // partition returns
-  logic [7:0][3:0]                   credit_header;
+  logic [7:0][4:0]                   credit_header;
   logic [7:0][5:0]                   credit_data;
   logic [7:0][CREDIT_LINE_WIDTH-1:0] credit_line;
   logic [7:0]                        link_reset;
-  logic [7:0][3:0]                   credit_header_q;
+  logic [7:0][4:0]                   credit_header_q;
   logic [7:0][5:0]                   credit_data_q;
   logic [7:0][CREDIT_LINE_WIDTH-1:0] credit_line_q;
   logic [7:0]                        link_reset_q;
