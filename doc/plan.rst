@@ -31,7 +31,7 @@ The main figures of the design are listed below.
 Figure                                Value
 ====================================  =========================================
 Levels                                ``mce_top`` and eight ``mce_port``
-Cells, synthesized                    21,795 per port, 85,750 of the top's
+Cells, synthesized                    22,372 per port, 85,750 of the top's
                                       own
 Cells, planned                        20,000 per port, 80,000 of the top's
                                       own (set by the first synthesis)
@@ -62,7 +62,7 @@ ingress            mce_port  asynchronous ingress FIFO written on the ``rx_``
                              edge, head register, fence limit
 formatter          mce_port  four-line input buffer, line split, header and
                              data queue writes
-egress queues      mce_port  asynchronous header queue (8) and data queue (24)
+egress queues      mce_port  asynchronous header queue (11) and data queue (24)
                              toward ``lnk_clk``, tx output register
 mce_crossbar       mce_top   two-entry skid buffer per port, grants up to two
                              skid heads a cycle per bank, loads the B1 registers
@@ -293,10 +293,12 @@ order keeps two versions of one line in order and stops younger lines from
 taking credit that an older line is waiting for.
 
 The pass is decided on an edge P. The drain spends the credits and clears the
-served pending bits on that edge, and the four beats of the line enter the
-bus register on edges P + 1 to P + 4. The next pass is decided on P + 4 while
-the last beat is sent, so lines leave back to back. Destinations without
-credit stay pending and are served by a later pass.
+served pending bits on P + 1, and the credit checks see the spend on P + 2,
+so the next pass can be decided on P + 3. On an idle bus the four beats of the
+line enter the bus register on edges P + 2 to P + 5. A pass decided while a
+line is on the bus starts in the cycle that reads that line's beat 3, so lines
+leave back to back. Destinations without credit stay pending and are served
+by a later pass.
 
 A buffer is freed with ``dbuf_free`` once its pending mask is empty and no
 current or chosen pass reads it. After a pass, ``dbuf_free`` rises one edge
@@ -366,16 +368,18 @@ formatter credit (section 11.3).
 2.10 Egress queues
 ------------------
 
-The header queue holds 8 entries of 64 bits (``addr[46:2]``, length,
-``first_be``, ``last_be``, group). The data queue holds 24 entries, each one
-``tx_`` beat. Both are asynchronous with Gray pointers as in section 2.1,
-written on ``core_clk`` and read on ``lnk_clk``. The link side loads the tx
-output register from the queue heads. A write starts when its header and first
-beat are visible, and the header entry is freed when the write's first beat is
-loaded. A data entry is freed when it is loaded. The tx output register drives
-``tx_`` from flops and advances on ``tx_valid`` and ``tx_ready``. The read
-pointers are synchronized back to ``core_clk`` and leave the partition as
-``credit_header`` (mod 16) and ``credit_data`` (mod 48) in binary.
+The header queue holds 11 entries of 64 bits (``addr[46:2]``, length,
+``first_be``, ``last_be``, group), a depth set by the credit loop (section
+11.2). The data queue holds 24 entries, each one ``tx_`` beat. Both are
+asynchronous with Gray pointers as in section 2.1, written on ``core_clk`` and
+read on ``lnk_clk``. The link side loads the tx output register from the queue
+heads. A write starts when its header and first beat are visible, and the
+header entry is freed when the write's first beat is loaded. The register keeps
+the header fields for the write's later beats. A data entry is freed when it
+is loaded. The tx output register drives ``tx_`` from flops and advances on
+``tx_valid`` and ``tx_ready``. The read pointers are synchronized back to
+``core_clk`` and leave the partition as ``credit_header`` (mod 22) and
+``credit_data`` (mod 48) in binary.
 
 2.11 Credits
 ------------
@@ -387,7 +391,7 @@ shown below.
 ==========  ==============  =============================================
 Credit      Sent counter    Free amount
 ==========  ==============  =============================================
-header      mod 16          8 - (hdr_sent - credit_header) mod 16
+header      mod 22          11 - (hdr_sent - credit_header) mod 22
 data        mod 48          24 - (data_sent - credit_data) mod 48
 formatter   mod 8           4 - (line_sent - credit_line) mod 8
 ==========  ==============  =============================================
@@ -1101,7 +1105,7 @@ bus_valid                                 in      this partition is a destinatio
 bus_data[127:0], bus_be[15:0]             in      broadcast beat data and enables
 bus_beat[1:0], bus_addr[46:6]             in      beat number and line address
 bus_group[5:0]                            in      line group
-credit_header[3:0]                        out     header read pointer, mod 16
+credit_header[4:0]                        out     header read pointer, mod 22
 credit_data[5:0]                          out     data read pointer, mod 48
 credit_line[2:0]                          out     released line buffers, mod 8
 fence_hold                                in      level, its rise latches the limit
@@ -1166,62 +1170,68 @@ faster than ``core_clk`` the sustained rate is that of ``core_clk``.
 -----------------------
 
 The data credit of a line's first beat is counted below in core cycles from
-the pass edge, for a full line (one write of four beats). The link edges lie
-at phase q after the core edges.
+the pass edge, for a full line (one write of four beats) on an idle bus. The
+link edges lie at phase q after the core edges.
 
 ==========  ==================================================================
 Edge        Event
 ==========  ==================================================================
-0           pass decided, credits spent
-1           beat 0 in the bus register
-2           beat 0 in the partition's bus input register
-3           beat 0 in a formatter line buffer
-5           beat 3 in the input register, the line's enables complete
-7           split result registered (two-cycle split)
-8           beat 0 and the header written into the queues
-8 + q       link synchronizer first stage
-9 + q       second stage, entry visible
-10 + q      tx output register loads beat 0, entry free
-11          core synchronizer first stage
-12          second stage
-13          ``credit_data`` register
-14          drain's arrival register
-15          the credit can be spent again
+0           pass decided
+1           credits spent, read of beat 0 registered
+2           beat 0 in the bus register
+3           beat 0 in the partition's bus input register
+4           beat 0 in a formatter line buffer
+6           beat 3 in the input register, the line's enables complete
+8           split result registered (two-cycle split)
+9           beat 0 and the header in the queue write register
+10          beat 0 and the header written into the queues
+10 + q      link synchronizer first stage
+11 + q      second stage, entries visible
+12 + q      tx output register loads beat 0, both entries free
+13          core synchronizer first stage
+14          second stage
+15          ``credit_data`` and ``credit_header`` registers
+16          drain's arrival register
+17          credit check registered
+18          the credit can be spent again
 ==========  ==================================================================
 
-The loop is 15 cycles, or 16 when one crossing resolves late. All four credits
-of a line are spent on edge 0 but return on edges 15 to 18, so one line every
-four cycles needs L + 3 data entries for a loop of L, that is 18 to 19. The
-24-beat data queue leaves five beats of margin. A 16-beat queue would carry
-16 / (L + 3), or 84 to 89% of the bus rate.
+The loop is 18 cycles, or 19 when one crossing resolves late. The spend one
+edge after the pass, the formatter's queue write register and the registered
+credit check keep the drain's selection, the bus and the formatter's beat path
+within one cycle at 1.0 GHz. All four data credits of a line return on edges
+18 to 21, so one line every four cycles needs L + 3 data entries for a loop of
+L, that is 21 to 22. The 24-beat data queue leaves two beats of margin. A
+16-beat queue would carry 16 / (L + 3), or 73 to 76% of the bus rate.
 
-The header of a full line returns with its first beat, so full lines need four
-header entries, and the 8-entry queue holds one worst-case line of eight
-writes. Lines of several writes at the bus rate need more headers than eight.
-Counting the loop cycle by cycle for other line shapes gives the rates below,
-as a share of one line every four cycles.
+A header returns with the credit of its write's first beat, so the header of a
+write that starts on output beat j of the line returns after L + j cycles.
+Full lines need five header entries at the bus rate, and lines of two writes
+need 11, which sets the queue's depth. The queue also holds one worst-case
+line of eight writes. Counting the loop cycle by cycle for other line shapes
+gives the rates below, as a share of one line every four cycles.
 
 ===========================  ======  =====  ==================
 Line shape                   Writes  Beats  Rate
 ===========================  ======  =====  ==================
 full line                    1       4      100%
-two writes of two beats      2       4      89 to 94%
-two writes of three and one  2       4      84 to 89%
-four one-beat writes         4       4      42 to 45%
-eight one-beat writes        8       8      17 to 18% (link
-                                            limit 50%)
+two writes of two beats      2       4      100%
+two writes of three and one  2       4      100%
+four one-beat writes         4       4      42.1 to 44.4%
+eight one-beat writes        8       8      17.4 to 18.2%
+                                            (link limit 50%)
 ===========================  ======  =====  ==================
 
 11.3 Formatter line buffers
 ---------------------------
 
-The formatter credit of a line is spent on the pass edge and released when the
-line's last data beat is written, on edge 11 for a full line. ``credit_line``
-changes on that edge, the drain registers it on edge 12, and it can be spent
-again on edge 13. When a line is decided on edge 16, the lines decided on
-edges 4, 8 and 12 still hold their buffers, so a line every four cycles needs
-four line buffers. Two buffers would carry two
-lines per 13 cycles (62% of the bus rate) and three would carry 92%. The
+The formatter credit of a line is spent with the pass and released when the
+line's last data beat enters the queue write register, on edge 12 for a full
+line. ``credit_line`` changes on that edge, the drain registers it on edge 13,
+and it can be spent again by a pass decided on edge 15. When a line is decided
+on edge 16, the lines decided on edges 4, 8 and 12 still hold their buffers,
+so a line every four cycles needs four line buffers. Two buffers would carry
+two lines per 15 cycles (53% of the bus rate) and three would carry 80%. The
 formatter has four line buffers of 576 bits of data and enables each, and
 ``credit_line`` counts modulo 8. A line of eight output beats keeps the
 formatter busy for eight cycles, and the buffers absorb it without overrun.
