@@ -37,7 +37,6 @@ module mce_async_fifo_read #(
 
   // write pointer synchronizer
   logic [PTR_WIDTH-1:0] write_gray_sync;
-  logic [PTR_WIDTH-1:0] write_gray_seen;
 
   mce_sync #(
     .WIDTH  (PTR_WIDTH),
@@ -48,8 +47,9 @@ module mce_async_fifo_read #(
     .q   (write_gray_sync)
   );
 
-  assign write_gray_seen = rst ? encode('0) : write_gray_sync;
-  assign write_pointer   = decode(write_gray_seen);
+  // The write pointer is not held at 0 in reset, so the reader can count the
+  // entries written while its own side is still flushed.
+  assign write_pointer = decode(write_gray_sync);
 
   // read pointer
   logic [PTR_WIDTH-1:0] pointer_next;

@@ -50,6 +50,7 @@ module mce_port
   output logic [CREDIT_DATA_WIDTH-1:0]   credit_data,
   output logic [CREDIT_LINE_WIDTH-1:0]   credit_line,
   input  logic                           fence_hold,
+  input  logic                           fence_wait,
   output logic                           fence_reply,
   output logic                           link_reset
 );
@@ -112,6 +113,7 @@ module mce_port
     .ingress_addr  (ingress_addr),
     .ingress_group (ingress_group),
     .fence_hold    (fence_hold),
+    .fence_wait    (fence_wait),
     .fence_reply   (fence_reply)
   );
 

@@ -30,6 +30,7 @@ module mce_port_ingress
   output logic [GROUP_WIDTH-1:0]        ingress_group,
 
   input  logic                          fence_hold,
+  input  logic                          fence_wait,
   output logic                          fence_reply
 );
 
@@ -114,11 +115,19 @@ module mce_port_ingress
   logic [PTR_WIDTH-1:0] pop_pointer_next;
   logic [PTR_WIDTH-1:0] limit;
   logic [PTR_WIDTH-1:0] limit_next;
+  logic [PTR_WIDTH-1:0] wait_limit;
   logic                 limit_active;
+  logic                 wait_seen;
+  logic                 fence_any;
+  logic                 handover;
+  logic                 pointer_zero;
   logic                 match_hold;
   logic                 match_pop;
   logic                 at_limit;
 
+  assign fence_any        = fence_hold | fence_wait;
+  assign handover         = fence_wait & ~fence_hold;
+  assign pointer_zero     = (write_pointer_seen == '0);
   assign pop_pointer_next = (pop_pointer == PTR_WIDTH'(SPAN - 1)) ? '0 : pop_pointer + 1'b1;
   assign limit_next       = limit_active ? limit : write_pointer_seen;
   assign match_hold       = (pop_pointer == limit_next);
@@ -130,20 +139,39 @@ module mce_port_ingress
       head_valid    <= 1'b0;
       ingress_valid <= 1'b0;
       pop_pointer   <= '0;
-      limit         <= '0;
-      limit_active  <= 1'b0;
-      fence_reply   <= fence_hold;
     end else begin
       head_valid    <= head_valid_next;
-      ingress_valid <= head_valid_next & ~(fence_hold & at_limit) & ~core_rst_next;
-      limit_active  <= fence_hold;
-      fence_reply   <= fence_hold & at_limit;
+      ingress_valid <= head_valid_next & ~(fence_any & at_limit) & ~core_rst_next;
       if (pop) begin
         pop_pointer <= pop_pointer_next;
       end
-      if (fence_hold & ~limit_active) begin
-        limit <= write_pointer_seen;
-      end
+    end
+  end
+
+  // Each limit is the write pointer synchronized on the accept edge of its fence.
+  // A fence that waits behind the held one takes its limit when fence_wait rises
+  // and keeps it through the hand-over, in which fence_hold is low for one cycle.
+  always_ff @(posedge core_clk) begin
+    limit_active <= fence_any;
+    wait_seen    <= fence_wait;
+    fence_reply  <= fence_hold & at_limit;
+
+    if (handover) begin
+      limit <= wait_seen ? wait_limit : write_pointer_seen;
+    end else if (fence_hold & ~limit_active) begin
+      limit <= write_pointer_seen;
+    end
+
+    if (fence_wait & ~wait_seen) begin
+      wait_limit <= write_pointer_seen;
+    end
+
+    // A flush drops the entries below a limit and restarts the write pointer at 0.
+    // A limit taken before the restart is cleared on an edge that sees the pointer
+    // at 0, which the link side holds for longer than the flush takes to arrive.
+    if (core_rst & pointer_zero) begin
+      limit      <= '0;
+      wait_limit <= '0;
     end
   end
 

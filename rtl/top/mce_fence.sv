@@ -15,6 +15,7 @@ module mce_fence (
   output logic [2:0] fence_ack_source,
 
   output logic [7:0] fence_hold,
+  output logic [7:0] fence_wait,
   output logic [7:0] fence_evict,
 
   input  logic [7:0] fence_reply,
@@ -172,6 +173,18 @@ module mce_fence (
   end
 
   assign fence_evict = fence_hold;
+
+  // waiting request
+  // fence_wait rises on the edge after the accept edge of a request that waits
+  // behind the held fence of its source, as fence_hold does for any other, and
+  // falls when the request enters the table.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_wait <= 8'd0;
+    end else begin
+      fence_wait <= capture_onehot & fence_hold;
+    end
+  end
 
   // answer register
   always_ff @(posedge clk) begin

@@ -233,6 +233,7 @@ module mce_top
 
   // fence
   logic [7:0]             fence_hold;
+  logic [7:0]             fence_wait;
   logic [7:0]             fence_evict;
   logic [7:0]             xbar_busy_src;
   logic [1:0][7:0]        bank_busy_src;
@@ -330,6 +331,7 @@ module mce_top
     .credit_data   (credit_data[0]),
     .credit_line   (credit_line[0]),
     .fence_hold    (fence_hold[0]),
+    .fence_wait    (fence_wait[0]),
     .fence_reply   (fence_reply[0]),
     .link_reset    (link_reset[0])
   );
@@ -376,6 +378,7 @@ module mce_top
     .credit_data   (credit_data[1]),
     .credit_line   (credit_line[1]),
     .fence_hold    (fence_hold[1]),
+    .fence_wait    (fence_wait[1]),
     .fence_reply   (fence_reply[1]),
     .link_reset    (link_reset[1])
   );
@@ -422,6 +425,7 @@ module mce_top
     .credit_data   (credit_data[2]),
     .credit_line   (credit_line[2]),
     .fence_hold    (fence_hold[2]),
+    .fence_wait    (fence_wait[2]),
     .fence_reply   (fence_reply[2]),
     .link_reset    (link_reset[2])
   );
@@ -468,6 +472,7 @@ module mce_top
     .credit_data   (credit_data[3]),
     .credit_line   (credit_line[3]),
     .fence_hold    (fence_hold[3]),
+    .fence_wait    (fence_wait[3]),
     .fence_reply   (fence_reply[3]),
     .link_reset    (link_reset[3])
   );
@@ -514,6 +519,7 @@ module mce_top
     .credit_data   (credit_data[4]),
     .credit_line   (credit_line[4]),
     .fence_hold    (fence_hold[4]),
+    .fence_wait    (fence_wait[4]),
     .fence_reply   (fence_reply[4]),
     .link_reset    (link_reset[4])
   );
@@ -560,6 +566,7 @@ module mce_top
     .credit_data   (credit_data[5]),
     .credit_line   (credit_line[5]),
     .fence_hold    (fence_hold[5]),
+    .fence_wait    (fence_wait[5]),
     .fence_reply   (fence_reply[5]),
     .link_reset    (link_reset[5])
   );
@@ -606,6 +613,7 @@ module mce_top
     .credit_data   (credit_data[6]),
     .credit_line   (credit_line[6]),
     .fence_hold    (fence_hold[6]),
+    .fence_wait    (fence_wait[6]),
     .fence_reply   (fence_reply[6]),
     .link_reset    (link_reset[6])
   );
@@ -652,6 +660,7 @@ module mce_top
     .credit_data   (credit_data[7]),
     .credit_line   (credit_line[7]),
     .fence_hold    (fence_hold[7]),
+    .fence_wait    (fence_wait[7]),
     .fence_reply   (fence_reply[7]),
     .link_reset    (link_reset[7])
   );
@@ -809,6 +818,7 @@ module mce_top
     .fence_ack_valid  (fence_ack_valid),
     .fence_ack_source (fence_ack_source),
     .fence_hold       (fence_hold),
+    .fence_wait       (fence_wait),
     .fence_evict      (fence_evict),
     .fence_reply      (fence_reply),
     .xbar_busy_src    (xbar_busy_src),
