@@ -61,14 +61,14 @@ set bus_inputs      [get_ports {bus_valid bus_data* bus_be* bus_beat* bus_addr* 
 # Budgets from the specification's partition port budgets: the top's share of each path plus half its slack.
 set_input_delay  {*}$core_clock -max 500 [get_ports ingress_ready]
 set_input_delay  {*}$core_clock -max 550 $bus_inputs
-set_input_delay  {*}$core_clock -max 550 [get_ports fence_hold]
+set_input_delay  {*}$core_clock -max 550 [get_ports {fence_hold fence_wait}]
 # core_rst_n reaches the core registers and, as a crossing, the link request synchronizer, whose bound of one
 # core period ignores clock latency but still counts the input delay's reference arrival: the core flops' mean
 # clock arrival, about 330 ps at SS once the core tree is delayed to land with the link tree in shift. The 650 ps
 # that the specification's rule gives (the top's estimated 370 ps plus half the slack) would leave the path to
 # the synchronizer less than nothing; 500 ps leaves it about 170 ps, so the budget stays at 500 ps.
 set_input_delay  {*}$core_clock -max 500 [get_ports core_rst_n]
-set_input_delay  {*}$core_clock -min 20  [get_ports {ingress_ready bus_* fence_hold core_rst_n}]
+set_input_delay  {*}$core_clock -min 20  [get_ports {ingress_ready bus_* fence_hold fence_wait core_rst_n}]
 
 set_output_delay {*}$core_clock -max 500 $ingress_outputs
 set_output_delay {*}$core_clock -max 500 $credit_outputs

@@ -40,7 +40,7 @@ set_output_delay {*}$scan_clock -min 20   [get_ports scan_out*]
 
 # ---------------- functional ports ----------------
 
-set data_inputs  [get_ports {rx_valid rx_data* rx_be* rx_addr* rx_group* tx_ready ingress_ready bus_* fence_hold core_rst_n}]
+set data_inputs  [get_ports {rx_valid rx_data* rx_be* rx_addr* rx_group* tx_ready ingress_ready bus_* fence_hold fence_wait core_rst_n}]
 set data_outputs [get_ports {rx_ready tx_valid tx_data* tx_addr* tx_length* tx_first_be* tx_last_be* tx_group*
                               tx_sop tx_eop ingress_valid ingress_data* ingress_be* ingress_addr* ingress_group*
                               credit_* fence_reply link_reset}]

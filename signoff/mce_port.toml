@@ -125,6 +125,11 @@ modes     = ["func"]
 input_ns  = [0.02, 0.55]
 
 [[timing.port]]
+name      = "fence_wait"
+modes     = ["func"]
+input_ns  = [0.02, 0.55]
+
+[[timing.port]]
 name      = "fence_reply"
 modes     = ["func"]
 output_ns = [0.02, 0.55]

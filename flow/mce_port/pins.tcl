@@ -24,7 +24,7 @@ mce_place_pin_row $tx_pins   north [expr {0.53 * $width}] [expr {0.98 * $width}]
 # The ingress head leaves under the receive pins and the broadcast bus enters under the transmit pins, so both
 # cross the partition straight. The core clock sits in the middle, where the spine's trunk taps it.
 set ingress_pins [mce_ports {ingress_valid ingress_ready ingress_group* ingress_addr* ingress_be* ingress_data*}]
-set control_pins [mce_ports {core_rst_n fence_hold fence_reply link_reset core_clk credit_header* credit_data* credit_line*}]
+set control_pins [mce_ports {core_rst_n fence_hold fence_wait fence_reply link_reset core_clk credit_header* credit_data* credit_line*}]
 set bus_pins     [mce_ports {bus_valid bus_beat* bus_group* bus_addr* bus_be* bus_data*}]
 set test_pins    [mce_ports {test_mode scan_en scan_in* scan_out*}]
 
