@@ -151,6 +151,8 @@
       "+test=holes",
       "+test=sequences",
       "+test=fence",
+      "+test=fence_order",
+      "+test=fence_status",
       "+test=credit",
       "+test=groups",
       "+test=axi",

@@ -80,8 +80,9 @@ package mce_ref_pkg;
   } fence_span_t;
 
   typedef struct {
-    int      source;
-    realtime t;
+    int         source;
+    realtime    t;
+    logic [7:0] value;
   } writer_t;
 
   localparam realtime NEVER = 1.0e18;
@@ -490,7 +491,7 @@ package mce_ref_pkg;
           end
         end
         record.candidates[x].push_back('{value: value, source: port, t: now});
-        record.writers[x].push_back('{source: port, t: now});
+        record.writers[x].push_back('{source: port, t: now, value: value});
         record.ever_values[x][value] = 1;
         record.ever[x] = 1;
       end
@@ -558,34 +559,28 @@ package mce_ref_pkg;
       fence_log[source].push_back('{t_request: t_accept_edge, t_ack: NEVER});
     endfunction
 
-    // A request that waited behind a fence of its source latches its limit after that fence's answer.
-    // Only the fences still outstanding at the delivery are searched, newest back to oldest.
+    // A beat accepted on a link edge after the accept edge of a fence of its source stays in the block until
+    // that fence's answer, also when the fence waited behind an earlier one or came during a link reset.
+    // Fences are answered in order, so only the newest entries can still be outstanding.
     function bit held_by_fence(int source, realtime t_accept, realtime now);
-      realtime previous_ack;
-      realtime start;
-      int      first;
-      first = fence_log[source].size();
-      while (first > 0 && fence_log[source][first-1].t_ack > now)
-        first--;
-      previous_ack = (first > 0) ? fence_log[source][first-1].t_ack : -1.0;
-      for (int i = first; i < fence_log[source].size(); i++) begin
-        start = (fence_log[source][i].t_request > previous_ack) ? fence_log[source][i].t_request : previous_ack;
-        if (t_accept > start + fence_cover_cycles * link_period && t_accept < fence_log[source][i].t_ack
-            && !reset_overlaps(source, start, t_accept))
+      for (int i = fence_log[source].size() - 1; i >= 0 && fence_log[source][i].t_ack > now; i--)
+        if (t_accept > fence_log[source][i].t_request)
           return 1;
-        previous_ack = fence_log[source][i].t_ack;
-      end
       return 0;
     endfunction
 
-    // A byte that only beats held by an outstanding fence have written must not leave before the answer.
-    function bit byte_held(line_record record, int x, realtime now);
-      if (record.writers[x].size() == 0)
-        return 0;
-      foreach (record.writers[x][i])
+    // A delivered value that only held beats have written left before an answer.
+    function bit byte_held(line_record record, int x, logic [7:0] value, realtime now);
+      bit found;
+      found = 0;
+      foreach (record.writers[x][i]) begin
+        if (record.writers[x][i].value != value)
+          continue;
+        found = 1;
         if (!held_by_fence(record.writers[x][i].source, record.writers[x][i].t, now))
           return 0;
-      return 1;
+      end
+      return found;
     endfunction
 
     function int fences_outstanding(int source);
@@ -757,9 +752,9 @@ package mce_ref_pkg;
           else if (!record.ever_values[x][value])
             error($sformatf("port %0d received 0x%02h at byte %0d of group %0d line 0x%0h, a value never written there",
                             port, value, x, head.group, {line, 6'b0}));
-          if (held_reported == 0 && byte_held(record, x, header_time[port])) begin
+          if (held_reported == 0 && byte_held(record, x, value, header_time[port])) begin
             held_reported = 1;
-            error($sformatf("port %0d: byte %0d of group %0d line 0x%0h left on tx_ before the answer of the fence that holds every beat that wrote it",
+            error($sformatf("port %0d: byte %0d of group %0d line 0x%0h left on tx_ with a value that only beats held by an outstanding fence wrote",
                             port, x, head.group, {line, 6'b0}));
           end
           record.image_value[port][x] = value;

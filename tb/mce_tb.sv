@@ -364,6 +364,15 @@ module mce_tb;
   int           fence_latency     [8];
   realtime      fence_ack_time    [8];
 
+  // STATUS reads, each stamped with the cfg_clk edge that raises cfg_rvalid and samples the fields
+  bit           status_watch;
+  logic         status_rvalid_seen;
+  realtime      status_times      [$];
+  logic [31:0]  status_values     [$];
+
+  // tags of the lines that the ordering cases write
+  longint       order_tag;
+
   localparam int MODE_READY  = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_LOW    = 2;
@@ -456,6 +465,14 @@ module mce_tb;
 
   always @(negedge core_clk)
     core_step();
+
+  always @(negedge core_clk) begin
+    if (status_watch && cfg_rvalid === 1'b1 && status_rvalid_seen !== 1'b1 && cfg_araddr == REG_STATUS) begin
+      status_times.push_back($realtime - core_period / 2.0);
+      status_values.push_back(cfg_rdata);
+    end
+    status_rvalid_seen = cfg_rvalid;
+  end
 
   // ============================================================
   // link agent: rx driver and tx sink
@@ -1671,6 +1688,334 @@ module mce_tb;
   endtask
 
   // ============================================================
+  // fence order: a fence that waits, a fence in a link reset
+  // ============================================================
+
+  // ports of the ordering cases
+  localparam int HELD_PORT      = 1;
+  localparam int WATCHED_PORT   = 2;
+  localparam int RELEASED_PORT  = 3;
+  localparam int FENCED_SOURCE  = 4;
+  localparam int FILLER_0       = 5;
+  localparam int FILLER_1       = 6;
+
+  // Issue a fence and return its accept edge once the requester has seen it accepted.
+  task automatic fence_accepted(int source, output realtime accept_edge);
+    int goal;
+    goal = fence_captures[source] + 1;
+    fence_issue(source);
+    while (fence_captures[source] < goal)
+      @(negedge core_clk);
+    accept_edge = model.fence_log[source][$].t_request;
+  endtask
+
+  function automatic realtime answer_edge(int source, int index);
+    return model.fence_log[source][index].t_ack - core_period / 2.0;
+  endfunction
+
+  // Full lines of one group at one index, one at a time, until STATUS shows that many drain buffers of the bank occupied.
+  task automatic hold_drain_buffers(int source, int group, int bank, int buffers, string label);
+    logic [31:0] status;
+    longint      goal;
+    int          lines;
+    status = '0;
+    lines  = 0;
+    while ($countones(status[16 + 4 * bank +: 4]) < buffers && lines < 16) begin
+      goal = rx_accepted[source] + 4;
+      push_line(source, group, line_address(bank, 17, order_tag++), {64{1'b1}}, random_line_data());
+      wait_accepted(source, goal, 400, label);
+      link_cycles(30);
+      reg_read(REG_STATUS, status);
+      lines++;
+    end
+    if ($countones(status[16 + 4 * bank +: 4]) != buffers)
+      error($sformatf("%s: STATUS 0x%08h after %0d lines, not %0d bank %0d drain buffers occupied, so the case cannot run",
+                      label, status, lines, buffers, bank));
+  endtask
+
+  // continuous STATUS reads
+  task automatic status_watch_start();
+    status_times.delete();
+    status_values.delete();
+    status_watch = 1;
+    fork
+      begin
+        logic [31:0] data;
+        while (status_watch)
+          reg_read(REG_STATUS, data);
+      end
+    join_none
+  endtask
+
+  task automatic status_watch_stop();
+    status_watch = 0;
+    while (axi_served < axi_issued || axi_requests.size() > 0)
+      @(negedge core_clk);
+  endtask
+
+  // A read sampled from three core cycles after the first accept edge to the cycle before the last answer edge
+  // must show the source. The cycles left out at each end allow for a registered status field.
+  task automatic check_status_span(int source, realtime accepted, realtime handover, realtime answered, string label);
+    int sampled;
+    int missing;
+    sampled = 0;
+    missing = 0;
+    foreach (status_times[i]) begin
+      if (status_times[i] < accepted + 3.0 * core_period - 0.01 || status_times[i] > answered - core_period + 0.01)
+        continue;
+      sampled++;
+      if (status_values[i][8 + source])
+        continue;
+      missing++;
+      if (missing == 1)
+        error($sformatf("%s: STATUS 0x%08h sampled at %0.1f ns, %0.0f core cycles after the first answer and %0.0f before the second, shows no fence outstanding for source %0d",
+                        label, status_values[i], status_times[i], (status_times[i] - handover) / core_period,
+                        (answered - status_times[i]) / core_period, source));
+    end
+    if (sampled == 0)
+      error($sformatf("%s: no STATUS read was sampled while the fences of source %0d were outstanding", label, source));
+  endtask
+
+  // A fence waiting behind an earlier fence of its source: Z before its accept edge is included, Y after it is held.
+  task automatic waiting_fence_case(int trial, int z_delay, int fence_gap, int y_delay);
+    string        label;
+    logic [46:0]  line_x;
+    logic [46:0]  line_y;
+    logic [46:0]  line_z;
+    logic [127:0] data_y;
+    logic [127:0] data_z;
+    realtime      accept_1;
+    realtime      accept_2;
+    realtime      z_accept;
+    realtime      y_accept;
+    longint       goal;
+    int           first;
+    int           index;
+
+    label = $sformatf("fence waiting behind a fence, trial %0d (Z %0d, fence 2 %0d, Y %0d cycles)", trial, z_delay, fence_gap, y_delay);
+    tx_mode[HELD_PORT]     = MODE_LOW;
+    tx_mode[RELEASED_PORT] = MODE_LOW;
+    hold_drain_buffers(FILLER_0, 20, 0, 4, label);
+    hold_drain_buffers(FILLER_1, 23, 1, 2, label);
+
+    // X waits for the released port, so fence 1 waits for X
+    line_x = line_address(1, 3, order_tag++);
+    line_y = line_address(1, 5, order_tag++);
+    line_z = line_address(0, 6, order_tag++);
+    data_y = random_beat_data();
+    data_z = random_beat_data();
+    goal   = rx_accepted[FENCED_SOURCE] + 1;
+    push_beat(FENCED_SOURCE, 23, line_x, 16'hFFFF, random_beat_data());
+    wait_accepted(FENCED_SOURCE, goal, 400, label);
+    link_cycles(20);
+
+    status_watch_start();
+    link_cycles(10);
+    first = fence_acks[FENCED_SOURCE];
+    fence_accepted(FENCED_SOURCE, accept_1);
+    index = model.fence_log[FENCED_SOURCE].size() - 1;
+
+    // Z just after fence 1, fence 2, then Y
+    link_cycles(z_delay);
+    goal = rx_accepted[FENCED_SOURCE] + 1;
+    push_beat(FENCED_SOURCE, 22, line_z, 16'hFFFF, data_z);
+    wait_accepted(FENCED_SOURCE, goal, 400, label);
+    z_accept = rx_last_accept[FENCED_SOURCE] - link_period / 2.0;
+    while ($realtime < accept_1 + (fence_gap - 1) * core_period)
+      @(negedge core_clk);
+    fence_accepted(FENCED_SOURCE, accept_2);
+    link_cycles(y_delay);
+    goal = rx_accepted[FENCED_SOURCE] + 1;
+    push_beat(FENCED_SOURCE, 21, line_y, 16'hFFFF, data_y);
+    wait_accepted(FENCED_SOURCE, goal, 400, label);
+    y_accept = rx_last_accept[FENCED_SOURCE] - link_period / 2.0;
+    if (z_accept <= accept_1 || z_accept > accept_2 - (FENCE_COVER_CYCLES + 1) * link_period || y_accept <= accept_2)
+      error($sformatf("%s: Z accepted at %0.3f ns and Y at %0.3f ns do not lie after fence 1 (%0.3f ns), before fence 2 (%0.3f ns) and after it",
+                      label, z_accept, y_accept, accept_1, accept_2));
+
+    // fence 1 answered once X leaves, fence 2 waits for Z behind the held port
+    link_cycles(500);
+    tx_mode[RELEASED_PORT] = MODE_READY;
+    wait_fence(FENCED_SOURCE, first + 1, FENCE_BOUND_CYCLES, label);
+    link_cycles(300);
+    if (model.received(WATCHED_PORT, 21, line_y[46:6]) != 64'h0)
+      error($sformatf("%s: Y, accepted after the accept edge of fence 2, reached tx%0d while fence 2 was outstanding",
+                      label, WATCHED_PORT));
+    tx_mode[HELD_PORT] = MODE_READY;
+    wait_fence(FENCED_SOURCE, first + 2, FENCE_BOUND_CYCLES, label);
+    if (model.received(WATCHED_PORT, 21, line_y[46:6]) != 64'h0)
+      error($sformatf("%s: Y reached tx%0d before the answer of fence 2", label, WATCHED_PORT));
+    link_cycles(8);
+    expect_line(WATCHED_PORT, 22, line_z, 64'h0000_0000_0000_FFFF, {384'h0, data_z}, $sformatf("%s: Z, included in fence 2", label));
+    link_cycles(10);
+    status_watch_stop();
+    if (fence_acks[FENCED_SOURCE] >= first + 2)
+      check_status_span(FENCED_SOURCE, accept_1, answer_edge(FENCED_SOURCE, index), answer_edge(FENCED_SOURCE, index + 1), label);
+    barrier(label);
+    expect_line(WATCHED_PORT, 21, line_y, 64'h0000_0000_0000_FFFF, {384'h0, data_y}, $sformatf("%s: Y after fence 2", label));
+  endtask
+
+  // A fence of a source in link reset, or just after it: W, the first beat after the reset and at least N link cycles
+  // before the accept edge, is included, and Y after the accept edge is held.
+  task automatic reset_fence_case(int trial, bit after_reset, int lead, int lag);
+    string        label;
+    logic [46:0]  line_w;
+    logic [46:0]  line_y;
+    logic [127:0] data_w;
+    logic [511:0] data_y;
+    realtime      assert_time;
+    realtime      accept_edge;
+    realtime      w_accept;
+    longint       goal;
+    int           first;
+
+    label = after_reset ? $sformatf("fence at least %0d link cycles after the first beat that follows a link reset of its source, trial %0d",
+                                    lead, trial)
+                        : $sformatf("fence %0d cycles into a link reset of its source, released %0d cycles after it, trial %0d",
+                                    lead, lag, trial);
+    tx_mode[HELD_PORT] = MODE_LOW;
+    hold_drain_buffers(FILLER_0, 20, 0, 4, label);
+
+    // the source's own line waits in bank 0 behind the held port
+    goal = rx_accepted[FENCED_SOURCE] + 4;
+    push_line(FENCED_SOURCE, 20, line_address(0, 9, order_tag++), {64{1'b1}}, random_line_data());
+    wait_accepted(FENCED_SOURCE, goal, 400, label);
+    link_cycles(20);
+
+    line_w = line_address(1, 11, order_tag++);
+    line_y = line_address(1, 12, order_tag++);
+    data_w = random_beat_data();
+    data_y = random_line_data();
+    first  = fence_acks[FENCED_SOURCE];
+    @(negedge lnk_clk[FENCED_SOURCE]);
+    link_reset_assert(FENCED_SOURCE);
+    assert_time = $realtime;
+    if (!after_reset) begin
+      link_cycles(lead);
+      fence_accepted(FENCED_SOURCE, accept_edge);
+      while ($realtime < accept_edge + lag * core_period || $realtime < assert_time + LINK_RESET_CYCLES * link_period)
+        @(negedge lnk_clk[FENCED_SOURCE]);
+      link_reset_release(FENCED_SOURCE);
+      goal = rx_accepted[FENCED_SOURCE] + 4;
+      push_line(FENCED_SOURCE, 21, line_y, {64{1'b1}}, data_y);
+      wait_accepted(FENCED_SOURCE, goal, 400, label);
+    end else begin
+      repeat (LINK_RESET_CYCLES) @(negedge lnk_clk[FENCED_SOURCE]);
+      link_reset_release(FENCED_SOURCE);
+      goal = rx_accepted[FENCED_SOURCE] + 1;
+      push_beat(FENCED_SOURCE, 21, line_w, 16'hFFFF, data_w);
+      wait_accepted(FENCED_SOURCE, goal, 400, label);
+      w_accept = rx_last_accept[FENCED_SOURCE] - link_period / 2.0;
+      while ($realtime < w_accept + (lead - 1) * link_period)
+        @(negedge core_clk);
+      fence_accepted(FENCED_SOURCE, accept_edge);
+      note($sformatf("%s: W accepted %0.2f link cycles before the accept edge", label, (accept_edge - w_accept) / link_period));
+      if (accept_edge - w_accept < FENCE_COVER_CYCLES * link_period)
+        error($sformatf("%s: W accepted at %0.3f ns, less than %0d link cycles before the accept edge at %0.3f ns",
+                        label, w_accept, FENCE_COVER_CYCLES, accept_edge));
+      goal = rx_accepted[FENCED_SOURCE] + 4;
+      push_line(FENCED_SOURCE, 21, line_y, {64{1'b1}}, data_y);
+      wait_accepted(FENCED_SOURCE, goal, 400, label);
+    end
+
+    // the fence waits for the source's line behind the held port
+    link_cycles(300);
+    if (model.received(WATCHED_PORT, 21, line_y[46:6]) != 64'h0)
+      error($sformatf("%s: Y, accepted after the accept edge, reached tx%0d while the fence was outstanding", label, WATCHED_PORT));
+    tx_mode[HELD_PORT] = MODE_READY;
+    wait_fence(FENCED_SOURCE, first + 1, FENCE_BOUND_CYCLES, label);
+    if (model.received(WATCHED_PORT, 21, line_y[46:6]) != 64'h0)
+      error($sformatf("%s: Y reached tx%0d before the fence's answer", label, WATCHED_PORT));
+    if (after_reset) begin
+      link_cycles(8);
+      expect_line(WATCHED_PORT, 21, line_w, 64'h0000_0000_0000_FFFF, {384'h0, data_w}, $sformatf("%s: W, included in the fence", label));
+    end
+    barrier(label);
+    expect_line(WATCHED_PORT, 21, line_y, {64{1'b1}}, data_y, $sformatf("%s: Y after the fence", label));
+  endtask
+
+  task automatic test_fence_order();
+    int z_delays [6];
+    int gaps     [6];
+    int y_delays [6];
+    int entries  [6];
+    int releases [6];
+
+    set_age(0);
+    set_group(20, 8'(1 << HELD_PORT));
+    set_group(21, 8'(1 << WATCHED_PORT));
+    set_group(22, 8'(1 << WATCHED_PORT));
+    set_group(23, 8'(1 << RELEASED_PORT));
+
+    z_delays = '{0, 1, 3, 0, 2, 5};
+    gaps     = '{10, 8, 12, 24, 15, 40};
+    y_delays = '{2, 0, 5, 1, 3, 2};
+    for (int trial = 0; trial < 6; trial++)
+      waiting_fence_case(trial, z_delays[trial], gaps[trial], y_delays[trial]);
+
+    entries  = '{2, 10, 33, 60, 5, 45};
+    releases = '{1, 5, 17, 30, 12, 2};
+    for (int trial = 0; trial < 6; trial++)
+      reset_fence_case(trial, 0, entries[trial], releases[trial]);
+    for (int trial = 0; trial < 4; trial++)
+      reset_fence_case(trial, 1, FENCE_COVER_CYCLES + trial, 0);
+  endtask
+
+  // Two fences back to back while the destination holds tx_ready low, STATUS read throughout, the release swept
+  // across the cadence of the reads so that reads land in each cycle around the first answer.
+  task automatic test_fence_status();
+    realtime accept_1;
+    realtime answer_1;
+    realtime answer_2;
+    int      first;
+    int      index;
+    bit      handover_seen [4];
+
+    set_age(0);
+    set_group(20, 8'(1 << HELD_PORT));
+    for (int trial = 0; trial < 16; trial++) begin
+      string label;
+      label = $sformatf("STATUS through two fences, trial %0d", trial);
+      tx_mode[HELD_PORT] = MODE_LOW;
+      push_line(FENCED_SOURCE, 20, line_address(0, 40, order_tag), {64{1'b1}}, random_line_data());
+      push_line(FENCED_SOURCE, 20, line_address(1, 40, order_tag++), {64{1'b1}}, random_line_data());
+      wait_rx_idle(400, label);
+      link_cycles(20);
+      status_watch_start();
+      link_cycles(10);
+      first = fence_acks[FENCED_SOURCE];
+      fence_issue(FENCED_SOURCE);
+      fence_issue(FENCED_SOURCE);
+      while (fence_captures[FENCED_SOURCE] < first + 2 && !core_pin_low)
+        @(negedge core_clk);
+      index    = model.fence_log[FENCED_SOURCE].size() - 2;
+      accept_1 = model.fence_log[FENCED_SOURCE][index].t_request;
+      link_cycles(100 + trial);
+      tx_mode[HELD_PORT] = MODE_READY;
+      wait_fence(FENCED_SOURCE, first + 2, FENCE_BOUND_CYCLES, label);
+      link_cycles(10);
+      status_watch_stop();
+      if (fence_acks[FENCED_SOURCE] < first + 2)
+        continue;
+      answer_1 = answer_edge(FENCED_SOURCE, index);
+      answer_2 = answer_edge(FENCED_SOURCE, index + 1);
+      if (model.fence_log[FENCED_SOURCE][index + 1].t_request > answer_1)
+        error($sformatf("%s: the second fence was accepted after the first answer, so it did not wait", label));
+      check_status_span(FENCED_SOURCE, accept_1, answer_1, answer_2, label);
+      foreach (status_times[i])
+        for (int offset = 0; offset < 4; offset++)
+          if (status_times[i] > answer_1 + (offset - 0.5) * core_period && status_times[i] < answer_1 + (offset + 0.5) * core_period
+              && status_times[i] < answer_2 - 0.5 * core_period)
+            handover_seen[offset] = 1;
+      barrier(label);
+    end
+    note($sformatf("STATUS reads sampled 0 to 3 core cycles after a first answer: %b %b %b %b",
+                   handover_seen[0], handover_seen[1], handover_seen[2], handover_seen[3]));
+    if (!handover_seen[1] || !handover_seen[2])
+      error("no STATUS read was sampled one or two core cycles after a first answer, so the hand-over to the waiting fence was not read");
+  endtask
+
+  // ============================================================
   // credits and line version order
   // ============================================================
 
@@ -2368,6 +2713,8 @@ module mce_tb;
     model_frozen     = 1;
     fence_req_valid  = 1'b0;
     fence_req_source = 3'd0;
+    status_watch     = 0;
+    order_tag        = 5000;
     fence_ready_seen = 1'b0;
     cfg_awvalid      = 1'b0;
     cfg_awaddr       = '0;
@@ -2407,10 +2754,11 @@ module mce_tb;
       flush_since[p]     = 0.0;
     end
     case (test_name)
-      "workload":   watchdog_ns = 30000.0;
-      "reset_min":  watchdog_ns = 60000.0;
-      "reset_link": watchdog_ns = 50000.0;
-      default:      watchdog_ns = 40000.0;
+      "workload":    watchdog_ns = 30000.0;
+      "reset_min":   watchdog_ns = 60000.0;
+      "reset_link":  watchdog_ns = 50000.0;
+      "fence_order": watchdog_ns = 60000.0;
+      default:       watchdog_ns = 40000.0;
     endcase
 
     // power-on reset at the minimum length from whatever state the flops hold
@@ -2422,18 +2770,20 @@ module mce_tb;
 
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
     case (test_name)
-      "workload":   test_workload();
-      "holes":      test_holes();
-      "sequences":  test_sequences();
-      "fence":      test_fence();
-      "credit":     test_credit();
-      "groups":     test_groups();
-      "axi":        test_axi();
-      "reset_core": test_reset_core();
-      "reset_link": test_reset_link();
-      "reset_min":  test_reset_min();
-      "random":     test_random();
-      default:      error($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "holes":        test_holes();
+      "sequences":    test_sequences();
+      "fence":        test_fence();
+      "fence_order":  test_fence_order();
+      "fence_status": test_fence_status();
+      "credit":       test_credit();
+      "groups":       test_groups();
+      "axi":          test_axi();
+      "reset_core":   test_reset_core();
+      "reset_link":   test_reset_link();
+      "reset_min":    test_reset_min();
+      "random":       test_random();
+      default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

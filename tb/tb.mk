@@ -19,6 +19,8 @@ TB_RUNS := test=workload \
            test=holes \
            test=sequences \
            test=fence \
+           test=fence_order \
+           test=fence_status \
            test=credit \
            test=groups \
            test=axi \
