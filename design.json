@@ -156,6 +156,7 @@
       "+test=credit",
       "+test=groups",
       "+test=axi",
+      "+test=age_restart",
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_min +verilator+rand+reset+2",

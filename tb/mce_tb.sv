@@ -2310,6 +2310,99 @@ module mce_tb;
   endtask
 
   // ============================================================
+  // age period restart
+  // ============================================================
+
+  // One line per bank is written once while AGE_PERIOD is written every 30 to 60 core cycles with one strobe.
+  task automatic age_restart_case(logic [3:0] strobe, int period, longint tag);
+    string        label;
+    logic [46:0]  addr     [2];
+    logic [127:0] data     [2];
+    realtime      arrived  [2];
+    realtime      written;
+    realtime      last_write;
+    realtime      restarts_end;
+    realtime      bound;
+    logic [1:0]   resp;
+    longint       goal;
+    bit           restart;
+
+    restart = strobe[0] | strobe[1];
+    label   = $sformatf("AGE_PERIOD written every 30 to 60 cycles with cfg_wstrb %4b", strobe);
+    for (int bank = 0; bank < 2; bank++) begin
+      addr[bank]    = line_address(bank, 10 + int'(strobe), tag);
+      data[bank]    = random_beat_data();
+      arrived[bank] = -1.0;
+    end
+    goal = rx_accepted[0] + 2;
+    push_beat(0, 46, addr[0], 16'hFFFF, data[0]);
+    push_beat(0, 46, addr[1], 16'hFFFF, data[1]);
+    wait_accepted(0, goal, 400, label);
+    written    = rx_last_accept[0] - link_period / 2.0;
+    last_write = written;
+
+    // writes for eight periods, or without a restart until both lines left
+    while ($realtime - written < 8.0 * period * core_period && (restart || arrived[0] < 0.0 || arrived[1] < 0.0)) begin
+      int gap;
+      axi_write(REG_AGE_PERIOD, 32'(period), strobe, 0, resp);
+      if (resp !== RESP_OKAY)
+        error($sformatf("%s: write answered %02b", label, resp));
+      last_write = $realtime;
+      gap = 30 + random_below(31);
+      for (int k = 0; k < gap; k++) begin
+        link_cycles(1);
+        for (int bank = 0; bank < 2; bank++)
+          if (arrived[bank] < 0.0 && model.received(3, 46, addr[bank][46:6]) != 64'h0)
+            arrived[bank] = $realtime;
+      end
+    end
+
+    // then the period runs from the last restart
+    restarts_end = $realtime;
+    bound = (restart ? last_write : written) + (4.0 * period + AGE_DRAIN_CYCLES) * core_period;
+    while ($realtime < bound + 10.0 * core_period && (arrived[0] < 0.0 || arrived[1] < 0.0)) begin
+      link_cycles(1);
+      for (int bank = 0; bank < 2; bank++)
+        if (arrived[bank] < 0.0 && model.received(3, 46, addr[bank][46:6]) != 64'h0)
+          arrived[bank] = $realtime;
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
+      if (arrived[bank] < 0.0)
+        error($sformatf("%s: the bank %0d line had not left by age %0.1f ns after its write at period %0d",
+                        label, bank, $realtime - written, period));
+      else if (restart && arrived[bank] <= restarts_end)
+        error($sformatf("%s: the bank %0d line left by age %0.1f ns after its write, while the writes restarted the period every 30 to 60 cycles",
+                        label, bank, arrived[bank] - written));
+      else if (restart && arrived[bank] - last_write < 3.0 * period * core_period)
+        error($sformatf("%s: the bank %0d line left %0.1f ns after the last restart, before three periods",
+                        label, bank, arrived[bank] - last_write));
+      else if (arrived[bank] > bound)
+        error($sformatf("%s: the bank %0d line left %0.1f ns after its write and %0.1f ns after the last write, later than four periods and the drain path",
+                        label, bank, arrived[bank] - written, arrived[bank] - last_write));
+      else if (!restart && arrived[bank] - written < 3.0 * period * core_period)
+        error($sformatf("%s: the bank %0d line left %0.1f ns after its write, before three periods", label, bank, arrived[bank] - written));
+      else
+        note($sformatf("%s: the bank %0d line left %0.1f ns after its write and %0.1f ns after the last AGE_PERIOD write",
+                       label, bank, arrived[bank] - written, arrived[bank] - last_write));
+    end
+    expect_line(3, 46, addr[0], 64'h0000_0000_0000_FFFF, {384'h0, data[0]}, label);
+    expect_line(3, 46, addr[1], 64'h0000_0000_0000_FFFF, {384'h0, data[1]}, label);
+  endtask
+
+  task automatic test_age_restart();
+    logic [3:0] strobes [4];
+    strobes = '{4'h3, 4'h1, 4'h2, 4'hC};
+    set_group(46, 8'h08);
+    set_age(100);
+    foreach (strobes[i])
+      age_restart_case(strobes[i], 100, 2100 + i);
+    reg_expect(REG_AGE_PERIOD, 32'd100, "AGE_PERIOD after the restart writes");
+    barrier("age restart");
+    set_age(0);
+  endtask
+
+  // ============================================================
   // resets
   // ============================================================
 
@@ -2779,6 +2872,7 @@ module mce_tb;
       "credit":       test_credit();
       "groups":       test_groups();
       "axi":          test_axi();
+      "age_restart":  test_age_restart();
       "reset_core":   test_reset_core();
       "reset_link":   test_reset_link();
       "reset_min":    test_reset_min();

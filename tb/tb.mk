@@ -24,6 +24,7 @@ TB_RUNS := test=workload \
            test=credit \
            test=groups \
            test=axi \
+           test=age_restart \
            test=reset_core \
            test=reset_link \
            test=reset_min,verilator+rand+reset+2 \
