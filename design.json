@@ -148,6 +148,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=line_rates",
       "+test=holes",
       "+test=sequences",
       "+test=fence",

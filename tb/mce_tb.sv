@@ -318,6 +318,7 @@ module mce_tb;
   logic         tx_valid_seen     [8];
   tx_beat_t     tx_seen           [8];
   longint       tx_beats          [8];
+  longint       tx_writes         [8];
   realtime      tx_last_time      [8];
 
   // After a core reset each link runs its reset handshake, seen as rx_ready low and then high.
@@ -535,6 +536,8 @@ module mce_tb;
       if (!model_frozen && !link_pin_low[p] && !core_pin_low && flush_state[p] == FLUSH_NONE)
         model.tx_beat(p, tx_seen[p]);
       tx_beats[p]++;
+      if (tx_seen[p].sop === 1'b1)
+        tx_writes[p]++;
       tx_last_time[p] = now;
     end
     if (guard && tx_valid[p] === 1'b1)
@@ -1067,6 +1070,57 @@ module mce_tb;
     if (rate_0 + rate_1 < 200.0)
       error($sformatf("two ports on one open line got %0.2f%% of one beat per link cycle", rate_0 + rate_1));
     barrier("workload open line");
+  endtask
+
+  // ============================================================
+  // line rates by shape
+  // ============================================================
+
+  // Ports 0 and 1 stream lines of one shape into banks 0 and 1 with a 128-byte stride, so each line conflicts and
+  // lines are evicted at twice the bus rate. Lines reaching tx0 are counted over 3000 core cycles once the rows
+  // are full.
+  task automatic line_rate_case(string shape, logic [63:0] be, int writes, real lowest, longint tag);
+    localparam int WINDOW = 3000;
+    int      lines;
+    longint  start_writes;
+    longint  goal_0;
+    longint  goal_1;
+    real     counted;
+    real     rate;
+
+    // each stream outlasts the rows' fill and the window at the table's rates
+    lines = 180 + int'(5.0 * lowest);
+    for (int k = 0; k < lines; k++) begin
+      push_line(0, 0, line_address(0, k % 64, tag + k / 64), be, random_line_data());
+      push_line(1, 0, line_address(1, k % 64, tag + k / 64), be, random_line_data());
+    end
+    goal_0 = rx_accepted[0] + 4 * 80;
+    goal_1 = rx_accepted[1] + 4 * 80;
+    wait_accepted(0, goal_0, 40000, shape);
+    wait_accepted(1, goal_1, 40000, shape);
+    link_cycles(100);
+    start_writes = tx_writes[0];
+    link_cycles(WINDOW);
+    counted = real'(tx_writes[0] - start_writes) / real'(writes);
+    rate    = 100.0 * counted * 4.0 / real'(WINDOW);
+    if (rx_queue[0].size() == 0 || rx_queue[1].size() == 0)
+      error($sformatf("line rate of %s: the streams ended inside the counting window", shape));
+    note($sformatf("line rate of %s: %0.1f lines at tx0 in %0d core cycles, %0.1f%% of one line every four cycles, specification %0.0f%% or more",
+                   shape, counted, WINDOW, rate, lowest));
+    if (100.0 * (counted + 1.0) * 4.0 / real'(WINDOW) < lowest)
+      error($sformatf("line rate of %s is %0.1f%% of one line every four cycles at tx0, below the %0.0f%% of the specification, section 11.2",
+                      shape, rate, lowest));
+    drop_traffic();
+    barrier($sformatf("line rate of %s", shape), 20000);
+  endtask
+
+  task automatic test_line_rates();
+    set_group(0, 8'hFF);
+    line_rate_case("full lines",                  64'hFFFF_FFFF_FFFF_FFFF, 1, 100.0, 3000);
+    line_rate_case("two writes of two beats",     64'hFFFF_FFFF_0FFF_FFFF, 2, 89.0,  3100);
+    line_rate_case("two writes of three and one", 64'hFFFF_0FFF_FFFF_FFFF, 2, 84.0,  3200);
+    line_rate_case("four one-beat writes",        64'h0FFF_0FFF_0FFF_0FFF, 4, 42.0,  3300);
+    line_rate_case("eight one-beat writes",       64'h0F0F_0F0F_0F0F_0F0F, 8, 17.0,  3400);
   endtask
 
   // ============================================================
@@ -2838,6 +2892,7 @@ module mce_tb;
       tx_ready_pct[p]    = 100;
       tx_valid_seen[p]   = 1'b0;
       tx_beats[p]        = 0;
+      tx_writes[p]       = 0;
       tx_last_time[p]    = 0.0;
       fence_acks[p]      = 0;
       fence_captures[p]  = 0;
@@ -2851,6 +2906,7 @@ module mce_tb;
       "reset_min":   watchdog_ns = 60000.0;
       "reset_link":  watchdog_ns = 50000.0;
       "fence_order": watchdog_ns = 60000.0;
+      "line_rates":  watchdog_ns = 80000.0;
       default:       watchdog_ns = 40000.0;
     endcase
 
@@ -2864,6 +2920,7 @@ module mce_tb;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
     case (test_name)
       "workload":     test_workload();
+      "line_rates":   test_line_rates();
       "holes":        test_holes();
       "sequences":    test_sequences();
       "fence":        test_fence();
