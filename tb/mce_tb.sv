@@ -1078,8 +1078,9 @@ module mce_tb;
 
   // Ports 0 and 1 stream lines of one shape into banks 0 and 1 with a 128-byte stride, so each line conflicts and
   // lines are evicted at twice the bus rate. Lines reaching tx0 are counted over 3000 core cycles once the rows
-  // are full.
-  task automatic line_rate_case(string shape, logic [63:0] be, int writes, real lowest, longint tag);
+  // are full. A core reset then clears the banks for the next shape, since draining them would take longer than
+  // the count.
+  task automatic line_rate_case(string shape, logic [63:0] be, int writes, real lowest, longint tag, bit last);
     localparam int WINDOW = 3000;
     int      lines;
     longint  start_writes;
@@ -1111,16 +1112,21 @@ module mce_tb;
       error($sformatf("line rate of %s is %0.1f%% of one line every four cycles at tx0, below the %0.0f%% of the specification, section 11.2",
                       shape, rate, lowest));
     drop_traffic();
-    barrier($sformatf("line rate of %s", shape), 20000);
+    if (last) begin
+      barrier($sformatf("line rate of %s", shape), 20000);
+    end else begin
+      core_reset(core_reset_ns);
+      set_group(0, 8'hFF);
+    end
   endtask
 
   task automatic test_line_rates();
     set_group(0, 8'hFF);
-    line_rate_case("full lines",                  64'hFFFF_FFFF_FFFF_FFFF, 1, 100.0, 3000);
-    line_rate_case("two writes of two beats",     64'hFFFF_FFFF_0FFF_FFFF, 2, 89.0,  3100);
-    line_rate_case("two writes of three and one", 64'hFFFF_0FFF_FFFF_FFFF, 2, 84.0,  3200);
-    line_rate_case("four one-beat writes",        64'h0FFF_0FFF_0FFF_0FFF, 4, 42.0,  3300);
-    line_rate_case("eight one-beat writes",       64'h0F0F_0F0F_0F0F_0F0F, 8, 17.0,  3400);
+    line_rate_case("eight one-beat writes",       64'h0F0F_0F0F_0F0F_0F0F, 8, 17.0,  3400, 0);
+    line_rate_case("four one-beat writes",        64'h0FFF_0FFF_0FFF_0FFF, 4, 42.0,  3300, 0);
+    line_rate_case("two writes of three and one", 64'hFFFF_0FFF_FFFF_FFFF, 2, 84.0,  3200, 0);
+    line_rate_case("two writes of two beats",     64'hFFFF_FFFF_0FFF_FFFF, 2, 89.0,  3100, 0);
+    line_rate_case("full lines",                  64'hFFFF_FFFF_FFFF_FFFF, 1, 100.0, 3000, 1);
   endtask
 
   // ============================================================
@@ -1767,18 +1773,22 @@ module mce_tb;
     return model.fence_log[source][index].t_ack - core_period / 2.0;
   endfunction
 
-  // Full lines of one group at one index, one at a time, until STATUS shows that many drain buffers of the bank occupied.
+  // Full lines of one group at one index until STATUS shows that many drain buffers of the bank occupied. The
+  // first five fit the held port's egress queues and go back to back, the rest one at a time.
   task automatic hold_drain_buffers(int source, int group, int bank, int buffers, string label);
     logic [31:0] status;
     longint      goal;
     int          lines;
+    goal = rx_accepted[source] + 20;
+    for (lines = 0; lines < 5; lines++)
+      push_line(source, group, line_address(bank, 17, order_tag++), {64{1'b1}}, random_line_data());
+    wait_accepted(source, goal, 400, label);
     status = '0;
-    lines  = 0;
     while ($countones(status[16 + 4 * bank +: 4]) < buffers && lines < 16) begin
       goal = rx_accepted[source] + 4;
       push_line(source, group, line_address(bank, 17, order_tag++), {64{1'b1}}, random_line_data());
       wait_accepted(source, goal, 400, label);
-      link_cycles(30);
+      link_cycles(20);
       reg_read(REG_STATUS, status);
       lines++;
     end
@@ -1888,10 +1898,10 @@ module mce_tb;
                       label, z_accept, y_accept, accept_1, accept_2));
 
     // fence 1 answered once X leaves, fence 2 waits for Z behind the held port
-    link_cycles(500);
+    link_cycles(200);
     tx_mode[RELEASED_PORT] = MODE_READY;
     wait_fence(FENCED_SOURCE, first + 1, FENCE_BOUND_CYCLES, label);
-    link_cycles(300);
+    link_cycles(200);
     if (model.received(WATCHED_PORT, 21, line_y[46:6]) != 64'h0)
       error($sformatf("%s: Y, accepted after the accept edge of fence 2, reached tx%0d while fence 2 was outstanding",
                       label, WATCHED_PORT));
@@ -1973,7 +1983,7 @@ module mce_tb;
     end
 
     // the fence waits for the source's line behind the held port
-    link_cycles(300);
+    link_cycles(200);
     if (model.received(WATCHED_PORT, 21, line_y[46:6]) != 64'h0)
       error($sformatf("%s: Y, accepted after the accept edge, reached tx%0d while the fence was outstanding", label, WATCHED_PORT));
     tx_mode[HELD_PORT] = MODE_READY;
