@@ -17,6 +17,7 @@ module mce_fence (
   output logic [7:0] fence_hold,
   output logic [7:0] fence_wait,
   output logic [7:0] fence_evict,
+  output logic [7:0] fence_pending,
 
   input  logic [7:0] fence_reply,
   input  logic [7:0] xbar_busy_src,
@@ -173,6 +174,10 @@ module mce_fence (
   end
 
   assign fence_evict = fence_hold;
+
+  // A fence is outstanding from its accept edge to its answer, so the request in
+  // the capture register counts as well as the table.
+  assign fence_pending = fence_hold | capture_onehot;
 
   // waiting request
   // fence_wait rises on the edge after the accept edge of a request that waits

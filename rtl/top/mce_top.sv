@@ -235,6 +235,7 @@ module mce_top
   logic [7:0]             fence_hold;
   logic [7:0]             fence_wait;
   logic [7:0]             fence_evict;
+  logic [7:0]             fence_pending;
   logic [7:0]             xbar_busy_src;
   logic [1:0][7:0]        bank_busy_src;
   logic [7:0]             drain_busy_src;
@@ -820,6 +821,7 @@ module mce_top
     .fence_hold       (fence_hold),
     .fence_wait       (fence_wait),
     .fence_evict      (fence_evict),
+    .fence_pending    (fence_pending),
     .fence_reply      (fence_reply),
     .xbar_busy_src    (xbar_busy_src),
     .bank_0_busy_src  (bank_busy_src[0]),
@@ -850,7 +852,7 @@ module mce_top
     .cfg_rdata         (cfg_rdata),
     .cfg_rresp         (cfg_rresp),
     .status_link_reset (link_reset_q),
-    .status_fence      (fence_hold),
+    .status_fence      (fence_pending),
     .status_buffers    (buffer_occupied),
     .group_mask        (group_mask),
     .age_period        (age_period)
