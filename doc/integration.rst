@@ -404,7 +404,7 @@ Ports                                Clock        Input         Output
 ingress_ready                        core_clk     500 ps
 ``bus_``                             core_clk     550 ps
 ``credit_``                          core_clk                   500 ps
-fence_hold                           core_clk     550 ps
+fence_hold, fence_wait               core_clk     550 ps
 fence_reply, link_reset              core_clk                   550 ps
 core_rst_n                           core_clk     500 ps
 scan_in, scan_en, scan_out           scan_clk     4.5 ns        4.5 ns

@@ -179,9 +179,11 @@ the order of their requests.
 
 A beat of source S accepted on ``rxS_`` at least N = 2 link cycles before the
 accept edge of a fence from S is included in that fence. A beat accepted
-later may or may not be included. Beats of S that are not included are held
-in the block until the answer, so ``rxS_ready`` can go low while a fence of S
-is outstanding. N is derived in the Cobbler-MCE Specification, section 11.6.
+later may or may not be included. A beat accepted on a link edge after the
+accept edge is never included and is held until the answer. Beats of S that
+are not included are held in the block until the answer, so ``rxS_ready``
+can go low while a fence of S is outstanding. N is derived in the
+Cobbler-MCE Specification, section 11.6.
 
 When the answer leaves, each line that holds a byte of an included beat has
 been sent to each destination that was in the line's group mask and not in

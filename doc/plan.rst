@@ -93,7 +93,9 @@ one-bit change as well. Each Gray pointer is a register updated on the edge
 that writes or frees an entry, and it crosses to the other clock through a
 two-flop ``mce_sync``. The reset value of every pointer is gray(OFFSET), the
 code of index 0, and a side that is held in flush holds its own pointer and
-its synchronized copy of the other side's pointer at that code. Full and empty
+its synchronized copy of the other side's pointer at that code. The one
+exception is the ingress read side's copy of the write pointer as the fence
+limit reads it, which stays live in flush (section 2.12). Full and empty
 follow the binary indices modulo 2D. The FIFO is empty when the two indices are equal and full when they differ by D.
 The same pointers are used in the egress queues. For D = 24, W is 6, OFFSET is
 8 and index 0 is coded 001100.
@@ -452,15 +454,30 @@ and a fence that waited for lines can wait one cycle more.
 empty, and it is 0 while the fence unit is in reset. A request for a source
 with an outstanding fence stays in the capture register, and
 ``fence_req_ready`` stays low, until the first fence of that source has been
-answered. The waiting request enters the table, and its hold rises, on the
-edge after the answer, so ``fence_hold[S]`` is low for one cycle and the
-partition drops the old limit and latches a new one. Its earliest answer is
-on the third edge after the first fence's answer. When ``fence_hold`` falls,
-the partition drops its limit.
+answered. Such a request still takes its limit from its own accept edge C.
+``fence_wait[S]`` rises on edge C + 1, and on edge C + 2 partition S latches
+its synchronized write pointer as the waiting limit, the same sample that
+the steps above take. The waiting request enters the table, and its hold
+rises, on the edge after the first fence's answer, and ``fence_wait[S]``
+falls on that edge. ``fence_hold[S]`` is therefore low for one cycle, in
+which the partition loads the waiting limit as its limit and presents only
+entries below the old one. The earliest answer is on the third edge after the
+first fence's answer. When ``fence_hold`` and ``fence_wait`` are both low, the
+partition drops its limit.
 
-While ``link_reset[S]`` is high, partition S replies as soon as it sees
-``fence_hold``, and the top's flags of S still apply. The beats of S that a
-fence includes are given by the rule of section 11.6.
+A link reset of S does not drop the limits of partition S, and the partition
+replies by the same rule while ``link_reset[S]`` is high. The flush empties
+the FIFO and restarts the write pointer at index 0, so a limit or waiting
+limit taken before the restart is cleared on a flush edge on which the
+synchronized write pointer reads 0. The link side holds its pointer at 0
+until its acknowledge synchronizer has seen ``core_flush``, and
+``core_flush`` stays high until the end of the link side's flush has been
+seen, so every flush has such an edge. The fence limit reads the write
+pointer also while the read side is in flush, so a fence accepted after the
+link side has left its flush counts the beats written since then, and a
+fence accepted before that counts none of them. The top's flags of S still
+apply. The beats of S that a fence includes are given by the rule of
+section 11.6.
 
 2.13 Registers
 --------------
@@ -753,15 +770,15 @@ The core side keeps ``core_flush``, a flop loaded with the synchronized
 that ends before the link side's flush has been seen is bridged by a hold
 flop, which keeps ``core_flush`` high until the synchronized ``lnk_flush``
 arrives, so ``link_reset`` never falls for a cycle and rises again. While
-``core_flush`` is high the ingress read side, the head register, the fence
-limit, the formatter and the queue write sides are reset, their pointers to
-gray(OFFSET), and ``ingress_valid`` is low. The partition's ``link_reset``
-port is the ``core_flush`` flop.
+``core_flush`` is high the ingress read side, the head register, the
+formatter and the queue write sides are reset, their pointers to
+gray(OFFSET), and ``ingress_valid`` is low. The fence limits are kept and
+cleared as section 2.12 states. The partition's ``link_reset`` port is the
+``core_flush`` flop.
 
 While ``link_reset[i]`` is high the drain removes port i from all pending
 masks, the chosen pass and the egress records and holds port i's credits
-full, and the fence unit treats source i as holding nothing in its
-partition.
+full.
 
 6.3 Entry into a core reset
 ---------------------------
@@ -1105,6 +1122,9 @@ credit_header[3:0]                        out     header read pointer, mod 16
 credit_data[5:0]                          out     data read pointer, mod 48
 credit_line[2:0]                          out     released line buffers, mod 8
 fence_hold                                in      level, its rise latches the limit
+                                                  unless a fence waited
+fence_wait                                in      level, a fence waits behind the held
+                                                  one, its rise latches the waiting limit
 fence_reply                               out     hold seen and no entry below the limit
 link_reset                                out     ``core_flush`` registered
 ========================================  ======  ========================================
@@ -1275,9 +1295,9 @@ buffer, wire, setup and clock offset) or for the last flop and the wire
 (clock to output, output buffer, wire). The fence flops therefore sit within
 20 um of their west pins, where the wire takes about 16 ps. The path from the
 west end to the farthest partition is about 295 um and fits in one cycle, so
-``fence_hold`` leaves the fence unit's flop and is registered once more in the
-partition, and ``fence_reply`` is registered once, in the partition, and
-enters the answer logic directly (section 2.12). Registering the reply again
+``fence_hold`` and ``fence_wait`` leave the fence unit's flops and are
+registered once more in the partition, and ``fence_reply`` is registered once,
+in the partition, and enters the answer logic directly (section 2.12). Registering the reply again
 at the fence unit would make the answer to a source holding nothing take five
 cycles instead of four.
 
@@ -1285,8 +1305,12 @@ cycles instead of four.
 ----------------
 
 A fence from S includes a beat if the beat's FIFO write reaches partition S's
-write-pointer synchronizer before the core edge C that accepts the request
-(section 2.12). A beat accepted on ``rx_`` at link edge k is written into the
+write-pointer synchronizer before the core edge C that accepts the request.
+The limit is that synchronizer's sample of edge C for every fence, also for
+one that waits behind an earlier fence of S and for one accepted while S is
+in link reset (section 2.12). A beat accepted on a link edge after C is
+written after that sample, so it is never included, and it is held until
+the answer. A beat accepted on ``rx_`` at link edge k is written into the
 FIFO on that edge. The link registers clock at most 350 ps after the link
 port, the pointer path is bounded at 400 ps and setup takes about 30 ps, so
 the new pointer is at the synchronizer at most 0.78 ns after port edge k. The
@@ -1319,6 +1343,8 @@ bus_*           in    150 um      clock to output 90, fan-out 60,        100    
                                   wire 120
 credit_*        out   150 um      wire 120, setup 30                     130          500
 fence_hold      in    295 um      clock to output 90, wire 236,          180          550
+                                  driver 30
+fence_wait      in    295 um      clock to output 90, wire 236,          180          550
                                   driver 30
 fence_reply     out   295 um      wire 236, setup 30                     130          550
 link_reset      out   295 um      wire 236, setup 30                     130          550
