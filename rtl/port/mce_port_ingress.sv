@@ -167,8 +167,9 @@ module mce_port_ingress
     end
 
     // A flush drops the entries below a limit and restarts the write pointer at 0.
-    // A limit taken before the restart is cleared on an edge that sees the pointer
-    // at 0, which the link side holds for longer than the flush takes to arrive.
+    // A limit taken before the restart is cleared on a flush edge that sees the
+    // pointer at 0. The link side holds it there until it has seen core_flush, so
+    // every flush has such an edge.
     if (core_rst & pointer_zero) begin
       limit      <= '0;
       wait_limit <= '0;
