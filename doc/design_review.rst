@@ -226,8 +226,9 @@ limit or an open point.
        way.
      - serious
      - An answer needs the source's hold to have risen at least three edges
-       earlier, the depth of the hold to reply to register path.
-     - test=fence (back-to-back fences)
+       earlier, the depth of the hold to reply to register path. A fence
+       that waits behind another keeps the limit of its own accept edge.
+     - test=fence (back-to-back fences), test=fence_order, test=fence_status
    * - A fence from a source holding nothing is due on its earliest answer
        edge, when a lower source's fence becomes answerable on the same edge.
        Lowest source first answers the other, and the four-cycle answer is
@@ -338,7 +339,7 @@ limit or an open point.
        restart the age period.
      - minor
      - Only a write with a strobe on bits [15:0] restarts it.
-     - test=axi (strobes)
+     - test=axi (strobes), test=age_restart
    * - ``rx_ready`` and ``tx_valid`` are stated to come from flops, but
        ``rx_ready`` is decoded and ``tx_valid`` is forced low by a flag.
      - minor
