@@ -1106,10 +1106,10 @@ module mce_tb;
     rate    = 100.0 * counted * 4.0 / real'(WINDOW);
     if (rx_queue[0].size() == 0 || rx_queue[1].size() == 0)
       error($sformatf("line rate of %s: the streams ended inside the counting window", shape));
-    note($sformatf("line rate of %s: %0.1f lines at tx0 in %0d core cycles, %0.1f%% of one line every four cycles, specification %0.0f%% or more",
+    note($sformatf("line rate of %s: %0.1f lines at tx0 in %0d core cycles, %0.1f%% of one line every four cycles, specification %0.1f%% or more",
                    shape, counted, WINDOW, rate, lowest));
     if (100.0 * (counted + 1.0) * 4.0 / real'(WINDOW) < lowest)
-      error($sformatf("line rate of %s is %0.1f%% of one line every four cycles at tx0, below the %0.0f%% of the specification, section 11.2",
+      error($sformatf("line rate of %s is %0.1f%% of one line every four cycles at tx0, below the %0.1f%% of the specification, section 11.2",
                       shape, rate, lowest));
     drop_traffic();
     if (last) begin
@@ -1122,10 +1122,10 @@ module mce_tb;
 
   task automatic test_line_rates();
     set_group(0, 8'hFF);
-    line_rate_case("eight one-beat writes",       64'h0F0F_0F0F_0F0F_0F0F, 8, 17.0,  3400, 0);
-    line_rate_case("four one-beat writes",        64'h0FFF_0FFF_0FFF_0FFF, 4, 42.0,  3300, 0);
-    line_rate_case("two writes of three and one", 64'hFFFF_0FFF_FFFF_FFFF, 2, 84.0,  3200, 0);
-    line_rate_case("two writes of two beats",     64'hFFFF_FFFF_0FFF_FFFF, 2, 89.0,  3100, 0);
+    line_rate_case("eight one-beat writes",       64'h0F0F_0F0F_0F0F_0F0F, 8, 17.4,  3400, 0);
+    line_rate_case("four one-beat writes",        64'h0FFF_0FFF_0FFF_0FFF, 4, 42.1,  3300, 0);
+    line_rate_case("two writes of three and one", 64'hFFFF_0FFF_FFFF_FFFF, 2, 100.0, 3200, 0);
+    line_rate_case("two writes of two beats",     64'hFFFF_FFFF_0FFF_FFFF, 2, 100.0, 3100, 0);
     line_rate_case("full lines",                  64'hFFFF_FFFF_FFFF_FFFF, 1, 100.0, 3000, 1);
   endtask
 
