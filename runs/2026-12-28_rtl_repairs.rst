@@ -3,7 +3,7 @@
 .. ============================================================
 
 RTL repairs: fence limits, age restart, STATUS fence bits, header credit loop
-============================================================================
+=============================================================================
 
 Four RTL faults and one constraint fault were mended together, so that the
 design is laid out once for all of them. Each RTL fault has a bench run that
