@@ -148,16 +148,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=line_rates",
       "+test=holes",
       "+test=sequences",
       "+test=fence",
-      "+test=fence_order",
-      "+test=fence_status",
       "+test=credit",
       "+test=groups",
       "+test=axi",
-      "+test=age_restart",
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_min +verilator+rand+reset+2",

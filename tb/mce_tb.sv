@@ -2915,8 +2915,8 @@ module mce_tb;
       "workload":    watchdog_ns = 30000.0;
       "reset_min":   watchdog_ns = 60000.0;
       "reset_link":  watchdog_ns = 50000.0;
-      "fence_order": watchdog_ns = 60000.0;
-      "line_rates":  watchdog_ns = 80000.0;
+      "fence":       watchdog_ns = 70000.0;
+      "credit":      watchdog_ns = 70000.0;
       default:       watchdog_ns = 40000.0;
     endcase
 
@@ -2930,16 +2930,22 @@ module mce_tb;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
     case (test_name)
       "workload":     test_workload();
-      "line_rates":   test_line_rates();
       "holes":        test_holes();
       "sequences":    test_sequences();
-      "fence":        test_fence();
-      "fence_order":  test_fence_order();
-      "fence_status": test_fence_status();
-      "credit":       test_credit();
+      "fence": begin
+        test_fence();
+        test_fence_status();
+        test_fence_order();
+      end
+      "credit": begin
+        test_credit();
+        test_line_rates();
+      end
       "groups":       test_groups();
-      "axi":          test_axi();
-      "age_restart":  test_age_restart();
+      "axi": begin
+        test_axi();
+        test_age_restart();
+      end
       "reset_core":   test_reset_core();
       "reset_link":   test_reset_link();
       "reset_min":    test_reset_min();

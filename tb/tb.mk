@@ -16,16 +16,12 @@ TB_FILES := tb/ICGx2_ASAP7_75t_R.sv tb/mce_ref_model.sv tb/mce_tb.sv
 
 # one run per entry; commas separate the plusargs of a run
 TB_RUNS := test=workload \
-           test=line_rates \
            test=holes \
            test=sequences \
            test=fence \
-           test=fence_order \
-           test=fence_status \
            test=credit \
            test=groups \
            test=axi \
-           test=age_restart \
            test=reset_core \
            test=reset_link \
            test=reset_min,verilator+rand+reset+2 \
