@@ -127,10 +127,11 @@ export MCE_ECO2_SETUP_ITERATIONS ?= 600
 export MCE_ECO2_SETUP_MARGIN ?= 10
 # Register clock pins over this slew (ps, SS) behind a clock gate of the strongest cell get a gate copy
 export MCE_ECO2_GATE_SLEW ?= 66
-# cfg_clk port registers more than MCE_ECO2_PORT_EARLY ps before the clock's mean arrival at SS are brought to
-# about MCE_ECO2_PORT_LAND ps before it (sign-off's port skew limit on cfg_clk: 100 ps)
-export MCE_ECO2_PORT_EARLY ?= 60
-export MCE_ECO2_PORT_LAND ?= 30
+# cfg_clk port registers more than MCE_PORT_CLOCK_EARLY ps before the clock's mean arrival at SS are brought to
+# about MCE_PORT_CLOCK_LAND ps before it (sign-off's port skew limit on cfg_clk: 100 ps), at the tree stage and in
+# a later ECO round
+export MCE_PORT_CLOCK_EARLY ?= 60
+export MCE_PORT_CLOCK_LAND ?= 30
 # Threshold-voltage ECO on the routed top (flow/mce_top/eco_vt.tcl), after the ECO and its later rounds, on the
 # final stage's database and SPEF: the taps balanced by the flavour of their chain buffers (MCE_VT_BALANCE), then
 # setup repaired by the flavour of the cells on the worst paths. Nothing is added, moved or routed, so the

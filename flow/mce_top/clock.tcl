@@ -97,6 +97,17 @@ utl::info FLW 959 [format "clock: taps balanced on %.1f ps, table in %s" $target
 # stage with the rule on its 65 nets ended with no overflow after 28 extra iterations (17 without it).
 mce_trunk_rule $root_net
 
+# ---------------- cfg_clk port registers ----------------
+
+# The AXI4-Lite handshake registers on the cfg tree's group nearest the divider clocked about 120 ps before the
+# cfg_clk mean at SS on the release run's routed top, beyond sign-off's port skew limit of 100 ps. Their clock
+# pins get their delay chains here, before hold repair, from the placement's estimate.
+estimate_parasitics -placement
+mce_delay_port_registers cfg_clk \
+    [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}] \
+    [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp*}] \
+    $::env(MCE_PORT_CLOCK_EARLY) $::env(MCE_PORT_CLOCK_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0
+
 # ---------------- repair ----------------
 
 source flow/lib/clock.tcl

@@ -830,3 +830,56 @@ proc mce_trunk_rule {root_net} {
     utl::info FLW 964 "clock: [llength $nets] trunk, feed, tap and root nets on rule MCE_TRUNK_2S"
     return [llength $nets]
 }
+# ---------------- cfg_clk port registers ----------------
+
+# Sign-off holds every register on a port path to within the port skew limit of the clock's mean arrival at its
+# registers. On the release run's top the AXI4-Lite handshake registers, on the cfg tree's group nearest the
+# divider, clocked about 120 ps before the cfg_clk mean at SS (limit 100). Each register on a path from or to a
+# cfg port that clocks more than early ps before the mean gets, on its clock pin, a chain of buffers (one chain
+# for the registers of each leaf net) that brings the earliest of them to about land ps before the mean.
+# Stage is the chain buffer's delay at SS. Returns the buffers added.
+proc mce_delay_port_registers {clock inputs outputs early land buffer stage} {
+    # The clock's mean arrival at its registers as the SDC's at_mean_arrival measures it, at the later corner
+    set mean [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [lindex [::clock_arrival::measure $clock] 2]]]]
+    set registers [dict create]
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {![$pin is_top_level_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1000] {
+        set pin [get_property $end startpoint]
+        if {![$pin is_top_level_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set groups [dict create]
+    foreach name [dict keys $registers] {
+        set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/CLK"]
+        if {![llength $pin]} {
+            continue
+        }
+        set arrival [mce_arrival_ps $pin]
+        if {$arrival eq "" || $arrival >= $mean - $early} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend groups [$net getName] [list $pin $arrival]
+    }
+    set added 0
+    dict for {net members} $groups {
+        set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+        set count [expr {max(1, round(($mean - $land - $earliest) / $stage))}]
+        set pins  [lmap member $members {lindex $member 0}]
+        for {set index 1} {$index <= $count} {incr index} {
+            incr added
+            insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name ${clock}_port_delay_$added \
+                -net_name ${clock}_port_delay_${added}_y
+        }
+        utl::info FLW 942 [format "clock: %d %s port registers on %s from %.1f ps, mean %.1f ps: %d buffers" \
+            [llength $pins] $clock $net $earliest $mean $count]
+    }
+    return $added
+}
+

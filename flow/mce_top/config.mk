@@ -154,12 +154,14 @@ export MCE_ROOT_SIZES         = u_clock_reset.divider_q* DFFHQNx3_ASAP7_75t_SL M
 # With a tree below each copy (up to 630 registers), a gate clocked about 220 ps before the registers that
 # launch its enable, and the enables missed setup by up to 327.7 ps at global route: a copy now drives at most
 # MCE_GATE_MAX_SINKS registers itself, so it clocks one gate's delay before them, as an LVT ICGx4 (the RTL's
-# ICGx2 in RVT took 90 ps of setup behind a slow enable).
+# ICGx2 in RVT took 90 ps of setup behind a slow enable). On the release run's routed top, four copies of 22 to 24
+# registers each, sized up to ICGx8DC by repair, gave 35 register clock pins over sign-off's 60 ps clock-pin slew
+# limit at TT, so a copy takes at most 20.
 export MCE_CLOCK_GROUP_SIZE   = 50 41
 export MCE_CLOCK_GROUP_BUFFER = BUFx12f_ASAP7_75t_L
 export MCE_GATE_BINS          = 24 48 128
 export MCE_GATE_MIN_SINKS     = 32
-export MCE_GATE_MAX_SINKS     = 24
+export MCE_GATE_MAX_SINKS     = 20
 export MCE_GATE_MASTER        = ICGx4_ASAP7_75t_L
 # Registers on the core_clk port paths (the fence unit's by the north strip, cfg_phase by the south one): one
 # group of each kind, on one tap, so that their clock paths scale alike over the corners.

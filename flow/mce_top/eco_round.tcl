@@ -96,59 +96,6 @@ proc mce_eco2_split_gates {limit sizes} {
     return $made
 }
 
-# ---------------- cfg_clk port registers ----------------
-
-# Sign-off holds every register on a port path to within the port skew limit of the clock's mean arrival at its
-# registers. On the release run's top the AXI4-Lite handshake registers, on the cfg tree's group nearest the
-# divider, clocked about 120 ps before the cfg_clk mean at SS (limit 100). Each register on a path from or to a
-# cfg port that clocks more than early ps before the mean gets, on its clock pin, a chain of buffers (one chain
-# for the registers of each leaf net) that brings the earliest of them to about land ps before the mean.
-# Stage is the chain buffer's delay at SS. Returns the buffers added.
-proc mce_eco2_port_registers {clock inputs outputs early land buffer stage} {
-    # The clock's mean arrival at its registers as the SDC's at_mean_arrival measures it, at the later corner
-    set mean [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [lindex [::clock_arrival::measure $clock] 2]]]]
-    set registers [dict create]
-    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-        set pin [get_property $end endpoint]
-        if {![$pin is_top_level_port]} {
-            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
-    foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1000] {
-        set pin [get_property $end startpoint]
-        if {![$pin is_top_level_port]} {
-            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
-    set groups [dict create]
-    foreach name [dict keys $registers] {
-        set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/CLK"]
-        if {![llength $pin]} {
-            continue
-        }
-        set arrival [mce_arrival_ps $pin]
-        if {$arrival eq "" || $arrival >= $mean - $early} {
-            continue
-        }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        dict lappend groups [$net getName] [list $pin $arrival]
-    }
-    set added 0
-    dict for {net members} $groups {
-        set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
-        set count [expr {max(1, round(($mean - $land - $earliest) / $stage))}]
-        set pins  [lmap member $members {lindex $member 0}]
-        for {set index 1} {$index <= $count} {incr index} {
-            incr added
-            insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name eco2_port_$added \
-                -net_name eco2_port_${added}_y
-        }
-        utl::info FLW 942 [format "eco round 2: %d %s port registers on %s from %.1f ps, mean %.1f ps: %d buffers" \
-            [llength $pins] $clock $net $earliest $mean $count]
-    }
-    return $added
-}
-
 # ---------------- drivers of nets over the slew limit ----------------
 
 # After the second round's repairs 18 driver pins stayed over the slew limit on the extracted wires (320.0 to
@@ -269,10 +216,10 @@ if {[llength [[ord::get_db_block] getObstructions]] == 0} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 mce_eco2_split_gates $::env(MCE_ECO2_GATE_SLEW) $::env(MCE_ECO_CLOCK_SIZES)
-mce_eco2_port_registers cfg_clk \
+mce_delay_port_registers cfg_clk \
     [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}] \
     [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp*}] \
-    $::env(MCE_ECO2_PORT_EARLY) $::env(MCE_ECO2_PORT_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0
+    $::env(MCE_PORT_CLOCK_EARLY) $::env(MCE_PORT_CLOCK_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0
 repair_design -slew_margin 10 -cap_margin 10
 mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
 if {$::env(MCE_ECO_UPSIZE)} {
