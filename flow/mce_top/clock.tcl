@@ -101,7 +101,11 @@ mce_trunk_rule $root_net
 
 # The AXI4-Lite handshake registers on the cfg tree's group nearest the divider clocked about 120 ps before the
 # cfg_clk mean at SS on the release run's routed top, beyond sign-off's port skew limit of 100 ps. Their clock
-# pins get their delay chains here, before hold repair, from the placement's estimate.
+# pins get their delay chains here, before hold repair, from the placement's estimate. The constraints are read
+# again for the clock's mean arrival at its registers, which their own procedures measure.
+set ::clock_tree_built 1
+read_sdc $::env(MCE_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 mce_delay_port_registers cfg_clk \
     [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}] \
