@@ -25,6 +25,17 @@ mce_report_taps $taps $target $::env(REPORTS_DIR)/5_1_clock_taps.txt
 utl::info FLW 979 [format "clock: taps balanced on the global route on %.1f ps, table in %s" $target \
     $::env(REPORTS_DIR)/5_1_clock_taps.txt]
 
+# ---------------- cfg_clk port registers ----------------
+
+# The port registers' delay chains of the tree stage (flow/mce_top/clock.tcl) came from placement estimates, and
+# the cfg leaves are slower on the global route. Registers still early get more chain buffers here.
+estimate_parasitics -global_routing
+mce_delay_port_registers cfg_clk \
+    [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}] \
+    [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp*}] \
+    $::env(MCE_PORT_CLOCK_EARLY) $::env(MCE_PORT_CLOCK_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0 cfg_port_delay_grt
+detailed_placement {*}$::env(MCE_DETAIL_PLACEMENT_ARGS)
+
 # ---------------- cfg tree in shift ----------------
 
 # The cfg tree is delayed in shift until its registers land with the core registers (flow/mce_top/clock_shift.tcl),

@@ -837,8 +837,8 @@ proc mce_trunk_rule {root_net} {
 # divider, clocked about 120 ps before the cfg_clk mean at SS (limit 100). Each register on a path from or to a
 # cfg port that clocks more than early ps before the mean gets, on its clock pin, a chain of buffers (one chain
 # for the registers of each leaf net) that brings the earliest of them to about land ps before the mean.
-# Stage is the chain buffer's delay at SS. Returns the buffers added.
-proc mce_delay_port_registers {clock inputs outputs early land buffer stage} {
+# Stage is the chain buffer's delay at SS, and prefix names the buffers of one step. Returns the buffers added.
+proc mce_delay_port_registers {clock inputs outputs early land buffer stage prefix} {
     # The clock's mean arrival at its registers as the SDC's at_mean_arrival measures it, at the later corner
     set mean [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [lindex [::clock_arrival::measure $clock] 2]]]]
     set registers [dict create]
@@ -874,8 +874,8 @@ proc mce_delay_port_registers {clock inputs outputs early land buffer stage} {
         set pins  [lmap member $members {lindex $member 0}]
         for {set index 1} {$index <= $count} {incr index} {
             incr added
-            insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name ${clock}_port_delay_$added \
-                -net_name ${clock}_port_delay_${added}_y
+            insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name ${prefix}_$added \
+                -net_name ${prefix}_${added}_y
         }
         utl::info FLW 942 [format "clock: %d %s port registers on %s from %.1f ps, mean %.1f ps: %d buffers" \
             [llength $pins] $clock $net $earliest $mean $count]

@@ -219,7 +219,7 @@ mce_eco2_split_gates $::env(MCE_ECO2_GATE_SLEW) $::env(MCE_ECO_CLOCK_SIZES)
 mce_delay_port_registers cfg_clk \
     [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}] \
     [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp*}] \
-    $::env(MCE_PORT_CLOCK_EARLY) $::env(MCE_PORT_CLOCK_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0
+    $::env(MCE_PORT_CLOCK_EARLY) $::env(MCE_PORT_CLOCK_LAND) $::env(MCE_CHAIN_SLOW_BUFFER) 27.0 eco2_port
 repair_design -slew_margin 10 -cap_margin 10
 mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
 if {$::env(MCE_ECO_UPSIZE)} {
