@@ -47,6 +47,8 @@ export MCE_TOP_AREA        = 19479
 export MCE_TOP_ASPECT      = 1.5
 export MCE_CHANNEL         = 2.16
 export MCE_CORE_MARGIN     = 0.54
+# Outline at the RTL freeze (die width and height, um), the specification's die area goal
+export MCE_FROZEN_OUTLINE  = 94.176 85.32
 
 export PRE_FLOORPLAN_TCL  = flow/mce_port/floorplan.tcl
 export FOOTPRINT_TCL      = flow/mce_port/pins.tcl

@@ -22,6 +22,15 @@ set core_width   [expr {$die_width - 2 * $margin}]
 # Rows come in pairs, so that a mirrored copy keeps its rails on the top's rows.
 set core_height  [mce_snap_up [expr {$core_area / $core_width}] 0.54]
 set die_height   [expr {$core_height + 2 * $margin}]
+set derived      [list $die_width $die_height]
+
+# The outline froze with the RTL, and the die area is a goal since. RTL changed after the freeze keeps it, and
+# the start utilization follows.
+if {$::env(MCE_FROZEN_OUTLINE) ne ""} {
+    lassign $::env(MCE_FROZEN_OUTLINE) die_width die_height
+    set core_width  [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 
 set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -33,6 +42,7 @@ puts $out [format "%-20s %10.1f um2" "scan swap adds" $scan_area]
 puts $out [format "%-20s %10.1f um2" "cell area"   $cell_area]
 puts $out [format "%-20s %10.1f um2" "core at $::env(MCE_UTILIZATION)%" $core_area]
 puts $out [format "%-20s %10.1f um"  "top core width" $top_width]
+puts $out [format "%-20s %10.3f x %.3f um" "derived outline" {*}$derived]
 puts $out [format "%-20s %10.3f x %.3f um" "outline" $die_width $die_height]
 puts $out [format "%-20s %10.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 close $out

@@ -51,6 +51,8 @@ export MCE_UTILIZATION   = 52
 export MCE_ASPECT        = 1.5
 export MCE_CORE_MARGIN   = 2.16
 export MCE_MAX_CHANNEL   = 12.0
+# Core at the RTL freeze (width and height, um), inside the specification's die area goal
+export MCE_FROZEN_CORE   = 390.528 260.82
 export MCE_FENCE_REACH   = 20.0
 
 # The channel between a bank's two data SRAMs carries both SRAMs' 1,040 signal pins out on M3, M5 and M7.

@@ -45,6 +45,13 @@ if {$channel > $::env(MCE_MAX_CHANNEL)} {
 set core_width  [mce_snap_down $core_width 0.432]
 set core_height [mce_snap_up [expr {$total / $core_width}] 0.54]
 set margin      $::env(MCE_CORE_MARGIN)
+set derived     [list $core_width $core_height]
+
+# The outline froze with the RTL, and the die area is a goal since. RTL changed after the freeze keeps it, and
+# the start utilization follows.
+if {$::env(MCE_FROZEN_CORE) ne ""} {
+    lassign $::env(MCE_FROZEN_CORE) core_width core_height
+}
 
 set ::env(DIE_AREA)  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -56,6 +63,7 @@ puts $out [format "%-26s %10.1f um2" "top cell area, scan flops" $cell_area]
 puts $out [format "%-26s %10.1f um2" "SRAM area"                $sram_area]
 puts $out [format "%-26s %10.1f um2" "partition outlines"       [expr {$blocks * $outline}]]
 puts $out [format "%-26s %10.1f um2" "placeable at $::env(MCE_UTILIZATION)%" $placeable]
+puts $out [format "%-26s %10.3f x %.3f um" "derived core"       {*}$derived]
 puts $out [format "%-26s %10.3f x %.3f um" "core"               $core_width $core_height]
 puts $out [format "%-26s %10.3f" "aspect"                       [expr {$core_width / $core_height}]]
 puts $out [format "%-26s %10.3f x %.3f um" "partition"          $width $height]
