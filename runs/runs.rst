@@ -73,4 +73,5 @@ vt ECO, sign-off probe    mce_top   sign-off    -124.2    -8.50       -5.4     n
 rebuild, setup stage      mce_top   global rt.  -75.5     -22.1       -107.0   0            n/a    n/a         2026-12-28_top_rebuild_limit
 rebuild, routed           mce_top   route       -167.5    -73.1       -117.3   n/a          0      n/a         2026-12-28_top_rebuild_limit
 rebuild, ECO and vt ECO   mce_top   eco         -103.3    -13.14      +0.1     n/a          2      n/a         2026-12-28_top_rebuild_limit
+repaired RTL, 58%         mce_port  sign-off    +6.9      0           +9.0     0            0      5,430       2026-12-29_partition_repairs
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
