@@ -10,76 +10,67 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
 ![mce_top routed and through its ECO stage, the release run](runs/pictures/mce_top_release_routed_layout.png)
 
-**Not signed off: the partition passes sign-off, the top does not.**
+**Not signed off.** The RTL was repaired on 28 December (fence limits, age
+restart, STATUS fence bits, header credit loop), and the top's SDCs now
+derate the SRAMs' input setup and hold checks (run record
+`runs/2026-12-28_rtl_repairs.rst`). Neither level has yet been laid out and
+signed off from the repaired RTL. Figures of the top below are of the RTL
+before the repairs.
 
-- **Partition `mce_port`: SIGNOFF PASS** (27 checks, setup and hold met in
-  both modes at SS, TT and FF), rebuilt from the frozen RTL and repaired by
-  its ECO stage (`runs/2026-12-26_partition_rebuild.rst`). The release run
-  of `make signoff` below repeated it from an empty build folder with the
-  same figures.
-- **Top `mce_top`: SIGNOFF FAIL** in the release run, on its routed and
-  ECO'd database (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS
-  on 1,190 endpoints (the banks' fence masks into gated byte registers:
-  long data paths, and capture clocks early by the derates), output setup
-  -11.0 ps, hold -5.4 ps at FF on 10 and 11 endpoints, 43 slew pins over 320 ps, `cfg_clk` port skew 122.8 ps and
-  clock-pin slew 77.6 ps at TT on 35 pins, one router marker at a
-  partition's margin. IR drop (1.74%), DRC, power, equivalence, gate-level
-  simulation, SDC, LVS (7 of 7) and the levels check pass; the last two
-  were run again after the run's end on its databases, once the stale
-  pending row was removed and the flow no longer streamed the partition's
-  GDS again after its sign-off (04336e2).
-- **Flat timing across both levels fails on real paths that the top's
-  sign-off cannot see**: the drain's bus nets reached the partitions with
-  edges up to 1.62 ns, which the partition's timing view neither limits nor
-  times (`runs/2026-12-28_flat_timing_read.rst`). The top's SDC now holds
-  every pin to 320 ps; the release run's top was built before that limit,
-  and under it its sign-off would also fail slew on 577 partition inputs.
-- A second ECO round on the release run's routed top did not converge in its
-  reroute and is not kept (`runs/2026-12-28_top_eco_rounds.rst`).
-- A threshold-voltage ECO stage (`flow/mce_top/eco_vt.tcl`, after the ECO)
-  swaps cells only between flavours of one footprint, so nothing is routed
-  again and its own timing is the layout's. On a copy of the release run's
-  routed top a sign-off probe (`--only slack,clocks,electrical`) read setup
-  -124.2 ps on 301 endpoints (from -189.9 ps on 1,190), TNS -8.50 ns, hold
-  no worse, output setup met (`runs/2026-12-28_top_vt_eco.rst`).
-- A rebuild of the top from synthesis under the new limit, with the edge
-  obstructions and the eviction request flop (see RTL freeze), started on
-  28 December from commit 893cb46: its detailed route ended with no router
-  marker (the release run's kept two), routed setup -167.5 ps, hold
-  -117.3 ps before its ECO. After the ECO (its reroute left 2 router
-  markers at the 30-pass cap) and the threshold-voltage ECO, own timing
-  reads setup -103.3 ps, TNS -13.14 ns, hold +0.1 ps; sign-off of that
-  database was not run in this session
-  (`runs/2026-12-28_top_rebuild_limit.rst`).
+- **Partition `mce_port`, repaired RTL**: laid out once at the outline
+  derived from its cells at 58%. Sign-off passed every check but the die
+  area goal: 8,262.8 um2 against the specification's 8,040, since the
+  repairs add 108 um2 of cells. Setup +6.9 ps at SS, hold +9.0 ps at FF
+  (`runs/2026-12-29_partition_repairs.rst`). The flow now keeps the outline
+  of the RTL freeze at both levels (partition 94.176 x 85.32 um, start
+  utilization 59.4%). That partition run was started on 29 December and is
+  not finished, so the partition is open.
+- **Top `mce_top`**: not laid out from the repaired RTL. Its synthesis gives
+  87,925 cells of its own (bound 120,000). A run on the derived partition
+  outline reached its global route and was stopped when the outline changed.
+  The tree stage now copies a clock gate at 20 registers at most and gives
+  the early `cfg_clk` port registers delay chains, for the clock-pin slew and
+  port skew misses below.
+- **Top, RTL before the repairs**: SIGNOFF FAIL in the release run
+  (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS on 1,190
+  endpoints, output setup -11.0 ps, hold -5.4 ps at FF, slew, `cfg_clk` port
+  skew 122.8 ps and clock-pin slew at TT, one router marker. A
+  threshold-voltage ECO took a copy of it to -124.2 ps
+  (`runs/2026-12-28_top_vt_eco.rst`), and a rebuild under the 320 ps pin
+  limit read -103.3 ps in own timing after its ECO stages, with no sign-off
+  (`runs/2026-12-28_top_rebuild_limit.rst`). Flat timing across both levels
+  failed on the drain's bus nets (`runs/2026-12-28_flat_timing_read.rst`).
 
 Each figure below names its run record, and each record the commit of its
 flow. This README was last brought up to date at the commit that carries it.
 
 ## Targets and results
 
-Partition figures come from the release run's partition sign-off and top
-figures marked "release" from its top sign-off (`signoff run --record`,
-`runs/2026-12-27_release_run.rst`). Top figures marked "routed" come from the
-sign-off run on the gate-copy top before any ECO stage
-(`runs/2026-12-26_top_gate_copies.rst`); "M5 pass" figures from our own
-static timing on that pass's routed top in the flow's constraints.
+Partition figures marked "repaired" come from the sign-off of the partition
+laid out from the repaired RTL at its derived outline
+(`runs/2026-12-29_partition_repairs.rst`), the others from the release run's
+partition sign-off. Top figures marked "release" come from the release run's
+top sign-off (`runs/2026-12-27_release_run.rst`), on the RTL before the
+repairs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.0 GHz, partition | met at sign-off | +22.6 ps SS, +152.6 ps TT, +207.9 ps FF | release run, partition sign-off |
-| Hold, partition, func | met at every corner | +28.2 ps SS, +17.4 ps TT, +8.3 ps FF | same |
-| Hold, partition, shift | met at every corner | +15.1 ps SS, +14.9 ps TT, +8.3 ps FF | same |
+| Setup at 1.0 GHz, partition | met at sign-off | repaired +6.9 ps SS, +143.7 ps TT, +207.3 ps FF | repaired partition sign-off |
+| Hold, partition, func | met at every corner | repaired +28.7 ps SS, +19.4 ps TT, +9.0 ps FF | same |
+| Hold, partition, shift | met at every corner | repaired +16.0 ps SS, +19.4 ps TT, +9.0 ps FF | same |
 | Setup at 1.0 GHz, top | met at sign-off | release -189.9 ps SS on 1,190 of 38,905 endpoints, output setup -11.0 ps | release run, top sign-off; open |
 | Hold, top | met at every corner | release -5.4 ps FF on 10 endpoints (func) and 11 (shift); every other mode and corner met, shift output hold included | same; open |
-| `rx_beat_rate_pct` | at least 100 | 100 | release run, partition sign-off (bench) |
+| `rx_beat_rate_pct` | at least 100 | 100 | repaired partition sign-off (bench) |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
-| One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL unchanged since) |
+| One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL before the repairs; not run since) |
+| Line rates by shape | specification, section 11.2 | 100% full line and both two-write shapes, 44.5% four one-beat writes, 18.1% eight | bench, credit run (`line_rates`) |
+| SRAM input setup and hold | 55 ps with the 10% derate | 55.00 ps under both top SDCs | `make sram-checks` |
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
-| Partition cells | planned 20,000, bound 30,000 | 21,795 synthesized | release run, partition sign-off (size) |
+| Partition cells | planned 20,000, bound 30,000 | repaired 22,482 synthesized; sign-off's size check counts 20,905 without buffers and ties | repaired partition sign-off (size) |
 | Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the rebuilt views |
-| Top cells of its own | planned 80,000, bound 120,000 | 85,750 synthesized | `signoff run --only size` (passes) |
-| Utilization at start | 58% partition, 52% top | 58.0%, 51.8% | floorplan check (release run: 16 of 16 on the top) |
-| Die | about 3:2; 8,040 and 104,700 um2 goals | partition 8,035.1 um2; top 394.85 x 265.14 um (1.49), 104,690 um2 | release run, partition sign-off; specification section 8 |
+| Top cells of its own | planned 80,000, bound 120,000 | repaired 87,925 synthesized (release 85,750) | top synthesis of 29 December; `signoff run --only size` passed at 87,382 on the RTL before the STATUS change |
+| Utilization at start | 58% partition, 52% top | release 58.0%, 51.8%; with the repaired RTL in the frozen outline 59.4% partition | floorplan check (release run: 16 of 16 on the top); `outline.txt` of the partition run of 29 December |
+| Die | about 3:2; 8,040 and 104,700 um2 goals | release partition 8,035.1 um2, top 394.85 x 265.14 um (1.49), 104,690 um2; repaired partition at its derived outline 8,262.8 um2 (fails); the flow now keeps the release outlines | release run; repaired partition sign-off (goals); open |
 | Channels between partitions | at most 12 um | 2.59 um | floorplan check |
 | SLVT share | at most 28% | 10.01% partition; release top 12.32% of its standard cells | `make cell-shares-port`, `make cell-shares-top`, release run |
 | core_clk, partition alone | within 595 ps and 100 ps | 293.4 to 335.6 ps, spread 42.1 ps | `scripts/clock_report.sh mce_port` |
@@ -89,7 +80,7 @@ static timing on that pass's routed top in the flow's constraints.
 | cfg_clk | 420 ps | release 404.3 ps | same |
 | lnk_clk at the top | 350 ps, 80 ps | release 268.7 ps at most, spread 45.7 ps | same |
 | Hold-buffer share | 8% partition, 10% top | 6.23% partition; release top 5.46% | same |
-| Static IR drop | 1% partition, 2% top | partition 0.20%; release top 1.69% VDD, 1.74% VSS | partition sign-off; release run, top sign-off |
+| Static IR drop | 1% partition, 2% top | repaired partition 0.25% VDD, 0.22% VSS; release top 1.69% VDD, 1.74% VSS | repaired partition sign-off; release run, top sign-off |
 | Routing, DRC and LVS | clean | partition clean; release top: DRC 0, LVS items all pass, one M2 spacing router marker at a partition margin | same; open (`runs/2026-12-27_route_markers.rst`) |
 | Power | reported | release top 96.64 mW on the workload at TT (SRAM and partition power from their views, an estimate) | release run, top sign-off |
 | Scan shift | every chain | 4 of 4 partition chains; 40 of 40 top chains | `make scan-shift-port`, `make scan-shift-top`, release run |
@@ -108,9 +99,12 @@ Closed:
 - Floorplan of both levels at the specification's start utilization, with
   every SRAM upright and the root cells beside `core_clk` (floorplan check,
   16 of 16 on the rebuilt top).
-- Partition: core and link trees landing together in shift, hold repaired
-  as sign-off reads it, SIGNOFF PASS after its ECO stage, repeated by the
-  release run.
+- Partition, RTL before the repairs: core and link trees landing together
+  in shift, hold repaired as sign-off reads it, SIGNOFF PASS after its ECO
+  stage, repeated by the release run.
+- RTL repairs of 28 December, each with a bench check that fails on the RTL
+  before it (`runs/2026-12-28_rtl_repairs.rst`), the SRAM check derate with
+  its own check, the size limits and the interface corrections.
 - Top, through its ECO stage in the release run: designed core tree with
   its taps balanced at 543.8 ps on the extracted parasitics (the trunk's
   double spacing), power grid around the banks (IR 1.69% and 1.74%), DRC
@@ -123,6 +117,14 @@ Closed:
   generated from the release run's databases).
 
 Open, each with its figure in `signoff/pending` or the run records:
+
+- Layout and sign-off of both levels from the repaired RTL in the outlines
+  of the RTL freeze. The partition run was started on 29 December at commit
+  a351a82 and is not finished; the top follows it. Until then the partition
+  misses its die area goal at the derived outline, and every top figure is
+  of the RTL before the repairs. The partition's own checks (scan shift,
+  cell shares, clock report, Liberty comparison) and flat timing were not
+  run on the repaired RTL.
 
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
   at the release run's sign-off. The worst class is the banks' fence masks
@@ -138,7 +140,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   fence class is left, with its data path of the fastest flavour along its
   length (`runs/2026-12-28_top_vt_eco.rst`).
 - Top slew (43 pins over 320 ps at SS), clock-pin slew at TT (35 pins over
-  60 ps) and the `cfg_clk` port skew (122.8 ps).
+  60 ps) and the `cfg_clk` port skew (122.8 ps). The tree stage now copies a
+  clock gate at 20 registers at most and delays the early `cfg_clk` port
+  registers, at the tree stage and again on the global route; the tree
+  stage ran in the top run that was stopped (11 registers on four leaf nets,
+  1 to 2 buffers each), and the global route step has not run yet.
 - One router marker at a partition's side margin in the release run; the
   fix (routing obstructions at the abstracts' open edges, made after the
   power grid) is in the floorplan, and the rebuild's first detailed route
@@ -202,6 +208,26 @@ of 30 and 18 of 20 control (`runs/2026-12-28_mutants_age.rst`). The two
 older survivors, read as unobservable at legal inputs, stand as listed in
 `runs/2026-12-25_mutants.rst`.
 
+The repairs of 28 December (`runs/2026-12-28_rtl_repairs.rst`) mend four
+faults that bench checks found: a fence that waited behind another, or was
+accepted during its source's link reset, let later beats out before its
+answer (new partition input `fence_wait`); a write of `AGE_PERIOD` did not
+restart the period; STATUS missed a waiting fence; and the header credit
+loop held lines of several writes below the rates of specification section
+11.2 (header queue 11 entries, freed with a write's first beat). On the
+repaired RTL the sign-off bench, coverage and mutant checks pass on both
+levels. The top's two control survivors are the two read before (a flush
+acknowledge synchronizer, a formatter slot gate); the partition's run lists
+two control survivors (the header queue's entry 2 write gate, the core reset
+flop), which were not read.
+
+The later ECO round of the top (`flow/mce_top/eco_round.tcl`, make target
+`6_eco2.done`) and the probes in `runs/probes/` stay in the tree outside the
+build and CI. They were last run on the release run's databases at commit
+2fe961c; the tree-stage steps that the new layout takes from the round
+(gate copies, port register chains) are in `flow/mce_top/clock.tcl` and
+`flow/mce_top/clock_grt.tcl`.
+
 ## Using the repository
 
 Tools the project needs, all installed on the build machine and not part of
@@ -213,10 +239,11 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: calls `make ci` |
-| `make ci` | function checks, coverage and mutants on the top, bench and coverage on the partition, the four-state reset check, the partition through global placement and its placed-design gate, `signoff run --early` on both levels, the floorplan and scan check, each check's planted-fault run, the source date check, the path class test, the ECO marker reading test and the two k-induction proofs of the flops added after the freeze (`make formal-evict`, `make formal-pick`) |
+| `make ci` | function checks, coverage and mutants on the top, bench and coverage on the partition, the four-state reset check, the partition through global placement and its placed-design gate, `signoff run --early` on both levels, the floorplan and scan check, each check's planted-fault run, the source date check, the path class test, the ECO marker reading test, the SRAM input check with its planted SDC and the two k-induction proofs of the flops added after the freeze (`make formal-evict`, `make formal-pick`) |
 | `make bench`, `make depths`, `make xcheck` | the testbench runs, the workload at FIFO depths 6 and 10, the four-state reset check |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make source-dates-test` | checks that a top-level make sets each unchanged source of a fresh clone back to its recorded date, so that only an edited one redoes the stages that read it (Cobbler-MCE Integration Notes, section 1.1) |
+| `make sram-checks`, `make sram-checks-fault` | the SRAMs' input setup and hold check times (55 ps) under each top SDC, and a planted SDC with delay derates alone that must fail |
 | `make eco-markers-test` | the ECO's reading of the router's markers (`flow/lib/eco_route.tcl`) on a routed top's report, and three planted reports that must stop it |
 | `make path-classes-test` | `scripts/path_classes.py`, which groups the worst timing paths of a sign-off folder or stage log into classes (Cobbler-MCE Integration Notes, section 1.2), on a hand-made report and its planted faults |
 | `make mce_port-final`, `make mce_top-final` | each level's flow to the routed, filled database and GDS; the partition's includes the ECO stage on the routed database, the top's its ECO stage and then the threshold-voltage ECO (`flow/mce_top/eco_vt.tcl`: flavour swaps of one footprint only, no route) |
