@@ -1038,6 +1038,9 @@ The die is the sum at about 3:2. The partition's width is a quarter of the
 top's core less five channels of 2.16 um, which gives the height to the spine,
 and its height follows from its area. The table below gives the estimate made
 before synthesis and the figures of the floorplan run at commit 2f18fd1.
+These outlines froze with the RTL, and their die areas are goals since. RTL
+changed after the freeze keeps them, and the start utilization follows: the
+repaired partition's 4,657.5 um2 of cells start at 59.4%.
 
 ==========================  ==========================  ===============================
 Item                        Estimate before synthesis   Floorplan run
