@@ -68,7 +68,7 @@ repairs.
 | Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
 | Partition cells | planned 20,000, bound 30,000 | repaired 22,482 synthesized; sign-off's size check counts 20,905 without buffers and ties | repaired partition sign-off (size) |
 | Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the rebuilt views |
-| Top cells of its own | planned 80,000, bound 120,000 | repaired 87,925 synthesized (release 85,750) | top synthesis of 29 December; `signoff run --only size` passed at 87,382 on the RTL before the STATUS change |
+| Top cells of its own | planned 80,000, bound 120,000 | repaired 87,925 synthesized (release 85,750); the size check counts 80,995 without buffers and ties | `signoff run --only size` passes, RTL of commit 14ebb3d |
 | Utilization at start | 58% partition, 52% top | release 58.0%, 51.8%; with the repaired RTL in the frozen outline 59.4% partition | floorplan check (release run: 16 of 16 on the top); `outline.txt` of the partition run of 29 December |
 | Die | about 3:2; 8,040 and 104,700 um2 goals | release partition 8,035.1 um2, top 394.85 x 265.14 um (1.49), 104,690 um2; repaired partition at its derived outline 8,262.8 um2 (fails); the flow now keeps the release outlines | release run; repaired partition sign-off (goals); open |
 | Channels between partitions | at most 12 um | 2.59 um | floorplan check |
