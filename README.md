@@ -260,10 +260,10 @@ and for `make model` the Debian package `rumur` and a C compiler.
 | `make check-floorplan-top` | the floorplan and scan check on the placed top |
 | `make -f flow/flow.mk mce_top-final MCE_ECO_ROUNDS_mce_top="2"` | later ECO rounds on the top's ECO'd routed database (off by default: the second round's reroute did not converge) |
 
-A clean clone with an empty HOME passed `bash .ci/run` (`ci: 11 passed, 0
-failed`, `formal-evict` and `formal-pick` among them) at commit c202b7f with
-`NUM_CORES=3`, in about 20 minutes, beside the top rebuild's ECO route; the
-last stop's CI run passed in 802 s.
+A clean clone with an empty HOME passed `bash .ci/run` (`ci: 13 passed, 0
+failed`, `sram-checks`, `sram-checks-fault`, `formal-evict` and `formal-pick`
+among them) at commit 2f22fcb with `NUM_CORES=3`, in about 30 minutes, beside
+the partition's run; later commits change documents and records only.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
