@@ -263,7 +263,7 @@ and for `make model` the Debian package `rumur` and a C compiler.
 A clean clone with an empty HOME passed `bash .ci/run` (`ci: 13 passed, 0
 failed`, `sram-checks`, `sram-checks-fault`, `formal-evict` and `formal-pick`
 among them) at commit 2f22fcb with `NUM_CORES=3`, in about 30 minutes, beside
-the partition's run; later commits change documents and records only.
+the partition's run; later commits change documents, run records and the pending list only.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
