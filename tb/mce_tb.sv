@@ -2223,6 +2223,33 @@ module mce_tb;
       rx_idle_pct[p] = 0;
     end
     set_age(0);
+
+    // header queue full at each of its entries
+    // Behind tx_ready low, a line of eight writes and one of four fill the tx register and all eleven header entries
+    // (specification, sections 2.10 and 2.11). Twelve headers a fill move the full queue's write position on by one
+    // entry, so eleven fills leave each entry waiting while the queue is full.
+    set_group(19, 8'h01);
+    for (int fill = 0; fill < 11; fill++) begin
+      string       label;
+      logic [46:0] narrow_addr;
+      label       = $sformatf("full header queue %0d", fill);
+      addr        = line_address(0, 20 + fill, 570);
+      narrow_addr = line_address(1, 20 + fill, 570);
+      data        = random_line_data();
+      data_2      = random_line_data();
+      tx_mode[0]  = MODE_LOW;
+      push_line(1, 19, addr, 64'h0F0F_0F0F_0F0F_0F0F, data);
+      push_line(1, 19, narrow_addr, 64'h0000_0000_0F0F_0F0F, data_2);
+      wait_rx_idle(400, label);
+      target = fence_acks[1] + 1;
+      fence_issue(1);
+      link_cycles(100);
+      tx_mode[0] = MODE_READY;
+      wait_fence(1, target, 400, label);
+      link_cycles(10);
+      expect_line(0, 19, addr, 64'h0F0F_0F0F_0F0F_0F0F, data, label);
+      expect_line(0, 19, narrow_addr, 64'h0000_0000_0F0F_0F0F, data_2, label);
+    end
   endtask
 
   // ============================================================
