@@ -445,7 +445,7 @@ module mce_tb;
     forever #(half) core_clk = ~core_clk;
   end
 
-  // scan_clk runs in every test; test_mode stays 0, so it clocks nothing
+  // scan_clk runs in every test and clocks the design only while test_mode is 1
   initial begin
     scan_clk = 1'b0;
     forever #(5.0) scan_clk = ~scan_clk;
@@ -2582,6 +2582,49 @@ module mce_tb;
     set_group(25, 8'hFF);
     background_traffic(25, 20, 860);
     barrier("after core resets");
+
+    shift_core_reset();
+  endtask
+
+  // In shift scan_clk drives every tree, each link root included, so a core reset of the minimum length in scan_clk
+  // cycles must still run every link's reset handshake (specification, sections 5.2, 6.3 and 6.4; interface, section 6).
+  task automatic shift_core_reset();
+    // change modes while core_clk and scan_clk are both low, so no root sees a short pulse
+    model_frozen = 1;
+    @(negedge scan_clk);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+
+    // core reset on scan_clk
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    repeat (int'(CORE_RESET_CYCLES)) @(negedge scan_clk);
+    for (int p = 0; p < 8; p++) begin
+      if (rx_ready[p] !== 1'b0)
+        error($sformatf("shift: rx%0d_ready is %b as core_rst_n rises after %0d scan_clk cycles low", p, rx_ready[p], int'(CORE_RESET_CYCLES)));
+      if (tx_valid[p] !== 1'b0)
+        error($sformatf("shift: tx%0d_valid is %b as core_rst_n rises after %0d scan_clk cycles low", p, tx_valid[p], int'(CORE_RESET_CYCLES)));
+    end
+    if (fence_req_ready !== 1'b0)
+      error($sformatf("shift: fence_req_ready is %b as core_rst_n rises after %0d scan_clk cycles low", fence_req_ready, int'(CORE_RESET_CYCLES)));
+    core_rst_n = 1'b1;
+
+    // every link handshake ends by edge R0 + 16
+    repeat (17) @(negedge scan_clk);
+    for (int p = 0; p < 8; p++)
+      if (rx_ready[p] !== 1'b1)
+        error($sformatf("shift: rx%0d_ready is %b 16 scan_clk edges after core_rst_n was first sampled high", p, rx_ready[p]));
+    if (fence_req_ready !== 1'b1)
+      error($sformatf("shift: fence_req_ready is %b 16 scan_clk edges after core_rst_n was first sampled high", fence_req_ready));
+
+    // back to func through a core reset
+    @(negedge scan_clk);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    core_reset(core_reset_ns);
+    set_age(16);
+    set_group(29, 8'hFF);
+    recovery_check(870, "core reset after shift");
   endtask
 
   task automatic test_reset_link();
