@@ -219,7 +219,10 @@ repaired RTL the sign-off bench, coverage and mutant checks pass on both
 levels. The top's two control survivors are the two read before (a flush
 acknowledge synchronizer, a formatter slot gate); the partition's run lists
 two control survivors (the header queue's entry 2 write gate, the core reset
-flop), which were not read.
+flop). All of them are read in `runs/2026-12-29_mutants_repaired.rst`: the
+bench now fills each header queue entry and runs a core reset in shift,
+which catches the write gate and a link root multiplexer stuck in shift, and
+the others change nothing at the top's ports at legal inputs.
 
 The later ECO round of the top (`flow/mce_top/eco_round.tcl`, make target
 `6_eco2.done`) and the probes in `runs/probes/` stay in the tree outside the
