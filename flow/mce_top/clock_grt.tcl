@@ -28,7 +28,12 @@ utl::info FLW 979 [format "clock: taps balanced on the global route on %.1f ps, 
 # ---------------- cfg_clk port registers ----------------
 
 # The port registers' delay chains of the tree stage (flow/mce_top/clock.tcl) came from placement estimates, and
-# the cfg leaves are slower on the global route. Registers still early get more chain buffers here.
+# the cfg leaves are slower on the global route. Registers still early get more chain buffers here. The nets that
+# the balance changed are routed first. The global route's estimate keeps them marked as changed, and insert_buffer
+# then stops on EST-0104 (inconsistent parasitics state): the placement estimate clears the marks.
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 mce_delay_port_registers cfg_clk \
     [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}] \
