@@ -27,7 +27,21 @@ utl::info FLW 944 "macros: $removed band and channel blockages lifted"
 # the west pins, at their own height, and the legalizer then finds them a site.
 lassign [dict get $geometry core] x0 y0 x1 y1
 set reach [expr {round(($x0 + $::env(MCE_FENCE_REACH) / 2.0) * $dbu)}]
+# The buffers and inverters between a fence output and its register go with it. Left where the placement repair
+# put them, beside the register's first site, they took a top trial's fence_ack_source[1] from its register at the
+# west edge 75 um east to one buffer and back, and its global route through the north edge, 580 ps of wire. An
+# input's buffers may also feed logic inside the spine, and they stay.
+proc mce_fence_buffers {net} {
+    set found {}
+    while {[set driver [mce_net_driver $net]] ne "" && [mce_is_buffer [[$driver getInst] getMaster]]} {
+        lappend found [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $found
+}
+
 set fence_flops {}
+set fence_buffers {}
 foreach bterm [$block getBTerms] {
     if {![string match fence_* [$bterm getName]]} {
         continue
@@ -36,12 +50,14 @@ foreach bterm [$block getBTerms] {
         set source [mce_source_inst [$bterm getNet]]
         if {$source ne "" && [[$source getMaster] isSequential]} {
             lappend fence_flops $source
+            lappend fence_buffers {*}[mce_fence_buffers [$bterm getNet]]
         }
     } else {
         lappend fence_flops {*}[mce_sink_flops [$bterm getNet]]
     }
 }
-set fence_flops [lsort -unique $fence_flops]
+set fence_flops   [lsort -unique $fence_flops]
+set fence_buffers [lsort -unique $fence_buffers]
 # Bank 0's outer SRAM stands against the west edge below the fence pins: a register that would land on it goes
 # to the strip above it.
 set west_macros {}
@@ -51,7 +67,8 @@ foreach inst [$block getInsts] {
         lappend west_macros [list $box [[$inst getHalo] yMax]]
     }
 }
-foreach inst $fence_flops {
+set moved 0
+foreach inst [concat $fence_flops $fence_buffers] {
     lassign [$inst getLocation] x y
     if {$x <= $reach} {
         continue
@@ -63,5 +80,7 @@ foreach inst $fence_flops {
         }
     }
     $inst setLocation $reach $y
+    incr moved
 }
-utl::info FLW 945 "macros: [llength $fence_flops] fence registers moved within [expr {$::env(MCE_FENCE_REACH) / 2.0}] um of the west edge"
+utl::info FLW 945 [format "macros: %d fence registers and %d buffers between them and their output pins, %d moved within %.1f um of the west edge" \
+    [llength $fence_flops] [llength $fence_buffers] $moved [expr {$::env(MCE_FENCE_REACH) / 2.0}]]
