@@ -74,4 +74,7 @@ rebuild, setup stage      mce_top   global rt.  -75.5     -22.1       -107.0   0
 rebuild, routed           mce_top   route       -167.5    -73.1       -117.3   n/a          0      n/a         2026-12-28_top_rebuild_limit
 rebuild, ECO and vt ECO   mce_top   eco         -103.3    -13.14      +0.1     n/a          2      n/a         2026-12-28_top_rebuild_limit
 repaired RTL, 58%         mce_port  sign-off    +6.9      0           +9.0     0            0      5,430       2026-12-29_partition_repairs
+repaired RTL, freeze      mce_port  sign-off    +5.7      0           +9.9     0            0      5,401       2026-12-29_partition_freeze_outline
+trial, clock step         mce_top   global rt.  -402.9    -75.4       -85.1    0            n/a    n/a         2026-12-29_top_trial
+trial, setup stage        mce_top   global rt.  -338.3    -65.9       n/a      0            n/a    n/a         2026-12-29_top_trial
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
