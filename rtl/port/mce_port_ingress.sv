@@ -121,6 +121,7 @@ module mce_port_ingress
   logic                 fence_any;
   logic                 handover;
   logic                 pointer_zero;
+  logic [PTR_WIDTH-1:0] pop_index;
   logic                 match_hold;
   logic                 match_pop;
   logic                 at_limit;
@@ -130,7 +131,10 @@ module mce_port_ingress
   assign pointer_zero     = (write_pointer_seen == '0);
   assign pop_pointer_next = (pop_pointer == PTR_WIDTH'(SPAN - 1)) ? '0 : pop_pointer + 1'b1;
   assign limit_next       = limit_active ? limit : write_pointer_seen;
-  assign match_hold       = (pop_pointer == limit_next);
+  // A flush restarts the pop pointer at 0 on its first edge, so on that edge the
+  // hold match compares the index that the flush gives (no pop while flushing).
+  assign pop_index        = core_rst ? '0 : pop_pointer;
+  assign match_hold       = (pop_index == limit_next);
   assign match_pop        = (pop_pointer_next == limit_next);
   assign at_limit         = pop ? match_pop : match_hold;
 
