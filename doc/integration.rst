@@ -283,8 +283,8 @@ synchronizer's first stage samples the pin high.
 Edge         Event
 ===========  ===============================================================
 R0 + 11      ``fence_req_ready`` rises
-R0 + 13      each link side leaves its flush, and ``rxI_ready`` rises on a
-to R0 + 16   ``lnk_clk_I`` edge after core edge R0 + 13 and by R0 + 16
+R0 + 12      each link side leaves its flush, and ``rxI_ready`` rises on a
+to R0 + 16   ``lnk_clk_I`` edge after core edge R0 + 12 and by R0 + 16
 R0 + 15      the first ``cfg_phase`` pulse ends and the slave's readies rise,
              so the first ``cfg_`` transfer completes a ``cfg_clk`` edge later
 ===========  ===============================================================

@@ -337,7 +337,7 @@ core_rst_n released    Core edges are counted from R0, the edge on which the
                        slave's readies rise on it, so the first ``cfg_``
                        transfer completes one ``cfg_clk`` edge later. Each
                        ``rxI_ready`` rises on a ``lnk_clk_I`` edge after
-                       core edge R0 + 13 and by R0 + 16, when its link
+                       core edge R0 + 12 and by R0 + 16, when its link
                        handshake completes, and lines are sent to port I
                        from the first line that starts after that.
 lnk_rst_n_I low        ``rxI_ready`` and ``txI_valid`` fall within four

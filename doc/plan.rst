@@ -839,10 +839,10 @@ R0 + 11      the top's core units leave reset. ``fence_req_ready`` and each
              flops rise. c5, third cfg reset edge.
 R0 + 12      the partitions' core sides leave their core reset and stay in
              ``core_flush``
+R0 + 12      the link requests fall and ``lnk_flush`` clears, so ``rx_ready``
+to R0 + 16   rises on a link edge after core edge R0 + 12 and by R0 + 16
 R0 + 13      c6, fourth cfg reset edge, ``cfg_rst`` falls
 R0 + 14      ``cfg_phase`` rises
-R0 + 13      the link requests fall and ``lnk_flush`` clears, so ``rx_ready``
-to R0 + 16   rises on a link edge after core edge R0 + 13 and by R0 + 16
 R0 + 15      c7, the cfg domain runs. The first ``cfg_phase`` pulse ends,
              and the slave's readies rise.
 R0 + 16      ``core_flush`` falls after the crossing of ``lnk_flush``, and
