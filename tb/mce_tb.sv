@@ -2627,12 +2627,75 @@ module mce_tb;
     recovery_check(870, "core reset after shift");
   endtask
 
+  // A source that holds nothing, its pin falling between core edges and a fence accepted delay core cycles later.
+  task automatic empty_fence_in_link_reset(int trial, int source, real delay);
+    string        label;
+    logic [46:0]  lines  [6];
+    logic [127:0] data   [6];
+    int           groups [2];
+    realtime      fall;
+    realtime      planned_edge;
+    realtime      accept_edge;
+    longint       goal;
+    int           target;
+    int           index;
+    int           edges;
+
+    groups = '{27, 30};
+    label  = $sformatf("empty fence in a link reset, case %0d (source %0d, accepted %0.2f ns after lnk_rst_n_%0d fell)",
+                       trial, source, delay * core_period, source);
+
+    // six beats since the last link reset, all sent and fenced
+    goal = rx_accepted[source] + 6;
+    for (int k = 0; k < 6; k++) begin
+      lines[k] = line_address(k % 2, k, 1200 + trial);
+      data[k]  = random_beat_data();
+      push_beat(source, groups[k % 2], lines[k], 16'hFFFF, data[k]);
+    end
+    wait_accepted(source, goal, 400, label);
+    link_cycles(2 * FENCE_COVER_CYCLES + 4);
+    target = fence_acks[source] + 1;
+    fence_issue(source);
+    wait_fence(source, target, 400, label);
+    link_cycles(40);
+    for (int k = 0; k < 6; k++)
+      for (int d = 0; d < 8; d++)
+        expect_line(d, groups[k % 2], lines[k], 64'h0000_0000_0000_FFFF, {384'h0, data[k]}, $sformatf("%s: line %0d", label, k));
+
+    // pin falls, request offered for edge C
+    planned_edge = $realtime + (0.5 + $ceil(delay - 0.5)) * core_period;
+    fall         = planned_edge - delay * core_period;
+    #(fall - $realtime);
+    link_reset_assert(source);
+    #(planned_edge - 0.75 * core_period - $realtime);
+    target = fence_acks[source] + 1;
+    fence_accepted(source, accept_edge);
+    index = model.fence_log[source].size() - 1;
+    if (accept_edge < planned_edge - 0.01 || accept_edge > planned_edge + 0.01)
+      error($sformatf("%s: accepted on the edge at %0.3f ns, not at %0.3f ns, so the case did not run", label, accept_edge, planned_edge));
+
+    // answer on edge C + 3
+    wait_fence(source, target, 100, label);
+    if (fence_acks[source] >= target) begin
+      edges = int'($floor((answer_edge(source, index) - accept_edge) / core_period + 0.5));
+      note($sformatf("%s: fence_ack_valid rose on edge C + %0d", label, edges));
+      if (edges != FENCE_EMPTY_CYCLES)
+        error($sformatf("%s: accept edge C at %0.3f ns, fence_ack_valid rose on edge C + %0d, not C + %0d",
+                        label, accept_edge, edges, FENCE_EMPTY_CYCLES));
+    end
+
+    while ($realtime < fall + link_reset_ns)
+      @(negedge lnk_clk[source]);
+    link_reset_release(source);
+  endtask
+
   task automatic test_reset_link();
     logic [46:0]  addr;
     logic [511:0] data;
     logic [46:0]  out_addr;
     logic [511:0] out_data;
     int           target;
+    real          delays [30];
 
     set_age(16);
     set_group(27, 8'hFF);
@@ -2693,6 +2756,19 @@ module mce_tb;
       barrier("reset during broadcast");
       expect_line(4, 28, out_addr, 64'h0F0F_0F0F_0F0F_0F0F, out_data, $sformatf("line after a reset at offset %0d", offset));
     end
+
+    // fence of an empty source in a link reset
+    set_group(30, 8'hFF);
+
+    // write indices from 0
+    for (int p = 0; p < 8; p++)
+      link_reset(p, link_reset_ns);
+
+    // accept edges swept across the flush's start
+    delays = '{1.15, 1.62, 2.08, 2.71, 3.06, 3.28, 3.34, 3.41, 3.53, 3.64, 3.72, 3.81, 3.93, 3.97, 4.06,
+               4.18, 4.24, 4.33, 4.42, 4.48, 4.63, 5.17, 5.84, 6.33, 6.91, 7.48, 8.26, 8.79, 9.56, 10.68};
+    for (int trial = 0; trial < 30; trial++)
+      empty_fence_in_link_reset(trial, (7 + 3 * trial) % 8, delays[trial]);
   endtask
 
   // ============================================================
