@@ -105,6 +105,7 @@ export MCE_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # The placement improver moved cells off the die beside the mid-spine SRAMs (DPL-0314 and DPL-0033, 3,091 cells
 # up to 115 um outside), so the top keeps the legalizer's result.
 export ENABLE_DPO             = 0
+export PRE_GLOBAL_PLACE_TCL   = flow/mce_top/fence_place.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/mce_top/scan_stitch.tcl
 export MCE_SCAN_CHAINS        = 8
 export PRE_DETAIL_PLACE_TCL   = flow/mce_top/release_bands.tcl

@@ -149,7 +149,7 @@ foreach name $partitions {
 # blockages over those rows keep the global placer's logic in the spine, and release_bands.tcl lifts them before
 # legalization, which then puts the port buffers next to their pins. Each blockage stops at the partitions' row
 # halo. Soft blockages, a spine region, and these blockages together with a region for the fence registers each
-# stopped the global placer (GPL-0304), so the fence registers are moved by release_bands.tcl instead.
+# stopped the global placer (GPL-0304), so the fence registers are fixed at their pins instead (fence_place.tcl).
 set band [dict get $geometry band]
 set halo $::env(MACRO_ROWS_HALO_X)
 mce_keepout $x0 $y0 $x1 [expr {$y0 + $band - $halo}]

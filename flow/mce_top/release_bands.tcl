@@ -23,64 +23,34 @@ utl::info FLW 944 "macros: $removed band and channel blockages lifted"
 
 # ---------------- fence registers ----------------
 
-# The fence interface leaves about 320 ps for wire and the first flop, so its registers are moved within reach of
-# the west pins, at their own height, and the legalizer then finds them a site.
-lassign [dict get $geometry core] x0 y0 x1 y1
-set reach [expr {round(($x0 + $::env(MCE_FENCE_REACH) / 2.0) * $dbu)}]
-# The buffers and inverters between a fence output and its register go with it. Left where the placement repair
-# put them, beside the register's first site, they took a top trial's fence_ack_source[1] from its register at the
-# west edge 75 um east to one buffer and back, and its global route through the north edge, 580 ps of wire. An
-# input's buffers may also feed logic inside the spine, and they stay.
-proc mce_fence_buffers {net} {
-    set found {}
-    while {[set driver [mce_net_driver $net]] ne "" && [mce_is_buffer [[$driver getInst] getMaster]]} {
-        lappend found [$driver getInst]
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return $found
-}
+# The fence registers, fixed at the west edge before the global placer (fence_place.tcl), go to the legalizer.
+# The buffers and inverters between a fence output and its register join them there. Left where the placement
+# repair put them, beside the register's first site, they took a top trial's fence_ack_source[1] from its
+# register at the west edge 75 um east to one buffer and back, and its global route through the north edge,
+# 580 ps of wire. An input's buffers may also feed logic inside the spine, and they stay.
+source flow/mce_top/fence.tcl
 
-set fence_flops {}
-set fence_buffers {}
-foreach bterm [$block getBTerms] {
-    if {![string match fence_* [$bterm getName]]} {
-        continue
-    }
+set reach   [mce_fence_reach $block]
+set flops   {}
+set buffers {}
+foreach pair [mce_fence_registers $block] {
+    lassign $pair flop bterm
+    lappend flops $flop
     if {[$bterm getIoType] eq "OUTPUT"} {
-        set source [mce_source_inst [$bterm getNet]]
-        if {$source ne "" && [[$source getMaster] isSequential]} {
-            lappend fence_flops $source
-            lappend fence_buffers {*}[mce_fence_buffers [$bterm getNet]]
-        }
-    } else {
-        lappend fence_flops {*}[mce_sink_flops [$bterm getNet]]
+        lappend buffers {*}[mce_fence_buffers [$bterm getNet]]
     }
 }
-set fence_flops   [lsort -unique $fence_flops]
-set fence_buffers [lsort -unique $fence_buffers]
-# Bank 0's outer SRAM stands against the west edge below the fence pins: a register that would land on it goes
-# to the strip above it.
-set west_macros {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box xMin] < $reach && [$inst getHalo] ne "NULL"} {
-        lappend west_macros [list $box [[$inst getHalo] yMax]]
-    }
-}
+set flops   [lsort -unique $flops]
+set buffers [lsort -unique $buffers]
 set moved 0
-foreach inst [concat $fence_flops $fence_buffers] {
+foreach inst [concat $flops $buffers] {
+    $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
     if {$x <= $reach} {
         continue
     }
-    foreach macro $west_macros {
-        lassign $macro box halo
-        if {$y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-            set y [expr {[$box yMax] + $halo}]
-        }
-    }
-    $inst setLocation $reach $y
+    $inst setLocation $reach [mce_fence_height $block $reach $y]
     incr moved
 }
 utl::info FLW 945 [format "macros: %d fence registers and %d buffers between them and their output pins, %d moved within %.1f um of the west edge" \
-    [llength $fence_flops] [llength $fence_buffers] $moved [expr {$::env(MCE_FENCE_REACH) / 2.0}]]
+    [llength $flops] [llength $buffers] $moved [expr {$::env(MCE_FENCE_REACH) / 2.0}]]
