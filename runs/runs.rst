@@ -77,4 +77,7 @@ repaired RTL, 58%         mce_port  sign-off    +6.9      0           +9.0     0
 repaired RTL, freeze      mce_port  sign-off    +5.7      0           +9.9     0            0      5,401       2026-12-29_partition_freeze_outline
 trial, clock step         mce_top   global rt.  -402.9    -75.4       -85.1    0            n/a    n/a         2026-12-29_top_trial
 trial, setup stage        mce_top   global rt.  -338.3    -65.9       n/a      0            n/a    n/a         2026-12-29_top_trial
+run of 29 Dec, setup st.  mce_top   global rt.  -465.3    -11.85      -55.0    0            n/a    n/a         2026-12-29_top_fence_placement
+critical nets (trial)     mce_top   global rt.  -464.6    -74.2       n/a      0            n/a    n/a         2026-12-29_top_fence_placement
+fence fixed (trial)       mce_top   global rt.  -52.8     -6.64       -48.6    0            n/a    n/a         2026-12-29_top_fence_placement
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================
