@@ -75,6 +75,7 @@ rebuild, routed           mce_top   route       -167.5    -73.1       -117.3   n
 rebuild, ECO and vt ECO   mce_top   eco         -103.3    -13.14      +0.1     n/a          2      n/a         2026-12-28_top_rebuild_limit
 repaired RTL, 58%         mce_port  sign-off    +6.9      0           +9.0     0            0      5,430       2026-12-29_partition_repairs
 repaired RTL, freeze      mce_port  sign-off    +5.7      0           +9.9     0            0      5,401       2026-12-29_partition_freeze_outline
+ingress flush match       mce_port  sign-off    +11.7     0           +10.2    0            0      5,328       2026-12-29_partition_flush_match
 trial, clock step         mce_top   global rt.  -402.9    -75.4       -85.1    0            n/a    n/a         2026-12-29_top_trial
 trial, setup stage        mce_top   global rt.  -338.3    -65.9       n/a      0            n/a    n/a         2026-12-29_top_trial
 run of 29 Dec, setup st.  mce_top   global rt.  -465.3    -11.85      -55.0    0            n/a    n/a         2026-12-29_top_fence_placement
