@@ -66,8 +66,10 @@ shift  FF      +668.3      +10.2      +5,119.7       +35.7
 
 The worst setup path runs from the input ``ingress_ready`` to a head
 register (``u_ingress.head_entry[0]``), as in the runs before. Clock-pin
-slew is 22.9 ps, the worst port skew 36.4 ps, clock skew 51.0 ps, IR drop
-0.22% on VDD and 0.23% on VSS, power 8.33 mW. The mutant check caught 29 of
+slew is 22.9 ps at TT, the worst functional port skew 27.3 ps (``lnk_clk``
+at SS, limit 50), the worst pin slew 274.5 ps at SS (limit 320), IR drop
+0.22% on VDD and 0.23% on VSS, power 8.33 mW on the workload at TT. The
+partition's own coverage is 100% of lines and branches. The mutant check caught 29 of
 30 (18 of 20 control). Its survivors are the three read before (run record
 "Survivors of the repaired RTL"): the flush acknowledge synchronizer's stage,
 ``core_hold`` through ``~flush_seen`` and ``core_reset`` stuck at 0. The

@@ -10,27 +10,25 @@ and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
 ![mce_top routed and through its ECO stage, the release run](runs/pictures/mce_top_release_routed_layout.png)
 
-**Not signed off.** The RTL was repaired on 28 December (fence limits, age
-restart, STATUS fence bits, header credit loop), and the top's SDCs now
-derate the SRAMs' input setup and hold checks (run record
-`runs/2026-12-28_rtl_repairs.rst`). Neither level has yet been laid out and
-signed off from the repaired RTL. Figures of the top below are of the RTL
-before the repairs.
+**Not signed off.** The partition passes sign-off on the current RTL; the
+top has not yet been laid out from it.
 
-- **Partition `mce_port`, repaired RTL**: laid out once at the outline
-  derived from its cells at 58%. Sign-off passed every check but the die
-  area goal: 8,262.8 um2 against the specification's 8,040, since the
-  repairs add 108 um2 of cells. Setup +6.9 ps at SS, hold +9.0 ps at FF
-  (`runs/2026-12-29_partition_repairs.rst`). The flow now keeps the outline
-  of the RTL freeze at both levels (partition 94.176 x 85.32 um, start
-  utilization 59.4%). That partition run was started on 29 December and is
-  not finished, so the partition is open.
-- **Top `mce_top`**: not laid out from the repaired RTL. Its synthesis gives
-  87,925 cells of its own (bound 120,000). A run on the derived partition
-  outline reached its global route and was stopped when the outline changed.
-  The tree stage now copies a clock gate at 20 registers at most and gives
-  the early `cfg_clk` port registers delay chains, for the clock-pin slew and
-  port skew misses below.
+- **Partition `mce_port`**: SIGNOFF PASS, laid out from synthesis on the RTL
+  with the repairs of 28 December and the ingress flush match of 29
+  December, in the outline of the RTL freeze (94.176 x 85.32 um, 8,035.1
+  um2 against the goal of 8,040). Setup +11.7 ps at SS, hold +10.2 ps at FF,
+  IR 0.23%; scan shift, cell shares, clock report and Liberty comparison
+  pass (`runs/2026-12-29_partition_flush_match.rst`).
+- **Top `mce_top`**: its run from synthesis on these partition views was
+  started at commit 1cbd2a6 (flow of ec4fdf2) and reached its global route and the route's
+  setup stage in the session of 29 December; its detailed route, ECO stages
+  and sign-off have not run. The placement stage now fixes the fence port
+  registers at their pins before the global placer. In a trial on the
+  earlier partition views that took the global route's setup stage from
+  -465.3 ps (TNS -11.85 ns, the fence class) to -52.8 ps (TNS -6.64 ns, the
+  crossbar's `b1_data` class), with no fence register failing
+  (`runs/2026-12-29_top_fence_placement.rst`). Synthesis gives 87,925 cells
+  of its own (bound 120,000).
 - **Top, RTL before the repairs**: SIGNOFF FAIL in the release run
   (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS on 1,190
   endpoints, output setup -11.0 ps, hold -5.4 ps at FF, slew, `cfg_clk` port
@@ -46,47 +44,46 @@ flow. This README was last brought up to date at the commit that carries it.
 
 ## Targets and results
 
-Partition figures marked "repaired" come from the sign-off of the partition
-laid out from the repaired RTL at its derived outline
-(`runs/2026-12-29_partition_repairs.rst`), the others from the release run's
-partition sign-off. Top figures marked "release" come from the release run's
+Partition figures come from the sign-off of the partition laid out on the
+current RTL in the freeze outline (`runs/2026-12-29_partition_flush_match.rst`)
+and its own checks. Top figures marked "release" come from the release run's
 top sign-off (`runs/2026-12-27_release_run.rst`), on the RTL before the
 repairs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at 1.0 GHz, partition | met at sign-off | repaired +6.9 ps SS, +143.7 ps TT, +207.3 ps FF | repaired partition sign-off |
-| Hold, partition, func | met at every corner | repaired +28.7 ps SS, +19.4 ps TT, +9.0 ps FF | same |
-| Hold, partition, shift | met at every corner | repaired +16.0 ps SS, +19.4 ps TT, +9.0 ps FF | same |
+| Setup at 1.0 GHz, partition | met at sign-off | +11.7 ps SS, +150.5 ps TT, +219.1 ps FF | partition sign-off |
+| Hold, partition, func | met at every corner | +26.1 ps SS, +15.7 ps TT, +10.2 ps FF | same |
+| Hold, partition, shift | met at every corner | +19.0 ps SS, +15.7 ps TT, +10.2 ps FF | same |
 | Setup at 1.0 GHz, top | met at sign-off | release -189.9 ps SS on 1,190 of 38,905 endpoints, output setup -11.0 ps | release run, top sign-off; open |
 | Hold, top | met at every corner | release -5.4 ps FF on 10 endpoints (func) and 11 (shift); every other mode and corner met, shift output hold included | same; open |
-| `rx_beat_rate_pct` | at least 100 | 100 | repaired partition sign-off (bench) |
+| `rx_beat_rate_pct` | at least 100 | 100 | partition sign-off (bench) |
 | `bank_beat_rate_pct` | at least 200 | 200 | same |
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL before the repairs; not run since) |
 | Line rates by shape | specification, section 11.2 | 100% full line and both two-write shapes, 44.5% four one-beat writes, 18.1% eight | bench, credit run (`line_rates`) |
 | SRAM input setup and hold | 55 ps with the 10% derate | 55.00 ps under both top SDCs | `make sram-checks` |
-| Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle) | testbench fence run |
-| Partition cells | planned 20,000, bound 30,000 | repaired 22,482 synthesized; sign-off's size check counts 20,905 without buffers and ties | repaired partition sign-off (size) |
-| Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the rebuilt views |
+| Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle), also with its link reset starting (30 accept edges swept) | testbench fence and link reset runs |
+| Partition cells | planned 20,000, bound 30,000 | 22,387 synthesized; sign-off's size check counts 20,813 without buffers and ties | partition sign-off (size) |
+| Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the partition's views |
 | Top cells of its own | planned 80,000, bound 120,000 | repaired 87,925 synthesized (release 85,750); the size check counts 80,995 without buffers and ties | `signoff run --only size` passes, RTL of commit 14ebb3d |
-| Utilization at start | 58% partition, 52% top | release 58.0%, 51.8%; with the repaired RTL in the frozen outline 59.4% partition | floorplan check (release run: 16 of 16 on the top); `outline.txt` of the partition run of 29 December |
-| Die | about 3:2; 8,040 and 104,700 um2 goals | release partition 8,035.1 um2, top 394.85 x 265.14 um (1.49), 104,690 um2; repaired partition at its derived outline 8,262.8 um2 (fails); the flow now keeps the release outlines | release run; repaired partition sign-off (goals); open |
+| Utilization at start | 58% partition, 52% top | release 58.0%, 51.8%; with the repaired RTL in the frozen outline 59.4% partition | floorplan check (release run: 16 of 16 on the top); partition floorplan's `outline.txt` |
+| Die | about 3:2; 8,040 and 104,700 um2 goals | partition 8,035.1 um2 (goal check passes); top 394.85 x 265.14 um (1.49), 104,690 um2 in the release run, the same outline kept | partition sign-off (goals); release run |
 | Channels between partitions | at most 12 um | 2.59 um | floorplan check |
-| SLVT share | at most 28% | 10.01% partition; release top 12.32% of its standard cells | `make cell-shares-port`, `make cell-shares-top`, release run |
-| core_clk, partition alone | within 595 ps and 100 ps | 293.4 to 335.6 ps, spread 42.1 ps | `scripts/clock_report.sh mce_port` |
-| lnk_clk | 350 ps, 80 ps | 265.9 ps at most, spread 45.7 ps | same |
-| Partition trees in shift | land together | every register 259.9 to 335.6 ps | same, shift at SS |
+| SLVT share | at most 28% | 7.29% partition; release top 12.32% of its standard cells | `make cell-shares-port`, `make cell-shares-top`, release run |
+| core_clk, partition alone | within 595 ps and 100 ps | 320.0 ps at most, spread 29.6 ps (func, SS) | `make clock-report-port` |
+| lnk_clk | 350 ps, 80 ps | 274.4 ps at most, spread 40.3 ps | same |
+| Partition trees in shift | land together | pass in shift at SS, TT and FF; scan_clk port skew 36.4 ps at SS | same; partition sign-off (clocks) |
 | core_clk flat across top and partitions | 595 ps and 100 ps | release at most 566.1 ps, spread 66.1 ps (func, SS); each of the 6 mode and corner runs passes | `make clock-report-top`, release run |
 | cfg_clk | 420 ps | release 404.3 ps | same |
 | lnk_clk at the top | 350 ps, 80 ps | release 268.7 ps at most, spread 45.7 ps | same |
-| Hold-buffer share | 8% partition, 10% top | 6.23% partition; release top 5.46% | same |
-| Static IR drop | 1% partition, 2% top | repaired partition 0.25% VDD, 0.22% VSS; release top 1.69% VDD, 1.74% VSS | repaired partition sign-off; release run, top sign-off |
-| Routing, DRC and LVS | clean | partition clean; release top: DRC 0, LVS items all pass, one M2 spacing router marker at a partition margin | same; open (`runs/2026-12-27_route_markers.rst`) |
-| Power | reported | release top 96.64 mW on the workload at TT (SRAM and partition power from their views, an estimate) | release run, top sign-off |
+| Hold-buffer share | 8% partition, 10% top | 5.23% partition; release top 5.46% | `make cell-shares-port`, release run |
+| Static IR drop | 1% partition, 2% top | partition 0.22% VDD, 0.23% VSS; release top 1.69% VDD, 1.74% VSS | partition sign-off; release run, top sign-off |
+| Routing, DRC and LVS | clean | partition clean; release top: DRC 0, LVS items all pass, one M2 spacing router marker at a partition margin | partition sign-off; release run, open (`runs/2026-12-27_route_markers.rst`) |
+| Power | reported | partition 8.33 mW on the workload at TT; release top 96.64 mW on the workload at TT (SRAM and partition power from their views, an estimate) | release run, top sign-off |
 | Scan shift | every chain | 4 of 4 partition chains; 40 of 40 top chains | `make scan-shift-port`, `make scan-shift-top`, release run |
 | Four-state reset check | no unknown control output | pass (both forms) | `make xcheck` |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 control | pass | sign-off mutants check |
+| Coverage | 90% lines and branches | partition 100% lines and branches | partition sign-off coverage check |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30, 18 of 20 control | partition sign-off mutants check |
 | Protocol models | no error | no error (34.4M and 1.28M states) | `make model` |
 
 ## Closed and open
@@ -99,11 +96,13 @@ Closed:
 - Floorplan of both levels at the specification's start utilization, with
   every SRAM upright and the root cells beside `core_clk` (floorplan check,
   16 of 16 on the rebuilt top).
-- Partition, RTL before the repairs: core and link trees landing together
-  in shift, hold repaired as sign-off reads it, SIGNOFF PASS after its ECO
-  stage, repeated by the release run.
-- RTL repairs of 28 December, each with a bench check that fails on the RTL
-  before it (`runs/2026-12-28_rtl_repairs.rst`), the SRAM check derate with
+- Partition on the current RTL, in the outline of the RTL freeze: SIGNOFF
+  PASS after its ECO stage, with its own checks
+  (`runs/2026-12-29_partition_flush_match.rst`).
+- RTL repairs of 28 December and the ingress flush match of 29 December,
+  each with a bench check that fails on the RTL before it
+  (`runs/2026-12-28_rtl_repairs.rst`,
+  `runs/2026-12-29_partition_flush_match.rst`), the SRAM check derate with
   its own check, the size limits and the interface corrections.
 - Top, through its ECO stage in the release run: designed core tree with
   its taps balanced at 543.8 ps on the extracted parasitics (the trunk's
@@ -118,13 +117,13 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- Layout and sign-off of both levels from the repaired RTL in the outlines
-  of the RTL freeze. The partition run was started on 29 December at commit
-  a351a82 and is not finished; the top follows it. Until then the partition
-  misses its die area goal at the derived outline, and every top figure is
-  of the RTL before the repairs. The partition's own checks (scan shift,
-  cell shares, clock report, Liberty comparison) and flat timing were not
-  run on the repaired RTL.
+- The top's layout and sign-off on the current RTL and partition views.
+  Its run reached the global route's setup stage in the session of 29
+  December; the detailed route (about three to four hours on 12 threads),
+  the ECO stages, sign-off and the top's own checks, flat timing and the
+  pin map (`doc/integration_pins.rst` still shows the old `credit_header`
+  width and no `fence_wait`) follow. Every top figure in this README is of
+  the RTL before the repairs.
 
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
   at the release run's sign-off. The worst class is the banks' fence masks
@@ -142,9 +141,10 @@ Open, each with its figure in `signoff/pending` or the run records:
 - Top slew (43 pins over 320 ps at SS), clock-pin slew at TT (35 pins over
   60 ps) and the `cfg_clk` port skew (122.8 ps). The tree stage now copies a
   clock gate at 20 registers at most and delays the early `cfg_clk` port
-  registers, at the tree stage and again on the global route; the tree
-  stage ran in the top run that was stopped (11 registers on four leaf nets,
-  1 to 2 buffers each), and the global route step has not run yet.
+  registers, at the tree stage and again on the global route. Both steps
+  ran in the top run of 29 December on the current partition views (on the
+  global route, 29 port registers on four leaf nets given 1 to 2 buffers
+  each); no top has been routed with them.
 - One router marker at a partition's side margin in the release run; the
   fix (routing obstructions at the abstracts' open edges, made after the
   power grid) is in the floorplan, and the rebuild's first detailed route
@@ -265,8 +265,9 @@ and for `make model` the Debian package `rumur` and a C compiler.
 
 A clean clone with an empty HOME passed `bash .ci/run` (`ci: 13 passed, 0
 failed`, `sram-checks`, `sram-checks-fault`, `formal-evict` and `formal-pick`
-among them) at commit 2f22fcb with `NUM_CORES=3`, in about 30 minutes, beside
-the partition's run; later commits change documents, run records and the pending list only.
+among them) at commit 4e89a98 with `NUM_CORES=3`, in about 33 minutes, beside the
+partition's run; later commits change the top's placement scripts (which CI
+does not run), documents, run records and the pending list only.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
