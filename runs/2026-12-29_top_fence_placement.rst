@@ -122,8 +122,36 @@ endpoints) are the age period registers into bank 0's tick counter (the
 and scan inputs of bank registers. The flow repairs hold after the detailed
 route, in the ECO stage.
 
+The top's run on the new partition views
+----------------------------------------
+
+The top's own run started from synthesis at 19:24 on the views of the
+partition laid out again (run record "Partition laid out again for the
+ingress flush match"), at commit 1cbd2a6 (flow of ec4fdf2), on its pinned
+10 threads.
+
+====================  ==============================================================
+Stage                 Result
+====================  ==============================================================
+synthesis             87,925 cells
+placement             9 fence registers fixed at their pins before the global
+                      placer; 1 buffer moved to the west edge after it
+hold sessions         hold -21.5 ps at FF left (RSZ-0064), setup -113.4 ps on
+                      placement estimates
+global route          no overflow, 9 min 51 s, 36.59% usage; -149.1 ps, hold -55.4
+clock step            taps balanced on 547.7 ps; 29 ``cfg_clk`` port registers on
+                      4 leaf nets given 1 to 2 buffers
+setup stage           from -141.9 ps (TNS -60.1 ns) to -63.8 ps (TNS -12.73 ns,
+                      433 endpoints), hold -43.7 ps (121 endpoints)
+====================  ==============================================================
+
+After the setup stage the crossbar's skid read pointer into ``b1_data``
+leads (-63.8 ps, 258 endpoints), then ``b1_be`` (-55.3 ps) and the drain's
+``bus_data`` (-45.7 ps). Two fence endpoints fail, by 7.5 and 4.6 ps.
+
 Not run
 -------
 
-Neither trial was routed in detail. The top's own run on the new partition
-views starts from synthesis with the change in.
+Neither trial was routed in detail. The top run's detailed route, ECO
+stages and sign-off had not started at the session's end; its databases up
+to the setup stage are kept in the build folder.

@@ -21,8 +21,9 @@ top has not yet been laid out from it.
   pass (`runs/2026-12-29_partition_flush_match.rst`).
 - **Top `mce_top`**: its run from synthesis on these partition views was
   started at commit 1cbd2a6 (flow of ec4fdf2) and reached its global route and the route's
-  setup stage in the session of 29 December; its detailed route, ECO stages
-  and sign-off have not run. The placement stage now fixes the fence port
+  setup stage in the session of 29 December (-63.8 ps, TNS -12.73 ns, hold
+  -43.7 ps on global route estimates, the crossbar's `b1_data` class
+  first); its detailed route, ECO stages and sign-off have not run. The placement stage now fixes the fence port
   registers at their pins before the global placer. In a trial on the
   earlier partition views that took the global route's setup stage from
   -465.3 ps (TNS -11.85 ns, the fence class) to -52.8 ps (TNS -6.64 ns, the
