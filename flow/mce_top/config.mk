@@ -214,3 +214,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/lib/grt_repair.tcl
 # layers keep less in reserve (M2 0.35, M4 0.10, M6 0), and the router gets 60 passes.
 export MCE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.35 M4 0.10 M5 0.05 M6 0 M7 0.05
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# The detailed route stops after 22 passes (numbered 0 to 21). On the current RTL at 12 threads it reached one
+# violation by its 19th pass and kept that one through pass 41, each late pass taking up to five minutes; the ECO
+# stage routes every signal net again (MCE_ECO_REROUTE = all), so the first route's last markers do not reach the
+# layout.
+export DETAILED_ROUTE_END_ITERATION = 22
