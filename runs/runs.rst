@@ -82,4 +82,5 @@ run of 29 Dec, setup st.  mce_top   global rt.  -465.3    -11.85      -55.0    0
 critical nets (trial)     mce_top   global rt.  -464.6    -74.2       n/a      0            n/a    n/a         2026-12-29_top_fence_placement
 fence fixed (trial)       mce_top   global rt.  -52.8     -6.64       -48.6    0            n/a    n/a         2026-12-29_top_fence_placement
 current RTL, setup st.    mce_top   global rt.  -63.8     -12.73      -43.7    0            n/a    n/a         2026-12-29_top_fence_placement
+current RTL, route 1      mce_top   det. route  n/a       n/a         n/a      0            1      n/a         2026-12-30_top_route
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

@@ -1,0 +1,81 @@
+.. ============================================================
+.. 2026-12-30_top_route.rst  top on the current RTL: detailed route
+.. ============================================================
+
+Top on the current RTL: detailed route
+======================================
+
+The top's run on the current RTL and partition views (started at commit
+1cbd2a6, flow of ec4fdf2; run record "Top: fence registers fixed before
+placement") had ended its setup stage on the global route at -63.8 ps,
+TNS -12.73 ns, hold -43.7 ps, with no overflow. This record holds its
+detailed route, in the build folder of that run, with ``make mce_top-final``
+and then ``make mce_top-route`` at 12 threads with nothing else on the top.
+
+First detailed route (stopped, no database)
+-------------------------------------------
+
+Started at 21:45 on 29 December (``make mce_top-final``), 12 threads, peak
+30.6 GB. Violations by pass (``5_2_route.log``, kept outside the build):
+
+- pass 0: 54,977 (about 25 min); pass 1: 14,370 (29 min); pass 2: 13,152
+  (30 min); pass 3: 1,378 (23 min);
+- passes 4 to 9: 492, 268, 215, 198, 141, 83 (2 to 7 min each);
+- passes 10 to 18: 38, 34, 34, 12, 12, 12, 2, 2, 2 (1 to 13 min each);
+- passes 19 to 41: 1 at every pass (0 to 5 min each).
+
+The release run's route (RTL before the repairs) took 1 h 24 min in all and
+kept two markers from pass 15 to pass 63. This route reached its single
+violation about 3 h in, and passes 19 to 41 took about 30 minutes without
+removing it.
+
+At 01:16 on 30 December, in its 42nd pass, the route was stopped by a
+monitoring script of this session that was meant to stop the flow once the
+routed top's final stage was made, before the ECO stage. Its pattern,
+``results/6_eco.done``, also matched the partition's up-to-date ECO mark
+that ``make mce_top-final`` prints at its start, so it stopped the route.
+ORFS writes ``5_2_route.odb`` only at the route's end: no routed database
+was written, and the 3.5 hours of routing are lost.
+
+Cap on the route's passes
+-------------------------
+
+The ECO stage routes every signal net again (``MCE_ECO_REROUTE = all``),
+so the first route's last markers do not reach the layout; the passes after
+the route has come down to a few violations buy nothing there. The top's
+detailed route now ends after 22 passes, numbered 0 to 21
+(``DETAILED_ROUTE_END_ITERATION`` in the top's config, commit 3f1c383), a
+few passes past where this route reached one violation. The route was
+started again at 01:16 from the saved global route (``make
+mce_top-route``), at the same thread count, so it repeats the first route's
+passes.
+
+Reading: parasitics with two corners loaded
+-------------------------------------------
+
+The notes on closing of the sign-off command (version 1.6d) say that with
+several corners loaded, a SPEF read once left fast-corner hold about 6 ps
+off sign-off's, and reading it with ``-corner`` for each corner equalled
+sign-off's. The flow's sessions with both corners loaded (the ECO stage and
+the threshold-voltage ECO) read the final SPEF once
+(``mce_parasitics`` in ``flow/lib/timing.tcl``). The probe
+``runs/probes/spef_per_corner.tcl`` compared the two on the signed-off
+partition (run record "Partition laid out again for the ingress flush
+match"; func constraints, slow and fast loaded):
+
+=========================  =================  =================  ================
+Worst slack (ps)           SPEF read once     Read per corner    Sign-off
+=========================  =================  =================  ================
+hold, FF, core_clk         +8.64              +10.64             +10.2 (func FF)
+hold, FF, lnk_clk          +9.14              +10.22
+setup, SS, core_clk        +11.62             +13.49             +11.7
+=========================  =================  =================  ================
+
+The order of the corners' reads does not change the per-corner figures. So
+on this block the single read is 1.6 ps pessimistic in hold at FF and right
+in setup at SS, and the read per corner is right in hold at FF and 1.8 ps
+optimistic in setup at SS. The flow keeps the single read, which errs on
+the safe side in both. The release run's top read hold about 0 ps in its
+ECO stage and -5.4 ps at FF at sign-off, but that ECO's hold figure was
+taken before its full reroute, so that gap is not explained by this
+reading; it is to be read again on the ECO of this run.
