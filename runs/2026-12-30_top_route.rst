@@ -48,7 +48,26 @@ detailed route now ends after 22 passes, numbered 0 to 21
 few passes past where this route reached one violation. The route was
 started again at 01:16 from the saved global route (``make
 mce_top-route``), at the same thread count, so it repeats the first route's
-passes.
+passes. It was stopped at 01:30 in its first pass: at about three hours it
+would have ended after this session's landing time, and the session's stop
+ends every run, so no routed database could come of it here. The global
+route's saved database (``5_1_grt.odb`` after its setup stage) is kept in
+the build folder, and the route starts from it.
+
+Schedule of the top's remaining stages
+--------------------------------------
+
+From the saved global route, measured on this run and the release run: the
+detailed route about 3 h 05 min with the cap (12 threads), the final stage
+about 10 min, the ECO's functional and shift sessions about 40 min, the
+ECO's full reroute about 2 h (30 passes at most), the threshold-voltage
+ECO about 30 min, the top's sign-off about 55 min at 8 threads, and its own
+checks, flat timing and pin map about 30 min: about 7 h 30 min in all,
+more than one session's six hours before its landing. The stages save
+their databases and done marks, so the work goes in two sessions: the
+detailed route, final stage and the ECO's functional and shift sessions
+(``6_0_eco_shift.done``) in the first; the ECO's reroute, the
+threshold-voltage ECO, sign-off and the own checks in the second.
 
 Reading: parasitics with two corners loaded
 -------------------------------------------
@@ -79,3 +98,35 @@ the safe side in both. The release run's top read hold about 0 ps in its
 ECO stage and -5.4 ps at FF at sign-off, but that ECO's hold figure was
 taken before its full reroute, so that gap is not explained by this
 reading; it is to be read again on the ECO of this run.
+
+Reading: global route estimates against extraction
+--------------------------------------------------
+
+On the release run's and the rebuild's tops, the routed top read 13 and 92
+ps worse in setup than the end of the global route's setup stage (-151.8
+against -138.8 ps, -167.5 against -75.5 ps), and the ECO's full reroute
+read about 130 ps worse than the ECO's repair had (run record "Top rebuild
+under the 320 ps pin limit"). The probe ``runs/probes/estimate_bias.tcl``
+times one routed netlist twice, slow corner alone, func constraints: from
+its final SPEF, and from a fresh global route's estimates with the flow's
+layer adjustments. On the signed-off partition (run record "Partition laid
+out again for the ingress flush match"), 18,461 endpoints:
+
+======================================  ==========================
+Estimate minus extraction, setup slack  ps
+======================================  ==========================
+worst endpoint                          -15.9 against +11.7
+median, all endpoints                   -4.0 (mean -6.6)
+mean, 184 endpoints under 100 ps        -18.7
+1st and 99th percentile                 -27.4 and +4.0
+======================================  ==========================
+
+So on the partition the global route's estimates are pessimistic, not
+optimistic: the top's loss from global route to routed wires is not a
+general bias of the estimates. It is to be read on the routed top with the
+same probe (``make mce_top-orfs ORFS_TARGETS="run
+RUN_SCRIPT=runs/probes/estimate_bias.tcl RUN_LOG_NAME_STEM=probe_estimate"``
+with ``MCE_PROBE_OUT`` set), by class and by net, before the ECO stage's
+reroute: the spine's long nets, the clock trunk (estimated on M5 at the
+tree stage) and the partitions' pins are the first suspects; none has been
+read yet.

@@ -25,9 +25,11 @@ top has not yet been laid out from it.
   -43.7 ps on global route estimates, the crossbar's `b1_data` class
   first). Its first detailed route came down to one violation and was
   stopped in its 42nd pass by a monitoring script of the session, before it
-  wrote its database; the route was started again with its passes capped at
-  22 (commit 3f1c383, `runs/2026-12-30_top_route.rst`). Its ECO stages and
-  sign-off have not run. The placement stage now fixes the fence port
+  wrote its database. Its passes are now capped at 22 (commit 3f1c383);
+  the route starts again from the saved global route in the next session,
+  since it takes about three hours and a session's stop ends every run
+  (`runs/2026-12-30_top_route.rst`). Its ECO stages and sign-off have not
+  run. The placement stage now fixes the fence port
   registers at their pins before the global placer. In a trial on the
   earlier partition views that took the global route's setup stage from
   -465.3 ps (TNS -11.85 ns, the fence class) to -52.8 ps (TNS -6.64 ns, the
@@ -124,9 +126,12 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 - The top's layout and sign-off on the current RTL and partition views.
   Its run reached the global route's setup stage in the session of 29
-  December; its first detailed route was lost at its 42nd pass (see above)
-  and runs again, capped at 22 passes (about three hours on 12 threads);
-  the ECO stages, sign-off and the top's own checks, flat timing and the
+  December; its first detailed route was lost at its 42nd pass (see above).
+  From the saved global route the rest takes about 7 h 30 min, in two
+  sessions: the detailed route (about three hours on 12 threads, capped at
+  22 passes), the final stage and the ECO's first two sessions, then the
+  ECO's reroute, the threshold-voltage ECO, sign-off and the top's own
+  checks, flat timing and the
   pin map (`doc/integration_pins.rst` still shows the old `credit_header`
   width and no `fence_wait`) follow. Every top figure in this README is of
   the RTL before the repairs.
