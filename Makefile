@@ -17,7 +17,7 @@ CHECK_SDC    ?= constraints/mce_port_func.sdc
 TOP_RESULTS  := build/flow/mce_top/results
 
 .PHONY: all vt-check-fault ci ci-function formal-evict formal-pick ci-flow ci-flow-fault ci-early ci-floorplan ci-floorplan-fault check-floorplan-top \
-        check-floorplan-top-fault depths pin-map signoff clean \
+        check-floorplan-top-fault depths pin-map pin-map-early signoff clean \
         scan-shift-port scan-shift-top scan-shift-fault cell-shares-port cell-shares-top cell-shares-fault feed-points \
         clock-report-port clock-report-top clock-report-fault clock-slew-fault clock-hold-report flat-timing \
         flat-timing-fault signoff-mce_port signoff-mce_top handoff liberty-compare liberty-compare-fault \
@@ -260,6 +260,14 @@ flat-timing-fault: mce_top-final
 # Pin map tables of both levels for the integration notes, from the LEF views. The generated file is committed.
 pin-map: views
 	tclsh scripts/pin_map.tcl doc/integration_pins.rst $(VIEWS)/mce_top/mce_top.lef $(VIEWS)/mce_port/mce_port.lef
+
+# The same tables before the top's final view: its LEF abstract written from a saved stage (MCE_STAGE, default
+# the global route after its setup stage), whose pins and straps are those fixed at the floorplan.
+pin-map-early: views-mce_port
+	$(MAKE) --no-print-directory mce_top-orfs FLOW_CORES_mce_top=2 ORFS_TARGETS="run RUN_SCRIPT=flow/lib/abstract_lef.tcl \
+	  RUN_LOG_NAME_STEM=abstract_lef MCE_STAGE=$(or $(MCE_STAGE),5_1_grt) MCE_ABSTRACT_LEF=$(abspath build/views/mce_top_early.lef)"
+	PIN_MAP_SOURCE="the top's LEF abstract of its $(or $(MCE_STAGE),5_1_grt) database and the partition's LEF view (make pin-map-early)" \
+	  tclsh scripts/pin_map.tcl doc/integration_pins.rst build/views/mce_top_early.lef $(VIEWS)/mce_port/mce_port.lef
 
 # The partition's Liberty at each corner against its own netlist, SPEF and functional SDC at that corner: the
 # worst input-to-register, register-to-output and input-to-output figures, each difference split into its causes.

@@ -130,3 +130,17 @@ with ``MCE_PROBE_OUT`` set), by class and by net, before the ECO stage's
 reroute: the spine's long nets, the clock trunk (estimated on M5 at the
 tree stage) and the partitions' pins are the first suspects; none has been
 read yet.
+
+Pin map
+-------
+
+The integration notes' pin map still showed the release views (the old
+``credit_header`` width, no ``fence_wait``). ``make pin-map-early`` (new)
+writes a LEF abstract of the top's ``5_1_grt`` database
+(``flow/lib/abstract_lef.tcl``, in the flow's session at 2 threads) and
+makes the tables from it and the partition's signed-off LEF view. Changes
+against the release views: the partition's pins of the freeze outline
+(``fence_wait`` added, ``credit_header[4:0]``, pins moved by up to 0.4 um),
+812 top signal pins (810), and the supply straps of the current grid as the
+abstract gives them. ``make pin-map`` makes the tables again from both final
+views once the top is routed.

@@ -131,10 +131,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   sessions: the detailed route (about three hours on 12 threads, capped at
   22 passes), the final stage and the ECO's first two sessions, then the
   ECO's reroute, the threshold-voltage ECO, sign-off and the top's own
-  checks, flat timing and the
-  pin map (`doc/integration_pins.rst` still shows the old `credit_header`
-  width and no `fence_wait`) follow. Every top figure in this README is of
-  the RTL before the repairs.
+  checks and flat timing follow. The pin map
+  (`doc/integration_pins.rst`) is generated from the partition's signed-off
+  view and the top's abstract after its global route (`make pin-map-early`),
+  and is made again from the final views by `make pin-map`. Every top
+  figure in this README is of the RTL before the repairs.
 
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
   at the release run's sign-off. The worst class is the banks' fence masks
