@@ -144,3 +144,66 @@ against the release views: the partition's pins of the freeze outline
 812 top signal pins (810), and the supply straps of the current grid as the
 abstract gives them. ``make pin-map`` makes the tables again from both final
 views once the top is routed.
+
+Reading: the worst classes on the saved global route
+----------------------------------------------------
+
+``runs/probes/grt_path.tcl`` printed the worst SS setup path of each of the
+three worst classes on ``5_1_grt.odb`` (both corners loaded, the flow's
+constraints, global route estimates; the same worst slack as the setup
+stage's end, -63.8 ps):
+
+- ``u_crossbar.b1_data[393]`` (-63.8 ps) from ``g_port[1].u_skid.read_pointer``:
+  936 ps of data path. The pointer's QN drives a BUFx6f (fanout 7) and an
+  INVx11 (fanout 12), the skid's select; then an AO21x1 drives 16.7 fF at a
+  slew of 182.7 ps (84.7 ps, then 15.4 ps of wire), which the setup stage
+  did not resize, and a chain of OR4, OR5 and OR3 gates of 1x drive
+  (73.3, 70.1 and 47.4 ps) and the read mux's AO222 and AO21/AO221 stages.
+  The launch clock reaches the pointer at 577.5 ps (late, through the tap
+  of ``core_group_register_3_1``), the capture clock reaches the data
+  register at 475.5 ps (early, through ``core_group_gate24_4_0`` and the
+  clock gate copy ``u_crossbar.g_bank[1].u_gate.u_icg_copy_9``), with a
+  pessimism credit of 20.7 ps. Without the 5% derates the two are about 550
+  and 500 ps: the capture register lands about 47 ps before its tap's mean
+  (547.6 ps in the clock step's tap table), while the taps' means are
+  balanced (545.2 and 547.6 ps).
+- ``u_crossbar.b1_be[54]`` (-55.3 ps): the same start and the same AO21x1,
+  capture through ``u_icg_copy_22`` at 485.7 ps; its last AO221x1 drives
+  9.5 fF (62.4 ps).
+- ``u_drain.bus_data[6]`` (-45.7 ps) from ``u_drain.dbuf_rd_beat[1]``:
+  launch at 581.3 ps, capture through ``u_drain.u_bus_gate.u_icg_copy_7``
+  at 497.6 ps.
+
+So the three classes run from a plain register late in its tree to a gated
+register early in its own, and in the crossbar class one weak gate drives a
+long net. ``runs/probes/grt_skew_room.tcl`` measured the room for a later
+capture clock at these register groups (global route estimates):
+
+===========================  =========  ============  =============  =============  =============
+Registers                    Count      Setup in      Setup out      Hold in, SS    Hold in, FF
+===========================  =========  ============  =============  =============  =============
+``u_crossbar.b1_data*``      512        -63.8         +290.7         +27.4          +8.1
+``u_crossbar.b1_be*``        64         -55.3         +165.2         +33.7          +11.3
+``u_drain.bus_data*``        128        -45.7         +154.3         +135.4         +62.0
+===========================  =========  ============  =============  =============  =============
+
+A capture clock later by t gains t on the first column and loses t on the
+other three. The drain's bus registers have room for about 50 ps with no
+hold repair; the crossbar's bank 1 registers have room in setup but only
+8.1 ps of FF hold, so a later clock there needs hold delay on their short
+input paths. The other failing classes at this stage are the skid's own
+registers (``in_ready`` -38.9 ps, ``read_pointer`` -31.4, ``entry_valid``
+-31.0, from the same pointer) and bank 1's open line bytes and their clock
+gate enables (-36.0 and -36.8 ps from ``u_open_line.line_index``).
+
+The same probe with the bank 1 crossbar registers' ``b1_port`` (-34.3 ps in,
++247.0 ps out, +43.6 ps FF hold in) and ``b1_valid`` (-33.0 in, +2.8 out,
++60.3 in) shows that not every register behind those gates has room: the
+valid bits launch paths with 2.8 ps to spare. A trial that put two BUFx2
+ahead of the CLK pin of each clock gate copy of
+``u_crossbar.g_bank[1].u_gate`` and ``u_drain.u_bus_gate`` in the same
+session (``runs/probes/grt_gate_delay.tcl``) stopped with signal 8 after the
+insertion, before it printed any figure, and was not run further in this
+session. Where the delay goes (the gate copies, the data registers alone,
+or register copies of the skid's pointer for its fanout) is left to the
+next layout run to decide from these figures.

@@ -137,6 +137,12 @@ Open, each with its figure in `signoff/pending` or the run records:
   and is made again from the final views by `make pin-map`. Every top
   figure in this README is of the RTL before the repairs.
 
+- Top setup on the current RTL, end of the global route's setup stage:
+  -63.8 ps. The three worst classes run from plain registers late in their
+  trees into gated registers early in theirs (the crossbar's bank 1 data
+  and byte enables from the skids' read pointer, the drain's bus data),
+  about 50 ps apart without derates; the room for a later capture clock is
+  measured in `runs/2026-12-30_top_route.rst`.
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
   at the release run's sign-off. The worst class is the banks' fence masks
   into the open lines' gated byte registers, with a data path of about
