@@ -202,8 +202,12 @@ The same probe with the bank 1 crossbar registers' ``b1_port`` (-34.3 ps in,
 valid bits launch paths with 2.8 ps to spare. A trial that put two BUFx2
 ahead of the CLK pin of each clock gate copy of
 ``u_crossbar.g_bank[1].u_gate`` and ``u_drain.u_bus_gate`` in the same
-session (``runs/probes/grt_gate_delay.tcl``) stopped with signal 8 after the
-insertion, before it printed any figure, and was not run further in this
-session. Where the delay goes (the gate copies, the data registers alone,
+session (``runs/probes/grt_gate_delay.tcl``) stopped with signal 8 (a
+floating-point exception) at the insertion, before it printed any figure
+after it; it stopped the same way with each buffer placed at its gate and
+inside an incremental global route, and was not run further in this
+session. The flow's own ``insert_buffer`` calls (the cfg port registers'
+delay in ``flow/mce_top/clock_trunk.tcl``) run on data-side leaf nets of
+another clock; why this one stops has not been read. Where the delay goes (the gate copies, the data registers alone,
 or register copies of the skid's pointer for its fanout) is left to the
 next layout run to decide from these figures.

@@ -4,8 +4,8 @@
 
 # Loads the top's 5_1_grt database as its setup stage does, then puts MCE_PROBE_STAGES buffers of
 # MCE_PROBE_BUFFER ahead of the CLK pin of every clock gate matching MCE_PROBE_GATES (space separated), and
-# reports setup at SS and hold at SS and FF before and after, on global route estimates (the new nets on
-# placement estimates). Nothing is written. Run:
+# reports setup at SS and hold at SS and FF before and after, on global route estimates (the new buffers
+# legalized and their nets routed by an incremental global route). Nothing is written. Run:
 #   MCE_PROBE_GATES="u_drain.u_bus_gate.u_icg*" make mce_top-orfs FLOW_CORES_mce_top=8 \
 #     ORFS_TARGETS="run RUN_SCRIPT=runs/probes/grt_gate_delay.tcl RUN_LOG_NAME_STEM=probe_gate_delay"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -41,17 +41,25 @@ proc summary {label} {
 }
 
 summary before
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 set stages $::env(MCE_PROBE_STAGES)
 set added 0
 foreach pattern $::env(MCE_PROBE_GATES) {
     foreach pin [get_pins -quiet $pattern/CLK] {
+        # Each buffer stands at its gate (insert_buffer without a location stopped with signal 8 here).
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
         for {set index 1} {$index <= $stages} {incr index} {
             incr added
-            insert_buffer -buffer_cell $::env(MCE_PROBE_BUFFER) -load_pins [list $pin] \
+            insert_buffer -buffer_cell $::env(MCE_PROBE_BUFFER) -load_pins [list $pin] -location $location \
                 -buffer_name probe_gate_delay_$added -net_name probe_gate_delay_${added}_y
         }
     }
 }
 puts "probe: $added buffers ahead of clock gates"
+detailed_placement {*}$::env(MCE_DETAIL_PLACEMENT_ARGS)
+global_route -end_incremental
 estimate_parasitics -global_routing
 summary after
