@@ -206,8 +206,9 @@ session (``runs/probes/grt_gate_delay.tcl``) stopped with signal 8 (a
 floating-point exception) at the insertion, before it printed any figure
 after it; it stopped the same way with each buffer placed at its gate and
 inside an incremental global route, and was not run further in this
-session. The flow's own ``insert_buffer`` calls (the cfg port registers'
-delay in ``flow/mce_top/clock_trunk.tcl``) run on data-side leaf nets of
-another clock; why this one stops has not been read. Where the delay goes (the gate copies, the data registers alone,
+session. The flow's own ``insert_buffer`` calls on leaf nets of the
+``cfg_clk`` tree (the port registers' delay in
+``flow/mce_top/clock_trunk.tcl``) run in its tree and global route clock
+steps; why this one stops has not been read. Where the delay goes (the gate copies, the data registers alone,
 or register copies of the skid's pointer for its fanout) is left to the
 next layout run to decide from these figures.
