@@ -26,7 +26,8 @@ top has not yet been laid out from it.
   first). Its first detailed route came down to one violation and was
   stopped in its 42nd pass by a monitoring script of the session, before it
   wrote its database. Its passes are now capped at 22 (commit 3f1c383);
-  the route starts again from the saved global route in the next session,
+  the route starts again from the saved global route (where the build
+  folder is kept) in the next session,
   since it takes about three hours and a session's stop ends every run
   (`runs/2026-12-30_top_route.rst`). Its ECO stages and sign-off have not
   run. The placement stage now fixes the fence port
@@ -283,9 +284,8 @@ and for `make model` the Debian package `rumur` and a C compiler.
 
 A clean clone with an empty HOME passed `bash .ci/run` (`ci: 13 passed, 0
 failed`, `sram-checks`, `sram-checks-fault`, `formal-evict` and `formal-pick`
-among them) at commit 4e89a98 with `NUM_CORES=3`, in about 33 minutes, beside the
-partition's run; later commits change the top's placement scripts (which CI
-does not run), documents, run records and the pending list only.
+among them) at commit 07038c0 with `NUM_CORES=12`, in about 20 minutes; the
+commit after it changes this README only.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
