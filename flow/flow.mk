@@ -86,6 +86,15 @@ export MCE_ECO_SETUP_ITERATIONS ?= 300
 # worst miss about 23 ps at FF (two rounds: -77.3 to -54.1 ps, 558 cells, setup unchanged).
 export MCE_ECO_HOLD_ROUNDS ?= 6
 export MCE_ECO_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+# Later clocks at the clock gates of failing registers in the top's ECO (flow/lib/gate_skew.tcl): at most this
+# many rounds of one buffer a gate, for registers failing by more than MIN_GAIN ps whose launched paths keep
+# MARGIN ps after a stage of STAGE_PS (one BUFx2 ahead of a gate's CLK pin took 25 to 31 ps at SS on the saved
+# global route); 0 rounds leaves the clocks as the tree built them.
+export MCE_GATE_SKEW_ROUNDS   ?= 3
+export MCE_GATE_SKEW_BUFFER   ?= BUFx2_ASAP7_75t_R
+export MCE_GATE_SKEW_MIN_GAIN ?= 5
+export MCE_GATE_SKEW_MARGIN   ?= 20
+export MCE_GATE_SKEW_STAGE_PS ?= 28
 # Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
 # MCE_ECO_SPLIT_LOADS behind buffers of this cell (flow/lib/eco_route.tcl)
 export MCE_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_R
@@ -243,7 +252,8 @@ $(FLOW_BUILD)/$(1)/results/6_eco.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$
 
 # The joined ECO's three sessions, each with its done mark: the functional repair (after the final stage is made
 # again from the routed database), the shift repair with the global part of the reroute, and the detailed route.
-$(FLOW_BUILD)/$(1)/results/6_0_eco_func.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1))
+$(FLOW_BUILD)/$(1)/results/6_0_eco_func.done: $(FLOW_BUILD)/$(1)/results/5_route.odb $$(MCE_ECO_$(1)) \
+        flow/lib/gate_skew.tcl
 	$$(if $$(MCE_ECO_REFINISH_$(1)),$$(call flow_orfs,$(1)) do-finish)
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$$(MCE_ECO_$(1)) RUN_LOG_NAME_STEM=6_0_eco \
 	    NUM_CORES=$$(or $$(MCE_ECO_CORES_$(1)),$$(MCE_ECO_CORES)) MCE_ECO_JOIN=1

@@ -74,6 +74,26 @@ lassign [mce_balance_taps [mce_collect_taps [[ord::get_db_block] findNet $::env(
 mce_report_taps $taps $target $::env(REPORTS_DIR)/6_0_clock_taps.txt
 report_worst_slack -max
 report_tns
+
+# ---------------- later clocks at clock gates ----------------
+
+# The worst setup classes of this top's global route ran from plain registers late in their trees into the
+# registers of clock gate copies early in theirs (the crossbar's bank registers, the drain's bus registers, the
+# open line bytes), about 50 ps apart with derates (run record of the top's detailed route). Each gate of a
+# failing register takes a buffer ahead of its CLK pin per round while the paths that its registers launch keep
+# their margin (flow/lib/gate_skew.tcl); the hold repair below mends the hold that this costs. On the saved global
+# route (probe runs/probes/grt_gate_skew.tcl) three rounds put 125 buffers ahead of 65 gates: setup -63.8 to -48.2
+# ps, TNS -12.73 to -1.31 ns, 433 to 68 failing endpoints; the rest are bank 1 registers whose own launched
+# paths leave no room, and the skids' registers, which no gate feeds. Hold at SS fell to -71.4 ps on the scan
+# inputs of delayed registers, whose chain neighbours keep their clocks.
+source flow/lib/gate_skew.tcl
+if {$::env(MCE_GATE_SKEW_ROUNDS) > 0} {
+    mce_gate_skew $::env(MCE_GATE_SKEW_BUFFER) $::env(MCE_GATE_SKEW_ROUNDS) $::env(MCE_GATE_SKEW_MIN_GAIN) \
+        $::env(MCE_GATE_SKEW_MARGIN) $::env(MCE_GATE_SKEW_STAGE_PS) eco_gate_skew
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 mce_eco_split_slow_nets $::env(MCE_ECO_SPLIT_BUFFER) $::env(MCE_ECO_SPLIT_LOADS)
