@@ -95,6 +95,9 @@ export MCE_GATE_SKEW_BUFFER   ?= BUFx2_ASAP7_75t_R
 export MCE_GATE_SKEW_MIN_GAIN ?= 5
 export MCE_GATE_SKEW_MARGIN   ?= 20
 export MCE_GATE_SKEW_STAGE_PS ?= 28
+# Then at most this many rounds of one buffer ahead of the CLK pin of each register still failing, with the same
+# limits (mce_register_skew).
+export MCE_REGISTER_SKEW_ROUNDS ?= 2
 # Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
 # MCE_ECO_SPLIT_LOADS behind buffers of this cell (flow/lib/eco_route.tcl)
 export MCE_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_R

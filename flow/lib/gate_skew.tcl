@@ -111,7 +111,12 @@ proc mce_gate_skew {buffer rounds min_gain margin stage_ps prefix} {
                          -group_path_count 1000000 -endpoint_path_count 1]
         set gates [dict create]
         foreach path $failing {
-            set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+            # An output port is no instance's pin (sta_to_db_pin is not asked about one).
+            set end [get_property $path endpoint]
+            if {[sta::Pin_is_top_level_port $end]} {
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $end] getInst]
             if {[string match ICG* [[$inst getMaster] getName]]} {
                 set gate $inst
             } else {
@@ -167,5 +172,74 @@ proc mce_gate_skew {buffer rounds min_gain margin stage_ps prefix} {
         utl::info FLW 992 "gate skew: round $round, [llength $chosen] of [dict size $gates] gates of failing registers take a buffer"
     }
     utl::info FLW 993 "gate skew: $added buffers of $buffer ahead of [dict size $stages] clock gates"
+    return $added
+}
+
+# Registers that still fail once the gates have taken their buffers: a gate whose other registers launch paths
+# without room, or a register that no gate feeds (the crossbar skids). Each round puts one buffer ahead of the
+# CLK pin of each standard cell register that fails by more than min_gain ps and whose own launched paths keep
+# more than margin ps after the round's expected stage. Returns the number of buffers added.
+proc mce_register_skew {buffer rounds min_gain margin stage_ps prefix} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    if {$master eq "NULL"} {
+        utl::error FLW 994 "register skew: no cell $buffer"
+    }
+    set added 0
+    set delayed [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set failing [find_timing_paths -path_delay max -corner slow -slack_max [expr {-$min_gain}] \
+                         -group_path_count 1000000 -endpoint_path_count 1]
+        # A later find_timing_paths frees the paths of this one: read what is needed of them first.
+        set candidates {}
+        foreach path $failing {
+            set end [get_property $path endpoint]
+            if {[sta::Pin_is_top_level_port $end]} {
+                continue
+            }
+            set pin  [sta::sta_to_db_pin $end]
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isBlock] || [[$pin getMTerm] getName] ne "D"} {
+                continue
+            }
+            set clk [$inst findITerm CLK]
+            if {$clk eq "NULL" || $clk eq ""} {
+                continue
+            }
+            lappend candidates [list $inst [get_property $path slack]]
+        }
+        set chosen {}
+        foreach candidate $candidates {
+            lassign $candidate inst slack
+            set out [mce_gate_worst -from [mce_gate_pins [list $inst] CLK]]
+            if {$out ne "" && $out - $stage_ps < $margin} {
+                continue
+            }
+            lappend chosen $inst
+            utl::info FLW 995 [format "register skew: round %d, %s: in %.1f ps, out %s ps" $round [$inst getName] \
+                                   $slack [expr {$out eq "" ? "none" : [format %.1f $out]}]]
+        }
+        if {![llength $chosen]} {
+            break
+        }
+        foreach inst $chosen {
+            incr added
+            set box     [$inst getBBox]
+            set clk     [$inst findITerm CLK]
+            set old_net [$clk getNet]
+            set buf     [odb::dbInst_create $block $master ${prefix}_$added]
+            set net     [odb::dbNet_create $block ${prefix}_${added}_y]
+            $net setSigType CLOCK
+            [$buf findITerm A] connect $old_net
+            $clk disconnect
+            $clk connect $net
+            [$buf findITerm Y] connect $net
+            $buf setLocation [$box xMin] [$box yMin]
+            $buf setPlacementStatus PLACED
+            dict incr delayed [$inst getName]
+        }
+        utl::info FLW 996 "register skew: round $round, [llength $chosen] of [llength $candidates] failing registers take a buffer"
+    }
+    utl::info FLW 997 "register skew: $added buffers of $buffer ahead of [dict size $delayed] registers"
     return $added
 }

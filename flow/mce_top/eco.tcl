@@ -87,9 +87,20 @@ report_tns
 # paths leave no room, and the skids' registers, which no gate feeds. Hold at SS fell to -71.4 ps on the scan
 # inputs of delayed registers, whose chain neighbours keep their clocks.
 source flow/lib/gate_skew.tcl
+# Registers still failing then, with room in the paths that they launch, take a buffer ahead of their own CLK pin
+# per round (MCE_REGISTER_SKEW_ROUNDS). With two such rounds after the gates' three, the same probe put 91 more
+# buffers ahead of 53 registers (216 in all): setup -30.7 ps, TNS -0.20 ns, 23 failing endpoints, nearly all in
+# the skids, whose pointer both launches and captures the worst paths; hold at FF -49.2 ps before repair.
 if {$::env(MCE_GATE_SKEW_ROUNDS) > 0} {
     mce_gate_skew $::env(MCE_GATE_SKEW_BUFFER) $::env(MCE_GATE_SKEW_ROUNDS) $::env(MCE_GATE_SKEW_MIN_GAIN) \
         $::env(MCE_GATE_SKEW_MARGIN) $::env(MCE_GATE_SKEW_STAGE_PS) eco_gate_skew
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+if {$::env(MCE_REGISTER_SKEW_ROUNDS) > 0} {
+    mce_register_skew $::env(MCE_GATE_SKEW_BUFFER) $::env(MCE_REGISTER_SKEW_ROUNDS) $::env(MCE_GATE_SKEW_MIN_GAIN) \
+        $::env(MCE_GATE_SKEW_MARGIN) $::env(MCE_GATE_SKEW_STAGE_PS) eco_register_skew
     report_worst_slack -max
     report_worst_slack -min
     report_tns

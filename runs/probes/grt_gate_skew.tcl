@@ -9,7 +9,8 @@
 # (MCE_PROBE_TABLE=0 leaves the table out.) With MCE_PROBE_STAGE_PS set (the delay expected of one buffer stage
 # at SS, ps), the flow's gate skew rounds (flow/lib/gate_skew.tcl) run MCE_PROBE_ROUNDS times with
 # MCE_PROBE_BUFFER, MCE_PROBE_MIN_GAIN and MCE_PROBE_OUT_MARGIN; the new buffers are legalized and routed by an
-# incremental global route, and setup and hold are read again. Nothing is written. Run:
+# incremental global route, and setup and hold are read again; then MCE_PROBE_REGISTER_ROUNDS of the register
+# rounds, as the ECO stage runs them. Nothing is written. Run:
 #   MCE_PROBE_STAGE_PS=18 make mce_top-orfs FLOW_CORES_mce_top=3 \
 #     ORFS_TARGETS="run RUN_SCRIPT=runs/probes/grt_gate_skew.tcl RUN_LOG_NAME_STEM=probe_gate_skew"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -187,6 +188,9 @@ source flow/lib/gate_skew.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set added [mce_gate_skew $buffer [env_or MCE_PROBE_ROUNDS 3] $min_gain $margin $stage_ps probe_gate_skew]
+summary gates
+incr added [mce_register_skew $buffer [env_or MCE_PROBE_REGISTER_ROUNDS 0] $min_gain $margin $stage_ps \
+                probe_register_skew]
 global_connect
 puts "probe: $added buffers ahead of clock gates"
 detailed_placement {*}$::env(MCE_DETAIL_PLACEMENT_ARGS)
