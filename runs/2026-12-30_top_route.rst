@@ -212,3 +212,128 @@ session. The flow's own ``insert_buffer`` calls on leaf nets of the
 steps; why this one stops has not been read. Where the delay goes (the gate copies, the data registers alone,
 or register copies of the skid's pointer for its fanout) is left to the
 next layout run to decide from these figures.
+
+Later clocks at clock gates and registers (ECO step, tried on the global route)
+-------------------------------------------------------------------------------
+
+Session of 30 December, second part. The route was started again from the
+saved global route (``make mce_top-route``, 12 threads, 03:31) and ran
+beside the probes below (3 threads each, on ``5_1_grt.odb``, nothing
+written).
+
+``runs/probes/grt_gate_skew.tcl`` traced each of the 433 failing SS setup
+endpoints up its clock net: 386 sit behind 65 clock gates (the crossbar's
+``g_bank[0]`` and ``g_bank[1]`` gate copies, the drain's bus gate copies,
+bank 0 and bank 1 open line byte gates); 47 behind none (the crossbar
+skids). Per gate it printed the worst setup into its registers, the worst
+setup of the paths they launch, and their FF hold. A first trial, with
+buffers made by odb at each gate (``insert_buffer`` had stopped with signal 8
+on these pins), showed one BUFx2 ahead of a gate's CLK pin moving its
+registers' clock 25 to 31 ps later at SS.
+
+The ECO stage now has that step, ahead of its repairs
+(``flow/lib/gate_skew.tcl``, called from ``flow/mce_top/eco.tcl``):
+
+- gate rounds: each gate of a register failing by more than 5 ps takes one
+  BUFx2 ahead of its CLK pin, if the paths its registers launch keep 20 ps
+  after a stage of 28 ps; up to three rounds;
+- register rounds: each register still failing takes one BUFx2 ahead of
+  its own CLK pin under the same limits; up to two rounds.
+
+The same code, run by the probe on the saved global route, then legalized
+and routed by an incremental global route (global route estimates, both
+corners loaded):
+
+==========================  ============  ============  ==============
+Global route, SS setup      Worst (ps)    TNS (ns)      Failing ends
+==========================  ============  ============  ==============
+as saved                    -63.8         -12.73        433
+three gate rounds           -48.2         -1.31         68
+and two register rounds     -30.7         -0.20         23
+==========================  ============  ============  ==============
+
+The gate rounds put 125 buffers ahead of 65 gates and the register rounds
+91 ahead of 53 registers (216 in all). The gates with no room are bank 1
+gate copies whose valid and port registers launch paths with under 20 ps to
+spare. Of the 23 endpoints left, nearly all are in the crossbar skids,
+whose read pointer both launches and captures the worst paths (-30.7 ps at
+``g_port[4].u_skid.read_pointer``); the ECO's setup repair comes after the
+step. The cost is hold: before any repair, hold at SS fell from -43.7 to
+-71.4 ps and at FF from -40.5 to -49.2 ps, on the scan inputs of delayed
+registers whose chain neighbours keep their clocks and on the bank
+registers' short inputs. The ECO's hold repair follows the step. These are
+global route figures; the routed figures are in the next section.
+
+Detailed route and the ECO's repair sessions (current RTL)
+----------------------------------------------------------
+
+``make mce_top-route`` from the saved global route, 12 threads, 03:31 to
+06:30 (``5_2_route.log``: 2 h 58 min 55 s, peak 31.2 GB): 22 passes, one
+violation left (a short of net ``_041515_`` to VDD on M4 at 56.60, 107.18
+um), 1,203,388 um of wire. The final stage, the ECO's functional session
+and its shift session then ran (``6_0_eco_shift.done``, 06:30 to 07:24, ECO
+scripts of commit e20386d).
+Picture of the routed top before the ECO: ``runs/pictures/mce_top_current_routed_layout.png``.
+
+Routed top, before the ECO (``6_0_eco.log``, flow constraints, SS and FF
+loaded, final SPEF read once): setup -164.1 ps, TNS -46.87 ns, hold -44.6
+ps. The global route's setup stage had read -63.8 ps on the same cells.
+
+The ECO's functional session, in order (same log):
+
+=======================================  ============  ============  ============
+Step                                     Setup (ps)    TNS (ns)      Hold (ps)
+=======================================  ============  ============  ============
+read                                     -164.1        -46.87        -44.6
+tap balance (4 passes, worst tap 11.9)   -164.4        -45.66
+gate rounds: 284 buffers, 163 gates      -118.8        -16.71        -71.5
+register rounds: 681 buffers, 404 regs   -83.3         -5.89         -103.7
+setup repair (476 resized, 6 cloned)     +0.07         0             
+hold repair (983 endpoints at start)     +0.07         0             +5.0
+=======================================  ============  ============  ============
+
+The shift session then repaired hold in shift (264 endpoints, 314 cells)
+with the functional setup slack kept, and removed the wires of every
+signal net for the reroute (102,349 nets, 3,842 changed cells). These ECO
+figures time new and changed nets without wire (the routed SPEF is kept),
+so they are not routed figures: the earlier tops lost about 130 ps from the
+ECO's figures to its reroute. The reroute (``6_0_eco_detail.done``) started
+at 07:30 and was still in its second pass (10,095 violations after the
+first) when this session landed; the session's stop ends it, and it starts
+again from ``6_0_eco_shift.done``.
+
+Reading: global route estimates against extraction on the routed top
+---------------------------------------------------------------------
+
+``runs/probes/estimate_bias.tcl`` on the routed top (``6_final``, before
+the ECO; slow corner alone, func constraints), 40,723 endpoints:
+
+======================================  ==========================
+Estimate minus extraction, setup slack  ps
+======================================  ==========================
+worst endpoint                          -63.8 against -164.1
+median, all endpoints                   +0.35 (mean +8.5)
+mean, 2,447 endpoints under 100 ps      +31.6
+1st and 99th percentile                 -14.1 and +58.9
+======================================  ==========================
+
+Unlike the partition, the top's estimates are optimistic, and the more so
+the worse the endpoint. By class (worst extraction against worst estimate):
+the drain's ``bus_data`` -164.1 against -45.6 (mean gap 38.2 ps), the
+crossbar's bank data and byte enables -125.3 and -123.5 against -63.8 and
+-55.3, the fence's ``fence_ack_source`` -108.2 against -4.6, the bank
+ports and valids about -100 against -34, the skids -84 to -74 against -39
+to -31, the open line bytes -72.5 against -36.0.
+
+``runs/probes/routed_path.tcl`` printed the worst path of three of them
+both ways. On ``u_drain.bus_data[6]`` (-164.1 against -45.7) the launch
+clock is 15 ps earlier extracted (566.0 against 581.3 ps at
+``u_drain.dbuf_rd_beat[1]``) and the capture clock about the same; the loss
+is in the data path, 104 ps longer: the read beat select's buffer tree
+(fanouts 6, 5, 3, 41 and 79; the last a BUFx6f driving 54.9 fF) takes 60.7
+ps more to the OA211 at its far end (275.6 against 214.9 ps, slew 36.6),
+the BUFx3 ahead of it 26.6 ps more, and the last OA21 10.7 ps more on a
+32.4 fF net. So the high-fanout select nets of the wide read muxes, long
+in the routed top, are where the estimates fall short; the layers that the
+router gave those nets have not been read. The next session reads the
+routed ECO result with the same probes before its threshold-voltage ECO.

@@ -5,7 +5,7 @@
 # Loads a level's routed final database with the slow corner alone and its functional constraints, and writes
 # each endpoint's worst setup slack twice on the same netlist and placement: from the final SPEF, and from a
 # fresh global route's parasitic estimates (the flow's layer adjustments, estimate_parasitics -global_routing).
-# Also the worst clock arrival at the register clock pins in both. Out: MCE_PROBE_OUT/{spef,grt}.txt. Run:
+# Out: MCE_PROBE_OUT/{spef,grt}.txt. Run:
 #   make mce_port-orfs FLOW_CORES_mce_port=4 \
 #     ORFS_TARGETS="run RUN_SCRIPT=runs/probes/estimate_bias.tcl RUN_LOG_NAME_STEM=probe_estimate"
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -8,7 +8,7 @@ replicates each line to every port of its group. It is built on ASAP7 for a
 and placed eight times, and the top `mce_top` with the crossbar, the two banks
 and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
-![mce_top routed and through its ECO stage, the release run](runs/pictures/mce_top_release_routed_layout.png)
+![mce_top routed on the current RTL, before its ECO (run of 30 December)](runs/pictures/mce_top_current_routed_layout.png)
 
 **Not signed off.** The partition passes sign-off on the current RTL; the
 top has not yet been laid out from it.
@@ -23,14 +23,13 @@ top has not yet been laid out from it.
   started at commit 1cbd2a6 (flow of ec4fdf2) and reached its global route and the route's
   setup stage in the session of 29 December (-63.8 ps, TNS -12.73 ns, hold
   -43.7 ps on global route estimates, the crossbar's `b1_data` class
-  first). Its first detailed route came down to one violation and was
-  stopped in its 42nd pass by a monitoring script of the session, before it
-  wrote its database. Its passes are now capped at 22 (commit 3f1c383);
-  the route starts again from the saved global route (where the build
-  folder is kept) in the next session,
-  since it takes about three hours and a session's stop ends every run
-  (`runs/2026-12-30_top_route.rst`). Its ECO stages and sign-off have not
-  run. The placement stage now fixes the fence port
+  first). Its detailed route (22 passes, 3 h, one violation left) and
+  the ECO's functional and shift sessions ran on 30 December: routed
+  setup -164.1 ps (TNS -46.87 ns), and +0.07 ps, hold +5.0 ps in the
+  ECO's sessions with changed nets unrouted. The ECO's full reroute, the
+  threshold-voltage ECO and sign-off have not run; the reroute starts
+  from the saved `6_0_eco_shift.done` where the build folder is kept
+  (`runs/2026-12-30_top_route.rst`). The placement stage now fixes the fence port
   registers at their pins before the global placer. In a trial on the
   earlier partition views that took the global route's setup stage from
   -465.3 ps (TNS -11.85 ns, the fence class) to -52.8 ps (TNS -6.64 ns, the
@@ -138,12 +137,15 @@ Open, each with its figure in `signoff/pending` or the run records:
   and is made again from the final views by `make pin-map`. Every top
   figure in this README is of the RTL before the repairs.
 
-- Top setup on the current RTL, end of the global route's setup stage:
-  -63.8 ps. The three worst classes run from plain registers late in their
-  trees into gated registers early in theirs (the crossbar's bank 1 data
-  and byte enables from the skids' read pointer, the drain's bus data),
-  about 50 ps apart without derates; the room for a later capture clock is
-  measured in `runs/2026-12-30_top_route.rst`.
+- Top setup on the current RTL: -63.8 ps at the end of the global route's
+  setup stage, -164.1 ps (TNS -46.87 ns) once routed, before the ECO. The
+  worst classes run from plain registers late in their trees into gated
+  registers early in theirs; the ECO now delays the clocks of such gates
+  and registers (`flow/lib/gate_skew.tcl`) before its repairs, and its
+  sessions read +0.07 ps and hold +5.0 ps with changed nets unrouted. On
+  the routed top the global route's estimates are 31.6 ps optimistic on
+  average below 100 ps of slack, most on the wide read muxes' select nets
+  (`runs/2026-12-30_top_route.rst`). The ECO's reroute has not finished.
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
   at the release run's sign-off. The worst class is the banks' fence masks
   into the open lines' gated byte registers, with a data path of about
