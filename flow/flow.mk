@@ -29,11 +29,12 @@ FLOW_LEVELS = mce_port mce_top
 # The top's global route converged after 59 extra passes on 10 threads and missed by 20 overflow on 3, so the
 # top's steps keep one thread count.
 FLOW_CORES_mce_top ?= 10
-# The partition's steps through routing run on 7 threads. Its ECO reroutes every signal net, its longest step on 4
-# threads beside the top's routing, and runs on 8 since no top is routed beside it.
-FLOW_CORES_mce_port ?= 7
+# The partition is laid out before the top, whose synthesis waits for its views, so nothing of size runs beside
+# it: its steps through routing and its ECO, which reroutes every signal net, run on 12 threads, leaving three for
+# the testbench and probes (its route took 1 h 22 min on 7 threads and its ECO 1 h 29 min on 8).
+FLOW_CORES_mce_port ?= 12
 MCE_ECO_CORES       ?= 4
-MCE_ECO_CORES_mce_port ?= 8
+MCE_ECO_CORES_mce_port ?= 12
 # The top's detailed route took four hours on 10 threads in the first pass, nearly all of it in the router's
 # first passes, and runs with nothing else of size beside it: 12 threads, leaving three for sessions beside it.
 MCE_ROUTE_CORES_mce_top ?= 12

@@ -125,18 +125,30 @@ module mce_port_ingress
   logic                 match_hold;
   logic                 match_pop;
   logic                 at_limit;
+  logic                 flushing;
+  logic                 restart_seen;
+  logic                 restarted;
+  logic                 stale;
 
   assign fence_any        = fence_hold | fence_wait;
   assign handover         = fence_wait & ~fence_hold;
   assign pointer_zero     = (write_pointer_seen == '0);
   assign pop_pointer_next = (pop_pointer == PTR_WIDTH'(SPAN - 1)) ? '0 : pop_pointer + 1'b1;
-  assign limit_next       = limit_active ? limit : write_pointer_seen;
-  // A flush restarts the pop pointer at 0 on its first edge, so on that edge the
-  // hold match compares the index that the flush gives (no pop while flushing).
+  // A flush drops every beat that the write pointer counted before its restart,
+  // so until the restarted pointer has been seen at 0 the hold is at its limit,
+  // and after that the flush's index 0 is compared with the limit.
+  assign flushing         = core_rst | core_rst_next;
+  assign restarted        = flushing & (restart_seen | pointer_zero);
+  assign stale            = flushing & ~restarted;
+  assign limit_next       = (limit_active & ~(flushing & ~restart_seen)) ? limit : write_pointer_seen;
   assign pop_index        = core_rst ? '0 : pop_pointer;
   assign match_hold       = (pop_index == limit_next);
   assign match_pop        = (pop_pointer_next == limit_next);
-  assign at_limit         = pop ? match_pop : match_hold;
+  assign at_limit         = flushing ? (stale | (limit_next == '0)) : (pop ? match_pop : match_hold);
+
+  always_ff @(posedge core_clk) begin
+    restart_seen <= restarted;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -170,10 +182,9 @@ module mce_port_ingress
       wait_limit <= write_pointer_seen;
     end
 
-    // A flush drops the entries below a limit and restarts the write pointer at 0.
-    // A limit taken before the restart is cleared on an edge that sees the pointer
-    // at 0, which the link side holds for longer than the flush takes to arrive.
-    if (core_rst & pointer_zero) begin
+    // A limit taken in a flush before the restarted write pointer has been seen
+    // counts dropped beats only, and is cleared.
+    if (flushing & ~restart_seen) begin
       limit      <= '0;
       wait_limit <= '0;
     end
