@@ -337,20 +337,32 @@ module mce_drain
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_active     <= 1'b0;
-      rd_buf        <= '0;
-      rd_beat       <= 2'd0;
-      cur_mask      <= 8'd0;
-      dbuf_rd_valid <= 2'd0;
-      dbuf_rd_buf   <= '0;
-      dbuf_rd_beat  <= '0;
+      rd_active <= 1'b0;
+      rd_buf    <= '0;
+      rd_beat   <= 2'd0;
+      cur_mask  <= 8'd0;
     end else begin
       rd_active <= rd_active_next;
       rd_buf    <= rd_buf_next;
       rd_beat   <= rd_beat_next;
       cur_mask  <= cur_mask_next;
+    end
+  end
+
+  // bank read selects
+  // Each bank's selects are registers of their own, kept apart from the
+  // sequencer's equal ones, which synthesis would otherwise merge into one
+  // register driving the beat multiplexers of both banks.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dbuf_rd_valid <= 2'd0;
+      dbuf_rd_buf   <= '0;
+      dbuf_rd_beat  <= '0;
+    end else begin
       for (int b = 0; b < 2; b++) begin
         dbuf_rd_valid[b] <= rd_active_next & (rd_buf_next[BUFFER_WIDTH-1] == 1'(b));
         dbuf_rd_buf[b]   <= rd_buf_next[BANK_WIDTH-1:0];
