@@ -438,6 +438,14 @@ module mce_tb;
     return period;
   endfunction
 
+  // link clocks at the core period unless a run gives their own
+  function automatic real link_period_from_plusargs();
+    real period;
+    period = period_from_plusargs();
+    void'($value$plusargs("link_period_ns=%f", period));
+    return period;
+  endfunction
+
   initial begin
     real half;
     half     = period_from_plusargs() / 2.0;
@@ -451,13 +459,20 @@ module mce_tb;
     forever #(5.0) scan_clk = ~scan_clk;
   end
 
+  // A test changes the link clocks' period through link_period_set, taken at a falling edge.
+  real link_period_set = 0.0;
+
   for (genvar gi = 0; gi < 8; gi++) begin : g_link
     initial begin
       real period;
-      period      = period_from_plusargs();
+      period      = link_period_from_plusargs();
       lnk_clk[gi] = 1'b0;
       #(period * (0.13 + 0.109 * gi));
-      forever #(period / 2.0) lnk_clk[gi] = ~lnk_clk[gi];
+      forever begin
+        #(period / 2.0) lnk_clk[gi] = ~lnk_clk[gi];
+        if (lnk_clk[gi] == 1'b0 && link_period_set > 0.0)
+          period = link_period_set;
+      end
     end
 
     always @(negedge lnk_clk[gi])
@@ -2627,28 +2642,32 @@ module mce_tb;
     recovery_check(870, "core reset after shift");
   endtask
 
-  // A source that holds nothing, its pin falling between core edges and a fence accepted delay core cycles later.
-  task automatic empty_fence_in_link_reset(int trial, int source, real delay);
+  // A source that holds nothing, its pin falling between core edges lead to lead + 1 core cycles after the answer
+  // that emptied it, and a fence accepted delay core cycles after the fall. Edges is the answer edge counted from
+  // the accept edge, or -1 where there is no answer.
+  task automatic empty_fence_in_link_reset(int trial, int source, int lead, real delay, int group_0, int group_1,
+                                           longint tag, output int edges);
     string        label;
     logic [46:0]  lines  [6];
     logic [127:0] data   [6];
     int           groups [2];
+    realtime      emptied;
     realtime      fall;
     realtime      planned_edge;
     realtime      accept_edge;
     longint       goal;
     int           target;
     int           index;
-    int           edges;
 
-    groups = '{27, 30};
-    label  = $sformatf("empty fence in a link reset, case %0d (source %0d, accepted %0.2f ns after lnk_rst_n_%0d fell)",
-                       trial, source, delay * core_period, source);
+    groups = '{group_0, group_1};
+    edges  = -1;
+    label  = $sformatf("empty fence in a link reset, case %0d (source %0d, link period %0.3f ns, lnk_rst_n_%0d fell %0.3f ns after the answer that emptied the source and %0.3f ns before the accept edge)",
+                       trial, source, link_period, source, (lead + $ceil(delay) - delay) * core_period, delay * core_period);
 
     // six beats since the last link reset, all sent and fenced
     goal = rx_accepted[source] + 6;
     for (int k = 0; k < 6; k++) begin
-      lines[k] = line_address(k % 2, k, 1200 + trial);
+      lines[k] = line_address(k % 2, k, tag);
       data[k]  = random_beat_data();
       push_beat(source, groups[k % 2], lines[k], 16'hFFFF, data[k]);
     end
@@ -2657,13 +2676,12 @@ module mce_tb;
     target = fence_acks[source] + 1;
     fence_issue(source);
     wait_fence(source, target, 400, label);
-    link_cycles(40);
-    for (int k = 0; k < 6; k++)
-      for (int d = 0; d < 8; d++)
-        expect_line(d, groups[k % 2], lines[k], 64'h0000_0000_0000_FFFF, {384'h0, data[k]}, $sformatf("%s: line %0d", label, k));
+    if (fence_acks[source] < target)
+      return;
+    emptied = answer_edge(source, model.fence_log[source].size() - 1);
 
     // pin falls, request offered for edge C
-    planned_edge = $realtime + (0.5 + $ceil(delay - 0.5)) * core_period;
+    planned_edge = emptied + (lead + $ceil(delay)) * core_period;
     fall         = planned_edge - delay * core_period;
     #(fall - $realtime);
     link_reset_assert(source);
@@ -2687,6 +2705,11 @@ module mce_tb;
     while ($realtime < fall + link_reset_ns)
       @(negedge lnk_clk[source]);
     link_reset_release(source);
+
+    // every line left before the pin fell
+    for (int k = 0; k < 6; k++)
+      for (int d = 0; d < 8; d++)
+        expect_line(d, groups[k % 2], lines[k], 64'h0000_0000_0000_FFFF, {384'h0, data[k]}, $sformatf("%s: line %0d", label, k));
   endtask
 
   task automatic test_reset_link();
@@ -2695,7 +2718,9 @@ module mce_tb;
     logic [46:0]  out_addr;
     logic [511:0] out_data;
     int           target;
+    int           edges;
     real          delays [30];
+    real          periods [5];
 
     set_age(16);
     set_group(27, 8'hFF);
@@ -2768,7 +2793,59 @@ module mce_tb;
     delays = '{1.15, 1.62, 2.08, 2.71, 3.06, 3.28, 3.34, 3.41, 3.53, 3.64, 3.72, 3.81, 3.93, 3.97, 4.06,
                4.18, 4.24, 4.33, 4.42, 4.48, 4.63, 5.17, 5.84, 6.33, 6.91, 7.48, 8.26, 8.79, 9.56, 10.68};
     for (int trial = 0; trial < 30; trial++)
-      empty_fence_in_link_reset(trial, (7 + 3 * trial) % 8, delays[trial]);
+      empty_fence_in_link_reset(trial, (7 + 3 * trial) % 8, 40, delays[trial], 27, 30, 1200 + trial, edges);
+
+    // the same at random phases, with the link clocks at the ends of their range and between
+    set_age(0);
+    set_group(0, 8'hFF);
+    set_group(1, 8'hFF);
+    periods = '{0.8, 0.85, 1.1, 1.2, 1.25};
+    foreach (periods[i]) begin
+      set_link_period(periods[i]);
+      empty_fence_sweep(2000 + 1000 * i);
+    end
+  endtask
+
+  // cases of each link period in the link reset test
+  localparam int RESET_FENCE_CASES = 200;
+
+  // All link clocks move to a new period at their next falling edge, and the bench and model times follow.
+  task automatic set_link_period(real period);
+    link_period_set = period;
+    #(4.0 * (period > link_period ? period : link_period));
+    link_period        = period;
+    link_reset_ns      = LINK_RESET_CYCLES * link_period;
+    model.link_period  = link_period;
+    model.reset_margin = 40.0 * link_period;
+    model.maybe_window = 2000.0 * link_period;
+  endtask
+
+  // Fences of a source that holds nothing, accepted 2 to 6 core cycles after its link reset pin falls, at the
+  // present link period. The fall comes 2 to 40 core cycles after the answer that emptied the source.
+  task automatic empty_fence_sweep(int tag_base);
+    int  lead;
+    real delay;
+    int  edges;
+    int  on_time;
+    int  late [3];
+    int  other;
+
+    on_time = 0;
+    late    = '{0, 0, 0};
+    other   = 0;
+    for (int trial = 0; trial < RESET_FENCE_CASES; trial++) begin
+      lead  = 2 + random_below(38);
+      delay = 2.0 + real'(1 + random_below(3999)) / 1000.0;
+      empty_fence_in_link_reset(trial, (7 + 3 * trial) % 8, lead, delay, 0, 1, tag_base + trial, edges);
+      if (edges == FENCE_EMPTY_CYCLES)
+        on_time++;
+      else if (edges > FENCE_EMPTY_CYCLES && edges <= FENCE_EMPTY_CYCLES + 3)
+        late[edges - FENCE_EMPTY_CYCLES - 1]++;
+      else
+        other++;
+    end
+    note($sformatf("empty fence in a link reset at link period %0.3f ns: %0d cases, answered on C + 3 in %0d, C + 4 in %0d, C + 5 in %0d, C + 6 in %0d, otherwise in %0d",
+                   link_period, RESET_FENCE_CASES, on_time, late[0], late[1], late[2], other));
   endtask
 
   // ============================================================
@@ -2981,15 +3058,12 @@ module mce_tb;
   // ============================================================
 
   initial begin
-    real period;
-
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    period        = period_from_plusargs();
-    core_period   = period;
-    link_period   = period;
+    core_period   = period_from_plusargs();
+    link_period   = link_period_from_plusargs();
     core_reset_ns = CORE_RESET_CYCLES * core_period;
     link_reset_ns = LINK_RESET_CYCLES * link_period;
     rng = new(seed);
@@ -3060,20 +3134,20 @@ module mce_tb;
     case (test_name)
       "workload":    watchdog_ns = 30000.0;
       "reset_min":   watchdog_ns = 60000.0;
-      "reset_link":  watchdog_ns = 50000.0;
+      "reset_link":  watchdog_ns = 50000.0 + 5.0 * 200.0 * RESET_FENCE_CASES;
       "fence":       watchdog_ns = 70000.0;
       "credit":      watchdog_ns = 70000.0;
       default:       watchdog_ns = 40000.0;
     endcase
 
-    // power-on reset at the minimum length from whatever state the flops hold
-    #(core_reset_ns > link_reset_ns ? core_reset_ns : link_reset_ns);
+    // power-on reset at the minimum length from whatever state the flops hold, released between core edges
+    #(core_period * $ceil((core_reset_ns > link_reset_ns ? core_reset_ns : link_reset_ns) / core_period - 0.001));
     for (int p = 0; p < 8; p++)
       link_reset_release(p);
     core_reset_release();
     link_cycles(40);
 
-    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, core period %0.3f ns, link period %0.3f ns", test_name, seed, core_period, link_period));
     case (test_name)
       "workload":     test_workload();
       "holes":        test_holes();
