@@ -99,6 +99,10 @@ export MCE_GATE_SKEW_STAGE_PS ?= 28
 # Then at most this many rounds of one buffer ahead of the CLK pin of each register still failing, with the same
 # limits (mce_register_skew).
 export MCE_REGISTER_SKEW_ROUNDS ?= 2
+# The same rounds in the setup stage on the global route, before the detailed route; the ECO's rounds then take
+# what the routed wires leave.
+export MCE_GRT_GATE_SKEW_ROUNDS     ?= 3
+export MCE_GRT_REGISTER_SKEW_ROUNDS ?= 2
 # Nets still over the slew limit on the extracted wires after repair_design: loads split in groups of at most
 # MCE_ECO_SPLIT_LOADS behind buffers of this cell (flow/lib/eco_route.tcl)
 export MCE_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_R
@@ -205,7 +209,8 @@ $(1)-route: $(1)-cts
 
 # A level with a clock step on the global route (MCE_GRT_CLOCK_TCL in its config) runs it first, in a session of
 # its own.
-$(FLOW_BUILD)/$(1)/results/5_1_setup.done: $(FLOW_BUILD)/$(1)/results/5_1_grt.odb $$(MCE_GRT_SETUP_$(1))
+$(FLOW_BUILD)/$(1)/results/5_1_setup.done: $(FLOW_BUILD)/$(1)/results/5_1_grt.odb $$(MCE_GRT_SETUP_$(1)) \
+        flow/lib/gate_skew.tcl
 	if grep -q '^export MCE_GRT_CLOCK_TCL' flow/$(1)/config.mk; then \
 	  $$(call flow_orfs,$(1)) run RUN_SCRIPT=flow/lib/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_grt_clock || exit 1; \
 	fi
