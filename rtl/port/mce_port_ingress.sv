@@ -146,8 +146,10 @@ module mce_port_ingress
   assign match_pop        = (pop_pointer_next == limit_next);
   assign at_limit         = flushing ? (stale | (limit_next == '0)) : (pop ? match_pop : match_hold);
 
+  // The flag ends with the flush's last cycle, so a flush that follows after a
+  // single cycle out of it waits for its own restart.
   always_ff @(posedge core_clk) begin
-    restart_seen <= restarted;
+    restart_seen <= restarted & core_rst_next;
   end
 
   always_ff @(posedge core_clk) begin
