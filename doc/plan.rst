@@ -471,12 +471,18 @@ partition drops its limit.
 
 A link reset of S does not drop the limits of partition S, and the partition
 replies by the same rule while ``link_reset[S]`` is high. The flush empties
-the FIFO and restarts the write pointer at index 0, so a limit or waiting
-limit taken before the restart is cleared on a flush edge on which the
-synchronized write pointer reads 0. The link side holds its pointer at 0
-until its acknowledge synchronizer has seen ``core_flush``, and
-``core_flush`` stays high until the end of the link side's flush has been
-seen, so every flush has such an edge. The fence limit reads the write
+the FIFO and restarts the write pointer at index 0. The restarted pointer
+reaches the core side through its synchronizer a cycle before or after
+``core_flush`` rises, depending on the link period and phase, so the
+partition keeps a flag that it has seen the pointer at 0 in this flush.
+Until the flag is set, every beat that the pointer counts is one that the
+flush drops: the hold is at its limit, and a limit or waiting limit taken
+in the flush is cleared. Once it is set, the flush's index 0 is compared
+with the limit. The link side holds its pointer at 0 until its acknowledge
+synchronizer has seen ``core_flush``, and ``core_flush`` stays high until
+the end of the link side's flush has been seen, so every flush sets the
+flag. The flag ends with the flush's last cycle, so a second flush that
+follows a single cycle later waits for its own restart. The fence limit reads the write
 pointer also while the read side is in flush, so a fence accepted after the
 link side has left its flush counts the beats written since then, and a
 fence accepted before that counts none of them. The top's flags of S still
@@ -773,7 +779,10 @@ The core side keeps ``core_flush``, a flop loaded with the synchronized
 ``lnk_flush`` ORed with the partition's registered core reset. A core reset
 that ends before the link side's flush has been seen is bridged by a hold
 flop, which keeps ``core_flush`` high until the synchronized ``lnk_flush``
-arrives, so ``link_reset`` never falls for a cycle and rises again. While
+arrives, so a core reset alone never makes ``link_reset`` fall for a cycle
+and rise again. A second flush can still follow the first after a single
+cycle, when the link reset pin is high for only two link cycles between
+two resets, or falls as the link side leaves a core reset's flush. While
 ``core_flush`` is high the ingress read side, the head register, the
 formatter and the queue write sides are reset, their pointers to
 gray(OFFSET), and ``ingress_valid`` is low. The fence limits are kept and
