@@ -33,6 +33,9 @@ module mce_tb;
   // core edge after the first high sample of core_rst_n on which fence_req_ready rises
   localparam int  FENCE_READY_EDGE      = 11;
 
+  // core edge after the first high sample of core_rst_n on which each partition's core_rst_n pin rises
+  localparam int  PORT_RELEASE_EDGE     = 11;
+
   // A marked line waits at most four cycles for a read-out or three for its fill, whatever the traffic of
   // other sources, so a fence beside such traffic may take that much longer than the same fence alone.
   localparam int  FENCE_TRAFFIC_CYCLES  = 4;
@@ -424,6 +427,11 @@ module mce_tb;
 
   function automatic bit in_core_reset(realtime now, int cycles);
     return core_pin_low && now - core_pin_since >= cycles * core_period;
+  endfunction
+
+  // time since the last core_clk rising edge
+  function automatic realtime core_phase(realtime now);
+    return now - core_period * ($floor(now / core_period - 0.5) + 0.5);
   endfunction
 
   // ============================================================
@@ -2568,7 +2576,85 @@ module mce_tb;
         expect_line(d, 24, probe_addr[p], 64'h0000_0000_0000_FFFF, probe_data[p], $sformatf("%s: beat of port %0d", label, p));
   endtask
 
+  // A core reset of the minimum length with beats offered on a source, whose link reset pin falls fall ns after
+  // edge R0 + 11, on which the partition's core reset pin rises, and a fence from the source accepted on edge
+  // R0 + accept. The core reset starts after a falling link edge of the source phase to phase + window ns after a
+  // core edge. The group mask, cleared by the reset, is written before the link reset's release. Edges is the
+  // answer edge counted from the accept edge, or -1.
+  task automatic fence_after_core_reset_overlap(int trial, int source, real phase, real window, real fall, int accept,
+                                                int group, longint tag, output int edges);
+    string        label;
+    logic [46:0]  lines  [4];
+    logic [127:0] data   [4];
+    int           groups [4];
+    realtime      first_high_edge;
+    realtime      link_fall;
+    realtime      planned_edge;
+    realtime      accept_edge;
+    longint       start;
+    bit           grouped;
+    int           dropped;
+    int           target;
+    int           index;
+
+    edges = -1;
+    label = $sformatf("fence in a link reset that follows a core reset, case %0d (source %0d, link period %0.3f ns, link edge %0.2f ns after a core edge, lnk_rst_n_%0d falling %0.2f ns after edge R0 + %0d, accepted on edge R0 + %0d)",
+                      trial, source, link_period, phase, source, fall, PORT_RELEASE_EDGE, accept);
+
+    // core reset, beats offered from its release
+    wait_link_phase(source, phase, window, label);
+    core_reset(core_reset_ns);
+    first_high_edge = core_release_time + core_period / 2.0;
+    link_fall       = first_high_edge + PORT_RELEASE_EDGE * core_period + fall;
+    planned_edge    = first_high_edge + accept * core_period;
+    start           = rx_accepted[source];
+    for (int k = 0; k < 4; k++) begin
+      lines[k]  = line_address(k % 2, 8 + k, tag);
+      data[k]   = random_beat_data();
+      groups[k] = group;
+      push_beat(source, group, lines[k], 16'hFFFF, data[k]);
+    end
+
+    // group mask beside the link reset and the fence
+    grouped = 0;
+    dropped = 0;
+    target  = fence_acks[source] + 1;
+    fork
+      begin
+        set_group(group, 8'hFF);
+        grouped = 1;
+      end
+      begin
+        #(link_fall - $realtime);
+        link_reset_assert(source);
+        #(planned_edge - 0.75 * core_period - $realtime);
+        fence_accepted(source, accept_edge);
+        index = model.fence_log[source].size() - 1;
+        if (accept_edge < planned_edge - 0.01 || accept_edge > planned_edge + 0.01)
+          error($sformatf("%s: accepted on the edge at %0.3f ns, not at %0.3f ns, so the case did not run", label, accept_edge, planned_edge));
+        fork
+          begin
+            while ($realtime < link_fall + link_reset_ns || !grouped)
+              @(negedge lnk_clk[source]);
+            dropped = int'(rx_accepted[source] - start);
+            link_reset_release(source);
+          end
+          wait_fence(source, target, 100, label);
+        join
+      end
+    join
+    if (fence_acks[source] >= target)
+      edges = int'($floor((answer_edge(source, index) - accept_edge) / core_period + 0.5));
+    close_reset_fence_case(label, source, lines, data, groups, dropped, edges, start + 4);
+  endtask
+
   task automatic test_reset_core();
+    real overlap_periods [4];
+    real overlap_phases [4][2];
+    real overlap_windows [4];
+    real overlap_falls [4][2];
+    int  edges;
+
     set_age(16);
     set_group(25, 8'hFF);
 
@@ -2599,6 +2685,18 @@ module mce_tb;
     barrier("after core resets");
 
     shift_core_reset();
+
+    // a link reset that falls as the link side leaves the core reset's flush, and a fence on edge R0 + 15
+    overlap_periods = '{0.8, 0.85, 0.9, 0.95};
+    overlap_phases  = '{'{0.0, 0.2}, '{0.15, 0.2}, '{0.4, 0.5}, '{0.9, 0.9}};
+    overlap_windows = '{0.2, 0.05, 0.1, 0.05};
+    overlap_falls   = '{'{1.75, 1.85}, '{1.7, 1.8}, '{1.5, 1.8}, '{1.6, 1.8}};
+    foreach (overlap_periods[i]) begin
+      set_link_period(overlap_periods[i]);
+      for (int trial = 0; trial < 8; trial++)
+        fence_after_core_reset_overlap(trial, trial, overlap_phases[i][trial % 2], overlap_windows[i], overlap_falls[i][trial % 2],
+                                       15, 31, 2000 + 10 * i + trial, edges);
+    end
   endtask
 
   // In shift scan_clk drives every tree, each link root included, so a core reset of the minimum length in scan_clk
@@ -2721,6 +2819,9 @@ module mce_tb;
     int           edges;
     real          delays [30];
     real          periods [5];
+    real          short_periods [4];
+    real          short_phases [4][2];
+    real          short_windows [4];
 
     set_age(16);
     set_group(27, 8'hFF);
@@ -2804,6 +2905,16 @@ module mce_tb;
       set_link_period(periods[i]);
       empty_fence_sweep(2000 + 1000 * i);
     end
+
+    // a second link reset two link cycles after the first one's release, with link clocks faster than the core
+    short_periods = '{0.8, 0.85, 0.9, 0.95};
+    short_phases  = '{'{0.0, 0.2}, '{0.95, 0.05}, '{0.8, 0.8}, '{0.65, 0.65}};
+    short_windows = '{0.2, 0.05, 0.1, 0.05};
+    foreach (short_periods[i]) begin
+      set_link_period(short_periods[i]);
+      for (int trial = 0; trial < 8; trial++)
+        fence_after_short_release(trial, trial, 2, short_phases[i][trial % 2], short_windows[i], 2.0, 7000 + 10 * i + trial, edges);
+    end
   endtask
 
   // cases of each link period in the link reset test
@@ -2846,6 +2957,119 @@ module mce_tb;
     end
     note($sformatf("empty fence in a link reset at link period %0.3f ns: %0d cases, answered on C + 3 in %0d, C + 4 in %0d, C + 5 in %0d, C + 6 in %0d, otherwise in %0d",
                    link_period, RESET_FENCE_CASES, on_time, late[0], late[1], late[2], other));
+  endtask
+
+  // falling edge of a source's link clock that lies phase to phase + window ns after a core edge
+  task automatic wait_link_phase(int source, real phase, real window, string label);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge lnk_clk[source]);
+      waited++;
+    end while ((core_phase($realtime) < phase || core_phase($realtime) >= phase + window) && waited < 40);
+    if (waited >= 40)
+      error($sformatf("%s: no falling link edge in the phase window, so the case did not run", label));
+  endtask
+
+  // Four beats of a source, offered through one or two link resets. The first dropped of them were accepted before
+  // the last release, and the others leave with a later fence. The first fence must be answered on edge C + 3,
+  // unless a dropped beat reached a destination and so had left the partition.
+  task automatic close_reset_fence_case(string label, int source, logic [46:0] lines [4], logic [127:0] data [4],
+                                        int groups [4], int dropped, int edges, longint goal);
+    bit left;
+    int target;
+
+    // beats after the last release
+    wait_accepted(source, goal, 400, label);
+    link_cycles(2 * FENCE_COVER_CYCLES + 4);
+    target = fence_acks[source] + 1;
+    fence_issue(source);
+    wait_fence(source, target, 400, label);
+    link_cycles(8);
+    for (int k = dropped; k < 4; k++)
+      for (int d = 0; d < 8; d++)
+        expect_line(d, groups[k], lines[k], 64'h0000_0000_0000_FFFF, {384'h0, data[k]}, $sformatf("%s: beat %0d", label, k));
+
+    // answer of the first fence
+    left = 0;
+    for (int k = 0; k < dropped; k++)
+      for (int d = 0; d < 8; d++)
+        if (d != source && model.received(d, 6'(groups[k]), lines[k][46:6]) != 64'h0)
+          left = 1;
+    if (edges < 0)
+      return;
+    note($sformatf("%s: %0d beats accepted before the release, %0s, fence_ack_valid rose on edge C + %0d",
+                   label, dropped, left ? "one of them delivered" : "none of them delivered", edges));
+    if (edges < FENCE_EMPTY_CYCLES || (edges != FENCE_EMPTY_CYCLES && !left))
+      error($sformatf("%s: fence_ack_valid rose on edge C + %0d, not C + %0d, with nothing of the source beyond its partition",
+                      label, edges, FENCE_EMPTY_CYCLES));
+  endtask
+
+  // A source that holds nothing goes through two link resets, its pin high for gap link cycles between them,
+  // with beats offered once the first has reached rx_ready. The pin rises on a falling link edge phase to
+  // phase + window ns after a core edge, and a fence is accepted on the first core edge at least delay core
+  // cycles after the second fall. Edges is the answer edge counted from the accept edge, or -1.
+  task automatic fence_after_short_release(int trial, int source, int gap, real phase, real window, real delay,
+                                           longint tag, output int edges);
+    string        label;
+    logic [46:0]  lines  [4];
+    logic [127:0] data   [4];
+    int           groups [4];
+    realtime      fall;
+    realtime      planned_edge;
+    realtime      accept_edge;
+    longint       start;
+    int           dropped;
+    int           target;
+    int           index;
+
+    edges = -1;
+    label = $sformatf("fence after a short release between link resets, case %0d (source %0d, link period %0.3f ns, pin high %0d link cycles from %0.2f ns after a core edge, accepted at least %0.2f ns after the second fall)",
+                      trial, source, link_period, gap, phase, delay * core_period);
+
+    // first reset
+    @(negedge lnk_clk[source]);
+    link_reset_assert(source);
+    repeat (LINK_GUARD_CYCLES + 1) @(negedge lnk_clk[source]);
+    start = rx_accepted[source];
+    for (int k = 0; k < 4; k++) begin
+      lines[k]  = line_address(k % 2, 8 + k, tag);
+      data[k]   = random_beat_data();
+      groups[k] = k % 2;
+      push_beat(source, groups[k], lines[k], 16'hFFFF, data[k]);
+    end
+    repeat (int'(LINK_RESET_CYCLES) - LINK_GUARD_CYCLES - 2) @(negedge lnk_clk[source]);
+    wait_link_phase(source, phase, window, label);
+
+    // short release, second reset
+    link_reset_release(source);
+    repeat (gap) @(negedge lnk_clk[source]);
+    link_reset_assert(source);
+    fall         = $realtime;
+    planned_edge = fall - core_phase(fall) + core_period * $ceil(core_phase(fall) / core_period + delay);
+
+    // request offered for edge C
+    #(planned_edge - 0.75 * core_period - $realtime);
+    target = fence_acks[source] + 1;
+    fence_accepted(source, accept_edge);
+    index = model.fence_log[source].size() - 1;
+    if (accept_edge < planned_edge - 0.01 || accept_edge > planned_edge + 0.01)
+      error($sformatf("%s: accepted on the edge at %0.3f ns, not at %0.3f ns, so the case did not run", label, accept_edge, planned_edge));
+
+    // answer, with the second reset released meanwhile
+    dropped = 0;
+    fork
+      begin
+        while ($realtime < fall + link_reset_ns)
+          @(negedge lnk_clk[source]);
+        dropped = int'(rx_accepted[source] - start);
+        link_reset_release(source);
+      end
+      wait_fence(source, target, 100, label);
+    join
+    if (fence_acks[source] >= target)
+      edges = int'($floor((answer_edge(source, index) - accept_edge) / core_period + 0.5));
+    close_reset_fence_case(label, source, lines, data, groups, dropped, edges, start + 4);
   endtask
 
   // ============================================================
