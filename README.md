@@ -8,34 +8,41 @@ replicates each line to every port of its group. It is built on ASAP7 for a
 and placed eight times, and the top `mce_top` with the crossbar, the two banks
 and their twelve SRAMs, the drain, the fence unit and the AXI4-Lite registers.
 
-![mce_top routed on the current RTL, before its ECO (run of 30 December)](runs/pictures/mce_top_current_routed_layout.png)
+![mce_top routed on the repaired RTL, before its ECO (run of 30 December, lost before its reroute)](runs/pictures/mce_top_current_routed_layout.png)
 
-**Not signed off.** The partition passes sign-off on the current RTL; the
-top has not yet been laid out from it.
+**Not signed off.** Neither level is laid out and signed off on the current
+RTL. The last finished layouts are the partition's on the RTL of 35bdf5c
+(SIGNOFF PASS) and the top's release run on the RTL before the repairs
+(SIGNOFF FAIL).
 
-- **Partition `mce_port`**: SIGNOFF PASS, laid out from synthesis on the RTL
-  with the repairs of 28 December and the ingress flush match of 29
-  December, in the outline of the RTL freeze (94.176 x 85.32 um, 8,035.1
-  um2 against the goal of 8,040). Setup +11.7 ps at SS, hold +10.2 ps at FF,
-  IR 0.23%; scan shift, cell shares, clock report and Liberty comparison
-  pass (`runs/2026-12-29_partition_flush_match.rst`).
-- **Top `mce_top`**: its run from synthesis on these partition views was
-  started at commit 1cbd2a6 (flow of ec4fdf2) and reached its global route and the route's
-  setup stage in the session of 29 December (-63.8 ps, TNS -12.73 ns, hold
-  -43.7 ps on global route estimates, the crossbar's `b1_data` class
-  first). Its detailed route (22 passes, 3 h, one violation left) and
-  the ECO's functional and shift sessions ran on 30 December: routed
-  setup -164.1 ps (TNS -46.87 ns), and +0.07 ps, hold +5.0 ps in the
-  ECO's sessions with changed nets unrouted. The ECO's full reroute, the
-  threshold-voltage ECO and sign-off have not run; the reroute starts
-  from the saved `6_0_eco_shift.done` where the build folder is kept
-  (`runs/2026-12-30_top_route.rst`). The placement stage now fixes the fence port
-  registers at their pins before the global placer. In a trial on the
-  earlier partition views that took the global route's setup stage from
-  -465.3 ps (TNS -11.85 ns, the fence class) to -52.8 ps (TNS -6.64 ns, the
-  crossbar's `b1_data` class), with no fence register failing
-  (`runs/2026-12-29_top_fence_placement.rst`). Synthesis gives 87,925 cells
-  of its own (bound 120,000).
+- **Partition `mce_port`**: the current RTL adds the flush restart flag of
+  the ingress (commits b7d953d and e8bf277), which answers a fence from a
+  source holding nothing on C + 3 at its link reset's start at every link
+  period. Its layout from synthesis on e8bf277 was routed with no violation
+  (2 h on 12 threads) and stopped in its ECO stage's reroute, which could
+  not end before this session's landing; its ECO, views and sign-off are
+  still to run (`runs/2026-12-30_partition_link_periods.rst`). The last
+  signed-off partition is the layout of 35bdf5c in the outline of the RTL
+  freeze (94.176 x 85.32 um, 8,035.1 um2 against the goal of 8,040): SIGNOFF
+  PASS, setup +11.7 ps at SS, hold +10.2 ps at FF, IR 0.23%; scan shift,
+  cell shares, clock report and Liberty comparison pass
+  (`runs/2026-12-29_partition_flush_match.rst`).
+- **Top `mce_top`**: not laid out on the current RTL. Its run of 29 and 30
+  December (on the partition views of 35bdf5c, flow of ec4fdf2 and ECO
+  scripts of e20386d) was routed (22 passes, one violation; setup -164.1
+  ps, TNS -46.87 ns before its ECO) and through the ECO's functional and
+  shift sessions (+0.07 ps, hold +5.0 ps with changed nets unrouted), but
+  its build folder was lost when the build machine was replaced, before
+  the ECO's reroute (`runs/2026-12-30_top_route.rst`). The next run starts
+  from synthesis on the partition views of the current RTL, with two
+  changes from that run's reading: the drain's per-bank read selects are
+  kept apart from the sequencer's registers in synthesis (a synthesis
+  trial showed one 2-bit register driving the beat multiplexers of all
+  eight drain buffers, the head of the routed `bus_data` class), and the
+  later clocks at failing gated registers are given in the global route's
+  setup stage, before the detailed route, as well as in the ECO
+  (`runs/2026-12-30_partition_link_periods.rst`). The last finished top
+  layout is the release run's, on the RTL before the repairs (below).
 - **Top, RTL before the repairs**: SIGNOFF FAIL in the release run
   (`runs/2026-12-27_release_run.rst`): setup -189.9 ps at SS on 1,190
   endpoints, output setup -11.0 ps, hold -5.4 ps at FF, slew, `cfg_clk` port
@@ -52,8 +59,9 @@ flow. This README was last brought up to date at the commit that carries it.
 ## Targets and results
 
 Partition figures come from the sign-off of the partition laid out on the
-current RTL in the freeze outline (`runs/2026-12-29_partition_flush_match.rst`)
-and its own checks. Top figures marked "release" come from the release run's
+RTL of 35bdf5c in the freeze outline (`runs/2026-12-29_partition_flush_match.rst`)
+and its own checks; the current RTL differs from it in the ingress's flush
+restart flag, and its layout has not been signed off. Top figures marked "release" come from the release run's
 top sign-off (`runs/2026-12-27_release_run.rst`), on the RTL before the
 repairs.
 
@@ -69,7 +77,7 @@ repairs.
 | One beat per link clock at FIFO depth 6 and 10 | 100 | 100 and 100 | `make depths`, commit 6d1f908 (RTL before the repairs; not run since) |
 | Line rates by shape | specification, section 11.2 | 100% full line and both two-write shapes, 44.5% four one-beat writes, 18.1% eight | bench, credit run (`line_rates`) |
 | SRAM input setup and hold | 55 ps with the 10% derate | 55.00 ps under both top SDCs | `make sram-checks` |
-| Fence from a source holding nothing | within 4 cycles | answer on edge C+3 (fourth cycle), also with its link reset starting (30 accept edges swept) | testbench fence and link reset runs |
+| Fence from a source holding nothing | within 4 cycles | bench on the current RTL: answer on edge C+3 (fourth cycle), also with its link reset starting, at link periods of 0.8 to 1.25 ns (1,030 cases) and after a second flush a cycle later (64 cases); not yet in a signed-off partition (the signed-off layout of 35bdf5c holds C+3 at 1.0 ns links only); under 2 ns after the pin's fall C+4 in some phases (open, below) | testbench fence, link reset and core reset runs, commit ec3c299 |
 | Partition cells | planned 20,000, bound 30,000 | 22,387 synthesized; sign-off's size check counts 20,813 without buffers and ties | partition sign-off (size) |
 | Partition Liberty against its own timing | within 10 ps, or explained | pass at SS, TT and FF | `make liberty-compare` on the partition's views |
 | Top cells of its own | planned 80,000, bound 120,000 | repaired 87,925 synthesized (release 85,750); the size check counts 80,995 without buffers and ties | `signoff run --only size` passes, RTL of commit 14ebb3d |
@@ -103,13 +111,14 @@ Closed:
 - Floorplan of both levels at the specification's start utilization, with
   every SRAM upright and the root cells beside `core_clk` (floorplan check,
   16 of 16 on the rebuilt top).
-- Partition on the current RTL, in the outline of the RTL freeze: SIGNOFF
-  PASS after its ECO stage, with its own checks
+- Partition on the RTL of 35bdf5c, in the outline of the RTL freeze:
+  SIGNOFF PASS after its ECO stage, with its own checks
   (`runs/2026-12-29_partition_flush_match.rst`).
-- RTL repairs of 28 December and the ingress flush match of 29 December,
-  each with a bench check that fails on the RTL before it
-  (`runs/2026-12-28_rtl_repairs.rst`,
-  `runs/2026-12-29_partition_flush_match.rst`), the SRAM check derate with
+- RTL repairs of 28 December, the ingress flush match of 29 December and
+  the flush restart flag of 30 December, each with a bench check that fails
+  on the RTL before it (`runs/2026-12-28_rtl_repairs.rst`,
+  `runs/2026-12-29_partition_flush_match.rst`,
+  `runs/2026-12-30_partition_link_periods.rst`), the SRAM check derate with
   its own check, the size limits and the interface corrections.
 - Top, through its ECO stage in the release run: designed core tree with
   its taps balanced at 543.8 ps on the extracted parasitics (the trunk's
@@ -124,19 +133,24 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top's layout and sign-off on the current RTL and partition views.
-  Its run reached the global route's setup stage in the session of 29
-  December; its first detailed route was lost at its 42nd pass (see above).
-  From the saved global route the rest takes about 7 h 30 min, in two
-  sessions: the detailed route (about three hours on 12 threads, capped at
-  22 passes), the final stage and the ECO's first two sessions, then the
-  ECO's reroute, the threshold-voltage ECO, sign-off and the top's own
-  checks and flat timing follow. The pin map
-  (`doc/integration_pins.rst`) is generated from the partition's signed-off
-  view and the top's abstract after its global route (`make pin-map-early`),
-  and is made again from the final views by `make pin-map`. Every top
-  figure in this README is of the RTL before the repairs.
+- The partition's layout on the current RTL: routed, its ECO stage, views,
+  sign-off and own checks still to run (about two hours for the ECO and
+  views at 12 threads, then sign-off).
 
+- The top's layout and sign-off on the current RTL and partition views.
+  Its run of 29 and 30 December was lost with its build folder before the
+  ECO's reroute; the next run starts from synthesis on the partition views
+  of the current RTL. From synthesis it takes about ten hours: about 2 h 20
+  min to the global route's setup stage, the detailed route (about three
+  hours on 12 threads, capped at 22 passes), the final stage and the ECO's
+  two sessions (about 50 min), the ECO's reroute (about two hours), the
+  threshold-voltage ECO, sign-off and the top's own checks, flat timing
+  and the pin map (about two hours). The pin map
+  (`doc/integration_pins.rst`) is still the one generated from the
+  partition's view of 35bdf5c and the top's abstract after its global
+  route (`make pin-map-early`), and is made again from the final views by
+  `make pin-map`. Every top sign-off figure in this README is of the RTL
+  before the repairs.
 - Top setup on the current RTL: -63.8 ps at the end of the global route's
   setup stage, -164.1 ps (TNS -46.87 ns) once routed, before the ECO. The
   worst classes run from plain registers late in their trees into gated
@@ -145,7 +159,16 @@ Open, each with its figure in `signoff/pending` or the run records:
   sessions read +0.07 ps and hold +5.0 ps with changed nets unrouted. On
   the routed top the global route's estimates are 31.6 ps optimistic on
   average below 100 ps of slack, most on the wide read muxes' select nets
-  (`runs/2026-12-30_top_route.rst`). The ECO's reroute has not finished.
+  (`runs/2026-12-30_top_route.rst`). The ECO's reroute did not finish. The
+  next run gives the later clocks in the global route's setup stage too,
+  and keeps the drain's per-bank read selects apart in synthesis; neither
+  has been laid out yet.
+- A fence accepted less than 2 ns after its source's link reset pin falls,
+  with a beat that the flush drops still in the FIFO, can be answered on
+  C + 4 in some phases (scratch runs, not in the bench). The interface does
+  not say how soon after the fall a source counts as in link reset; the
+  bench holds C + 3 from two core cycles after it
+  (`runs/2026-12-30_partition_link_periods.rst`).
 - Top setup (-189.9 ps), output setup (-11.0 ps) and hold (-5.4 ps at FF)
   at the release run's sign-off. The worst class is the banks' fence masks
   into the open lines' gated byte registers, with a data path of about
