@@ -309,8 +309,8 @@ and for `make model` the Debian package `rumur` and a C compiler.
 
 A clean clone with an empty HOME passed `bash .ci/run` (`ci: 13 passed, 0
 failed`, `sram-checks`, `sram-checks-fault`, `formal-evict` and `formal-pick`
-among them) at commit 07038c0 with `NUM_CORES=12`, in about 20 minutes; the
-commit after it changes this README only.
+among them) at commit ec3c299 with `NUM_CORES=12`, in 24 minutes; the
+commits after it change documents only.
 Build products go to `build/`, which is never committed.
 
 | Folder | Contents |
