@@ -16,9 +16,9 @@ RTL. The last finished layouts are the partition's on the RTL of 35bdf5c
 (SIGNOFF FAIL).
 
 - **Partition `mce_port`**: the current RTL adds the flush restart flag of
-  the ingress (commits b7d953d and e8bf277), which answers a fence from a
-  source holding nothing on C + 3 at its link reset's start at every link
-  period. Its layout from synthesis on e8bf277 was routed with no violation
+  the ingress (commits b7d953d and e8bf277), with which the bench answers a
+  fence from a source holding nothing on C + 3 at its link reset's start
+  at link periods of 0.8 to 1.25 ns. Its layout from synthesis on e8bf277 was routed with no violation
   (2 h on 12 threads) and stopped in its ECO stage's reroute, which could
   not end before this session's landing; its ECO, views and sign-off are
   still to run (`runs/2026-12-30_partition_link_periods.rst`). The last
