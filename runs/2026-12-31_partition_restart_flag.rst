@@ -39,10 +39,35 @@ The detailed route used 12 cores (``top``: about 1,180% CPU) on a 15-core
 2.0 GHz machine; its first passes took 20 to 30 minutes each, as on 30
 December.
 
+Sign-off
+--------
+
+The ECO stage's reroute ended with 0 violations at about 12:45 (16,409,
+1,881, then 43, 6, 6 and 0 in its last passes); the final stage, views
+(one session a corner) and ``make signoff-mce_port`` (11 threads) followed
+from 12:54. At this record's commit the sign-off run had printed 27 steps
+and was still in its gate-level bench and mutant steps:
+
+- FAIL slack, 29 of 30 items: setup func SS -5.2 ps on one of 18,057
+  endpoints, from the input ``ingress_ready`` to
+  ``u_ingress.head_entry[84]`` (the class that headed the partition's
+  setup in the earlier runs; the ECO stage's own timing on the SPEF read
+  +18.05 ps). Setup func TT +122.3 ps, FF +183.5 ps; shift SS +641.2 ps;
+  hold +27.1 ps SS, +16.6 ps TT, +7.8 ps FF in func and +16.5, +16.6 and
+  +7.8 ps in shift (worst slack in each report).
+- PASS lock, placement, size, structure, grid, design, crossings,
+  parasitics, electrical, corners, equiv, lvs, routing, coverage,
+  exceptions, clocks, constrained, sdc, bench (16 of 16), rtl, drc, power
+  and ir; rebuilt, frozen, antenna and macros not applicable.
+
+So this layout is not signed off: SIGNOFF FAIL on one setup endpoint by
+5.2 ps. The repair is an ECO on the routed database aimed at that input
+path, then sign-off again; it was not run, since the session ended first.
+
 Not yet run
 -----------
 
-At this record's commit the ECO stage's reroute is running (1,259
-violations in its third pass at 12:03). The views, sign-off and the own
-checks (scan shift, cell shares, clock report, Liberty comparison) follow
-it. No figure of this layout is a sign-off figure yet.
+The sign-off run's remaining steps (gate-level bench, mutants, record) had
+not ended at this record's commit, and the own checks (scan shift, cell
+shares, clock report, Liberty comparison) had not started; no figure of
+theirs is given. The layout picture was not written.

@@ -86,4 +86,5 @@ current RTL, route 1      mce_top   det. route  n/a       n/a         n/a      0
 current RTL, route 2      mce_top   route       -164.1    -46.87      -44.6    n/a          1      n/a         2026-12-30_top_route
 route 2, ECO sessions     mce_top   eco         +0.07     0           +5.0     n/a          n/a    n/a         2026-12-30_top_route
 flush restart flag        mce_port  det. route  n/a       n/a         n/a      0            0      n/a         2026-12-30_partition_link_periods
+restart flag, rebuilt     mce_port  sign-off    -5.2      -0.01       +7.8     0            0      n/a         2026-12-31_partition_restart_flag
 ========================  ========  ==========  ========  ==========  =======  ===========  =====  ==========  ==========================

@@ -18,10 +18,13 @@ RTL. The last finished layouts are the partition's on the RTL of 35bdf5c
 - **Partition `mce_port`**: the current RTL adds the flush restart flag of
   the ingress (commits b7d953d and e8bf277), with which the bench answers a
   fence from a source holding nothing on C + 3 at its link reset's start
-  at link periods of 0.8 to 1.25 ns. Its layout from synthesis on e8bf277 was routed with no violation
-  (2 h on 12 threads) and stopped in its ECO stage's reroute, which could
-  not end before this session's landing; its ECO, views and sign-off are
-  still to run (`runs/2026-12-30_partition_link_periods.rst`). The last
+  at link periods of 0.8 to 1.25 ns. Its layout from synthesis on e8bf277, made again on 31 December after
+  the build folder was lost, is routed through its ECO stage with no
+  violation, and its sign-off fails on one setup endpoint: -5.2 ps at SS
+  from the input `ingress_ready` to `u_ingress.head_entry[84]`; hold +7.8
+  ps at FF; the other 23 judged steps printed pass, and the gate-level
+  bench, mutants and own checks had not ended at this README's commit
+  (`runs/2026-12-31_partition_restart_flag.rst`). The last
   signed-off partition is the layout of 35bdf5c in the outline of the RTL
   freeze (94.176 x 85.32 um, 8,035.1 um2 against the goal of 8,040): SIGNOFF
   PASS, setup +11.7 ps at SS, hold +10.2 ps at FF, IR 0.23%; scan shift,
@@ -133,9 +136,11 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The partition's layout on the current RTL: routed, its ECO stage, views,
-  sign-off and own checks still to run (about two hours for the ECO and
-  views at 12 threads, then sign-off).
+- The partition's layout on the current RTL: routed through its ECO stage,
+  SIGNOFF FAIL on setup by 5.2 ps at one endpoint (`ingress_ready` into the
+  ingress head entries, func SS); an ECO on the routed database for that
+  path and a sign-off again are next, then the partition's own checks
+  (`runs/2026-12-31_partition_restart_flag.rst`, `signoff/pending`).
 
 - The top's layout and sign-off on the current RTL and partition views.
   Its run of 29 and 30 December was lost with its build folder before the
