@@ -45,8 +45,8 @@ Sign-off
 The ECO stage's reroute ended with 0 violations at about 12:45 (16,409,
 1,881, then 43, 6, 6 and 0 in its last passes); the final stage, views
 (one session a corner) and ``make signoff-mce_port`` (11 threads) followed
-from 12:54. At this record's commit the sign-off run had printed 27 steps
-and was still in its gate-level bench and mutant steps:
+from 12:54. The run ended at 13:54 with SIGNOFF FAIL, 26 passed, failed slack; frozen,
+macros, antenna, rebuilt, levels, faults and record not applicable:
 
 - FAIL slack, 29 of 30 items: setup func SS -5.2 ps on one of 18,057
   endpoints, from the input ``ingress_ready`` to
@@ -57,8 +57,11 @@ and was still in its gate-level bench and mutant steps:
   +7.8 ps in shift (worst slack in each report).
 - PASS lock, placement, size, structure, grid, design, crossings,
   parasitics, electrical, corners, equiv, lvs, routing, coverage,
-  exceptions, clocks, constrained, sdc, bench (16 of 16), rtl, drc, power
-  and ir; rebuilt, frozen, antenna and macros not applicable.
+  exceptions, clocks, constrained, sdc, bench (16 of 16), rtl, drc, power,
+  ir, mutants (survivors listed by the step include the flush acknowledge
+  synchronizer's stage and ``~flush_seen`` stuck at 1, read before),
+  gatesim (24 of 24) and goals; size counts 22,384 synthesized cells, die
+  8,035.1 um2.
 
 So this layout is not signed off: SIGNOFF FAIL on one setup endpoint by
 5.2 ps. The repair is an ECO on the routed database aimed at that input
@@ -67,7 +70,6 @@ path, then sign-off again; it was not run, since the session ended first.
 Not yet run
 -----------
 
-The sign-off run's remaining steps (gate-level bench, mutants, record) had
-not ended at this record's commit, and the own checks (scan shift, cell
-shares, clock report, Liberty comparison) had not started; no figure of
-theirs is given. The layout picture was not written.
+The own checks (scan shift, cell shares, clock report, Liberty
+comparison) started after the sign-off at 13:54 and had not ended at this
+record's commit; no figure of theirs is given. The layout picture was not written.

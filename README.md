@@ -22,8 +22,9 @@ RTL. The last finished layouts are the partition's on the RTL of 35bdf5c
   the build folder was lost, is routed through its ECO stage with no
   violation, and its sign-off fails on one setup endpoint: -5.2 ps at SS
   from the input `ingress_ready` to `u_ingress.head_entry[84]`; hold +7.8
-  ps at FF; the other 23 judged steps printed pass, and the gate-level
-  bench, mutants and own checks had not ended at this README's commit
+  ps at FF; SIGNOFF FAIL, 26 steps passed (gate-level bench and mutants
+  among them), slack failed; its own checks had not ended at this
+  README's commit
   (`runs/2026-12-31_partition_restart_flag.rst`). The last
   signed-off partition is the layout of 35bdf5c in the outline of the RTL
   freeze (94.176 x 85.32 um, 8,035.1 um2 against the goal of 8,040): SIGNOFF
