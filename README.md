@@ -23,8 +23,8 @@ RTL. The last finished layouts are the partition's on the RTL of 35bdf5c
   violation, and its sign-off fails on one setup endpoint: -5.2 ps at SS
   from the input `ingress_ready` to `u_ingress.head_entry[84]`; hold +7.8
   ps at FF; SIGNOFF FAIL, 26 steps passed (gate-level bench and mutants
-  among them), slack failed; its own checks had not ended at this
-  README's commit
+  among them), slack failed; its own checks (scan shift, cell
+  shares, clock report, Liberty comparison) pass
   (`runs/2026-12-31_partition_restart_flag.rst`). The last
   signed-off partition is the layout of 35bdf5c in the outline of the RTL
   freeze (94.176 x 85.32 um, 8,035.1 um2 against the goal of 8,040): SIGNOFF
@@ -140,7 +140,7 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The partition's layout on the current RTL: routed through its ECO stage,
   SIGNOFF FAIL on setup by 5.2 ps at one endpoint (`ingress_ready` into the
   ingress head entries, func SS); an ECO on the routed database for that
-  path and a sign-off again are next, then the partition's own checks
+  path and a sign-off again are next
   (`runs/2026-12-31_partition_restart_flag.rst`, `signoff/pending`).
 
 - The top's layout and sign-off on the current RTL and partition views.
